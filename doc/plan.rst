@@ -1,0 +1,398 @@
+Holdenmoor-TXFFE specification
+==============================
+
+Holdenmoor-TXFFE is the host-side electrical transmitter of one 800G optical
+engine. It takes eight lanes of PAM4 symbols from the FEC encoder, 50 symbols
+a lane in every cycle of the 1.0625 GHz transmit clock, and drives eight rows
+of 7-bit DAC codes at the same rate. Each code is a feed-forward equalizer sum
+of the lane's own symbols and one crosstalk term from each adjacent lane. The
+coefficients adapt by sign-LMS from error-sign reports that the engine returns
+on a back channel. The kit is ASAP7.
+
+The block is hardened in two levels. The lane partition (``txffe_lane``,
+sign-off name ``lane``) is placed eight times, as ``u_lane_0`` to ``u_lane_7``
+from west to east. The top (``txffe``, sign-off name ``txffe``) holds the
+configuration decoder, the back-channel deframer, the PRBS training
+generators, the clock-domain crossings and the wiring between lanes.
+
+Ports and registers are specified in the interface document
+(doc/interface.rst). This document specifies behaviour, timing, clocking and
+the floorplan.
+
+Symbols and codes
+-----------------
+
+A PAM4 symbol is two bits, with the level in binary order.
+
+====  =====
+bits  value
+====  =====
+00    -3
+01    -1
+10    +1
+11    +3
+====  =====
+
+Symbol ``n`` of a word is bits ``2n+1:2n`` of the 100-bit host word. Symbol 0
+is sent first. Within word ``t``, ``x[n]`` is the lane's own symbol ``n``, and
+``xw[n]`` and ``xe[n]`` are the symbols of the west and east neighbours in the
+same word. Indices outside 0 to 49 reach into the adjacent words:
+``x[-1]``, ``x[-2]`` and ``x[-3]`` are symbols 49, 48 and 47 of word ``t-1``,
+and ``x[50]`` is symbol 0 of word ``t+1``.
+
+Code ``n`` of word ``t`` is
+
+.. code-block:: text
+
+   sum[n]  = c0*x[n+1] + c1*x[n] + c2*x[n-1] + c3*x[n-2]
+           + c5*xw[n+ow] + c6*xe[n+oe]
+   code[n] = min(127, max(0, 64 + floor(sum[n] / 2)))
+
+``c0`` to ``c6`` are the active integer coefficients, each 6-bit two's
+complement (-32 to 31). ``ow`` and ``oe`` are the crosstalk offsets, each -1,
+0 or +1. The sum lies within -576 to +576 and needs 11 bits. ``floor(sum/2)``
+is an arithmetic shift right by one. The idle code is 64.
+
+Coefficient slot 4 belongs to a third post-cursor tap ``c4*x[n-3]``. It is
+absent in this revision: its slot reads as zero everywhere, and its fields in
+the registers and the coefficient bank are reserved and written as zero.
+
+The number of own taps is the parameter ``OWN_TAPS`` of ``txffe_lane``
+(default 4: slots 0 to 3). With 3 the slot of ``c3`` is absent as well, and
+with 5 slot 4 is present. Only the default is built and signed off.
+
+At the outer lanes the straps ``edge_west`` (lane 0) and ``edge_east``
+(lane 7) hold that side's crosstalk coefficient at zero in the shadow set and
+stop its adaptation. The outer inputs ``west_sym_in`` of lane 0 and
+``east_sym_in`` of lane 7 are tied to zero.
+
+Pipeline and latency
+--------------------
+
+Cycle ``c`` is the interval that follows rising edge ``c`` of ``clk_tx``. A
+host word presented in cycle ``c`` is sampled at edge ``c+1``, and its 50
+codes are driven on ``dac_code`` during cycle ``c+6``. The latency is six
+cycles on every lane by construction, because both paths run through exactly
+six registers inside the lane and the top adds none.
+
+=====  ==========  ===============================================  =============
+stage  edge        registers                                        placed
+=====  ==========  ===============================================  =============
+1      ``c+1``     host word; far copies of symbol 0 (south end)    slice rows
+                   and of symbols 47 to 49 (north end)
+2      ``c+2``     own word, west and east words from the exchange  slice rows
+3      ``c+3``     window: words ``t`` with the tails of ``t-1``    slice rows
+4      ``c+4``     offset select, term select, first compression    slice rows
+5      ``c+5``     final compression and carry-propagate add        slice rows
+6      ``c+6``     saturated codes                                  south band
+=====  ==========  ===============================================  =============
+
+Each output is one slice (``lane_slice``). The 50 slices are stacked north to
+south, slice 0 northmost, so that the symbols that a slice takes from its
+neighbours cross the lane edge at its own height. The exchange buses carry
+stage 1 of one lane to stage 2 of its neighbours, registered at both ends.
+Each exchange bus is 104 bits: the word (bits 99:0), the south-end copy of
+symbol 0 (bits 101:100) and the north-end copy of symbol 49 (bits 103:102).
+
+Output 49 of word ``t`` needs symbol 0 of word ``t+1`` (``x[50]`` and
+``xw[50]``, ``xe[50]`` at offset +1). When stage 3 holds word ``t``, stage 2
+holds word ``t+1``, so stage 4 of slice 49 reads the south-end copies of
+symbol 0 from stage 2. The look-ahead symbol therefore passes five registers
+and the word six. Slices 0 to 2 need symbols 47 to 49 of word ``t-1``, which
+come from the north-end copies delayed by one more register. No path of
+stages 2 to 4 runs the length of the lane.
+
+Stages 1 to 5 have no reset. Stage 6 is loaded with the idle code at every
+edge that ends a cycle in which ``rst_n`` is low, and for the five cycles
+after reset, until the first word presented after reset reaches it. The first
+word after reset takes the word presented in the last reset cycle as its word
+``t-1``.
+
+The split between stages 4 and 5 leaves room for a seventh term, so that the
+revision with slot 4 present keeps six stages.
+
+Coefficients
+------------
+
+Three copies of the coefficients exist in each lane.
+
+- The shadow set holds each coefficient as a 12-bit two's complement fixed
+  point number with six fraction bits (value ``S/64``, ``S`` from -2048 to
+  2047), and the two offsets. Register writes, LMS steps and bank loads act
+  on the shadow set.
+- The commit snapshot holds the integer parts (``S >> 6``, arithmetic), their
+  multiples by 3, and the offsets.
+- The active replicas, one for each group of ten slices, are copies of the
+  snapshot that the term selects read.
+
+The reset set is: ``c1`` (main) 16.0, all other coefficients 0.0, both
+offsets 0.
+
+A commit copies the shadow set to the replicas. A commit requested in cycle
+``m`` takes the snapshot of the shadow's value in cycle ``m`` at edge
+``m+1``, and all replicas load it together at edge ``m+2``. Codes driven in
+cycle ``m+5`` and later use the new set, and codes driven up to cycle ``m+4``
+the old one. Every code of one word uses one set.
+
+A commit is requested in cycle ``w+1`` by a write to ``COMMIT`` presented in
+cycle ``w``, and in cycle ``q+5`` by an LMS step (from a report presented in
+cycle ``q``) while ``CTRL.auto_commit`` is 1 in cycle ``q+4``.
+
+Adaptation
+----------
+
+The engine tags each error-sign report with the stamp of the word it sampled
+and a sample position. The lane writes one history word every cycle, at the
+address given by the word's stamp.
+
+Stamps
+~~~~~~
+
+Let ``e0`` be the first cycle in which ``rst_n`` is high after a reset. The
+host word presented in cycle ``e0+i`` has stamp ``i mod 128``. The engine
+counts words from the first code word that is not idle (driven in cycle
+``e0+6``), which has stamp 0.
+
+History
+~~~~~~~
+
+The history holds, for each stamp, the symbols around two sample positions
+``p``: position 12 (``rpt_pos`` 0) and position 37 (``rpt_pos`` 1). For each
+position it stores the own symbols ``x[p-3]`` to ``x[p+1]`` and both
+neighbours' ``xw[p-1]`` to ``xw[p+1]`` and ``xe[p-1]`` to ``xe[p+1]``. Neither
+position reaches across a word boundary. ``x[p-3]`` is stored in this revision
+for the tap of slot 4.
+
+The word presented in cycle ``c`` is written to the history in cycle ``c+3``
+(the memory samples it at edge ``c+4``).
+
+Reports
+~~~~~~~
+
+A report presented on ``rpt_*`` in cycle ``q`` reads the history in cycle
+``q+1``. It is used only if all of these hold:
+
+- ``CTRL.lms_enable`` is 1 in cycle ``q+1``;
+- ``q >= e0+130``, so that every address has been written since reset (the
+  history is full). This outlasts the back-channel round trip, so every report
+  on a word sent before the reset has arrived and been dropped by then;
+- its stamp differs from that of the word presented in cycle ``q-2``, which is
+  being written in cycle ``q+1``. Such a report names a word 128 cycles old
+  that is being overwritten, and it is dropped;
+- ``rst_n`` is high in cycles ``q`` to ``q+4``.
+
+A used report reads the latest word of its stamp presented in or before cycle
+``q-3``.
+
+Step
+~~~~
+
+With ``e`` = +1 for ``rpt_sign`` 1 and -1 for ``rpt_sign`` 0, and ``s`` =
+``CTRL.lms_shift`` in cycle ``q+3``, a used report steps each present coefficient at edge
+``q+5``:
+
+.. code-block:: text
+
+   S[k] = min(2047, max(-2048, S[k] - e * v[k] * 2**s))
+
+``v[k]`` is the value of the stored symbol: ``x[p+1]``, ``x[p]``, ``x[p-1]``,
+``x[p-2]`` for slots 0 to 3, ``xw[p+ow]`` for slot 5 and ``xe[p+oe]`` for
+slot 6, with the shadow's offsets in cycle ``q+3``. Slot 5 does not step
+while ``edge_west`` is 1, and slot 6 while ``edge_east`` is 1.
+
+Conflicts at the shadow
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At one edge the shadow can be written by a bank load, a register write and an
+LMS step. The outcome is computed in this order: the loaded set replaces the
+shadow, the step is applied to the result, and a ``COEF`` or ``OFFSET`` write
+then replaces the field it names. A step is thus never lost to a load, and a
+register write always wins over a step on its own coefficient. A snapshot is
+taken from the registered shadow, so it sees either all or none of the
+changes made at one edge.
+
+Coefficient bank
+~~~~~~~~~~~~~~~~
+
+The bank holds 16 sets of two words. Set ``s`` occupies addresses ``2s``
+(integers and offsets) and ``2s+1`` (fractions). A valid bit for each set
+is cleared by the transmit reset and set by a store.
+
+A store presented in cycle ``w`` snapshots the shadow at edge ``w+2`` (its
+value in cycle ``w+1``), writes both words in cycles ``w+2`` and ``w+3``, and
+sets the valid bit at edge ``w+4``. A load presented in cycle ``w`` reads both
+words in cycles ``w+1`` and ``w+2`` into a holding register and writes the
+shadow at edge ``w+5`` in one step. A load of a set whose valid bit is clear
+in cycle ``w+1`` writes the reset set instead. A ``BANK`` write presented in
+cycle ``w+1`` or ``w+2`` after a store, or in cycles ``w+1`` to ``w+3`` after
+a load, is ignored. A load does not commit.
+
+Neither memory is read before it is written: the history's fill rule and the
+bank's valid bits keep every value that reaches a coefficient known.
+
+Register writes
+~~~~~~~~~~~~~~~
+
+A register write presented in cycle ``w`` takes effect at edge ``w+2``. A
+write presented in a cycle in which ``rst_n`` is low, or whose effect would
+fall at an edge that resets the lane, is ignored.
+
+Top
+---
+
+Configuration
+~~~~~~~~~~~~~
+
+The configuration stream carries packets of 32-bit words on ``cfg_valid``,
+``cfg_data`` and ``cfg_ready`` (clock ``clk_cfg``). The decoder
+(``cfg_decoder``) turns each data word into one register write with a lane
+mask. The writes cross to ``clk_tx`` through an eight-entry asynchronous FIFO
+(``cfg_fifo``), and the bridge (``cfg_bridge``) issues them to the lanes on
+the register bus, at most one every eight ``clk_tx`` cycles, so that a bank
+operation always ends before the next write. The bus runs east along the
+strip through two register stages to every lane, so that a broadcast write
+lands in all lanes in the same cycle.
+
+Back channel
+~~~~~~~~~~~~
+
+The back channel carries frames of six 16-bit words on ``bc_valid`` and
+``bc_data`` (clock ``clk_bc``, forwarded with the data). The deframer
+(``bc_deframer``) finds the sync word, collects four report words and the
+CRC, and only after the CRC passes releases the frame's valid reports into an
+eight-entry asynchronous FIFO (``bc_fifo``). The demultiplexer
+(``rpt_demux``) takes one report a cycle from the FIFO and sends it to its
+lane's report bus through two register stages, the same number for every
+lane. A report that finds the FIFO full or blocked is dropped.
+
+Training
+~~~~~~~~
+
+Each lane has a PRBS generator (``prbs_gen``) for the polynomial
+``x^31 + x^28 + 1``. While bit ``k`` of the top register ``TRAIN`` is set,
+lane ``k`` receives the generator's word in place of ``host_sym_k``, through a
+static multiplexer that adds no register. The sequence is ``p[i]`` with
+``p[i] = p[i-31] xor p[i-28]`` for ``i >= 31``. Word ``m`` holds
+``p[100m + j]`` in bit ``j``. The generator for lane ``k`` starts at word 0
+of the sequence whose first 31 bits ``p[0]`` to ``p[30]`` are bits 0 to 30 of
+the seed ``0x2AAAAAAA + k``. It advances one word in every cycle in which its
+bit of ``TRAIN`` is set, holds its word while the bit is clear, and returns
+to word 0 on a transmit reset.
+
+Clocks, resets and modes
+------------------------
+
+=========  ============  ==========  ================================
+clock      frequency     period      domain
+=========  ============  ==========  ================================
+clk_tx     1.0625 GHz    0.941 ns    lanes, bridge, demux, training
+clk_bc     312.5 MHz     3.2 ns      deframer, FIFO write half
+clk_cfg    250 MHz       4.0 ns      decoder, FIFO write half
+=========  ============  ==========  ================================
+
+The three clocks are asynchronous to each other. ``clk_bc`` is forwarded
+with the back-channel data and can stop.
+
+Each domain has its own reset port, asserted asynchronously and released
+through a two-stage synchronizer (``reset_sync``). All other flip-flops reset
+synchronously, because ASAP7's scan flip-flops have no asynchronous reset. The
+transmit reset reaches every lane through the same two register stages, so
+the lanes leave reset in the same cycle: if edge ``E`` is the first edge of
+``clk_tx`` to sample ``rst_tx_n`` high, the lanes' ``rst_n`` is high from
+cycle ``E+3`` (``e0 = E+3``).
+
+Every clock gate (``clock_gate``) is enabled while its domain is in reset, so
+that the registers behind it see the synchronous reset. The gate's latch adds
+one cycle, which the minimum reset lengths include.
+
+==========  ==========================  =================================================
+reset       minimum length              effect when asserted alone
+==========  ==========================  =================================================
+rst_tx_n    8 cycles of clk_tx          lanes: codes idle, coefficients to the reset set,
+                                        bank valid bits and history fill cleared, reports
+                                        and writes in flight discarded; ``TRAIN`` cleared
+                                        and the generators back to word 0; both FIFOs
+                                        emptied
+rst_bc_n    4 cycles of clk_bc          deframer back to hunting, partial frame dropped,
+                                        ``bc_fifo`` emptied; lanes untouched
+rst_cfg_n   4 cycles of clk_cfg         decoder back to a packet start, partial packet
+                                        dropped, ``cfg_fifo`` emptied; lanes untouched
+==========  ==========================  =================================================
+
+At power-up all three resets must be asserted together, with all three clocks
+running, for their minimum lengths.
+
+FIFO resets
+~~~~~~~~~~~
+
+A reset of either side of a FIFO empties both sides, and no entry that was in
+the FIFO when the reset started is delivered. A half blocks transfers from the
+start of its own reset, or from the cycle in which it sees the other half's
+reset request, and freezes its pointer. It clears its pointer only after the
+other half has acknowledged through a synchronizer that it has stopped, and
+both halves resume only when each sees the other's pointer at zero. A pointer
+therefore never changes while the half that reads it is comparing, whatever
+the delays of the two synchronizers. A half whose partner's clock is stopped
+stays blocked: ``cfg_ready`` stays low, or back-channel reports are dropped,
+instead of old entries being replayed.
+
+Modes
+~~~~~
+
+``func`` is the mission mode. In ``shift`` every clock port runs at 100 MHz
+with ``scan_en`` high. ``test_mode`` bypasses the reset synchronizers and
+holds the clock gates open. Each lane has four scan chains, and each top
+domain one, and every chain reaches the top's ports. Chains keep to one clock
+domain and invert, because ASAP7's scan flip-flop has only an inverted
+output.
+
+Memories
+--------
+
+==========  ===================  ==============  =================================
+memory      macro                size            use
+==========  ===================  ==============  =================================
+history     fakeregfile_128x64   8.36 x 33.6 um  128 words of sampled windows
+bank        fakeram_32x46        6.08 x 11.2 um  16 coefficient sets of two words
+==========  ===================  ==============  =================================
+
+Each macro sits behind a wrapper (``sram_history``, ``sram_bank``) with the
+project's own simulation model. Both macros have only a typical Liberty view,
+so their timing carries a 10% derate, and figures that rest on it are
+estimates. The history's 128 words cover the back-channel round trip.
+
+Floorplan
+---------
+
+The lane is a tall rectangle of about 1:3.5. A north band of about 40 um holds
+the register block, the LMS and both macros with their pins facing the
+logic. The slice rows fill the middle, and a short south band holds the output
+registers. Host pins are on the north edge, DAC pins on the south edge in code
+order, and exchange pins on the east and west edges at their slices' heights,
+all on M4 and M5. The outline is fixed at RTL freeze from the synthesized
+area at 43.5% utilization.
+
+The top is a long rectangle with the eight lanes side by side along its south
+edge, in one orientation, with channels of at most 12 um, and the top logic in
+a north strip. The deframer and decoder sit at the west end, and each training
+generator and host multiplexer sits above its lane.
+
+Power and layers
+~~~~~~~~~~~~~~~~
+
+=====  ============  ================================================  ========
+level  signals       grid                                              IR share
+=====  ============  ================================================  ========
+lane   M1 to M6      M1 and M2 rails, M5 and M6 straps, pins on M6     1.0%
+top    M1 to M7      own strip grid, M7 straps joined to the lanes     2.0%
+=====  ============  ================================================  ========
+
+A third of the M6 tracks over the lane row is reserved for the switch core's
+buses, as horizontal bands through all lanes and channels. Each band is at
+most 18 um tall, because the M5 straps must bridge it: at about 18 mW a lane
+the drop across a band of height ``B`` um is about ``7.6e-6 * B**2`` V, so one
+band of a third of the lane would drop 26 mV against the lane's 7 mV share.
+The grid is sized for 25 mW a lane. The history memory counts 3 mW and the
+bank 0.5 mW.
+
+At most 32% of each level's cells are SLVT.
