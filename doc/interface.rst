@@ -74,13 +74,13 @@ All lane ports but the straps are synchronous to ``clk_tx``. The exchange
 word that a lane drives in cycle ``c+1`` is the host word presented to it in
 cycle ``c``, with two copies.
 
-======  ===========================================
-bits    content
-======  ===========================================
-99:0    the host word
-101:100 symbol 0 of the word (south-end copy)
-103:102 symbol 49 of the word (north-end copy)
-======  ===========================================
+=======  ===========================================
+bits     content
+=======  ===========================================
+99:0     the host word
+101:100  symbol 0 of the word (south-end copy)
+103:102  symbol 49 of the word (north-end copy)
+=======  ===========================================
 
 The scan outputs are tied low in the RTL and driven once the chains are
 stitched.

@@ -1,0 +1,59 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who looked for faults they could show with a
+concrete case. A second set of cases was raised later against the plan and the
+requirements. Each finding below has changed the specification, and each has
+the test or run that covers it. Tests are named as ``BENCH:RUN`` (the lane
+bench is ``lane_tb``, the top bench ``txffe_tb``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Output 49 of word t needs symbol 0 of word t+1 (pre-cursor and offset +1). Read through the window stage it arrives one edge late, so codes would leave at the seventh edge, and a 125 um path would run the lane's length.
+     - Stage 4 of slice 49 reads the south-end copies of symbol 0 in stage 2. Symbols that cross the word boundary are captured again at the far end of the slice rows.
+     - ``lane_tb:r1``, ``txffe_tb:r1`` (non-zero pre-cursor, offsets +1, code 49 checked; a neighbour's symbol 0 of word t+1 changes only code 49 of word t); latency figures 6 and 0
+   * - R2
+     - high
+     - Registers behind clock gates never see the synchronous reset when no traffic opens the gates, so coefficients and PRBS states keep power-up or scan values.
+     - Every clock gate is enabled while its domain is in reset. The minimum reset lengths count the gate's latch cycle.
+     - ``lane_tb:r2``; ``txffe_tb:r2`` (training after a minimum reset follows the PRBS from word 0); four-state reset run (open)
+   * - R3
+     - high
+     - A report within 128 cycles of reset reads a history word never written, and a load of a set never stored reads unknown data, so coefficients and codes become unknown.
+     - Reports are dropped until all 128 history words have been written since reset; one valid bit a set turns a load of a never-stored set into a load of the reset set.
+     - ``lane_tb:r3`` (reports in the first cycle after reset at a written and an unwritten stamp, load of a never-stored set); base-versus-final proof (open)
+   * - R4
+     - medium
+     - Resetting one half of a back-channel FIFO while the partner's clock is stopped replays stale entries, and the partner's pointer then jumps by several Gray steps.
+     - Each half blocks at its own reset or its partner's request, clears its pointer only after the partner acknowledges, and resumes only when both pointers read zero.
+     - ``txffe_tb:r4`` (clk_bc and clk_cfg stopped before each reset, restarted at a random phase)
+   * - R5
+     - medium
+     - A two-word bank store or load tears against an LMS step, so a stored or loaded set differs from every shadow state by a whole step.
+     - A store writes both words from a one-cycle snapshot. A load fills a holding register and writes the shadow in one cycle, and a step in that cycle is applied to the loaded set.
+     - ``lane_tb:r5`` (store and load at every cycle offset from a report, coefficients one step below an integer boundary)
+   * - R6
+     - medium
+     - A reserved M6 band as tall as a third of the lane drops 26 mV across the M5 straps that bridge it, against the lane's 7 mV share.
+     - The reserved third is spread as bands of at most 18 um, interleaved with the lane's M6 straps, and the grid is sized for 25 mW.
+     - lane IR run with the bands drawn (open)
+   * - C1
+     - high
+     - rst_cfg_n alone during traffic: the write half clears its pointer while its reset request is in flight, the cleared pointer reaches clk_tx a cycle before the request, and the read half pops and replays an old register write.
+     - Pointers freeze at the start of a reset and clear only after the partner's acknowledge; both halves resume only when each reads the other's pointer at zero.
+     - ``txffe_tb:r4``; formal check of the handshake with unequal synchronizer delays (open)
+   * - C2
+     - high
+     - A report on a word sent before a transmit reset arrives after the reset, when the fill count already marks its address valid, and steps the coefficients with unrelated symbols.
+     - The same fill rule as R3: every report is dropped until the history has been filled since reset, which outlasts the round trip.
+     - ``lane_tb:stale`` (report on a word sent before reset, arriving after the fill count of the old rule)
