@@ -1,0 +1,40 @@
+create_clock -name clk_tx -period 941 [get_ports clk_tx]
+
+# scan shifting is off in mission mode
+set_case_analysis 0 [get_ports scan_en]
+# test mode, which holds the clock gates open, is off in mission mode
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/lane_common.sdc
+
+source /opt/signoff/sdc.tcl
+set clk_tx_mean [at_mean_arrival clk_tx]
+
+# host symbols
+set_input_delay {*}$clk_tx_mean -max 440 [get_ports {host_sym[*]}]
+set_input_delay {*}$clk_tx_mean -min 0 [get_ports {host_sym[*]}]
+
+# DAC codes
+set_output_delay {*}$clk_tx_mean -max 350 [get_ports {dac_code[*]}]
+set_output_delay {*}$clk_tx_mean -min 0 [get_ports {dac_code[*]}]
+
+# neighbour exchange
+set_input_delay {*}$clk_tx_mean -max 450 [get_ports {west_sym_in[*] east_sym_in[*]}]
+set_input_delay {*}$clk_tx_mean -min 0 [get_ports {west_sym_in[*] east_sym_in[*]}]
+set_output_delay {*}$clk_tx_mean -max 450 [get_ports {west_sym_out[*] east_sym_out[*]}]
+set_output_delay {*}$clk_tx_mean -min 0 [get_ports {west_sym_out[*] east_sym_out[*]}]
+
+# register write, reports and reset, registered at the top's strip
+set_input_delay {*}$clk_tx_mean -max 500 [get_ports {rst_n reg_valid reg_addr[*] reg_data[*] rpt_valid rpt_stamp[*] rpt_pos rpt_sign}]
+set_input_delay {*}$clk_tx_mean -min 0 [get_ports {rst_n reg_valid reg_addr[*] reg_data[*] rpt_valid rpt_stamp[*] rpt_pos rpt_sign}]
+
+# edge straps differ from lane to lane, so they are timed as inputs and not held by case analysis
+set_input_delay {*}$clk_tx_mean -max 500 [get_ports {edge_west edge_east}]
+set_input_delay {*}$clk_tx_mean -min 0 [get_ports {edge_west edge_east}]
+
+# Scan ports carry nothing in this mode and are timed in shift. A zero budget keeps them
+# constrained without holding the chains' ends to a mission budget.
+set_input_delay {*}$clk_tx_mean -max 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$clk_tx_mean -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$clk_tx_mean -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_tx_mean -min 0 [get_ports {scan_out[*]}]

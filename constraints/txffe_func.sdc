@@ -1,0 +1,55 @@
+set period_tx 941
+set period_bc 3200
+set period_cfg 4000
+create_clock -name clk_tx -period $period_tx [get_ports clk_tx]
+create_clock -name clk_bc -period $period_bc [get_ports clk_bc]
+create_clock -name clk_cfg -period $period_cfg [get_ports clk_cfg]
+
+# scan shifting is off in mission mode
+set_case_analysis 0 [get_ports scan_en]
+# test mode, which bypasses the reset synchronizers and opens the clock gates, is off in mission mode
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/txffe_common.sdc
+
+source /opt/signoff/sdc.tcl
+set clk_tx_mean [at_mean_arrival clk_tx]
+set clk_bc_mean [at_mean_arrival clk_bc]
+set clk_cfg_mean [at_mean_arrival clk_cfg]
+
+# host symbols and DAC codes, through the lanes
+set_input_delay {*}$clk_tx_mean -max 376 [get_ports {host_sym_*}]
+set_input_delay {*}$clk_tx_mean -min 0 [get_ports {host_sym_*}]
+set_output_delay {*}$clk_tx_mean -max 330 [get_ports {dac_code_*}]
+set_output_delay {*}$clk_tx_mean -min 0 [get_ports {dac_code_*}]
+
+# back channel, source-synchronous: counted from the clk_bc edge at its pin
+set_input_delay -clock clk_bc -max 1600 [get_ports {bc_valid bc_data[*]}]
+set_input_delay -clock clk_bc -min 0 [get_ports {bc_valid bc_data[*]}]
+
+# configuration stream
+set_input_delay {*}$clk_cfg_mean -max 2200 [get_ports {cfg_valid cfg_data[*]}]
+set_input_delay {*}$clk_cfg_mean -min 0 [get_ports {cfg_valid cfg_data[*]}]
+set_output_delay {*}$clk_cfg_mean -max 2200 [get_ports cfg_ready]
+set_output_delay {*}$clk_cfg_mean -min 0 [get_ports cfg_ready]
+
+# Scan ports carry nothing in this mode and are timed in shift. A zero budget keeps them
+# constrained, each chain on its own clock, without holding the chains' ends to a mission budget.
+set tx_scan_in {}
+set tx_scan_out {}
+for {set bit 0} {$bit <= 32} {incr bit} {
+  lappend tx_scan_in "scan_in\[$bit\]"
+  lappend tx_scan_out "scan_out\[$bit\]"
+}
+set_input_delay {*}$clk_tx_mean -max 0 [get_ports $tx_scan_in]
+set_input_delay {*}$clk_tx_mean -min 0 [get_ports $tx_scan_in]
+set_output_delay {*}$clk_tx_mean -max 0 [get_ports $tx_scan_out]
+set_output_delay {*}$clk_tx_mean -min 0 [get_ports $tx_scan_out]
+set_input_delay {*}$clk_bc_mean -max 0 [get_ports {scan_in[33]}]
+set_input_delay {*}$clk_bc_mean -min 0 [get_ports {scan_in[33]}]
+set_output_delay {*}$clk_bc_mean -max 0 [get_ports {scan_out[33]}]
+set_output_delay {*}$clk_bc_mean -min 0 [get_ports {scan_out[33]}]
+set_input_delay {*}$clk_cfg_mean -max 0 [get_ports {scan_in[34]}]
+set_input_delay {*}$clk_cfg_mean -min 0 [get_ports {scan_in[34]}]
+set_output_delay {*}$clk_cfg_mean -max 0 [get_ports {scan_out[34]}]
+set_output_delay {*}$clk_cfg_mean -min 0 [get_ports {scan_out[34]}]

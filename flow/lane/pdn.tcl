@@ -1,0 +1,33 @@
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails, M5 straps across the bands and M6 straps between them; the M6 straps are the supply pins
+define_pdn_grid -name lane -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# two pairs a period, each a quarter of the gap off its middle
+set period [band_period [um [[[ord::get_db_block] getDieArea] dy]] $band_period]
+set strap_width 0.288
+set strap_spacing 0.096
+set pair_half [expr {$strap_width + $strap_spacing / 2}]
+foreach centre [list [expr {$period / 6.0}] [expr {5.0 * $period / 6.0}]] {
+  add_pdn_stripe -grid lane -layer M6 -width $strap_width -spacing $strap_spacing \
+    -pitch $period -offset [expr {$centre - $pair_half}]
+}
+add_pdn_connect -grid lane -layers {M1 M2}
+add_pdn_connect -grid lane -layers {M2 M5}
+add_pdn_connect -grid lane -layers {M5 M6}
+
+# memories: their M4 supply bars meet the M5 straps
+define_pdn_grid -name memories -voltage_domains CORE -macro -default \
+  -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+# the rails reach the die edge and would become pins there too
+keep_supply_pins_on $supply_pin_layer

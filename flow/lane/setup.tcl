@@ -1,0 +1,35 @@
+set top txffe_lane
+set asynchronous_inputs {}
+set sdc constraints/lane_func.sdc
+set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+                     $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef]
+set macro_libs [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
+                     $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_32x46.lib]
+
+# layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set supply_pin_layer M6
+
+# outline, from the synthesized area until it is frozen as {width height}
+set utilization 0.435
+set aspect_ratio 3.5
+set outline {}
+
+# north band, slice rows and south band, keep-outs, in um
+set north_band 40.0
+set south_band 6.0
+set slice_count 50
+set macro_halo 2.0
+set pin_corner_margin 1.0
+
+# M6 bands a third of their period (about 16.2 um) tall, each between two pairs of straps
+set band_period 16.2
+
+# placement and scan
+set place_density 0.55
+set scan_chain_count 4
+set scan_enable scan_en
+set synchronizer_first_stages {}

@@ -1,0 +1,351 @@
+# Holds the placed lane and its flow settings to the floorplan and scan targets of the specification.
+set level lane
+source flow/lane/setup.tcl
+source flow/common/platform.tcl
+source flow/common/procs.tcl
+read_db $::env(FLOW_INPUT)
+
+set failures 0
+proc fail {message} {
+  incr ::failures
+  puts "FAIL: $message"
+}
+
+proc pass {message} {
+  puts "pass: $message"
+}
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set width [um [$die dx]]
+set height [um [$die dy]]
+set epsilon 0.01
+
+proc port_box {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    fail "no port $name"
+    return {}
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [list [[$box getTechLayer] getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+  fail "port $name has no pin shape"
+  return {}
+}
+
+proc port_names {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+
+# outline and utilization
+set ratio [expr {$height / $width}]
+if {abs($ratio - 3.5) > 0.35} {
+  fail [format "outline %.2f x %.2f um is 1:%.2f, not about 1:3.5" $width $height $ratio]
+} else {
+  pass [format "outline %.2f x %.2f um, 1:%.2f" $width $height $ratio]
+}
+if {abs($utilization - 0.435) > 1e-6} {
+  fail "the outline is sized at $utilization utilization, not 0.435"
+}
+if {[llength $outline] != 2} {
+  set area_file build/lane/synth_reports/area.rpt
+  if {![file exists $area_file]} {
+    fail "no synthesized area in $area_file to size the outline against"
+  } else {
+    set synthesized [lindex [regexp -inline {area\s+([0-9.]+)} [read [open $area_file]]] 1]
+    set target [expr {$synthesized / 0.435}]
+    if {abs($width * $height / $target - 1) > 0.02} {
+      fail [format "core %.0f um2 is not the synthesized %.0f um2 at 43.5%% (%.0f um2)" [expr {$width * $height}] $synthesized $target]
+    } else {
+      pass [format "core %.0f um2 holds the synthesized %.0f um2 at %.1f%%" [expr {$width * $height}] $synthesized [expr {100 * $synthesized / ($width * $height)}]]
+    }
+  }
+}
+
+# memories in the north band, flush with the north edge, pins facing the logic
+foreach macro [block_macros] {
+  set name [$macro getName]
+  set box [$macro getBBox]
+  if {[um [$box yMin]] < $height - $north_band - $epsilon || abs([um [$box yMax]] - $height) > 0.1} {
+    fail "memory $name is not flush with the north edge inside the north band"
+  }
+  set pin_x {}
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin_box [$iterm getBBox]
+    lappend pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  }
+  set pin_side [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x] - ([$box xMin] + [$box xMax]) / 2}]
+  set logic_side [expr {[dbu [expr {$width / 2}]] - ([$box xMin] + [$box xMax]) / 2}]
+  if {$pin_side * $logic_side <= 0} {
+    fail "memory $name ([$macro getOrient]) has its pins away from the logic"
+  } else {
+    pass "memory $name ([$macro getOrient]) faces the logic"
+  }
+}
+
+# keep-outs: no cell within the halo of a memory
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach macro [block_macros] {
+    set keep [$macro getBBox]
+    set halo [dbu $macro_halo]
+    if {[$box xMin] < [$keep xMax] + $halo && [$box xMax] > [$keep xMin] - $halo &&
+        [$box yMin] < [$keep yMax] + $halo && [$box yMax] > [$keep yMin] - $halo} {
+      incr intruders
+    }
+  }
+}
+if {$intruders} {
+  fail "$intruders cells inside the $macro_halo um keep-out of the memories"
+} else {
+  pass "memory keep-outs of $macro_halo um are clear"
+}
+
+# M6 bands: blockages through the whole width, at most 18 um each, a third of the height, nothing of the lane in them
+set m6 [[ord::get_db_tech] findLayer M6]
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $m6} continue
+  lappend bands [list [um [$box yMin]] [um [$box yMax]] [um [$box xMin]] [um [$box xMax]]]
+}
+set bands [lsort -real -index 0 $bands]
+set reserved 0.0
+foreach band $bands {
+  lassign $band y1 y2 x1 x2
+  set reserved [expr {$reserved + $y2 - $y1}]
+  if {$y2 - $y1 > 18.0 + $epsilon} {
+    fail [format "M6 band at %.2f um is %.2f um tall" $y1 [expr {$y2 - $y1}]]
+  }
+  if {$x1 > $epsilon || $x2 < $width - $epsilon} {
+    fail [format "M6 band at %.2f um does not cross the whole lane" $y1]
+  }
+}
+if {[llength $bands] == 0 || $reserved < $height / 3.0 - 0.5} {
+  fail [format "M6 bands reserve %.1f um of %.1f um, less than a third" $reserved $height]
+} else {
+  pass [format "%d M6 bands reserve %.1f um of %.1f um (%.1f%%)" [llength $bands] $reserved $height [expr {100 * $reserved / $height}]]
+}
+set straps {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      set shape [list $net $layer [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+      if {$layer eq "M6"} {
+        foreach band $bands {
+          if {[lindex $shape 5] > [lindex $band 0] + $epsilon && [lindex $shape 3] < [lindex $band 1] - $epsilon} {
+            fail [format "an M6 supply shape of %s at %.2f um lies in a reserved band" $net [lindex $shape 3]]
+          }
+        }
+        if {[lindex $shape 4] - [lindex $shape 2] > $width / 2} {
+          lappend straps $shape
+        }
+      }
+      if {$layer eq "M7" || $layer eq "M8" || $layer eq "M9"} {
+        fail "supply $net is drawn on $layer"
+      }
+    }
+  }
+}
+for {set k 0} {$k + 1 < [llength $bands]} {incr k} {
+  set low [lindex $bands $k 1]
+  set high [lindex $bands [expr {$k + 1}] 0]
+  foreach net {VDD VSS} {
+    set found 0
+    foreach strap $straps {
+      if {[lindex $strap 0] eq $net && [lindex $strap 3] >= $low && [lindex $strap 5] <= $high} { set found 1 }
+    }
+    if {!$found} {
+      fail [format "no M6 %s strap between the bands at %.2f and %.2f um" $net $low $high]
+    }
+  }
+}
+foreach band $bands {
+  foreach net {VDD VSS} {
+    set bridges 0
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [um [$box yMin]] <= [lindex $band 0] && [um [$box yMax]] >= [lindex $band 1]} {
+          incr bridges
+        }
+      }
+    }
+    if {$bridges < 2} {
+      fail [format "the M6 band at %.2f um is bridged by %d M5 straps of %s" [lindex $band 0] $bridges $net]
+    }
+  }
+}
+pass "M6 straps lie between the bands and M5 straps bridge each band"
+
+# supply pins on M6 only
+foreach net {VDD VSS} {
+  set bterm [$block findBTerm $net]
+  set layers {}
+  if {$bterm ne "NULL"} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  if {[lsort -unique $layers] ne $supply_pin_layer} {
+    fail "supply pins of $net are on {[lsort -unique $layers]}, not on $supply_pin_layer"
+  }
+}
+
+# pin sides and layers
+set north {clk_tx rst_n host_sym* reg_* rpt_* edge_* scan_en test_mode scan_in* scan_out*}
+set misplaced 0
+foreach pattern $north {
+  foreach name [port_names $pattern] {
+    lassign [port_box $name] layer x1 y1 x2 y2
+    if {abs($y2 - $height) > $epsilon || $layer ni [list $pin_layer_horizontal $pin_layer_vertical]} {
+      fail "$name is not on the north edge on M4 or M5 ($layer at $x1 $y1)"
+      incr misplaced
+    }
+  }
+}
+lassign [port_box clk_tx] layer x1 y1 x2 y2
+if {abs(($x1 + $x2) / 2 - $width / 2) > 1.0} {
+  fail [format "clk_tx at %.2f um is not at the centre of the north edge" $x1]
+}
+set previous -1.0
+for {set bit 0} {$bit < [llength [port_names {dac_code*}]]} {incr bit} {
+  lassign [port_box "dac_code\[$bit\]"] layer x1 y1 x2 y2
+  if {$y1 > $epsilon || $layer ni [list $pin_layer_horizontal $pin_layer_vertical]} {
+    fail "dac_code\[$bit\] is not on the south edge on M4 or M5"
+    incr misplaced
+  }
+  if {$x1 <= $previous} {
+    fail "dac_code\[$bit\] breaks the code order along the south edge"
+    incr misplaced
+  }
+  set previous $x1
+}
+set slice_top [expr {$height - $north_band}]
+set slice_pitch [expr {($slice_top - $south_band) / $slice_count}]
+foreach side {west east} edge [list 0.0 $width] {
+  foreach direction {in out} {
+    foreach name [port_names "${side}_sym_${direction}*"] {
+      regexp {\[([0-9]+)\]} $name -> bit
+      set n [expr {$bit / 2}]
+      lassign [port_box $name] layer x1 y1 x2 y2
+      set y [expr {($y1 + $y2) / 2}]
+      if {($side eq "west" && $x1 > $epsilon) || ($side eq "east" && $x2 < $width - $epsilon) || $layer ni [list $pin_layer_horizontal $pin_layer_vertical]} {
+        fail "$name is not on the $side edge on M4 or M5"
+        incr misplaced
+      }
+      if {$n < $slice_count} {
+        set low [expr {$slice_top - ($n + 1) * $slice_pitch}]
+        set high [expr {$slice_top - $n * $slice_pitch}]
+      } elseif {$n == $slice_count} {
+        set low 0.0
+        set high $south_band
+      } else {
+        set low $slice_top
+        set high [expr {$height - $north_band + 2 * $slice_pitch}]
+      }
+      if {$y < $low - $epsilon || $y > $high + $epsilon} {
+        fail [format "%s at %.2f um is not at the height of its slice (%.2f to %.2f um)" $name $y $low $high]
+        incr misplaced
+      }
+    }
+  }
+}
+if {!$misplaced} {
+  pass "pins: host and control north, DAC south in code order, exchange at their slices' heights"
+}
+
+# routing layers
+if {$signal_layers ne "M2-M6" && $signal_layers ne "M1-M6"} {
+  fail "signal layers are $signal_layers, not M1 to M6"
+} else {
+  pass "signals on $signal_layers, supply pins on $supply_pin_layer"
+}
+
+# scan chains: each from its port through scan flops of one clock to its port, together covering every scan flop
+read_sdc $sdc
+set flop_count [llength [scan_flops]]
+set covered 0
+set lengths {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set length 0
+  set clocks {}
+  set ended 0
+  set last ""
+  while {$net ne "NULL" && $length <= $flop_count} {
+    if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "scan_in\[$chain\]"] >= 0} {
+      set ended 1
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$driver getMTerm] getName] eq "QN"} {
+      if {$last eq ""} { set last [$inst getName] }
+      lappend clocks {*}[lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $clock }]
+      set net [[$inst findITerm SI] getNet]
+      incr length
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net "NULL"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+      }
+    } else {
+      break
+    }
+  }
+  foreach pattern $synchronizer_first_stages {
+    if {[string match $pattern $last]} {
+      fail "scan chain $chain ends on the synchronizer stage $last"
+    }
+  }
+  if {!$ended} {
+    fail "scan_out\[$chain\] does not lead back through scan flops to scan_in\[$chain\]"
+  }
+  if {[llength [lsort -unique $clocks]] != 1} {
+    fail "scan chain $chain runs on the clocks {[lsort -unique $clocks]}"
+  }
+  lappend lengths $length
+  incr covered $length
+}
+if {[llength $lengths] != 4 || $scan_chain_count != 4} {
+  fail "the lane has $scan_chain_count scan chains, not four"
+}
+if {$covered != $flop_count} {
+  fail "the chains hold $covered of $flop_count scan flops"
+}
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  fail "scan chains are uneven: $lengths"
+}
+foreach inst [$block getInsts] {
+  if {[string match DFF* [[$inst getMaster] getName]]} {
+    fail "flop [$inst getName] has no scan twin"
+  }
+}
+if {!$failures} {
+  pass "scan: four chains of $lengths flops on one clock"
+  puts "check_floorplan: pass"
+} else {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
