@@ -1,0 +1,32 @@
+module bc_fifo (
+  input         test_mode,
+  input         clk_bc,
+  input         rst_bc_n,
+  input         push,
+  input  [11:0] push_entry,
+  output        ready,
+  output        write_rst_n,
+  input         clk_tx,
+  input         rst_tx_n,
+  input         pop,
+  output        valid,
+  output [11:0] entry
+);
+
+  // the reset inputs are the raw reset ports
+  async_fifo #(.WIDTH(12)) u_core (
+    .test_mode     (test_mode),
+    .wr_clk        (clk_bc),
+    .wr_port_rst_n (rst_bc_n),
+    .wr_valid      (push),
+    .wr_data       (push_entry),
+    .wr_ready      (ready),
+    .wr_rst_out_n  (write_rst_n),
+    .rd_clk        (clk_tx),
+    .rd_port_rst_n (rst_tx_n),
+    .rd_pop        (pop),
+    .rd_valid      (valid),
+    .rd_data       (entry)
+  );
+
+endmodule
