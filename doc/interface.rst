@@ -173,7 +173,9 @@ Data word ``j`` of a write packet (``j`` from 0) writes register address
 if the mask is zero. The data words of a packet with another opcode are
 consumed and discarded. Writes reach the lanes in the order of the words,
 at most one every eight cycles of ``clk_tx``, and a write to several lanes
-reaches all of them in the same cycle.
+reaches all of them in the same cycle. A data word taken at a ``clk_cfg``
+edge reaches the lanes' register bus three or four ``clk_tx`` cycles after
+the first ``clk_tx`` edge that follows it, plus any wait for the spacing.
 
 ``cfg_ready`` is low while the configuration or transmit domain is in reset,
 while either half of the configuration FIFO is blocked by a reset handshake,
@@ -217,7 +219,9 @@ bit 15 down. If it matches, the frame's reports with the valid bit set enter
 the back-channel FIFO in order. If it does not, the whole frame is dropped. A
 report that finds the FIFO full or blocked by a reset handshake is dropped.
 Each report reaches its lane's ``rpt_*`` bus through the FIFO and two register
-stages, one report a cycle over all lanes, in the order of the frames.
+stages, one report a cycle over all lanes, in the order of the frames. The
+first report of a frame reaches its lane three or four ``clk_tx`` cycles after
+the first ``clk_tx`` edge that follows the ``clk_bc`` edge after the CRC word.
 
 Requests that meet
 ------------------
@@ -244,6 +248,8 @@ blocks the FIFO
 back-channel report while the FIFO is blocked      dropped
 or full
 entries in a FIFO when either side is reset        discarded, never delivered
+reports released by the deframer but not yet in    discarded by a transmit or back-channel reset
+the FIFO
 ``TRAIN`` change                                   takes effect between words; a lane never gets a mixed word
 two writes to one register                         applied in order
 reports to different lanes                         delivered in frame order, one a cycle

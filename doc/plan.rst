@@ -312,7 +312,7 @@ rst_tx_n    8 cycles of clk_tx          lanes: codes idle, coefficients to the r
                                         bank valid bits and history fill cleared, reports
                                         and writes in flight discarded; ``TRAIN`` cleared
                                         and the generators back to word 0; both FIFOs
-                                        emptied
+                                        emptied, deframer back to hunting
 rst_bc_n    4 cycles of clk_bc          deframer back to hunting, partial frame dropped,
                                         ``bc_fifo`` emptied; lanes untouched
 rst_cfg_n   4 cycles of clk_cfg         decoder back to a packet start, partial packet
@@ -326,15 +326,22 @@ FIFO resets
 ~~~~~~~~~~~
 
 A reset of either side of a FIFO empties both sides, and no entry that was in
-the FIFO when the reset started is delivered. A half blocks transfers from the
-start of its own reset, or from the cycle in which it sees the other half's
-reset request, and freezes its pointer. It clears its pointer only after the
-other half has acknowledged through a synchronizer that it has stopped, and
-both halves resume only when each sees the other's pointer at zero. A pointer
-therefore never changes while the half that reads it is comparing, whatever
-the delays of the two synchronizers. A half whose partner's clock is stopped
-stays blocked: ``cfg_ready`` stays low, or back-channel reports are dropped,
-instead of old entries being replayed.
+the FIFO when the reset started is delivered. Each half has its own reset
+synchronizer, fed by the two port resets combined, so either port reset
+asserts both halves' resets at once and asynchronously, even while one of the
+clocks is stopped. A half is blocked for as long as its reset is asserted,
+and clears its pointer at its own clock edges during that time. After its
+reset is released, a half stays blocked until it sees, through a synchronizer,
+that its partner's reset has been released too. The partner clears its
+pointer at least two of its own edges before that release, so the pointer
+that a half compares after resuming is never one from before the reset,
+whatever the delays of the two synchronizers. A half whose partner's clock is
+stopped stays blocked: ``cfg_ready`` stays low, or back-channel reports are
+dropped, instead of old entries being replayed.
+
+The deframer is reset with the back-channel FIFO's write half, so a transmit
+reset also drops its partial frame and the released reports that have not yet
+entered the FIFO. Those reports name words sent before the reset.
 
 Modes
 ~~~~~
