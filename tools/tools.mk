@@ -22,7 +22,7 @@ define layout_stage
 	@THREADS=$(THREADS) FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_INPUT=$(3) FLOW_OUTPUT=$(basename $@) \
 	  FLOW_REPORTS=$(@D)/reports $(FLOW_EXTRA) $(LAYPNR) -exit flow/common/run.tcl > $(@D)/logs/$(2).log 2>&1 \
 	  || { grep -E "ERROR|Error" $(@D)/logs/$(2).log | tail -20; tail -5 $(@D)/logs/$(2).log; exit 1; }
-	@grep -E "^(floorplan|global_place|place|cts|eco|scan|check)[a-z_]*:" $(@D)/logs/$(2).log || true
+	@grep -E "^(floorplan|global_place|place|cts|grt|route|eco|final|scan|check)[a-z_]*:" $(@D)/logs/$(2).log || true
 endef
 
 # A script that reads a stage's database: $(call layout_script,LEVEL,SCRIPT,INPUT,LOG)
@@ -30,7 +30,7 @@ define layout_script
 	@mkdir -p $(dir $(4))
 	@THREADS=$(THREADS) FLOW_LEVEL=$(1) FLOW_INPUT=$(3) FLOW_REPORTS=$(dir $(4)) $(FLOW_EXTRA) \
 	  $(LAYPNR) -exit $(2) > $(4) 2>&1 || { grep -E "ERROR|Error|FAIL" $(4) | tail -30; exit 1; }
-	@grep -E "^(check|abstract|pass|FAIL)" $(4) || true
+	@grep -E "^(check|abstract|outputs|pass|FAIL)" $(4) || true
 endef
 
 # Equivalence of a level's placed netlist with its RTL; scan outputs are taken off both sides and scan_en held at 0.
