@@ -31,10 +31,60 @@ define content_stamp
 	  if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; fi
 endef
 
-.PHONY: all lane txffe lane-synth txffe-synth lane-place txffe-place lane-cts lane-eco txffe-cts txffe-eco lane-abstract \
-        lane-early-def lane-equivalence ci-flow check-floorplan txffe-checks clean
+CORNERS := slow typical fast
+KLAYOUT ?= klayout
+LAYER_MAP := $(PLATFORM)/KLayout/asap7.lyt
+LAYER_PROPERTIES := $(PLATFORM)/KLayout/asap7.lyp
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-all: lane-place txffe-place
+# Stages after placement: $(call routed_stages,LEVEL,FOLDER,INPUTS). Each reads the database of the
+# stage before; every stage from the tree on times the ports from the mean clock arrival.
+define routed_stages
+$(STAMPS)/$(1).cts: $(2)/3_place.def $(COMMON_FLOW) flow/$(1)/setup.tcl flow/$(1)/cts.tcl $(3)
+	$$(content_stamp)
+$(2)/4_cts.odb: $(STAMPS)/$(1).cts
+	$$(call layout_stage,$(1),cts,$(2)/3_place.odb)
+
+$(STAMPS)/$(1).grt: $(2)/4_cts.def $(COMMON_FLOW) flow/$(1)/setup.tcl flow/common/grt.tcl $(3)
+	$$(content_stamp)
+$(2)/5_1_grt.odb: private FLOW_EXTRA = FLOW_CLOCK_TREE_BUILT=1
+$(2)/5_1_grt.odb: $(STAMPS)/$(1).grt
+	$$(call layout_stage,$(1),grt,$(2)/4_cts.odb)
+
+$(STAMPS)/$(1).route: $(2)/5_1_grt.def $(COMMON_FLOW) flow/$(1)/setup.tcl flow/common/route.tcl $(3)
+	$$(content_stamp)
+$(2)/5_2_route.odb: private FLOW_EXTRA = FLOW_CLOCK_TREE_BUILT=1
+$(2)/5_2_route.odb: $(STAMPS)/$(1).route
+	$$(call layout_stage,$(1),route,$(2)/5_1_grt.odb)
+
+$(STAMPS)/$(1).eco: $(2)/5_2_route.def $(COMMON_FLOW) flow/$(1)/setup.tcl flow/common/eco.tcl $(3)
+	$$(content_stamp)
+$(2)/5_3_eco.odb: private FLOW_EXTRA = FLOW_CLOCK_TREE_BUILT=1
+$(2)/5_3_eco.odb: $(STAMPS)/$(1).eco
+	$$(call layout_stage,$(1),eco,$(2)/5_2_route.odb)
+
+$(STAMPS)/$(1).final: $(2)/5_3_eco.def $(COMMON_FLOW) flow/$(1)/setup.tcl flow/common/final.tcl $(3)
+	$$(content_stamp)
+$(2)/6_final.odb: private FLOW_EXTRA = FLOW_CLOCK_TREE_BUILT=1
+$(2)/6_final.odb: $(STAMPS)/$(1).final
+	$$(call layout_stage,$(1),final,$(2)/5_3_eco.odb)
+endef
+
+# GDS from a DEF: $(call stream,DEF,GDS,MACRO_LEFS,MACRO_GDS,EMPTY_CELLS,PINS_DRAWN)
+define stream
+	@echo "stream: $(1) -> $(2)"
+	@$(KLAYOUT) -zz -r scripts/stream_gds.py -rd source=$(1) -rd out=$(2) -rd tech=$(LAYER_MAP) \
+	  -rd lefs="$(CELL_LEFS) $(3)" -rd gds="$(CELL_GDS) $(4)" -rd empty="$(5)" -rd pins_drawn=$(6) \
+	  > $(basename $(2)).stream.log 2>&1 || { tail -20 $(basename $(2)).stream.log; exit 1; }
+	@tail -3 $(basename $(2)).stream.log
+endef
+
+.PHONY: all lane txffe lane-synth txffe-synth lane-place txffe-place lane-cts lane-grt lane-route lane-eco lane-final \
+        txffe-cts txffe-grt txffe-route txffe-eco txffe-final lane-gds txffe-gds lane-abstract txffe-abstract lane-bands \
+        handoff pictures lane-early-def txffe-early-def lane-equivalence ci ci-flow check-floorplan txffe-checks clean
+
+all: handoff pictures
 
 # lane: synthesis
 $(STAMPS)/lane.synth: designs/lane.json $(LANE_RTL) tools/synth.tcl $(LANE_SDC)
@@ -68,26 +118,39 @@ $(STAMPS)/lane.place: $(LANE)/2_2_pdn.def $(COMMON_FLOW) flow/lane/setup.tcl flo
 $(LANE)/3_place.odb: $(STAMPS)/lane.place
 	$(call layout_stage,lane,place,$(LANE)/2_2_pdn.odb)
 
-$(STAMPS)/lane.cts: $(LANE)/3_place.def $(COMMON_FLOW) flow/lane/setup.tcl flow/lane/cts.tcl $(LANE_SDC)
-	$(content_stamp)
-$(LANE)/4_cts.odb: $(STAMPS)/lane.cts
-	$(call layout_stage,lane,cts,$(LANE)/3_place.odb)
-
-$(STAMPS)/lane.eco: $(LANE)/4_cts.def $(COMMON_FLOW) flow/lane/setup.tcl flow/lane/eco.tcl $(LANE_SDC)
-	$(content_stamp)
-$(LANE)/5_eco.odb: FLOW_EXTRA = FLOW_CLOCK_TREE_BUILT=1
-$(LANE)/5_eco.odb: $(STAMPS)/lane.eco
-	$(call layout_stage,lane,eco,$(LANE)/4_cts.odb)
-
+# lane: clock tree, global and detailed routing, ECO and final checks, each from the stage before
+$(eval $(call routed_stages,lane,$(LANE),$(LANE_SDC)))
 $(LANE)/%.def: $(LANE)/%.odb ;
 
-# lane: views for the top, from the placed lane at the slow corner
-$(STAMPS)/lane.abstract: $(LANE)/3_place.def $(COMMON_FLOW) flow/lane/setup.tcl flow/lane/abstract.tcl $(LANE_SDC)
+# lane: parasitics, netlist and constraints of the routed lane
+$(STAMPS)/lane.outputs: $(LANE)/6_final.def flow/common/outputs.tcl $(COMMON_FLOW) flow/lane/setup.tcl $(LANE_SDC)
 	$(content_stamp)
-$(LANE)/txffe_lane_slow.lib: FLOW_EXTRA = FLOW_OUTPUT=$(LANE)/txffe_lane
-$(LANE)/txffe_lane_slow.lib: $(STAMPS)/lane.abstract
-	$(call layout_script,lane,flow/lane/abstract.tcl,$(LANE)/3_place.odb,$(LANE)/logs/abstract.log)
-$(LANE)/txffe_lane.lef: $(LANE)/txffe_lane_slow.lib ;
+$(LANE)/outputs/txffe_lane.v: private FLOW_EXTRA = FLOW_OUTPUT=$(LANE)/outputs
+$(LANE)/outputs/txffe_lane.v: $(STAMPS)/lane.outputs
+	$(call layout_script,lane,flow/common/outputs.tcl,$(LANE)/6_final.odb,$(LANE)/logs/outputs.log)
+
+# Views of a level, one corner a session: $(call views,LEVEL,FOLDER,TOP). The router's own timing
+# model adds a second, far later arc to every output, so OpenROAD writes the views from the routed DEF.
+OPENROAD ?= openroad
+define views
+$(STAMPS)/$(1).abstract: $(2)/outputs/$(3).v flow/common/abstract.tcl flow/common/platform.tcl flow/$(1)/setup.tcl $(4)
+	$$(content_stamp)
+$(2)/$(3)_%.lib: $(STAMPS)/$(1).abstract
+	@FLOW_LEVEL=$(1) FLOW_CORNERS=$$* FLOW_INPUT=$(2)/6_final.def FLOW_OUTPUT=$(2)/$(3) FLOW_SPEF=$(2)/outputs/$(3).$$*.spef \
+	  $$(OPENROAD) -exit flow/common/abstract.tcl > $(2)/logs/abstract_$$*.log 2>&1 || { tail -20 $(2)/logs/abstract_$$*.log; exit 1; }
+	@grep -E "^abstract" $(2)/logs/abstract_$$*.log
+$(2)/$(3).lef: $(2)/$(3)_slow.lib ;
+endef
+$(eval $(call views,lane,$(LANE),txffe_lane,$(LANE_SDC)))
+LANE_VIEWS := $(foreach corner,$(CORNERS),$(LANE)/txffe_lane_$(corner).lib) $(LANE)/txffe_lane.lef
+
+# lane: layout, with the memories' cells left empty, since the platform has no layout of them
+$(LANE)/6_final.gds: $(LANE)/6_final.def scripts/stream_gds.py
+	$(call stream,$(LANE)/6_final.def,$@,$(MEMORY_LEFS),,fake.*,1)
+
+# lane: nothing of the lane in the reserved M6 bands
+lane-bands: $(LANE)/6_final.gds scripts/check_bands.py
+	$(KLAYOUT) -zz -r scripts/check_bands.py -rd gds=$(LANE)/6_final.gds -rd floorplan=$(LANE)/2_1_floorplan.def -rd layer=M6
 
 # top
 $(STAMPS)/txffe.synth: design.json $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(LANE)/txffe_lane_slow.lib
@@ -120,52 +183,95 @@ $(STAMPS)/txffe.place: $(TOP)/2_2_pdn.def $(COMMON_FLOW) flow/txffe/setup.tcl fl
 $(TOP)/3_place.odb: $(STAMPS)/txffe.place
 	$(call layout_stage,txffe,place,$(TOP)/2_2_pdn.odb)
 
-$(STAMPS)/txffe.cts: $(TOP)/3_place.def $(COMMON_FLOW) flow/txffe/setup.tcl flow/txffe/cts.tcl $(TOP_SDC)
-	$(content_stamp)
-$(TOP)/4_cts.odb: $(STAMPS)/txffe.cts
-	$(call layout_stage,txffe,cts,$(TOP)/3_place.odb)
+$(eval $(call routed_stages,txffe,$(TOP),$(TOP_SDC) $(LANE_VIEWS)))
 
-$(STAMPS)/txffe.eco: $(TOP)/4_cts.def $(COMMON_FLOW) flow/txffe/setup.tcl flow/txffe/eco.tcl $(TOP_SDC)
+$(STAMPS)/txffe.outputs: $(TOP)/6_final.def flow/common/outputs.tcl $(COMMON_FLOW) flow/txffe/setup.tcl $(TOP_SDC) $(LANE_VIEWS)
 	$(content_stamp)
-$(TOP)/5_eco.odb: FLOW_EXTRA = FLOW_CLOCK_TREE_BUILT=1
-$(TOP)/5_eco.odb: $(STAMPS)/txffe.eco
-	$(call layout_stage,txffe,eco,$(TOP)/4_cts.odb)
+$(TOP)/outputs/txffe.v: private FLOW_EXTRA = FLOW_OUTPUT=$(TOP)/outputs
+$(TOP)/outputs/txffe.v: $(STAMPS)/txffe.outputs
+	$(call layout_script,txffe,flow/common/outputs.tcl,$(TOP)/6_final.odb,$(TOP)/logs/outputs.log)
+
+# top: views for the level above
+$(eval $(call views,txffe,$(TOP),txffe,$(TOP_SDC) $(LANE_VIEWS)))
+TOP_VIEWS := $(foreach corner,$(CORNERS),$(TOP)/txffe_$(corner).lib) $(TOP)/txffe.lef
+
+# top: layout merged with the lane's
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(LANE)/txffe_lane.gds $(LANE)/txffe_lane.lef scripts/stream_gds.py
+	$(call stream,$(TOP)/6_final.def,$@,$(LANE)/txffe_lane.lef,$(LANE)/txffe_lane.gds,fake.*,0)
 
 $(TOP)/%.def: $(TOP)/%.odb ;
 
 # targets
 lane-synth: $(LANE)/synth.v
 txffe-synth: $(TOP)/synth.v
-lane-place: $(LANE)/3_place.odb
-txffe-place: $(TOP)/3_place.odb
+lane-place: $(LANE)/3_place.odb $(LANE)/placed.def
+txffe-place: $(TOP)/3_place.odb $(TOP)/placed.def
 lane-cts: $(LANE)/4_cts.odb
-lane-eco: $(LANE)/5_eco.odb
+lane-grt: $(LANE)/5_1_grt.odb
+lane-route: $(LANE)/5_2_route.odb
+lane-eco: $(LANE)/5_3_eco.odb
+lane-final: $(LANE)/6_final.odb
+lane-gds: $(LANE)/6_final.gds
 txffe-cts: $(TOP)/4_cts.odb
-txffe-eco: $(TOP)/5_eco.odb
-lane-abstract: $(LANE)/txffe_lane_slow.lib $(LANE)/txffe_lane.lef
-lane: lane-place
-txffe: txffe-place
+txffe-grt: $(TOP)/5_1_grt.odb
+txffe-route: $(TOP)/5_2_route.odb
+txffe-eco: $(TOP)/5_3_eco.odb
+txffe-final: $(TOP)/6_final.odb
+txffe-gds: $(TOP)/6_final.gds
+lane-abstract: $(LANE_VIEWS)
+txffe-abstract: $(TOP_VIEWS)
+lane: lane-gds lane-abstract $(LANE)/txffe_lane.gds
+txffe: txffe-gds
 
-# the placed lane for signoff's early checks
+# hand-off views of both levels
+HANDOFF := build/handoff
+handoff: $(LANE)/6_final.gds $(LANE_VIEWS) $(LANE)/outputs/txffe_lane.v $(TOP)/6_final.gds $(TOP_VIEWS) $(TOP)/outputs/txffe.v
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/lane $(HANDOFF)/txffe
+	cp $(LANE)/6_final.gds $(HANDOFF)/lane/txffe_lane.gds
+	cp $(LANE_VIEWS) $(HANDOFF)/lane/
+	cp $(LANE)/outputs/txffe_lane.* $(HANDOFF)/lane/
+	cp $(TOP)/6_final.gds $(HANDOFF)/txffe/txffe.gds
+	cp $(TOP_VIEWS) $(HANDOFF)/txffe/
+	cp $(TOP)/outputs/txffe.* $(HANDOFF)/txffe/
+	@ls $(HANDOFF)/lane $(HANDOFF)/txffe
+
+# pictures of both layouts
+pictures: build/lane.png build/txffe.png
+build/lane.png: $(LANE)/6_final.gds scripts/render_layout.py
+	$(KLAYOUT) -zz -r scripts/render_layout.py -rd gds=$< -rd lyp=$(LAYER_PROPERTIES) -rd out=$@
+build/txffe.png: $(TOP)/6_final.gds scripts/render_layout.py
+	$(KLAYOUT) -zz -r scripts/render_layout.py -rd gds=$< -rd lyp=$(LAYER_PROPERTIES) -rd out=$@
+
+# the placed levels for signoff's early checks
 lane-early-def: $(LANE)/placed.def
 $(LANE)/placed.def: $(LANE)/3_place.def
+	cp $< $@
+txffe-early-def: $(TOP)/placed.def
+$(TOP)/placed.def: $(TOP)/3_place.def
+	cp $< $@
+
+# the lane's layout under the name that the top's sign-off gives it
+$(LANE)/txffe_lane.gds: $(LANE)/6_final.gds
 	cp $< $@
 
 # constraints, macros and supplies of a placed level, one mode a session
 $(LANE)/checks.%.log: $(LANE)/3_place.def flow/common/checks.tcl $(COMMON_FLOW) flow/lane/setup.tcl constraints/lane_%.sdc constraints/lane_common.sdc
 	$(call layout_script,lane,flow/common/checks.tcl,$(LANE)/3_place.odb,$@.run)
 	@mv $@.run $@
-$(LANE)/checks.%.log: FLOW_EXTRA = FLOW_SDC=constraints/lane_$*.sdc
+$(LANE)/checks.%.log: private FLOW_EXTRA = FLOW_SDC=constraints/lane_$*.sdc
 
 $(TOP)/checks.%.log: $(TOP)/3_place.def flow/common/checks.tcl $(COMMON_FLOW) flow/txffe/setup.tcl constraints/txffe_%.sdc constraints/txffe_common.sdc
 	$(call layout_script,txffe,flow/common/checks.tcl,$(TOP)/3_place.odb,$@.run)
 	@mv $@.run $@
-$(TOP)/checks.%.log: FLOW_EXTRA = FLOW_SDC=constraints/txffe_$*.sdc
+$(TOP)/checks.%.log: private FLOW_EXTRA = FLOW_SDC=constraints/txffe_$*.sdc
 
 txffe-checks: $(TOP)/checks.func.log $(TOP)/checks.shift.log
 
 check-floorplan: $(LANE)/3_place.def
 	$(call layout_script,lane,scripts/check_floorplan.tcl,$(LANE)/3_place.odb,$(LANE)/logs/check_floorplan.log)
+
+ci:
+	bash scripts/ci.sh
 
 # CI: the lane through global placement, held to its constraints, macros, supplies and floorplan
 ci-flow: $(LANE)/checks.func.log $(LANE)/checks.shift.log check-floorplan
@@ -189,4 +295,4 @@ lane-equivalence: $(LANE)/3_place.odb
 	$(equivalence)
 
 clean:
-	rm -rf build/lane build/txffe build/stamps
+	rm -rf build/lane build/txffe build/stamps build/handoff build/lane.png build/txffe.png

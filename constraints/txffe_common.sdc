@@ -29,7 +29,11 @@ set_max_delay $period_tx -ignore_clock_latency -from [get_clocks clk_tx] -to [ge
 set_false_path -hold -from [get_clocks clk_tx] -to [get_clocks clk_bc]
 
 # input drivers
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The top's timing views are written with view_without_drivers set, because the model would count
+# the driver of the clock port into every arc.
+if {![info exists ::view_without_drivers]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # output loads
 set_load 4 [get_ports {dac_code_*}]

@@ -71,11 +71,14 @@ if {[llength $outline] != 2} {
   }
 }
 
-# memories in the north band, flush with the north edge, pins facing the logic
+# Memories in the north band, flush with the north edge of the rows (one row short of the outline),
+# pins facing the logic. The placer rounds a macro's origin to the M4 pitch.
+set rows_top [um [[$block getCoreArea] yMax]]
 foreach macro [block_macros] {
   set name [$macro getName]
   set box [$macro getBBox]
-  if {[um [$box yMin]] < $height - $north_band - $epsilon || abs([um [$box yMax]] - $height) > 0.1} {
+  if {[um [$box yMin]] < $height - $north_band - $epsilon || [um [$box yMax]] > $rows_top + $epsilon
+      || $rows_top - [um [$box yMax]] > 0.1 || $height - $rows_top > 0.3} {
     fail "memory $name is not flush with the north edge inside the north band"
   }
   set pin_x {}

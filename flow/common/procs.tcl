@@ -255,3 +255,342 @@ proc report_stage {name} {
   check_setup -verbose > $file.checks.rpt
   puts [format "%s: setup worst slack %.1f ps, tns %.1f ps" $name [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 }
+
+# worst slack and total negative slack by corner, in ps
+proc corner_slacks {} {
+  set found {}
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+      dict set found $corner $side [list [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+    }
+  }
+  return $found
+}
+
+# Wire parasitics from the placement, the global routes or the routed metal. Port budgets count
+# from the mean clock arrival, which needs the wires, so the constraints are read again after them.
+proc load_parasitics {source} {
+  switch $source {
+    placement {
+      estimate_parasitics -placement
+    }
+    global_routing {
+      estimate_parasitics -global_routing
+    }
+    extraction {
+      extract_parasitics -ext_model_file $::extraction_rules
+      set spef [file join $::reports parasitics.spef]
+      write_spef $spef
+      read_spef $spef
+    }
+  }
+  if {[info exists ::clock_tree_built]} {
+    read_sdc $::sdc
+  }
+}
+
+# Registers at the level's ports: those captured from an input port and those launching to an
+# output port, through any logic but no other register. Clock, scan enable and test ports are skipped.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set skipped [concat [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }] $::scan_enable test_mode]
+  set found {}
+  foreach {direction sides} {INPUT {output input} OUTPUT {input output}} {
+    lassign $sides from to
+    set queue {}
+    set seen {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] ne $direction || [$bterm getName] in $skipped} continue
+      if {[$bterm getNet] ne "NULL"} {
+        lappend queue [$bterm getNet]
+      }
+    }
+    while {[llength $queue]} {
+      set net [lindex $queue end]
+      set queue [lreplace $queue end end]
+      if {[dict exists $seen [$net getId]] || [$net getSigType] ne "SIGNAL"} continue
+      dict set seen [$net getId] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        if {[$master isBlock]} continue
+        if {[$master isSequential] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+          if {[regexp {^(DFF|SDF)} [$master getName]] && ($direction eq "OUTPUT" || [[$iterm getMTerm] getName] eq "D")} {
+            dict set found [string map {\\ ""} [$inst getName]] 1
+          }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {$direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]} {
+            if {[$other getNet] ne "NULL"} {
+              lappend queue [$other getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Clock arrival at the registers, midway between early and late, by corner: the mean of all, the
+# spread of all, and the farthest port register from the mean.
+proc report_clock_arrivals {clock file} {
+  set ports {}
+  foreach name [port_registers] {
+    dict set ports "$name/CLK" 1
+  }
+  set channel [open $file w]
+  set sinks [::clock_arrival::sinks $clock]
+  set summary {}
+  dict for {corner pins} $sinks {
+    set times [dict values $pins]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set worst 0.0
+    set worst_pin ""
+    set port_times {}
+    dict for {pin time} $pins {
+      set name [get_full_name $pin]
+      if {![dict exists $ports $name]} continue
+      lappend port_times $time
+      if {abs($time - $mean) > $worst} {
+        set worst [expr {abs($time - $mean)}]
+        set worst_pin $name
+      }
+    }
+    set line [format "%s: %d registers, mean %.1f ps, spread %.1f to %.1f ps; %d port registers, farthest %.1f ps off (%s)" \
+      $corner [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+      [llength $port_times] $worst $worst_pin]
+    puts $channel $line
+    lappend summary [format "%s %.1f" $corner $worst]
+  }
+  close $channel
+  return $summary
+}
+
+# the slowest clock edge at a register clock pin over all corners, in ps
+proc worst_clock_slew {} {
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [all_registers -clock_pins] {
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
+# The macros' clock pins come off their net, so that the tree builder makes no tree of its own for
+# them; each is hung on the register tree after it is built.
+proc detach_macro_clocks {} {
+  set detached {}
+  foreach macro [block_macros] {
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+      if {![get_property [get_pins [string map {\\ ""} "[$macro getName]/[[$iterm getMTerm] getName]"]] is_clock]} continue
+      lappend detached $iterm
+      $iterm disconnect
+    }
+  }
+  return $detached
+}
+
+# whether a clock net is reached from the clock port through buffers and inverters alone
+proc ungated_clock_net {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The memories' clock pins are heavy (25 fF each), so each memory gets a buffer of its own, fed from
+# the net above the ungated leaf buffer nearest to it: the buffer stands in for a leaf, and the
+# memory is clocked with the registers.
+proc hang_on_tree {iterms buffer_master} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr sinks
+      }
+    }
+    if {$driver ne "" && $sinks > 0 && [string match BUF* [[$driver getMaster] getName]] && [ungated_clock_net $net]} {
+      lappend leaves [list [[$driver findITerm A] getNet] {*}[inst_centre $driver]]
+    }
+  }
+  set by_macro {}
+  foreach iterm $iterms {
+    dict lappend by_macro [$iterm getInst] $iterm
+  }
+  set master [[ord::get_db] findMaster $buffer_master]
+  dict for {macro pins} $by_macro {
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    set best ""
+    set best_distance 1e30
+    foreach leaf $leaves {
+      lassign $leaf net leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+      $pin connect $net
+    }
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s clocked by %s from %s, %.1f um from the leaf" [$macro getName] $name [$best getName] [um $best_distance]]
+  }
+}
+
+# clock skew, arrivals at the port registers and clock slews after the tree
+proc report_clocks {name} {
+  report_clock_skew > $::reports/$name.skew.rpt
+  set offsets [report_clock_arrivals clk_tx $::reports/$name.arrivals.rpt]
+  lassign [worst_clock_slew] slew pin
+  puts [format "%s: port registers off the mean arrival by at most %s ps; clock slew at most %.1f ps (%s)" \
+    $name [join [lmap item $offsets { join $item " " }] ", "] $slew $pin]
+}
+
+# worst setup and hold slack at each corner
+proc report_corners {name} {
+  set ::last_slacks [corner_slacks]
+  dict for {corner sides} $::last_slacks {
+    lassign [dict get $sides max] setup setup_tns
+    lassign [dict get $sides min] hold hold_tns
+    puts [format "%s: %s setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $name $corner $setup $setup_tns $hold $hold_tns]
+  }
+}
+
+# whether any corner has less setup or hold slack than asked, by the last report (ps)
+proc timing_missed {setup_floor hold_floor} {
+  dict for {corner sides} $::last_slacks {
+    if {[lindex [dict get $sides max] 0] < $setup_floor || [lindex [dict get $sides min] 0] < $hold_floor} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# instances by name with their master and place, to find what a repair changed
+proc placement_snapshot {} {
+  set snapshot {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+  }
+  return $snapshot
+}
+
+# The wires of every signal net on a cell that is new, resized or moved since the snapshot go, so
+# that the router connects them again.
+proc unroute_changed {snapshot} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getId] $net
+      }
+    }
+  }
+  dict for {id net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [dict size $nets]
+}
+
+# Pins on the north and south edges keep clear of the M5 strap pairs, whose via stacks onto the
+# edge rails reach past the straps.
+proc strap_exclusions {edge width} {
+  lassign $::m5_straps offset pitch strap spacing
+  set exclusions {}
+  for {set x $offset} {$x < $width} {set x [expr {$x + $pitch}]} {
+    set low [expr {max(0.0, $x - $::strap_clearance)}]
+    set high [expr {min($width, $x + 2 * $strap + $spacing + $::strap_clearance)}]
+    lappend exclusions -exclude [format "%s:%.3f-%.3f" $edge $low $high]
+  }
+  return $exclusions
+}
+
+# Every port that switches meets a buffer first. buffer_ports leaves out the inputs under case
+# analysis, and test_mode switches in shift, so any input still feeding logic gets its own buffer.
+proc buffer_all_ports {buffer_cell} {
+  buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+  set clocks [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+  set added 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clocks || $net eq "NULL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} continue
+    set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+    insert_buffer -buffer_cell $buffer_cell -net [$net getName] -buffer_name port_buffer_$name -net_name port_net_$name
+    incr added
+  }
+  # timing repair removes buffers that it did not place itself unless they are held
+  if {$added} {
+    set_dont_touch [get_cells port_buffer_*]
+  }
+  puts "place: $added more ports buffered"
+}
+
+# the first buffer behind a clock port moves onto the vertical centre line of the die
+proc centre_root {port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set loads [lmap iterm [$net getITerms] { $iterm getInst }]
+  if {[llength $loads] != 1} {
+    error "$port drives [llength $loads] cells, not one root buffer"
+  }
+  set root [lindex $loads 0]
+  lassign [$root getLocation] x y
+  set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax] - [[$root getMaster] getWidth]) / 2}]
+  $root setLocation $centre $y
+  puts [format "cts: root %s from x %.2f to %.2f um" [$root getName] [um $x] [um $centre]]
+}

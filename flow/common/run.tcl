@@ -16,6 +16,7 @@ if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
   read_verilog $::env(FLOW_INPUT)
   link_design $top
 }
+set_dont_use $dont_use_cells
 
 # port budgets count from the mean arrival at the registers once the tree is built
 if {[info exists ::env(FLOW_CLOCK_TREE_BUILT)]} {
@@ -23,12 +24,18 @@ if {[info exists ::env(FLOW_CLOCK_TREE_BUILT)]} {
 }
 read_sdc $sdc
 source $platform/setRC.tcl
+# clock wires on M5, whose resistance the platform's default overstates
+set_wire_rc -clock -layer M5
 # the netlist has no tracks until the floorplan makes them
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
-source flow/$level/$stage.tcl
+if {[file exists flow/$level/$stage.tcl]} {
+  source flow/$level/$stage.tcl
+} else {
+  source flow/common/$stage.tcl
+}
 
 write_db $output.odb
 write_def $output.def

@@ -8,19 +8,27 @@ if {[llength $outline] == 2} {
   set height [snap [expr {$area / $width}] $row_height]
 }
 puts [format "floorplan: outline %.3f x %.3f um, synthesized area %.1f um2" $width $height [netlist_area]]
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
+# The rows stop one row short of the north and south edges, so that the rails' via stacks stay
+# inside the outline and the view's obstructions end at the edge, where the top meets the pins.
+set core_top [expr {$height - $core_inset}]
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 $core_inset $width $core_top] -site $site
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# memories in the north corners, pins facing the register block between them
+# Memories in the north corners, pins facing the register block between them. The placer puts a
+# macro's origin on the M4 pitch, rounding up, so the origin is rounded down here to stay in the core.
+proc macro_row {top master} {
+  set pitch [um [[[ord::get_db_tech] findLayer M4] getPitch]]
+  expr {floor(($top - [um [$master getHeight]]) / $pitch + 1e-9) * $pitch}
+}
 set history [find_macro fakeregfile_128x64]
 set bank [find_macro fakeram_32x46]
 set history_master [$history getMaster]
 set bank_master [$bank getMaster]
 place_macro -macro_name [$history getName] -orientation R0 \
-  -location [list [expr {$width - [um [$history_master getWidth]]}] [expr {$height - [um [$history_master getHeight]]}]]
+  -location [list [expr {$width - [um [$history_master getWidth]]}] [macro_row $core_top $history_master]]
 place_macro -macro_name [$bank getName] -orientation MY \
-  -location [list 0 [expr {$height - [um [$bank_master getHeight]]}]]
+  -location [list 0 [macro_row $core_top $bank_master]]
 foreach macro [list $history $bank] {
   $macro setPlacementStatus FIRM
 }
@@ -69,7 +77,7 @@ set north_left [expr {[um [$bank_master getWidth]] + $macro_halo}]
 set north_right [expr {$width - [um [$history_master getWidth]] - $macro_halo}]
 set north_ports [get_ports {rst_n host_sym[*] reg_* rpt_* edge_* scan_en test_mode scan_in[*] scan_out[*]}]
 set_io_pin_constraint -pin_names $north_ports -region top:$north_left-$north_right
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}[strap_exclusions top $width]
 
 # reserved M6 bands
 foreach band [reserved_bands $height $band_period] {

@@ -7,7 +7,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name lane -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+lassign $m5_straps offset pitch strap spacing
+add_pdn_stripe -grid lane -layer M5 -width $strap -spacing $spacing -pitch $pitch -offset $offset
 
 # two pairs a period, each a quarter of the gap off its middle
 set period [band_period [um [[[ord::get_db_block] getDieArea] dy]] $band_period]

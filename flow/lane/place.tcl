@@ -8,6 +8,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   stitch_scan_chain "scan_in\[$chain\]" "scan_out\[$chain\]" $flops
 }
 
+buffer_all_ports $port_buffer
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

@@ -23,6 +23,7 @@ set north_band 40.0
 set south_band 6.0
 set slice_count 50
 set macro_halo 2.0
+set core_inset 0.27
 set pin_corner_margin 1.0
 
 # M6 bands a third of their period (about 16.2 um) tall, each between two pairs of straps
@@ -30,6 +31,22 @@ set band_period 16.2
 
 # placement and scan
 set place_density 0.55
+set port_buffer BUFx2_ASAP7_75t_R
 set scan_chain_count 4
 set scan_enable scan_en
 set synchronizer_first_stages {}
+
+# clock tree and repair, in ps
+set clock_skew 20
+set clock_slew 45
+set setup_margin 10
+set hold_margin 10
+set eco_hold_floor 5
+
+# routing; M1 carries the cells' pins only
+set route_bottom_layer M2
+set route_top_layer M6
+
+# M5 strap pairs (offset, pitch, width, spacing) and the room that edge pins leave them, in um
+set m5_straps {0.3 5.4 0.12 0.072}
+set strap_clearance 0.15

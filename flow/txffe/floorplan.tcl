@@ -59,7 +59,7 @@ foreach lane $lanes {
 set strip_bottom [expr {$south_margin + $lane_height + $lane_halo}]
 set_io_pin_constraint -pin_names [get_ports {clk_bc clk_cfg rst_* bc_* cfg_* scan_en test_mode scan_in[*] scan_out[*]}] \
   -region left:$strip_bottom-$height
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}[strap_exclusions top $width]
 
 # reserved M6 bands through the lanes and the channels
 foreach band [reserved_bands $lane_height $band_period] {

@@ -8,7 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name strip -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid strip -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid strip -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid strip -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+lassign $m5_straps offset pitch strap spacing
+add_pdn_stripe -grid strip -layer M5 -width $strap -spacing $spacing -pitch $pitch -offset $offset
 set period [band_period [um [[[ord::get_db] findMaster $lane_master] getHeight]] $band_period]
 set strap_width 0.288
 set strap_spacing 0.096

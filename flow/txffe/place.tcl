@@ -9,6 +9,7 @@ foreach {clock bit} $scan_chains {
   stitch_scan_chain "scan_in\[$bit\]" "scan_out\[$bit\]" $flops
 }
 
+buffer_all_ports $port_buffer
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

@@ -3,7 +3,7 @@ set asynchronous_inputs {rst_tx_n rst_bc_n rst_cfg_n}
 set sdc constraints/txffe_func.sdc
 set lane_master txffe_lane
 set macro_lefs [list build/lane/txffe_lane.lef]
-set macro_libs [list build/lane/txffe_lane_slow.lib]
+set macro_libs [list build/lane/txffe_lane_CORNER.lib]
 
 # layers
 set signal_layers M2-M7
@@ -25,6 +25,22 @@ set band_period 16.2
 
 # placement and scan
 set place_density 0.55
+set port_buffer BUFx2_ASAP7_75t_R
 set scan_enable scan_en
 set scan_chains {clk_tx 32 clk_bc 33 clk_cfg 34}
 set synchronizer_first_stages {*u_sync_*stage1*}
+
+# clock tree and repair, in ps
+set clock_skew 20
+set clock_slew 45
+set setup_margin 10
+set hold_margin 10
+set eco_hold_floor 5
+
+# routing; M1 carries the cells' pins only
+set route_bottom_layer M2
+set route_top_layer M7
+
+# M5 strap pairs (offset, pitch, width, spacing) and the room that edge pins leave them, in um
+set m5_straps {0.3 5.4 0.12 0.072}
+set strap_clearance 0.15

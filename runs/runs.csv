@@ -1,0 +1,12 @@
+run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
+lane-sram-clock,lane,cts,25.6,0,-114.5,,,,,memories on an ungated leaf without a buffer: leaf slew 159 ps
+lane-edge-pins,lane,route,20.8,0,10.6,0,12,3509,18433,north pins on M5 beside the strap vias
+lane-edge-pins,lane,route,26.9,0,10.2,0,0,3509,18433,pins kept off the strap pairs
+top-views,txffe,grt,-73.0,-480.7,10.2,0,,57094,,exchange paths timed through the second arc of the lane view
+top-views,txffe,grt,93.5,0,10.4,0,,57094,,views written by OpenROAD
+top-pin-access,txffe,route,93.5,0,10.4,0,14662,57094,,lane obstructions 23 nm past the lane edge
+top-pin-access,txffe,grt,,,,66346,,,,lanes flush with the south edge: DAC nets under the lanes
+top-pin-access,txffe,route,84.6,0,11.0,0,0,57094,19267,rows one row short of the lane edges; lanes 3 um up
+lane-ports,lane,final,25.3,0,13.4,0,0,3585,19470,ports buffered; ECO hold floor 5 ps; sign-off +28.4 / +13.2
+lane-trunk,lane,final,42.2,0,9.3,0,0,3550,18948,root buffer on the centre line below the clock pin
+top-final,txffe,final,95.8,0,11.9,0,0,56724,14777,ports buffered; area includes the eight lanes

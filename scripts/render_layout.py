@@ -1,0 +1,26 @@
+import klayout.db as db
+import klayout.lay as lay
+
+# $gds, $lyp (the platform's layer properties), $out; optional $size, the longer side in pixels
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.load_layout(gds, True)
+view.load_layer_props(lyp)
+view.max_hier()
+
+# routing metal only: the cells, wells and implants of the filled rows would cover the picture
+shown = {20, 30, 40, 50, 60, 70}
+layers = view.begin_layers()
+while not layers.at_end():
+    node = layers.current()
+    node.visible = node.source_layer in shown
+    layers.next()
+view.zoom_fit()
+box = view.cellview(0).cell.dbbox()
+longest = int(globals().get("size", "1600"))
+scale = longest / max(box.width(), box.height())
+pixels, height = max(100, int(box.width() * scale)), max(100, int(box.height() * scale))
+view.save_image(out, pixels, height)
+print(f"picture: {out}, {pixels} x {height} pixels of {box.width():.1f} x {box.height():.1f} um")
