@@ -403,3 +403,84 @@ The grid is sized for 25 mW a lane. The history memory counts 3 mW and the
 bank 0.5 mW.
 
 At most 32% of each level's cells are SLVT.
+
+Sizes and margins
+-----------------
+
+Lane size
+~~~~~~~~~
+
+The cell count was taken at the first synthesis of the full lane (slow
+corner, registers kept as written, both memories as black boxes).
+
+=========  ===========  =========  ==============
+OWN_TAPS   cells        registers  area (um2)
+=========  ===========  =========  ==============
+3          14,194       3,691      2,688
+4          16,055       3,856      2,948
+5          19,035       4,421      3,378
+=========  ===========  =========  ==============
+
+``OWN_TAPS`` stays at 4. Setting 5 would come nearer the 25,000-cell
+estimate, but its fifth tap is the third post-cursor, which this revision
+does not have: the base function is the pre-cursor, the main tap and two
+post-cursors. Setting 3 would drop a post-cursor the channel needs. The lane
+is therefore smaller than the estimate, at 16,055 cells synthesized and
+18,948 as routed (run record lane-final).
+
+Lane outline
+~~~~~~~~~~~~
+
+The synthesized area is 2,948 um2, of which the two memories take 349 um2
+(8.36 x 33.6 um and 6.08 x 11.2 um). At 43.5% utilization the core needs
+6,776 um2. The outline is 44.496 x 153.09 um (6,812 um2, 43.3%, aspect
+1:3.44). The width is a whole number of placement sites and of M5 tracks, so
+that the pins on the north and south edges land on tracks. The north band is
+40 um deep and holds the memories in its two corners with their pin edges
+facing each other, the south band is 6 um deep, and each of the 50 slices has
+2.14 um of height between them. About 8% of area more after the drop would
+bring the same outline to about 47%.
+
+Reserved M6 bands
+~~~~~~~~~~~~~~~~~
+
+The reserved third of the M6 tracks is drawn as nine bands of 5.67 um, one in
+every 17.01 um of lane height. Each gap between bands holds a pair of the
+lane's M6 straps (0.288 um wide), and the M5 straps (0.12 um at a 5.4 um
+pitch) cross every band. By the estimate of the plan's review, a band of
+5.67 um drops about 7.6e-6 x 5.67 squared V, which is 0.24 mV, against the
+lane's share of 7 mV.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's budgets are the specification's. The lane's are derived from them
+by the path that the top adds between its pins and the lane's.
+
+=====================  ================  =====================================
+lane port              budget            derived from
+=====================  ================  =====================================
+host_sym (in)          440 ps            376 ps at the top plus 64 ps for the
+                                         training multiplexer and strip wire
+dac_code (out)         350 ps            330 ps at the top plus 20 ps of wire
+                                         to the south edge
+west/east_sym_in       450 ps            the neighbour's launch and the
+                                         channel
+west/east_sym_out      450 ps            the neighbour's capture and the
+                                         channel
+reg_*, rpt_*, rst_n    500 ps            a register of the top's strip
+edge_*, test_mode      500 ps            static
+=====================  ================  =====================================
+
+Every input is driven by BUFx4_ASAP7_75t_R, clocks included. Outputs are
+loaded with 4 fF (the analog row's input and the neighbour lane's pin),
+``cfg_ready`` and the scan outputs with 10 fF. In ``shift`` the scan inputs
+and outputs have 2 ns against their chain's clock. Minimum delays are zero.
+
+Top outline and IR split
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight lanes of 44.5 um with 10 um channels and 4 um side margins make the top
+434.16 um wide. Its height of 186.3 um is the lane's 153.09 um, a 3 um south
+margin and a north strip of about 30 um. The static drop is shared out as
+1.0% for the lane and 2.0% for the top, since the two add.
