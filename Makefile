@@ -80,9 +80,10 @@ define stream
 	@tail -3 $(basename $(2)).stream.log
 endef
 
-.PHONY: all lane txffe lane-synth txffe-synth lane-place txffe-place lane-cts lane-grt lane-route lane-eco lane-final \
+.PHONY: txffe-early-synth all lane txffe lane-synth txffe-synth lane-place txffe-place lane-cts lane-grt lane-route lane-eco lane-final \
         txffe-cts txffe-grt txffe-route txffe-eco txffe-final lane-gds txffe-gds lane-abstract txffe-abstract lane-bands \
-        handoff pictures lane-early-def txffe-early-def lane-equivalence ci ci-flow check-floorplan txffe-checks clean
+        handoff pictures lane-early-def txffe-early-def lane-equivalence ci ci-flow check-floorplan txffe-checks clean \
+        scan-sim-lane scan-sim-txffe xreset-lane xreset-txffe
 
 all: handoff pictures
 
@@ -167,6 +168,25 @@ $(TOP)/synth.v: export SYNTH_KEEP_MODULES = reset_sync sync_2ff
 $(TOP)/synth.v: export SYNTH_RESETS =
 $(TOP)/synth.v: $(STAMPS)/txffe.synth
 	$(synthesize)
+
+# top for CI: the lane as a black box with its RTL's ports and no timing view, so that the top's
+# constraints can be judged before the lane is routed
+$(STAMPS)/txffe_early.synth: design.json $(TOP_RTL) tools/synth.tcl $(TOP_SDC)
+	$(content_stamp)
+
+build/txffe_early/synth.v: export SYNTH_TOP = txffe
+build/txffe_early/synth.v: export SYNTH_FILES = $(TOP_RTL)
+build/txffe_early/synth.v: export SYNTH_INCLUDES = $(TOP_INC)
+build/txffe_early/synth.v: export SYNTH_SDC = constraints/txffe_func.sdc
+build/txffe_early/synth.v: export SYNTH_MACRO_LIBS =
+build/txffe_early/synth.v: export SYNTH_MACRO_LEFS =
+build/txffe_early/synth.v: export SYNTH_BLACKBOXES = txffe_lane
+build/txffe_early/synth.v: export SYNTH_KEEP_MODULES = reset_sync sync_2ff
+build/txffe_early/synth.v: export SYNTH_RESETS =
+build/txffe_early/synth.v: $(STAMPS)/txffe_early.synth
+	$(synthesize)
+
+txffe-early-synth: build/txffe_early/synth.v
 
 $(STAMPS)/txffe.floorplan: $(TOP)/synth.v $(LANE)/txffe_lane.lef $(COMMON_FLOW) flow/txffe/setup.tcl flow/txffe/floorplan.tcl $(TOP_SDC)
 	$(content_stamp)
@@ -294,5 +314,66 @@ lane-equivalence: EQ_LIBS = $(CELL_LIBS)
 lane-equivalence: $(LANE)/3_place.odb
 	$(equivalence)
 
+# Simulation checks read a build folder (CHECKED_BUILD) and write to SIMCHECKS. Netlists are
+# copied with every cell in the R flavour, the only one with models, and without fill cells.
+SIMCHECKS ?= /var/cache/txffe-simchecks
+CHECKED_BUILD ?= build
+SIM_CELLS := tests/sim/cells
+KIT_MODELS := $(foreach group,AO INVBUF OA SIMPLE,$(PLATFORM)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_201020.v)
+MEMORY_MODELS := models/fakeregfile_128x64.v models/fakeram_32x46.v
+LANE_NETLIST ?= $(CHECKED_BUILD)/lane/outputs/txffe_lane.v
+TOP_NETLIST ?= $(CHECKED_BUILD)/txffe/outputs/txffe.v
+LANE_SYNTH ?= $(CHECKED_BUILD)/lane/synth.v
+TOP_SYNTH ?= $(CHECKED_BUILD)/txffe/synth.v
+LANE_PLACE_LOG := $(CHECKED_BUILD)/lane/logs/place.log
+TOP_PLACE_LOG := $(CHECKED_BUILD)/txffe/logs/place.log
+
+# scan shift through every chain of the final netlists, the top with eight copies of the lane's
+SCAN_LANE := $(SIMCHECKS)/scan-lane
+scan-sim-lane: $(LANE_NETLIST) $(LANE_PLACE_LOG)
+	@rm -rf $(SCAN_LANE) && mkdir -p $(SCAN_LANE)
+	python3 tests/sim/netlist.py copy $(LANE_NETLIST) $(SCAN_LANE)/txffe_lane.v
+	python3 tests/scan/scan_chains.py --top txffe_lane --netlist $(SCAN_LANE)/txffe_lane.v --level lane \
+	  --log $(LANE_PLACE_LOG) --clock '*=clk_tx' --table $(SCAN_LANE)/chains.svh --report $(SCAN_LANE)/chains.txt
+	$(call simulate,lane_scan_tb,$(KIT_MODELS) $(MEMORY_MODELS) $(SCAN_LANE)/txffe_lane.v tests/scan/lane_scan_tb.sv,$(SCAN_LANE) tests/scan,$(SIM_CELLS),$(SCAN_LANE)/shift.log)
+
+SCAN_TOP := $(SIMCHECKS)/scan-txffe
+scan-sim-txffe: $(TOP_NETLIST) $(LANE_NETLIST) $(TOP_PLACE_LOG) $(LANE_PLACE_LOG)
+	@rm -rf $(SCAN_TOP) && mkdir -p $(SCAN_TOP)
+	python3 tests/sim/netlist.py copy $(LANE_NETLIST) $(SCAN_TOP)/txffe_lane.v
+	python3 tests/sim/netlist.py copy $(TOP_NETLIST) $(SCAN_TOP)/txffe.v
+	python3 tests/scan/scan_chains.py --top txffe --netlist $(SCAN_TOP)/txffe.v --netlist $(SCAN_TOP)/txffe_lane.v \
+	  --partition txffe_lane=lane --level txffe --log $(TOP_PLACE_LOG) --log $(LANE_PLACE_LOG) \
+	  --clock '*=clk_tx' --clock 33=clk_bc --clock 34=clk_cfg --table $(SCAN_TOP)/chains.svh --report $(SCAN_TOP)/chains.txt
+	$(call simulate,txffe_scan_tb,$(KIT_MODELS) $(MEMORY_MODELS) $(SCAN_TOP)/txffe_lane.v $(SCAN_TOP)/txffe.v tests/scan/txffe_scan_tb.sv,$(SCAN_TOP) tests/scan,$(SIM_CELLS),$(SCAN_TOP)/shift.log)
+
+# four-state reset from unknown registers, on the RTL and on the synthesized netlists
+XRESET_LANE_RTL ?= $(LANE_RTL)
+XRESET_TOP_RTL ?= $(TOP_RTL)
+XRESET_LANE := $(SIMCHECKS)/xreset-lane
+xreset-lane: $(LANE_SYNTH)
+	@rm -rf $(XRESET_LANE) && mkdir -p $(XRESET_LANE)
+	$(call simulate,lane_xreset_tb,$(MEMORY_MODELS) $(XRESET_LANE_RTL) tests/xreset/lane_xreset_tb.sv,,$(SIM_CELLS),$(XRESET_LANE)/rtl.log,$(XRESET_PLUSARGS))
+	python3 tests/sim/netlist.py copy $(LANE_SYNTH) $(XRESET_LANE)/txffe_lane.v
+	$(call simulate,lane_xreset_tb,$(KIT_MODELS) $(MEMORY_MODELS) $(XRESET_LANE)/txffe_lane.v tests/xreset/lane_xreset_tb.sv,,$(SIM_CELLS),$(XRESET_LANE)/synth.log,$(XRESET_PLUSARGS))
+
+XRESET_TOP := $(SIMCHECKS)/xreset-txffe
+xreset-txffe: $(TOP_SYNTH) $(LANE_SYNTH)
+	@rm -rf $(XRESET_TOP) && mkdir -p $(XRESET_TOP)
+	$(call simulate,txffe_xreset_tb,$(MEMORY_MODELS) $(XRESET_TOP_RTL) tests/xreset/txffe_xreset_tb.sv,,$(SIM_CELLS),$(XRESET_TOP)/rtl_tx_first.log,+order=tx_first $(XRESET_PLUSARGS))
+	$(call simulate,txffe_xreset_tb,$(MEMORY_MODELS) $(XRESET_TOP_RTL) tests/xreset/txffe_xreset_tb.sv,,$(SIM_CELLS),$(XRESET_TOP)/rtl_cfg_first.log,+order=cfg_first $(XRESET_PLUSARGS))
+	python3 tests/sim/netlist.py copy $(LANE_SYNTH) $(XRESET_TOP)/txffe_lane.v
+	python3 tests/sim/netlist.py copy $(TOP_SYNTH) $(XRESET_TOP)/txffe.v
+	$(call simulate,txffe_xreset_tb,$(KIT_MODELS) $(MEMORY_MODELS) $(XRESET_TOP)/txffe_lane.v $(XRESET_TOP)/txffe.v tests/xreset/txffe_xreset_tb.sv,,$(SIM_CELLS),$(XRESET_TOP)/synth_tx_first.log,+order=tx_first $(XRESET_PLUSARGS))
+	$(call simulate,txffe_xreset_tb,$(KIT_MODELS) $(MEMORY_MODELS) $(XRESET_TOP)/txffe_lane.v $(XRESET_TOP)/txffe.v tests/xreset/txffe_xreset_tb.sv,,$(SIM_CELLS),$(XRESET_TOP)/synth_cfg_first.log,+order=cfg_first $(XRESET_PLUSARGS))
+
 clean:
 	rm -rf build/lane build/txffe build/stamps build/handoff build/lane.png build/txffe.png
+
+# FIFO reset protocol: unbounded proof, then reachability of resume after reset
+.PHONY: formal-fifo
+FORMAL := build/formal
+formal-fifo:
+	@mkdir -p $(FORMAL)
+	cd tests/formal && timeout 600 sby -f -d ../../$(FORMAL)/fifo_reset_prove fifo_reset.sby prove
+	cd tests/formal && timeout 600 sby -f -d ../../$(FORMAL)/fifo_reset_cover fifo_reset.sby cover

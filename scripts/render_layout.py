@@ -11,11 +11,18 @@ view.load_layer_props(lyp)
 view.max_hier()
 
 # routing metal only: the cells, wells and implants of the filled rows would cover the picture
-shown = {20, 30, 40, 50, 60, 70}
+colours = {30: 0x7fb3e0, 40: 0xf0b060, 50: 0xb080d0, 60: 0xd04040, 70: 0x606060}
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current()
-    node.visible = node.source_layer in shown
+    node.visible = node.source_layer in colours
+    if node.visible:
+        shown = node.dup()
+        shown.fill_color = colours[node.source_layer]
+        shown.frame_color = colours[node.source_layer]
+        shown.dither_pattern = 5 if node.source_layer < 60 else 0
+        shown.transparent = True
+        view.set_layer_properties(layers, shown)
     layers.next()
 view.zoom_fit()
 box = view.cellview(0).cell.dbbox()

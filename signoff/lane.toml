@@ -21,6 +21,106 @@ sdc = "constraints/lane_func.sdc"
 name = "shift"
 sdc = "constraints/lane_shift.sdc"
 
+# the lane's budgets, derived from the top's in the specification (Sizes and margins)
+[[timing.port]]
+name = "clk_tx"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "host_sym*"
+input_ns = [0.0, 0.44]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "west_sym_in*"
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "east_sym_in*"
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "reg_*"
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rpt_*"
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "edge_*"
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "dac_code*"
+output_ns = [0.0, 0.35]
+load_ff = 4
+
+[[timing.port]]
+name = "west_sym_out*"
+output_ns = [0.0, 0.45]
+load_ff = 4
+
+[[timing.port]]
+name = "east_sym_out*"
+output_ns = [0.0, 0.45]
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_data*"]
+reason = "reserved bits of the register data bus; only the defined fields of the lane registers are decoded"
+
 [files]
 synth = "build/lane/synth.v"
 def = "build/lane/6_final.def"
