@@ -17,7 +17,7 @@ lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_32x46.lib"
 name = "txffe_lane"
 lef = "build/lane/txffe_lane.lef"
 gds = "build/lane/txffe_lane.gds"
-lib = "build/lane/txffe_lane_slow.lib"
+lib = { slow = "build/lane/txffe_lane_slow.lib", typical = "build/lane/txffe_lane_typical.lib", fast = "build/lane/txffe_lane_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -26,3 +26,8 @@ sdc = "constraints/txffe_func.sdc"
 [[mode]]
 name = "shift"
 sdc = "constraints/txffe_shift.sdc"
+
+[files]
+synth = "build/txffe/synth.v"
+def = "build/txffe/6_final.def"
+gds = "build/txffe/6_final.gds"
