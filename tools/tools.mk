@@ -48,3 +48,17 @@ define equivalence
 	@cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  tail -15 eqcheck.log; echo "equivalence: exit $$status"; exit $$status
 endef
+
+# Four-state simulation of a testbench from unknown registers, with specify blocks off and the
+# cells that the kit's models lack taken from a library folder:
+# $(call simulate,TOP,FILES,INCLUDE_DIRS,CELL_DIR,LOG,PLUSARGS). Only exit 0 with a PASS line passes.
+POPPY ?= poppy
+SIM_WALL ?= 1800
+define simulate
+	@mkdir -p $(dir $(5))
+	@echo "simulation: $(1) $(6) -> $(5)"
+	@timeout $(SIM_WALL) $(POPPY) sim --timescale 1ns/1ps -nospecify --threads 4 $(foreach dir,$(3),-I $(dir)) \
+	  -y $(4) +libext+.v $(2) --top $(1) $(6) > $(5) 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|FATAL|chain)|[Ee]rror" $(5) | head -60; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS" $(5); then echo "simulation failed (exit $$status): $(5)"; exit 1; fi
+endef
