@@ -247,7 +247,8 @@ configuration word while a reset or handshake      not accepted (``cfg_ready`` l
 blocks the FIFO
 back-channel report while the FIFO is blocked      dropped
 or full
-entries in a FIFO when either side is reset        discarded, never delivered
+entries in a FIFO when either side is reset        discarded; only a pop at the first edge of the
+                                                   reading clock after the reset starts still delivers
 reports released by the deframer but not yet in    discarded by a transmit or back-channel reset
 the FIFO
 ``TRAIN`` change                                   takes effect between words; a lane never gets a mixed word

@@ -326,18 +326,25 @@ FIFO resets
 ~~~~~~~~~~~
 
 A reset of either side of a FIFO empties both sides, and no entry that was in
-the FIFO when the reset started is delivered. Each half has its own reset
+the FIFO when the reset started is delivered after the first edge of the
+reading clock that follows the start. Each half has its own reset
 synchronizer, fed by the two port resets combined, so either port reset
 asserts both halves' resets at once and asynchronously, even while one of the
-clocks is stopped. A half is blocked for as long as its reset is asserted,
-and clears its pointer at its own clock edges during that time. After its
+clocks is stopped. A half stops at the first edge of its own clock after its
+reset is asserted: a transfer can still complete at that edge (a pop then
+delivers the oldest entry, and a push is lost), and none after it. The half
+clears its pointer at that edge and stays blocked while its reset is
+asserted. Blocking is registered, so that neither ``cfg_ready`` nor the
+read side's valid changes between clock edges. After its
 reset is released, a half stays blocked until it sees, through a synchronizer,
 that its partner's reset has been released too. The partner clears its
 pointer at least two of its own edges before that release, so the pointer
 that a half compares after resuming is never one from before the reset,
 whatever the delays of the two synchronizers. A half whose partner's clock is
 stopped stays blocked: ``cfg_ready`` stays low, or back-channel reports are
-dropped, instead of old entries being replayed.
+dropped, instead of old entries being replayed. A reset shorter than its
+minimum length, such as a pulse on ``rst_bc_n`` while ``clk_bc`` is stopped,
+is outside this guarantee: the read half could then compare a stale pointer.
 
 The deframer is reset with the back-channel FIFO's write half, so a transmit
 reset also drops its partial frame and the released reports that have not yet

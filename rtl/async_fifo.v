@@ -31,9 +31,9 @@ module async_fifo #(
   wire [3:0] wr_gray_seen;
   wire [3:0] rd_gray_seen;
 
-  // Either port reset stops both halves at once: the combined reset is
-  // asserted asynchronously in each domain, so a half is blocked before its
-  // partner's pointer can change, even while the partner's clock is stopped.
+  // Either port reset stops both halves: the combined reset is asserted
+  // asynchronously in each domain, so each half stops at its next edge, even
+  // while the partner's clock is stopped.
   wire both_rst_n = wr_port_rst_n & rd_port_rst_n;
 
   reset_sync u_wr_reset (
@@ -96,7 +96,7 @@ module async_fifo #(
     end
   end
 
-  assign wr_ready = wr_rst_n & wr_resumed & ~full;
+  assign wr_ready = wr_resumed & ~full;
   assign wr_rst_out_n = wr_rst_n;
 
   // read half
@@ -114,7 +114,7 @@ module async_fifo #(
     end
   end
 
-  assign rd_valid = rd_rst_n & rd_resumed & ~empty;
+  assign rd_valid = rd_resumed & ~empty;
   assign rd_data = storage[rd_count[2:0]];
 
 endmodule
