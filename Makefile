@@ -377,3 +377,36 @@ formal-fifo:
 	@mkdir -p $(FORMAL)
 	cd tests/formal && timeout 600 sby -f -d ../../$(FORMAL)/fifo_reset_prove fifo_reset.sby prove
 	cd tests/formal && timeout 600 sby -f -d ../../$(FORMAL)/fifo_reset_cover fifo_reset.sby cover
+
+# project checks on the built layouts, beyond what sign-off measures
+.PHONY: flat-timing target-checks band-ir signoff
+STA ?= sta
+SIGNOFF ?= signoff
+LANE_SIGNOFF ?= build/signoff/lane
+
+flat-timing:
+	python3 scripts/flat_timing.py --folder build/flat_timing --sta $(STA)
+
+target-checks:
+	@status=0; \
+	  python3 scripts/target_checks.py || status=1; \
+	  for level in $(LANE) $(TOP); do \
+	    echo "bands: $$level"; $(KLAYOUT) -zz -r scripts/check_bands.py -rd gds=$$level/6_final.gds -rd floorplan=$$level/2_1_floorplan.def -rd layer=M6 || status=1; \
+	  done; \
+	  exit $$status
+
+band-ir:
+	python3 scripts/band_ir.py $(LANE_SIGNOFF)
+
+# Every level from nothing to GDS, both sign-off runs one after the other, then the project's own
+# checks and simulations. A failed build stops it, and every later step runs even when one before it failed.
+SIGNOFF_CHECKS := flat-timing target-checks band-ir scan-sim-lane scan-sim-txffe xreset-lane xreset-txffe
+signoff:
+	$(MAKE) clean
+	$(MAKE) lane txffe handoff
+	@failed=""; \
+	  $(SIGNOFF) run signoff/lane.toml || failed="$$failed lane"; \
+	  $(SIGNOFF) run signoff/txffe.toml || failed="$$failed txffe"; \
+	  for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	  echo "signoff: every step passed"

@@ -1,0 +1,76 @@
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+MODES = ("func", "shift")
+CORNERS = ("slow", "fast")
+CHECKS = ("setup", "hold")
+RESULT = re.compile(r"^flat: (\S+) (\S+) (setup|hold) worst (\S+) total (\S+)$", re.M)
+
+
+def start(mode, corner, folder, sta, threads, sdc):
+    reports = os.path.join(folder, f"{mode}.{corner}")
+    os.makedirs(reports, exist_ok=True)
+    environment = dict(os.environ, TIMING_MODE=mode, TIMING_CORNER=corner, TIMING_REPORTS=reports,
+                       TIMING_SDC=sdc.format(mode=mode))
+    log = open(os.path.join(folder, f"{mode}.{corner}.log"), "w")
+    command = [sta, "-no_init", "-no_splash", "-threads", str(threads), "-exit", "scripts/flat_timing.tcl"]
+    return subprocess.Popen(command, env=environment, stdout=log, stderr=subprocess.STDOUT), log
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--folder", default="build/flat_timing")
+    parser.add_argument("--sta", default="sta")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--sdc", default="constraints/txffe_{mode}.sdc")
+    arguments = parser.parse_args()
+
+    # one corner a session, so each mode and corner runs on its own
+    runs = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            runs[mode, corner] = start(mode, corner, arguments.folder, arguments.sta, arguments.threads, arguments.sdc)
+
+    failed = False
+    rows = []
+    for (mode, corner), (process, log) in runs.items():
+        try:
+            status = process.wait(timeout=arguments.timeout)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            status = "timed out"
+        log.close()
+        with open(log.name) as text:
+            output = text.read()
+        found = {check: (float(worst), float(total)) for _, _, check, worst, total in RESULT.findall(output)}
+        annotation = os.path.join(arguments.folder, f"{mode}.{corner}", "annotation.rpt")
+        partial = None
+        if os.path.exists(annotation):
+            with open(annotation) as text:
+                match = re.search(r"Found (\d+) partially unannotated drivers", text.read())
+            partial = int(match.group(1)) if match else None
+        if status != 0 or set(found) != set(CHECKS):
+            print(f"FAIL: {mode} {corner} did not finish (exit {status}); see {log.name}")
+            failed = True
+            continue
+        if partial != 0:
+            print(f"FAIL: {mode} {corner}: {partial} drivers partly without parasitics; see {annotation}")
+            failed = True
+        for check in CHECKS:
+            worst, total = found[check]
+            failed |= worst < 0
+            rows.append((mode, corner, check, worst, total))
+
+    print(f"{'mode':<6} {'corner':<6} {'check':<6} {'worst ps':>9} {'total ps':>9}")
+    for mode, corner, check, worst, total in rows:
+        print(f"{mode:<6} {corner:<6} {check:<6} {worst:>9.1f} {total:>9.1f}{'  FAIL' if worst < 0 else ''}")
+    print("FAIL: flat timing" if failed else "pass: flat timing")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,124 @@
+import argparse
+import os
+import re
+import sys
+
+SLVT_LIMIT_PCT = 32.0
+UTILIZATION_LIMIT_PCT = 43.5
+CHANNEL_LIMIT_UM = 12.0
+LANE_COUNT = 8
+PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+CELL = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(R|L|SL))\s+\S+\s*\(", re.M)
+INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+\s|[A-Za-z_][\w$.\[\]]*)\s*\(", re.M)
+
+
+def read(path):
+    with open(path) as text:
+        return text.read()
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", read(path), re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def def_units(text):
+    return int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+
+
+def slvt_share(level, netlist):
+    counts = {"R": 0, "L": 0, "SL": 0}
+    for master, flavour in CELL.findall(read(netlist)):
+        if not PHYSICAL_ONLY.match(master):
+            counts[flavour] += 1
+    total = sum(counts.values())
+    if not total:
+        raise RuntimeError(f"no standard cells in {netlist}")
+    share = 100.0 * counts["SL"] / total
+    message = f"{level} SLVT share {share:.1f}% ({counts['SL']} of {total} cells; LVT {counts['L']}, RVT {counts['R']}), limit {SLVT_LIMIT_PCT}%"
+    return share <= SLVT_LIMIT_PCT, message
+
+
+def lane_utilization(synthesized, floorplan, lefs):
+    sizes = lef_sizes(lefs)
+    area = 0.0
+    cells = 0
+    missing = set()
+    for master, _ in INSTANCE.findall(read(synthesized)):
+        if master in ("module", "input", "output", "inout", "wire", "assign"):
+            continue
+        if master not in sizes:
+            missing.add(master)
+            continue
+        width, height = sizes[master]
+        area += width * height
+        cells += 1
+    if missing:
+        raise RuntimeError(f"no LEF size for {', '.join(sorted(missing)[:5])}")
+    if not cells:
+        raise RuntimeError(f"no cells in {synthesized}")
+    text = read(floorplan)
+    units = def_units(text)
+    x1, y1, x2, y2 = (int(value) / units for value in
+                      re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups())
+    outline = (x2 - x1) * (y2 - y1)
+    utilization = 100.0 * area / outline
+    message = (f"lane utilization {utilization:.2f}% ({area:.1f} um2 synthesized, {cells} cells, "
+               f"outline {x2 - x1:.3f} x {y2 - y1:.3f} um), limit {UTILIZATION_LIMIT_PCT}%")
+    return utilization <= UTILIZATION_LIMIT_PCT + 1e-9, message
+
+
+def lane_channels(top_def, lane_lef):
+    width, _ = lef_sizes([lane_lef])["txffe_lane"]
+    text = read(top_def)
+    units = def_units(text)
+    lanes = sorted((int(x) / units, name, orientation) for name, x, orientation in
+                   re.findall(r"-\s+(\S+)\s+txffe_lane\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+-?\d+\s*\)\s+(\S+)", text))
+    if len(lanes) != LANE_COUNT:
+        raise RuntimeError(f"{len(lanes)} placed lanes in {top_def}, not {LANE_COUNT}")
+    channels = [right[0] - (left[0] + width) for left, right in zip(lanes, lanes[1:])]
+    orientations = {orientation for _, _, orientation in lanes}
+    passed = max(channels) <= CHANNEL_LIMIT_UM and min(channels) >= 0 and len(orientations) == 1
+    listed = " ".join(f"{channel:.3f}" for channel in channels)
+    message = (f"channels between lanes {listed} um (west to east, widest {max(channels):.3f}), "
+               f"orientations {' '.join(sorted(orientations))}, limit {CHANNEL_LIMIT_UM} um")
+    return passed, message
+
+
+def main():
+    platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
+    cell_lefs = [os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("R", "L", "SL")]
+    memory_lefs = [os.path.join(platform, "lef", f"{name}.lef") for name in ("fakeregfile_128x64", "fakeram_32x46")]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lane-netlist", default="build/lane/outputs/txffe_lane.v")
+    parser.add_argument("--top-netlist", default="build/txffe/outputs/txffe.v")
+    parser.add_argument("--lane-synth", default="build/lane/synth.v")
+    parser.add_argument("--lane-floorplan", default="build/lane/2_1_floorplan.def")
+    parser.add_argument("--top-def", default="build/txffe/6_final.def")
+    parser.add_argument("--lane-lef", default="build/lane/txffe_lane.lef")
+    arguments = parser.parse_args()
+
+    checks = [
+        ("slvt", lambda: slvt_share("lane", arguments.lane_netlist)),
+        ("slvt", lambda: slvt_share("txffe", arguments.top_netlist)),
+        ("utilization", lambda: lane_utilization(arguments.lane_synth, arguments.lane_floorplan, cell_lefs + memory_lefs)),
+        ("channels", lambda: lane_channels(arguments.top_def, arguments.lane_lef)),
+    ]
+    failed = 0
+    for name, check in checks:
+        try:
+            passed, message = check()
+        except Exception as error:
+            passed, message = False, f"{name} could not run: {error}"
+        print(f"{'pass' if passed else 'FAIL'}: {message}")
+        failed += not passed
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
