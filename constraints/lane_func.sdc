@@ -32,9 +32,9 @@ set_input_delay {*}$clk_tx_mean -min 0 [get_ports {rst_n reg_valid reg_addr[*] r
 set_input_delay {*}$clk_tx_mean -max 500 [get_ports {edge_west edge_east}]
 set_input_delay {*}$clk_tx_mean -min 0 [get_ports {edge_west edge_east}]
 
-# Scan ports carry nothing in this mode and are timed in shift. A zero budget keeps them
-# constrained without holding the chains' ends to a mission budget.
-set_input_delay {*}$clk_tx_mean -max 0 [get_ports {scan_in[*]}]
+# Scan ports carry nothing in this mode and are timed in shift; they keep the 500 ps of the
+# other ports that a register of the top's strip meets
+set_input_delay {*}$clk_tx_mean -max 500 [get_ports {scan_in[*]}]
 set_input_delay {*}$clk_tx_mean -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$clk_tx_mean -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_tx_mean -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_tx_mean -min 0 [get_ports {scan_out[*]}]

@@ -26,17 +26,17 @@ bench is ``lane_tb``, the top bench ``txffe_tb``).
      - high
      - Registers behind clock gates never see the synchronous reset when no traffic opens the gates, so coefficients and PRBS states keep power-up or scan values.
      - Every clock gate is enabled while its domain is in reset. The minimum reset lengths count the gate's latch cycle.
-     - ``lane_tb:r2``; ``txffe_tb:r2`` (training after a minimum reset follows the PRBS from word 0); four-state reset run (open)
+     - ``lane_tb:r2``; ``txffe_tb:r2`` (training after a minimum reset follows the PRBS from word 0); ``make xreset-lane`` and ``make xreset-txffe`` (four-state, from all unknown, each reset alone at its minimum length, RTL and synthesized netlists)
    * - R3
      - high
      - A report within 128 cycles of reset reads a history word never written, and a load of a set never stored reads unknown data, so coefficients and codes become unknown.
      - Reports are dropped until all 128 history words have been written since reset; one valid bit a set turns a load of a never-stored set into a load of the reset set.
-     - ``lane_tb:r3`` (reports in the first cycle after reset at a written and an unwritten stamp, load of a never-stored set); base-versus-final proof (open)
+     - ``lane_tb:r3`` (reports in every cycle from the first after reset to the fill, at written and unwritten stamps, loads of never-stored sets); ``make xreset-lane``; the base-versus-final proof is not written yet
    * - R4
      - medium
      - Resetting one half of a back-channel FIFO while the partner's clock is stopped replays stale entries, and the partner's pointer then jumps by several Gray steps.
      - Each half blocks at its own reset or its partner's request, clears its pointer only after the partner acknowledges, and resumes only when both pointers read zero.
-     - ``txffe_tb:r4`` (clk_bc and clk_cfg stopped before each reset, restarted at a random phase)
+     - ``txffe_tb:r4_bc`` and ``txffe_tb:r4_cfg`` (clk_bc or clk_cfg stopped before each reset, at several fill levels, restarted at a random phase); ``make formal-fifo``
    * - R5
      - medium
      - A two-word bank store or load tears against an LMS step, so a stored or loaded set differs from every shadow state by a whole step.
@@ -46,12 +46,12 @@ bench is ``lane_tb``, the top bench ``txffe_tb``).
      - medium
      - A reserved M6 band as tall as a third of the lane drops 26 mV across the M5 straps that bridge it, against the lane's 7 mV share.
      - The reserved third is spread as bands of at most 18 um, interleaved with the lane's M6 straps, and the grid is sized for 25 mW.
-     - lane IR run with the bands drawn (open)
+     - ``make band-ir`` on the lane's sign-off IR run: 0.33% on VDD and 0.37% on VSS at the band centres, against 1.0%
    * - C1
      - high
      - rst_cfg_n alone during traffic: the write half clears its pointer while its reset request is in flight, the cleared pointer reaches clk_tx a cycle before the request, and the read half pops and replays an old register write.
      - Pointers freeze at the start of a reset and clear only after the partner's acknowledge; both halves resume only when each reads the other's pointer at zero.
-     - ``txffe_tb:r4``; formal check of the handshake with unequal synchronizer delays (open)
+     - ``txffe_tb:r4_cfg`` and ``txffe_tb:r4_bc`` (the first handshake failed ``r4_cfg`` with clk_cfg stopped); ``make formal-fifo`` (unbounded proof with synchronizer delays of two or three edges chosen per bit)
    * - C2
      - high
      - A report on a word sent before a transmit reset arrives after the reset, when the fill count already marks its address valid, and steps the coefficients with unrelated symbols.

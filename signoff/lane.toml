@@ -74,7 +74,7 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -101,7 +101,7 @@ load_ff = 4
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.5]
 load_ff = 10
 
 [[timing.port]]

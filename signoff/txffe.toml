@@ -27,6 +27,107 @@ sdc = "constraints/txffe_func.sdc"
 name = "shift"
 sdc = "constraints/txffe_shift.sdc"
 
+# shift keeps the mission budgets on the functional ports; drivers and loads are the specification's
+[[timing.port]]
+name = "host_*"
+modes = ["shift"]
+input_ns = [0.0, 0.376]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "host_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "dac_*"
+modes = ["shift"]
+output_ns = [0.0, 0.330]
+load_ff = 4
+
+[[timing.port]]
+name = "dac_*"
+load_ff = 4
+
+[[timing.port]]
+name = "bc_*"
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "bc_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cfg_ready"
+modes = ["shift"]
+output_ns = [0.0, 2.2]
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_ready"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.2]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cfg_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and each domain's chain is stitched after global placement; the lanes' chains pass through the lane partitions"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_tx_n", "rst_bc_n", "rst_cfg_n"]
+reason = "port resets, asserted asynchronously and released through two-stage reset synchronizers; each FIFO half has its own, fed by both port resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bc_fifo.u_core.rd_gray", "u_bc_fifo.u_core.wr_gray", "u_cfg_fifo.u_core.rd_gray", "u_cfg_fifo.u_core.wr_gray", "u_bc_fifo.u_core.u_rd_reset.stage2", "u_bc_fifo.u_core.u_wr_reset.stage2", "u_cfg_fifo.u_core.u_rd_reset.stage2", "u_cfg_fifo.u_core.u_wr_reset.stage2"]
+reason = "Gray-coded FIFO pointers, and each FIFO half's reset level for its partner, through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bc_fifo.u_core.storage", "u_cfg_fifo.u_core.storage"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
 [files]
 synth = "build/txffe/synth.v"
 def = "build/txffe/6_final.def"

@@ -573,11 +573,21 @@ proc buffer_all_ports {buffer_cell} {
     insert_buffer -buffer_cell $buffer_cell -net [$net getName] -buffer_name port_buffer_$name -net_name port_net_$name
     incr added
   }
-  # timing repair removes buffers that it did not place itself unless they are held
-  if {$added} {
-    set_dont_touch [get_cells port_buffer_*]
+  # timing repair removes buffers that it did not place itself unless they are held, and at the
+  # top it took the buffers off rst_tx_n, rst_cfg_n and cfg_valid, so every port buffer is held
+  set held 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clocks} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+        incr held
+      }
+    }
   }
-  puts "place: $added more ports buffered"
+  puts "place: $added more ports buffered, $held port buffers held"
 }
 
 # the first buffer behind a clock port moves onto the vertical centre line of the die
