@@ -672,6 +672,31 @@ module lane_tb;
     wait_cycles(6);
     write_next(COMMIT, 0);
     check_golden_for(12, "R2: load of a set stored before the reset");
+
+    // sums beyond both ends of the code range, with the neighbours held at -3
+    quiet = 1'b1;
+    host_random = 1'b0;
+    west_tied = 1'b1;
+    east_tied = 1'b1;
+    write_integers(31, 31, 31, 31, -32, -32, 0, 0);
+    write_next(COMMIT, 0);
+    set_golden(31, 31, 31, 31, -32, -32, 0, 0);
+    for (int level = 0; level < 4 + unrolled; level++) begin
+      host_fixed = {50{2'(level)}};
+      wait_cycles(7);
+      check_golden_for(3, $sformatf("R2: saturation, own symbols at level %0d", level));
+    end
+    host_fixed = {50{2'b11}};
+    wait_cycles(7);
+    if (dac_code !== {50{7'd127}})
+      fail("R2: a sum of +564 does not give code 127 in every slice");
+    write_integers(-32, -32, -32, -32, 31, 31, 0, 0);
+    write_next(COMMIT, 0);
+    wait_cycles(6);
+    if (dac_code !== {50{7'd0}})
+      fail("R2: a sum of -570 does not give code 0 in every slice");
+    set_golden(-32, -32, -32, -32, 31, 31, 0, 0);
+    check_golden_for(3, "R2: saturation at the low end");
   endtask
 
   // reports from e0 to e0+129 are dropped; the first at e0+130 is used

@@ -893,6 +893,7 @@ module txffe_tb;
   realtime cfg_last = 0;
   int   cfg_tx_reset_edges = 0;
   int   cfg_reset_edges = 0;
+  int   cfg_stalls = 0;
 
   logic [1:0] cfg_sync_tb;
   always @(posedge clk_cfg or negedge rst_cfg_n)
@@ -905,6 +906,8 @@ module txffe_tb;
     cfg_edge_time = $realtime;
     cfg_edge_cycle = cycle;
     cfg_took = cfg_valid && cfg_ready;
+    if (cfg_valid && cfg_ready === 1'b0)
+      cfg_stalls++;
     if (cfg_took && !cfg_sync_tb[1])
       fail("configuration word taken while the configuration domain is in reset");
     if (cfg_ready === 1'b1 && cfg_reset_edges >= 1)
@@ -983,6 +986,11 @@ module txffe_tb;
 
   function automatic logic [1:0] offset_code(input int offset);
     return offset > 0 ? 2'b01 : offset < 0 ? 2'b11 : 2'b00;
+  endfunction
+
+  // BANK: set in bits 3:0, load in bit 8
+  function automatic logic [31:0] bank_word(input int set, input bit load);
+    return {23'd0, load, 4'd0, 4'(set)};
   endfunction
 
   // a random coefficient set with a strong main tap, written and committed
@@ -1180,9 +1188,14 @@ module txffe_tb;
       random_set(mask, 1'b0);
       write1(mask, 8'h00, {26'd0, 3'($urandom_range(3, 6)), 1'($urandom_range(0, 3) != 0), 1'b1});
       if (round % 3 == 1) begin
-        write1(mask, 8'h04, {23'd0, 1'b0, 4'(round)});
+        write1(mask, 8'h04, bank_word(round, 1'b0));
         random_set(mask, 1'b0);
-        write1(mask, 8'h04, {23'd0, 1'b1, 4'(round)});
+        write1(mask, 8'h04, bank_word(round, 1'b1));
+      end
+      // main and pre-cursor at the ends of their range, so that steps saturate
+      if (round == 5) begin
+        write1(8'hFF, 8'h01, coef_word(1, 2047));
+        write1(8'hFF, 8'h01, coef_word(0, -2048));
       end
       write1(mask, 8'h03, 32'd0);
       settle();
@@ -1392,6 +1405,8 @@ module txffe_tb;
       write1(8'hFF, 8'h00, {26'd0, 3'd5, 1'b1, 1'b1});
       write1(8'hFF, 8'h03, 32'd0);
       settle();
+      write1(8'hFF, 8'h04, bank_word(3, 1'b0));
+      settle();
       // reset with writes and reports in flight, to different lanes
       shuffled(lanes);
       random_set(lane_mask(lanes[0:3]), 1'b1);
@@ -1411,6 +1426,11 @@ module txffe_tb;
       train_write(8'h00);
       settle();
       wait_history();
+      // the set stored before the reset is no longer valid, so the load gives the reset set
+      random_set(8'hFF, 1'b0);
+      write1(8'hFF, 8'h04, bank_word(3, 1'b1));
+      write1(8'hFF, 8'h03, 32'd0);
+      settle();
     end
   endtask
 
@@ -1578,11 +1598,22 @@ module txffe_tb;
     wait_history();
     for (int round = 0; round < 5; round++) begin
       logic [7:0] mask;
+      int stalls;
       for (int k = 0; k < 8; k++)
         random_set(8'(1 << k), 1'b0);
       settle();
       mask = round % 2 == 0 ? 8'hFF : 8'($urandom_range(1, 254));
       write1(mask, 8'h03, 32'd0);
+      settle();
+      // every lane stores its own set, a broadcast set replaces it and a load brings it back
+      write1(8'hFF, 8'h04, bank_word(round, 1'b0));
+      random_set(8'hFF, 1'b0);
+      write1(8'hFF, 8'h04, bank_word(round, 1'b1));
+      write1(8'hFF, 8'h03, 32'd0);
+      settle();
+      // set 15 is never stored
+      write1(8'hFF, 8'h04, bank_word(15, 1'b1));
+      write1(8'hFF, 8'h03, 32'd0);
       settle();
       // not a write: the commit inside must be dropped
       random_set(8'hFF, 1'b0);
@@ -1607,6 +1638,26 @@ module txffe_tb;
       end
       write1(8'h00, 8'h07, 32'hFF);
       settle();
+      // a burst that fills the configuration FIFO: eighteen ignored words, then
+      // CTRL, COEF, OFFSET and COMMIT, which wait for space behind them
+      begin
+        logic [31:0] burst [$];
+        logic [31:0] tail [$];
+        for (int i = 0; i < 18; i++)
+          burst.push_back($urandom);
+        burst.push_back(32'd0);
+        burst.push_back(coef_word(2, int'($urandom_range(0, 1024)) - 512));
+        burst.push_back({28'd0, 2'($urandom), 2'($urandom)});
+        burst.push_back(32'd0);
+        packet(8'h01, 8'hFF, 8'hEE, burst);
+        for (int i = 0; i < 30; i++)
+          tail.push_back($urandom);
+        packet(8'h01, 8'hFF, 8'h40, tail);
+      end
+      stalls = cfg_stalls;
+      settle();
+      if (cfg_stalls == stalls)
+        fail("a burst of 52 words never found the configuration FIFO full");
     end
   endtask
 
