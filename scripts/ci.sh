@@ -34,7 +34,8 @@ signoff_step() {
 
 step lane-function signoff_step "$out/lane-function" signoff/lane.toml --only lock,design,bench --out "$out/signoff-lane"
 step txffe-function signoff_step "$out/txffe-function" signoff/txffe.toml --only lock,design,bench --out "$out/signoff-txffe"
-step lane-mutants signoff_step "$out/lane-mutants" signoff/lane.toml --only mutants --out "$out/signoff-lane-mutants"
+step lane-mutants signoff_step "$out/lane-mutants" signoff/lane.toml --only coverage,mutants --out "$out/signoff-lane-mutants" -j 4
+step txffe-mutants signoff_step "$out/txffe-mutants" signoff/txffe.toml --only coverage,mutants --out "$out/signoff-txffe-mutants" -j 4
 step lane-flow make ci-flow lane-early-def
 step lane-equivalence make lane-equivalence
 step lane-early signoff_step "$out/lane-early" signoff/lane.toml --early build/lane/placed.def --out "$out/signoff-lane-early"
