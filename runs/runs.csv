@@ -10,3 +10,5 @@ top-pin-access,txffe,route,84.6,0,11.0,0,0,57094,19267,rows one row short of the
 lane-ports,lane,final,25.3,0,13.4,0,0,3585,19470,ports buffered; ECO hold floor 5 ps; sign-off +28.4 / +13.2
 lane-trunk,lane,final,42.2,0,9.3,0,0,3550,18948,root buffer on the centre line below the clock pin
 top-final,txffe,final,95.8,0,11.9,0,0,56724,14777,ports buffered; area includes the eight lanes
+lane-ir,lane,final,42.2,0,9.3,0,0,3550,18948,sign-off IR 1.41% VDD / 1.34% VSS at the bank; memories on the lane's M5 straps only
+lane-ir,lane,final,47.8,0,9.5,0,0,3550,18943,memory M5 straps at 0.9 um; sign-off IR 0.51% VDD / 0.48% VSS

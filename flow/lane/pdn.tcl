@@ -23,10 +23,22 @@ add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}
 
-# memories: their M4 supply bars meet the M5 straps
-define_pdn_grid -name memories -voltage_domains CORE -macro -default \
-  -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid memories -layers {M4 M5}
+# Each memory has M5 strap pairs of its own, centred on it, that meet every M4 supply bar and the
+# M6 straps above. The lane's straps alone met the bars only near their ends, and brought all of a
+# memory's current across the reserved band on two straps a net. Without a halo the lane's straps
+# stop at the memory's edge; a halo cut them short of the rails beside it.
+set memory_strap_pitch 0.9
+set pair_width [expr {2 * $strap + $spacing}]
+foreach memory [block_macros] {
+  set name [$memory getName]
+  set memory_width [um [[$memory getBBox] getDX]]
+  set pairs [expr {int(($memory_width - $pair_width) / $memory_strap_pitch) + 1}]
+  set memory_offset [expr {($memory_width - ($pairs - 1) * $memory_strap_pitch - $pair_width) / 2}]
+  define_pdn_grid -name $name -voltage_domains CORE -macro -instances [list "^[string map {. \\.} $name]\$"] -halo 0
+  add_pdn_stripe -grid $name -layer M5 -width $strap -spacing $spacing -pitch $memory_strap_pitch -offset $memory_offset
+  add_pdn_connect -grid $name -layers {M4 M5}
+  add_pdn_connect -grid $name -layers {M5 M6}
+}
 
 pdngen
 
