@@ -454,9 +454,14 @@ Reserved M6 bands
 The reserved third of the M6 tracks is drawn as nine bands of 5.67 um, one in
 every 17.01 um of lane height. Each gap between bands holds a pair of the
 lane's M6 straps (0.288 um wide), and the M5 straps (0.12 um at a 5.4 um
-pitch) cross every band. By the estimate of the plan's review, a band of
-5.67 um drops about 7.6e-6 x 5.67 squared V, which is 0.24 mV, against the
-lane's share of 7 mV.
+pitch) cross every band. The M5 straps bridge 11.34 um between the strap
+pairs on either side of a band, so by the estimate of the plan's review the
+drop across a band is about 7.6e-6 x 11.34 squared V, which is 1.0 mV,
+against the lane's share of 7 mV. Each memory has its own M5 strap pairs at a
+0.9 um pitch, joined to every one of its supply bars, because the memories
+draw more than the plan counted: sign-off gives the bank 3.0 mW and the
+history 5.9 mW (their Liberty power and the counted figures together), and
+the lane 28.7 mW at the workload.
 
 Port budgets
 ~~~~~~~~~~~~
