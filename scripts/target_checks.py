@@ -6,6 +6,7 @@ import sys
 SLVT_LIMIT_PCT = 32.0
 UTILIZATION_LIMIT_PCT = 43.5
 CHANNEL_LIMIT_UM = 12.0
+PORT_SKEW_LIMIT_PS = 30.0
 LANE_COUNT = 8
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 CELL = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(R|L|SL))\s+\S+\s*\(", re.M)
@@ -90,6 +91,19 @@ def lane_channels(top_def, lane_lef):
     return passed, message
 
 
+def port_registers(log):
+    # the clock tree is the same in both modes, so each corner's figure holds for func and shift
+    lines = re.findall(r"port registers off the mean arrival by at most (.*?) ps;", read(log))
+    if not lines:
+        raise RuntimeError(f"no port register figures in {log}")
+    figures = {corner: float(value) for corner, value in re.findall(r"(\w+) ([\d.]+)", lines[-1])}
+    if set(figures) != {"slow", "fast", "typical"}:
+        raise RuntimeError(f"corners {sorted(figures)} in {log}, not slow, typical and fast")
+    worst = max(figures.values())
+    listed = ", ".join(f"{corner} {value:.1f}" for corner, value in figures.items())
+    return worst <= PORT_SKEW_LIMIT_PS, f"lane port registers off their mean clock arrival by at most {listed} ps, limit {PORT_SKEW_LIMIT_PS} ps"
+
+
 def main():
     platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
     cell_lefs = [os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("R", "L", "SL")]
@@ -101,6 +115,7 @@ def main():
     parser.add_argument("--lane-floorplan", default="build/lane/2_1_floorplan.def")
     parser.add_argument("--top-def", default="build/txffe/6_final.def")
     parser.add_argument("--lane-lef", default="build/lane/txffe_lane.lef")
+    parser.add_argument("--lane-clock-log", default="build/lane/logs/outputs.log")
     arguments = parser.parse_args()
 
     checks = [
@@ -108,6 +123,7 @@ def main():
         ("slvt", lambda: slvt_share("txffe", arguments.top_netlist)),
         ("utilization", lambda: lane_utilization(arguments.lane_synth, arguments.lane_floorplan, cell_lefs + memory_lefs)),
         ("channels", lambda: lane_channels(arguments.top_def, arguments.lane_lef)),
+        ("port registers", lambda: port_registers(arguments.lane_clock_log)),
     ]
     failed = 0
     for name, check in checks:
