@@ -1,4 +1,6 @@
 run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
+trial-placement,lane,place,70.2,0,-7.4,,,2947.6,16055,first synthesis at OWN_TAPS 4; hold with ideal clocks
+trial-placement,txffe,place,-9.1,-9.1,-0.3,,,,7340,reset bypass built as OA222; fixed in the RTL
 lane-sram-clock,lane,cts,25.6,0,-114.5,,,,,memories on an ungated leaf without a buffer: leaf slew 159 ps
 lane-edge-pins,lane,route,20.8,0,10.6,0,12,3509,18433,north pins on M5 beside the strap vias
 lane-edge-pins,lane,route,26.9,0,10.2,0,0,3509,18433,pins kept off the strap pairs
