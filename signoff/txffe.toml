@@ -104,6 +104,12 @@ output_ns = [0.0, 2.0]
 load_ff = 10
 
 [[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 
