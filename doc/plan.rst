@@ -448,6 +448,16 @@ facing each other, the south band is 6 um deep, and each of the 50 slices has
 2.14 um of height between them. About 8% of area more after the drop would
 bring the same outline to about 47%.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL of the base revision is frozen, and with it the lane outline:
+44.496 x 153.09 um, a die of 6,811.9 um2, from the synthesized area of the
+first full synthesis at 43.5% (run record trial-placement). Both levels had
+then been routed and signed off once, with 100% of lines and branches
+covered. A later RTL change needs a reason from a report, a review or a
+failing test, and is recorded in its commit.
+
 Reserved M6 bands
 ~~~~~~~~~~~~~~~~~
 
