@@ -376,6 +376,7 @@ FORMAL := build/formal
 formal-fifo:
 	@mkdir -p $(FORMAL)
 	cd tests/formal && timeout 600 sby -f -d ../../$(FORMAL)/fifo_reset_prove fifo_reset.sby prove
+	cd tests/formal && timeout 600 sby -f -d ../../$(FORMAL)/fifo_reset_data fifo_reset.sby data
 	cd tests/formal && timeout 600 sby -f -d ../../$(FORMAL)/fifo_reset_cover fifo_reset.sby cover
 
 # project checks on the built layouts, beyond what sign-off measures

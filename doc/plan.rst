@@ -335,7 +335,9 @@ reset is asserted: a transfer can still complete at that edge (a pop then
 delivers the oldest entry, and a push is lost), and none after it. The half
 clears its pointer at that edge and stays blocked while its reset is
 asserted. Blocking is registered, so that neither ``cfg_ready`` nor the
-read side's valid changes between clock edges. After its
+read side's valid changes between clock edges. At power-up, when every reset
+is asserted, a transfer at a half's first edge carries unknown data into
+logic that is itself in reset, and is lost there. After its
 reset is released, a half stays blocked until it sees, through a synchronizer,
 that its partner's reset has been released too. The partner clears its
 pointer at least two of its own edges before that release, so the pointer
