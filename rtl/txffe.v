@@ -52,13 +52,15 @@ module txffe (
   );
 
   // every lane takes its reset through the same two registers, the second
-  // one above the lane, so that all lanes leave reset on one edge.
-  reg       lane_reset_stage;
+  // one above the lane, so that all lanes leave reset on one edge. The top's
+  // own clk_tx logic resets from the first of them, so that the synchronizer's
+  // asynchronous assertion reaches flip-flops only and no clock-gate enable.
+  reg       tx_reset_stage;
   reg [7:0] lane_rst_n;
 
   always @(posedge clk_tx) begin
-    lane_reset_stage <= tx_rst_n;
-    lane_rst_n <= {8{lane_reset_stage}};
+    tx_reset_stage <= tx_rst_n;
+    lane_rst_n <= {8{tx_reset_stage}};
   end
 
   // configuration
@@ -101,7 +103,7 @@ module txffe (
 
   cfg_bridge u_cfg_bridge (
     .clk        (clk_tx),
-    .rst_n      (tx_rst_n),
+    .rst_n      (tx_reset_stage),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .fifo_valid (cfg_fifo_valid),
@@ -154,7 +156,7 @@ module txffe (
 
   rpt_demux u_rpt_demux (
     .clk        (clk_tx),
-    .rst_n      (tx_rst_n),
+    .rst_n      (tx_reset_stage),
     .fifo_valid (bc_fifo_valid),
     .fifo_entry (bc_fifo_entry),
     .fifo_pop   (bc_fifo_pop),
@@ -185,7 +187,7 @@ module txffe (
 
   prbs_gen #(.LANE(0)) u_prbs_0 (
     .clk       (clk_tx),
-    .rst_n     (tx_rst_n),
+    .rst_n     (tx_reset_stage),
     .enable    (train[0]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
@@ -194,7 +196,7 @@ module txffe (
 
   prbs_gen #(.LANE(1)) u_prbs_1 (
     .clk       (clk_tx),
-    .rst_n     (tx_rst_n),
+    .rst_n     (tx_reset_stage),
     .enable    (train[1]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
@@ -203,7 +205,7 @@ module txffe (
 
   prbs_gen #(.LANE(2)) u_prbs_2 (
     .clk       (clk_tx),
-    .rst_n     (tx_rst_n),
+    .rst_n     (tx_reset_stage),
     .enable    (train[2]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
@@ -212,7 +214,7 @@ module txffe (
 
   prbs_gen #(.LANE(3)) u_prbs_3 (
     .clk       (clk_tx),
-    .rst_n     (tx_rst_n),
+    .rst_n     (tx_reset_stage),
     .enable    (train[3]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
@@ -221,7 +223,7 @@ module txffe (
 
   prbs_gen #(.LANE(4)) u_prbs_4 (
     .clk       (clk_tx),
-    .rst_n     (tx_rst_n),
+    .rst_n     (tx_reset_stage),
     .enable    (train[4]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
@@ -230,7 +232,7 @@ module txffe (
 
   prbs_gen #(.LANE(5)) u_prbs_5 (
     .clk       (clk_tx),
-    .rst_n     (tx_rst_n),
+    .rst_n     (tx_reset_stage),
     .enable    (train[5]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
@@ -239,7 +241,7 @@ module txffe (
 
   prbs_gen #(.LANE(6)) u_prbs_6 (
     .clk       (clk_tx),
-    .rst_n     (tx_rst_n),
+    .rst_n     (tx_reset_stage),
     .enable    (train[6]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
@@ -248,7 +250,7 @@ module txffe (
 
   prbs_gen #(.LANE(7)) u_prbs_7 (
     .clk       (clk_tx),
-    .rst_n     (tx_rst_n),
+    .rst_n     (tx_reset_stage),
     .enable    (train[7]),
     .scan_en   (scan_en),
     .test_mode (test_mode),

@@ -52,7 +52,6 @@ load_ff = 4
 name = "bc_*"
 modes = ["shift"]
 input_ns = [0.0, 1.6]
-against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -82,7 +81,7 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -94,7 +93,7 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.2]
 load_ff = 10
 
 [[timing.port]]
