@@ -26,35 +26,56 @@ module async_fifo #(
 
   wire       wr_rst_n;
   wire       rd_rst_n;
-  wire       wr_rst_seen_n;
-  wire       rd_rst_seen_n;
+  wire [1:0] wr_rst_seen;
+  wire [1:0] rd_rst_seen;
   wire [3:0] wr_gray_seen;
   wire [3:0] rd_gray_seen;
 
-  // Either port reset stops both halves: the combined reset is asserted
-  // asynchronously in each domain, so each half stops at its next edge, even
-  // while the partner's clock is stopped.
-  wire both_rst_n = wr_port_rst_n & rd_port_rst_n;
+  // Either port reset stops both halves: each half synchronizes both port
+  // resets, whose assertion is asynchronous, so each half stops at its next
+  // edge, even while the partner's clock is stopped.
+  wire wr_own_rst_n;
+  wire wr_partner_rst_n;
+  wire rd_own_rst_n;
+  wire rd_partner_rst_n;
 
-  reset_sync u_wr_reset (
+  reset_sync u_wr_own_reset (
     .clk       (wr_clk),
-    .rst_in_n  (both_rst_n),
+    .rst_in_n  (wr_port_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (wr_rst_n)
+    .rst_out_n (wr_own_rst_n)
   );
 
-  reset_sync u_rd_reset (
+  reset_sync u_wr_partner_reset (
+    .clk       (wr_clk),
+    .rst_in_n  (rd_port_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (wr_partner_rst_n)
+  );
+
+  reset_sync u_rd_own_reset (
     .clk       (rd_clk),
-    .rst_in_n  (both_rst_n),
+    .rst_in_n  (rd_port_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (rd_rst_n)
+    .rst_out_n (rd_own_rst_n)
   );
 
-  // crossings
+  reset_sync u_rd_partner_reset (
+    .clk       (rd_clk),
+    .rst_in_n  (wr_port_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (rd_partner_rst_n)
+  );
+
+  assign wr_rst_n = wr_own_rst_n & wr_partner_rst_n;
+  assign rd_rst_n = rd_own_rst_n & rd_partner_rst_n;
+
+  // crossings: the halves' two reset levels cross apart, so that each first
+  // stage takes one flip-flop
   sync_2ff #(.WIDTH(4)) u_sync_wr_gray (.clk(rd_clk), .d(wr_gray), .q(wr_gray_seen));
-  sync_2ff #(.WIDTH(1)) u_sync_wr_reset (.clk(rd_clk), .d(wr_rst_n), .q(wr_rst_seen_n));
+  sync_2ff #(.WIDTH(2)) u_sync_wr_reset (.clk(rd_clk), .d({wr_own_rst_n, wr_partner_rst_n}), .q(wr_rst_seen));
   sync_2ff #(.WIDTH(4)) u_sync_rd_gray (.clk(wr_clk), .d(rd_gray), .q(rd_gray_seen));
-  sync_2ff #(.WIDTH(1)) u_sync_rd_reset (.clk(wr_clk), .d(rd_rst_n), .q(rd_rst_seen_n));
+  sync_2ff #(.WIDTH(2)) u_sync_rd_reset (.clk(wr_clk), .d({rd_own_rst_n, rd_partner_rst_n}), .q(rd_rst_seen));
 
   // A half resumes only once it sees its partner out of reset. The partner
   // leaves reset two of its own edges after clearing its pointer, so a stale
@@ -62,7 +83,7 @@ module async_fifo #(
   always @(posedge wr_clk) begin
     if (!wr_rst_n) begin
       wr_resumed <= 1'b0;
-    end else if (rd_rst_seen_n) begin
+    end else if (&rd_rst_seen) begin
       wr_resumed <= 1'b1;
     end
   end
@@ -70,7 +91,7 @@ module async_fifo #(
   always @(posedge rd_clk) begin
     if (!rd_rst_n) begin
       rd_resumed <= 1'b0;
-    end else if (wr_rst_seen_n) begin
+    end else if (&wr_rst_seen) begin
       rd_resumed <= 1'b1;
     end
   end

@@ -121,11 +121,11 @@ reason = "scan flops are swapped in after the floorplan and each domain's chain 
 [[crossing]]
 scheme = "reset"
 from = ["rst_tx_n", "rst_bc_n", "rst_cfg_n"]
-reason = "port resets, asserted asynchronously and released through two-stage reset synchronizers; each FIFO half has its own, fed by both port resets"
+reason = "port resets, asserted asynchronously and released through two-stage reset synchronizers; each FIFO half synchronizes both port resets"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bc_fifo.u_core.rd_gray", "u_bc_fifo.u_core.wr_gray", "u_cfg_fifo.u_core.rd_gray", "u_cfg_fifo.u_core.wr_gray", "u_bc_fifo.u_core.u_rd_reset.stage2", "u_bc_fifo.u_core.u_wr_reset.stage2", "u_cfg_fifo.u_core.u_rd_reset.stage2", "u_cfg_fifo.u_core.u_wr_reset.stage2"]
+from = ["u_bc_fifo.u_core.rd_gray", "u_bc_fifo.u_core.wr_gray", "u_cfg_fifo.u_core.rd_gray", "u_cfg_fifo.u_core.wr_gray", "u_bc_fifo.u_core.u_rd_own_reset.stage2", "u_bc_fifo.u_core.u_rd_partner_reset.stage2", "u_bc_fifo.u_core.u_wr_own_reset.stage2", "u_bc_fifo.u_core.u_wr_partner_reset.stage2", "u_cfg_fifo.u_core.u_rd_own_reset.stage2", "u_cfg_fifo.u_core.u_rd_partner_reset.stage2", "u_cfg_fifo.u_core.u_wr_own_reset.stage2", "u_cfg_fifo.u_core.u_wr_partner_reset.stage2"]
 reason = "Gray-coded FIFO pointers, and each FIFO half's reset level for its partner, through two-stage synchronizers"
 
 [[crossing]]
