@@ -1,0 +1,94 @@
+Verification
+============
+
+The RTL of both levels is checked against reference models written from the
+specification before the RTL: ``model/txffe_lane_model.sv`` is cycle-true at
+the lane's ports, and ``model/txffe_model.sv`` adds the top's packet
+decoding, deframing, report routing and training to eight lane models.
+
+Testbenches
+-----------
+
+===============  =====  =====================================================
+bench            runs   content
+===============  =====  =====================================================
+``lane_tb``      10     workload (sustained traffic, 50 codes checked a
+                        cycle, latency 6), R1, R2, R3, R5, stale reports
+                        across a reset, reports on the word being written,
+                        register writes, resets, edge straps
+``txffe_tb``     11     workload (400 codes checked a cycle, latency 6,
+                        spread 0), R1, R2, R4 for each FIFO with its write
+                        clock stopped, each reset alone, all resets together,
+                        bad CRC, broadcast writes
+===============  =====  =====================================================
+
+Through the crossings the arrival cycle of a write or report is known only
+within a window, so the top bench runs two references, one applying each
+event at its earliest cycle and one at its latest, and requires every lane to
+match one of them and switch from the late to the early one at most once.
+Outside those windows the comparison is exact.
+
+Both benches reach 100% of the RTL's lines and branches. Of the mutants that
+the sign-off command draws, the lane's bench catches 30 of 30 and 19 of 20 in
+control logic, and the top's 29 of 30 and 20 of 20. The surviving mutant at
+each level holds a coefficient replica's clock gate open. The commit snapshot
+behind it has no reset but its own gate is open in reset, so after a reset of
+two cycles or more it already holds the reset set, and the mutant can change
+an output only after a reset one cycle long, which the minimum reset length
+excludes. No test catches it.
+
+The same runs pass on the synthesized and the routed netlists of both levels,
+from random and all-ones start states, in the sign-off command's gate-level
+check.
+
+Own checks
+----------
+
+=====================  ========================================================
+target                 check
+=====================  ========================================================
+``scan-sim-lane``      every chain traced from its scan output, held to the
+``scan-sim-txffe``     flow's lengths, clocks and parities, and shifted with a
+                       pattern of its own (lane: four chains of 964 flops;
+                       top: 32 lane chains and chains of 1,328, 239 and 429)
+``xreset-lane``        four-state runs from all unknown: each reset alone at its
+``xreset-txffe``       minimum length, with no traffic, then every DAC code,
+                       ``cfg_ready`` and scan output known, on RTL and on the
+                       synthesized netlists
+``formal-fifo``        unbounded proofs (PDR) of the FIFO reset protocol
+``flat-timing``        both levels' netlists and SPEFs in one timing session a
+                       mode and corner
+``target-checks``      SLVT share, lane utilization, channel widths, skew at
+                       the lane's port registers, the reserved M6 bands
+``band-ir``            the static drop at the centres of the reserved bands
+=====================  ========================================================
+
+Each was seen failing on a bad input: a broken or shortened chain, a clock
+gate without its reset term, FIFO copies with the resume condition removed or
+the reset made synchronous, an SDC with a shorter period, a netlist with its
+cells renamed to SLVT, a lane moved to widen a channel, shifted bands and a
+lowered voltage near a band.
+
+The FIFO proof
+~~~~~~~~~~~~~~
+
+The proof takes both clocks and both port resets as free inputs. Each clock
+can stop for any time, and each reset is asserted at any time and held for at
+least four edges of its own clock. Each synchronizer bit resolves a change
+after two or three destination edges, chosen independently. Under these
+assumptions it proves that no entry from before a reset is popped after the
+reading half's first edge that follows the reset's start, that entries come
+out in order and exactly once, that neither half transfers while blocked, and
+that both halves resume within seven rounds of edges once both resets are
+released. It does not cover test mode. Two data bits of a freely chosen slot
+are followed through the FIFO; that the other bits behave alike is argued, not
+proved. A stronger condition, that a half resumes only after its partner has
+released its reset since the reset started, could not be proved: the
+synchronizer model lets a change made long before an edge resolve late, which
+real flip-flops do not, and the data properties hold regardless.
+
+Not yet done
+------------
+
+The final revision with the third post-cursor tap, and the proof that it
+matches the base with its tap disabled, are not started.
