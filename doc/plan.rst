@@ -348,9 +348,14 @@ dropped, instead of old entries being replayed. A reset shorter than its
 minimum length, such as a pulse on ``rst_bc_n`` while ``clk_bc`` is stopped,
 is outside this guarantee: the read half could then compare a stale pointer.
 
-The deframer is reset with the back-channel FIFO's write half, so a transmit
-reset also drops its partial frame and the released reports that have not yet
-entered the FIFO. Those reports name words sent before the reset.
+The deframer drops the released reports that have not yet entered the FIFO
+whenever the back-channel FIFO's write half is stopped, which a transmit
+reset causes too, because they name words sent before the reset. A frame
+that is still being received is kept. If ``clk_bc`` stops in the middle of a
+frame and that frame completes after a transmit reset and after the history
+has filled again, its reports are delivered and can step the coefficients
+with unrelated symbols; as with any report that a stopped ``clk_bc`` delays
+beyond the round trip, the engine must not complete such a frame.
 
 Modes
 ~~~~~

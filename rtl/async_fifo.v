@@ -7,7 +7,7 @@ module async_fifo #(
   input              wr_valid,
   input  [WIDTH-1:0] wr_data,
   output             wr_ready,
-  output             wr_rst_out_n,
+  output             wr_running,
   input              rd_clk,
   input              rd_port_rst_n,
   input              rd_pop,
@@ -118,7 +118,7 @@ module async_fifo #(
   end
 
   assign wr_ready = wr_resumed & ~full;
-  assign wr_rst_out_n = wr_rst_n;
+  assign wr_running = wr_resumed;
 
   // read half
   wire empty = rd_gray == wr_gray_seen;

@@ -1,6 +1,7 @@
 module bc_deframer (
   input         clk,
   input         rst_n,
+  input         flush,
   input         bc_valid,
   input  [15:0] bc_data,
   output        push,
@@ -62,8 +63,10 @@ module bc_deframer (
 
   // reports leave the holding register one a cycle, so it is empty again
   // well before the next frame can pass its check.
+  // Released reports are dropped while the FIFO's write half is stopped, which
+  // a transmit reset causes too, because they name words sent before it.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       hold <= 52'd0;
     end else if (release_frame) begin
       hold <= collect;

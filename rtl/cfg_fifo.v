@@ -20,7 +20,7 @@ module cfg_fifo (
     .wr_valid      (push),
     .wr_data       (push_entry),
     .wr_ready      (ready),
-    .wr_rst_out_n  (),
+    .wr_running    (),
     .rd_clk        (clk_tx),
     .rd_port_rst_n (rst_tx_n),
     .rd_pop        (pop),

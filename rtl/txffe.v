@@ -44,6 +44,13 @@ module txffe (
     .rst_out_n (tx_rst_n)
   );
 
+  reset_sync u_bc_reset (
+    .clk       (clk_bc),
+    .rst_in_n  (rst_bc_n),
+    .test_mode (test_mode),
+    .rst_out_n (bc_rst_n)
+  );
+
   reset_sync u_cfg_reset (
     .clk       (clk_cfg),
     .rst_in_n  (rst_cfg_n),
@@ -126,12 +133,12 @@ module txffe (
   wire [7:0]  rpt_pos;
   wire [7:0]  rpt_sign;
 
-  // The deframer shares the FIFO's write-half reset, which a transmit reset
-  // asserts too: released reports that have not entered the FIFO name words
-  // sent before that reset and must not reach the lanes.
+  wire bc_fifo_running;
+
   bc_deframer u_bc_deframer (
     .clk        (clk_bc),
     .rst_n      (bc_rst_n),
+    .flush      (~bc_fifo_running),
     .bc_valid   (bc_valid),
     .bc_data    (bc_data),
     .push       (bc_push),
@@ -146,7 +153,7 @@ module txffe (
     .push       (bc_push),
     .push_entry (bc_push_entry),
     .ready      (),
-    .write_rst_n (bc_rst_n),
+    .write_running (bc_fifo_running),
     .clk_tx     (clk_tx),
     .rst_tx_n   (rst_tx_n),
     .pop        (bc_fifo_pop),

@@ -6,7 +6,10 @@ set lane_height [um [$lane_lef getHeight]]
 set width [snap [expr {$lane_count * $lane_width + ($lane_count - 1) * $channel + 2 * $side_margin}] 0.432]
 set height [snap [expr {$south_margin + $lane_height + $strip_depth}] $row_height]
 puts [format "floorplan: outline %.3f x %.3f um, lanes %.3f x %.3f um" $width $height $lane_width $lane_height]
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
+# The rows stop two rows short of the south and north edges: a rail on the die edge is cut to half
+# its width, and the DAC port buffers on it dropped 19.6 mV on VSS at sign-off (2.8%).
+set edge_inset [expr {2 * $row_height}]
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 $edge_inset $width [expr {$height - $edge_inset}]] -site $site
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

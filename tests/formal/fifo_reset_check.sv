@@ -19,7 +19,7 @@ module fifo_reset_check #(
   wire [2:0] probe_rd_slot;
 
   wire             wr_ready;
-  wire             wr_rst_out_n;
+  wire             wr_running;
   wire             rd_valid;
   wire [WIDTH-1:0] rd_data;
 
@@ -32,7 +32,7 @@ module fifo_reset_check #(
     .wr_valid      (wr_valid),
     .wr_data       (wr_data),
     .wr_ready      (wr_ready),
-    .wr_rst_out_n  (wr_rst_out_n),
+    .wr_running    (wr_running),
     .rd_clk        (rd_clk),
     .rd_port_rst_n (rd_port_rst_n),
     .rd_pop        (rd_pop),
@@ -195,7 +195,7 @@ module fifo_reset_check #(
     // its first edge too and so has cleared its pointer.
     if (wr_ready && !wr_first_next) assert (probe_wr_rst_n && ports_released && !rd_first_next);
     if (rd_valid && !rd_first_next) assert (probe_rd_rst_n && ports_released && !wr_first_next);
-    assert (wr_rst_out_n == probe_wr_rst_n);
+    assert (wr_running == probe_wr_resumed);
   end
 
   // The slots above must carry the data. The lowest and highest data bits of
