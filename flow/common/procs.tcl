@@ -160,20 +160,20 @@ proc split_by_x {flops count} {
 }
 
 # A chain must not end on the first stage of a synchronizer, whose output would then reach a port
-# unsynchronized: such a flop moves ahead of its neighbour.
+# unsynchronized: the last flop that is no such stage moves to the end. Swapping the last two
+# left one of two adjacent first stages at the end of the top's clk_cfg chain.
 proc keep_off_chain_end {flops patterns} {
-  set last [expr {[llength $flops] - 1}]
-  while {$last > 0} {
-    set name [[lindex $flops $last] getName]
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    set name [[lindex $flops $index] getName]
     set matched 0
     foreach pattern $patterns {
       if {[string match $pattern $name]} { set matched 1 }
     }
-    if {!$matched} break
-    set flops [lreplace $flops [expr {$last - 1}] $last [lindex $flops $last] [lindex $flops [expr {$last - 1}]]]
-    incr last -1
+    if {!$matched} {
+      return [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+    }
   }
-  return $flops
+  error "every flop of the chain is the first stage of a synchronizer"
 }
 
 proc port_net {port} {
