@@ -14,3 +14,5 @@ lane-trunk,lane,final,42.2,0,9.3,0,0,3550,18948,root buffer on the centre line b
 top-final,txffe,final,95.8,0,11.9,0,0,56724,14777,ports buffered; area includes the eight lanes
 lane-ir,lane,final,42.2,0,9.3,0,0,3550,18948,sign-off IR 1.41% VDD / 1.34% VSS at the bank; memories on the lane's M5 straps only
 lane-ir,lane,final,47.8,0,9.5,0,0,3550,18943,memory M5 straps at 0.9 um; sign-off IR 0.51% VDD / 0.48% VSS
+lane-ir,lane,signoff,49.1,0,9.9,0,0,6811.9,19255,whole sign-off PASS on the layout of c791b9c
+top-signoff,txffe,signoff,56.9,0,9.6,0,0,80884,14934,whole sign-off run 6: crossings open (FIFO resets)
