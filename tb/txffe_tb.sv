@@ -952,7 +952,7 @@ module txffe_tb;
     end
   end
 
-  // stimulus helpers
+  // stimulus tasks
   task automatic tx_cycles(input int n);
     repeat (n) @(negedge clk_tx);
   endtask
