@@ -104,9 +104,10 @@ address  name    fields
 
 ``CTRL`` resets to zero. A ``COEF`` write sets shadow slot ``k`` to
 ``integer + fraction/64``, where the integer part is 6-bit two's complement.
-Slots 0 to 3 (pre-cursor, main, first and second post-cursor), 5 (west) and
-6 (east) are present. Slot 4 and slot 7 are ignored, slot 5 while
-``edge_west`` is 1, and slot 6 while ``edge_east`` is 1.
+Slots 0 to 3 (first pre-cursor, main, first and second post-cursor), 5
+(west), 6 (east) and 7 (second pre-cursor) are present. A write to slot 4
+(the final revision's third post-cursor) is ignored, as is one to slot 5
+while ``edge_west`` is 1 and one to slot 6 while ``edge_east`` is 1.
 
 ======  ======
 code    offset
@@ -129,28 +130,28 @@ Memory words
 ------------
 
 History word (64 bits, address = stamp). For sample slot ``j`` (0 for
-position 12, 1 for position 37), with ``b = 22*j``:
+position 12, 1 for position 37), with ``b = 24*j``:
 
 =============  ===================================
 bits           content
 =============  ===================================
-b+9:b          ``x[p-3]``, ``x[p-2]``, ``x[p-1]``, ``x[p]``, ``x[p+1]``, two bits each from bit ``b``
-b+15:b+10      ``xw[p-1]``, ``xw[p]``, ``xw[p+1]``
-b+21:b+16      ``xe[p-1]``, ``xe[p]``, ``xe[p+1]``
-63:44          zero
+b+11:b         ``x[p-3]``, ``x[p-2]``, ``x[p-1]``, ``x[p]``, ``x[p+1]``, ``x[p+2]``, two bits each from bit ``b``
+b+17:b+12      ``xw[p-1]``, ``xw[p]``, ``xw[p+1]``
+b+23:b+18      ``xe[p-1]``, ``xe[p]``, ``xe[p+1]``
+63:48          zero
 =============  ===================================
 
-Coefficient bank words (46 bits), set ``s``:
+Coefficient bank words (46 bits), set ``s``. Each coefficient is stored as
+``S >> 1`` in 11 bits (section Coefficient bank of the specification).
 
-=========  ============  ===================================================
-address    bits          content
-=========  ============  ===================================================
-2s         6k+5:6k       integer part of slot ``k``, k = 0 to 6 (slot 4 zero)
-2s         43:42         west offset
-2s         45:44         east offset
-2s+1       6k+5:6k       fraction of slot ``k``, k = 0 to 6 (slot 4 zero)
-2s+1       45:42         zero (flags, reserved)
-=========  ============  ===================================================
+=========  ==================  =============================================
+address    bits                content
+=========  ==================  =============================================
+2s         11k+10:11k          slot ``k``, k = 0 to 3
+2s         45:44               west offset code
+2s+1       11(k-4)+10:11(k-4)  slot ``k``, k = 4 to 7 (slot 4 zero in the base)
+2s+1       45:44               east offset code
+=========  ==================  =============================================
 
 Configuration packets
 ---------------------

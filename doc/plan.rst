@@ -38,28 +38,44 @@ is sent first. Within word ``t``, ``x[n]`` is the lane's own symbol ``n``, and
 ``xw[n]`` and ``xe[n]`` are the symbols of the west and east neighbours in the
 same word. Indices outside 0 to 49 reach into the adjacent words:
 ``x[-1]``, ``x[-2]`` and ``x[-3]`` are symbols 49, 48 and 47 of word ``t-1``,
-and ``x[50]`` is symbol 0 of word ``t+1``.
+and ``x[50]`` and ``x[51]`` are symbols 0 and 1 of word ``t+1``.
 
 Code ``n`` of word ``t`` is
 
 .. code-block:: text
 
-   sum[n]  = c0*x[n+1] + c1*x[n] + c2*x[n-1] + c3*x[n-2]
+   sum[n]  = c7*x[n+2] + c0*x[n+1] + c1*x[n] + c2*x[n-1] + c3*x[n-2]
            + c5*xw[n+ow] + c6*xe[n+oe]
    code[n] = min(127, max(0, 64 + floor(sum[n] / 2)))
 
-``c0`` to ``c6`` are the active integer coefficients, each 6-bit two's
+``c0`` to ``c7`` are the active integer coefficients, each 6-bit two's
 complement (-32 to 31). ``ow`` and ``oe`` are the crosstalk offsets, each -1,
-0 or +1. The sum lies within -576 to +576 and needs 11 bits. ``floor(sum/2)``
+0 or +1. The sum lies within -672 to +672 and needs 11 bits. ``floor(sum/2)``
 is an arithmetic shift right by one. The idle code is 64.
 
-Coefficient slot 4 belongs to a third post-cursor tap ``c4*x[n-3]``. It is
-absent in this revision: its slot reads as zero everywhere, and its fields in
-the registers and the coefficient bank are reserved and written as zero.
+=====  ===================  ============
+slot   tap                  symbol
+=====  ===================  ============
+7      second pre-cursor    ``x[n+2]``
+0      first pre-cursor     ``x[n+1]``
+1      main                 ``x[n]``
+2      first post-cursor    ``x[n-1]``
+3      second post-cursor   ``x[n-2]``
+4      third post-cursor    ``x[n-3]``
+5      west crosstalk       ``xw[n+ow]``
+6      east crosstalk       ``xe[n+oe]``
+=====  ===================  ============
+
+Slot 4 belongs to the third post-cursor tap ``c4*x[n-3]`` of the final
+revision (section Final revision). It is absent in the base revision: its slot
+reads as zero everywhere, and its fields in the registers and the coefficient
+bank are reserved and written as zero.
 
 The number of own taps is the parameter ``OWN_TAPS`` of ``txffe_lane``
-(default 4: slots 0 to 3). With 3 the slot of ``c3`` is absent as well, and
-with 5 slot 4 is present. Only the default is built and signed off.
+(default 5: slots 7 and 0 to 3). With 4 the second pre-cursor (slot 7) is
+absent, and with 3 the second post-cursor (slot 3) as well. The third
+post-cursor is not a value of ``OWN_TAPS``. Only the default is built and
+signed off.
 
 At the outer lanes the straps ``edge_west`` (lane 0) and ``edge_east``
 (lane 7) hold that side's crosstalk coefficient at zero in the shadow set and
@@ -78,8 +94,8 @@ six registers inside the lane and the top adds none.
 =====  ==========  ===============================================  =============
 stage  edge        registers                                        placed
 =====  ==========  ===============================================  =============
-1      ``c+1``     host word; far copies of symbol 0 (south end)    slice rows
-                   and of symbols 47 to 49 (north end)
+1      ``c+1``     host word; far copies of symbols 0 and 1 (south  slice rows
+                   end) and of symbols 47 to 49 (north end)
 2      ``c+2``     own word, west and east words from the exchange  slice rows
 3      ``c+3``     window: words ``t`` with the tails of ``t-1``    slice rows
 4      ``c+4``     offset select, term select, first compression    slice rows
@@ -94,11 +110,14 @@ stage 1 of one lane to stage 2 of its neighbours, registered at both ends.
 Each exchange bus is 104 bits: the word (bits 99:0), the south-end copy of
 symbol 0 (bits 101:100) and the north-end copy of symbol 49 (bits 103:102).
 
-Output 49 of word ``t`` needs symbol 0 of word ``t+1`` (``x[50]`` and
-``xw[50]``, ``xe[50]`` at offset +1). When stage 3 holds word ``t``, stage 2
-holds word ``t+1``, so stage 4 of slice 49 reads the south-end copies of
-symbol 0 from stage 2. The look-ahead symbol therefore passes five registers
-and the word six. Slices 0 to 2 need symbols 47 to 49 of word ``t-1``, which
+Outputs 48 and 49 of word ``t`` need symbols of word ``t+1``: output 49 needs
+``x[50]``, ``x[51]`` and, at offset +1, ``xw[50]`` and ``xe[50]``, and
+output 48 needs ``x[50]``. When stage 3 holds word ``t``, stage 2 holds word
+``t+1``, so stage 4 of slices 48 and 49 reads the south-end copies of own
+symbols 0 and 1 and of the neighbours' symbol 0 from stage 2. The look-ahead
+symbols therefore pass five registers and the word six. The neighbours' far
+copies stay symbol 0 and symbol 49, which is all that an offset of -1 or +1
+needs. Slices 0 to 2 need symbols 47 to 49 of word ``t-1``, which
 come from the north-end copies delayed by one more register. No path of
 stages 2 to 4 runs the length of the lane.
 
@@ -108,8 +127,14 @@ after reset, until the first word presented after reset reaches it. The first
 word after reset takes the word presented in the last reset cycle as its word
 ``t-1``.
 
-The split between stages 4 and 5 leaves room for a seventh term, so that the
-revision with slot 4 present keeps six stages.
+Every slice has one adder tree of eight term inputs, one for each slot, in
+four carry-save levels: stage 4 selects the terms and reduces the eight to
+four vectors, and stage 5 reduces the four to two and adds them. A term is
+its coefficient or three times it, inverted for a negative symbol, and the
+input of an absent slot is the value of a zero term, which synthesis removes.
+Both revisions use this shape, so the final revision adds no level, and its
+stage-4 registers equal the base's while its new tap is disabled. The slice
+rejects at elaboration a number of terms that the tree does not hold.
 
 Coefficients
 ------------
@@ -158,10 +183,10 @@ History
 
 The history holds, for each stamp, the symbols around two sample positions
 ``p``: position 12 (``rpt_pos`` 0) and position 37 (``rpt_pos`` 1). For each
-position it stores the own symbols ``x[p-3]`` to ``x[p+1]`` and both
-neighbours' ``xw[p-1]`` to ``xw[p+1]`` and ``xe[p-1]`` to ``xe[p+1]``. Neither
-position reaches across a word boundary. ``x[p-3]`` is stored in this revision
-for the tap of slot 4.
+position it stores the own symbols ``x[p-3]`` to ``x[p+2]`` and both
+neighbours' ``xw[p-1]`` to ``xw[p+1]`` and ``xe[p-1]`` to ``xe[p+1]``, 48 of
+the word's 64 bits. Neither position reaches across a word boundary.
+``x[p-3]`` is stored in the base revision too, for the tap of slot 4.
 
 The word presented in cycle ``c`` is written to the history in cycle ``c+3``
 (the memory samples it at edge ``c+4``).
@@ -196,8 +221,8 @@ With ``e`` = +1 for ``rpt_sign`` 1 and -1 for ``rpt_sign`` 0, and ``s`` =
    S[k] = min(2047, max(-2048, S[k] - e * v[k] * 2**s))
 
 ``v[k]`` is the value of the stored symbol: ``x[p+1]``, ``x[p]``, ``x[p-1]``,
-``x[p-2]`` for slots 0 to 3, ``xw[p+ow]`` for slot 5 and ``xe[p+oe]`` for
-slot 6, with the shadow's offsets in cycle ``q+3``. Slot 5 does not step
+``x[p-2]`` for slots 0 to 3, ``xw[p+ow]`` for slot 5, ``xe[p+oe]`` for
+slot 6 and ``x[p+2]`` for slot 7, with the shadow's offsets in cycle ``q+3``. Slot 5 does not step
 while ``edge_west`` is 1, and slot 6 while ``edge_east`` is 1.
 
 Conflicts at the shadow
@@ -215,8 +240,15 @@ Coefficient bank
 ~~~~~~~~~~~~~~~~
 
 The bank holds 16 sets of two words. Set ``s`` occupies addresses ``2s``
-(integers and offsets) and ``2s+1`` (fractions). A valid bit for each set
-is cleared by the transmit reset and set by a store.
+(slots 0 to 3 and the west offset) and ``2s+1`` (slots 4 to 7 and the east
+offset). One layout serves both revisions, because the proof of the final
+revision compares their stores and loads. Eight coefficients of 12 bits and
+two offsets would need 100 bits against the set's 92, so the bank stores each
+coefficient in 11 bits, ``S >> 1`` (arithmetic), dropping the lowest fraction
+bit by truncation. Rounding is not used because it would wrap the largest
+value, 2047. A load restores ``S = 2 * stored``, so a loaded coefficient has
+an even ``S`` and is at most 1/64 below the value that was stored. A valid
+bit for each set is cleared by the transmit reset and set by a store.
 
 A store presented in cycle ``w`` snapshots the shadow at edge ``w+2`` (its
 value in cycle ``w+1``), writes both words in cycles ``w+2`` and ``w+3``, and
@@ -229,6 +261,13 @@ a load, is ignored. A load does not commit.
 
 Neither memory is read before it is written: the history's fill rule and the
 bank's valid bits keep every value that reaches a coefficient known.
+
+Neither memory is enabled while ``rst_n`` is low: the history is neither
+written nor read, and a bank operation neither starts nor continues. The lane's
+reset must last at least four cycles, three to refill stages 1 to 3 from the
+ports and one for the clock gates' latch, so that from the first cycle after
+a reset every memory input depends only on what the ports have carried since
+the reset began. The top holds ``rst_n`` low for at least eight cycles.
 
 Register writes
 ~~~~~~~~~~~~~~~
@@ -435,12 +474,11 @@ OWN_TAPS   cells        registers  area (um2)
 5          19,035       4,421      3,378
 =========  ===========  =========  ==============
 
-``OWN_TAPS`` stays at 4. Setting 5 would come nearer the 25,000-cell
-estimate, but its fifth tap is the third post-cursor, which this revision
-does not have: the base function is the pre-cursor, the main tap and two
-post-cursors. Setting 3 would drop a post-cursor the channel needs. The lane
-is therefore smaller than the estimate, at 16,055 cells synthesized and
-18,948 as routed (run record lane-final).
+``OWN_TAPS`` is 5, the value whose first synthesis comes nearest the 25,000-cell
+estimate. Its fifth tap is the second pre-cursor ``x[n+2]``. An earlier
+freeze kept 4 on the reading that the fifth tap would be the third
+post-cursor, but that tap is the final revision's own addition and not a value
+of ``OWN_TAPS``, so the freeze was reopened.
 
 Lane outline
 ~~~~~~~~~~~~
