@@ -95,14 +95,16 @@ reserved field, is ignored.
 =======  ======  ================================================================
 address  name    fields
 =======  ======  ================================================================
-0x00     CTRL    0: ``lms_enable``; 1: ``auto_commit``; 4:2: ``lms_shift``; 5: reserved
+0x00     CTRL    0: ``lms_enable``; 1: ``auto_commit``; 4:2: ``lms_shift``; 5: reserved (final: ``post3_enable``)
 0x01     COEF    2:0: slot; 13:8: integer part; 21:16: fraction
 0x02     OFFSET  1:0: west offset; 3:2: east offset
 0x03     COMMIT  any value: commit the shadow set
 0x04     BANK    3:0: set; 8: operation (0 store, 1 load)
 =======  ======  ================================================================
 
-``CTRL`` resets to zero. A ``COEF`` write sets shadow slot ``k`` to
+``CTRL`` resets to zero. In the final revision bit 5 is ``post3_enable``,
+which makes slot 4 present; a write that changes it also commits the shadow
+set (section Final revision of the specification). A ``COEF`` write sets shadow slot ``k`` to
 ``integer + fraction/64``, where the integer part is 6-bit two's complement.
 Slots 0 to 3 (first pre-cursor, main, first and second post-cursor), 5
 (west), 6 (east) and 7 (second pre-cursor) are present. A write to slot 4

@@ -421,6 +421,38 @@ project's own simulation model. Both macros have only a typical Liberty view,
 so their timing carries a 10% derate, and figures that rest on it are
 estimates. The history's 128 words cover the back-channel round trip.
 
+Final revision
+--------------
+
+The final revision adds the third post-cursor tap ``c4*x[n-3]`` to every
+output, for a longer host trace, with its adaptation and an enable bit,
+``CTRL.post3_enable`` (bit 5), which resets to 0. Pins, outline, memories and
+their placement are those of the base revision. It is built from the base's
+RTL and benches with the patches in eco/ applied to a copy, and its layout
+starts from the base's floorplan.
+
+With the enable set, slot 4 behaves as every other own tap: a ``COEF`` write
+sets it, a used report steps it by the rule of section Step with
+``v[4] = x[p-3]``, a store writes it to its bank field and a load restores it.
+With the enable clear, the shadow's slot 4 is written with zero at every edge,
+so a write, a step or a load of slot 4 has no effect, a store writes its field
+as zero (as the base does), and the term of slot 4 enters every tree as the
+value of a zero term. A load keeps the stored slot 4 only if the enable is 1
+in cycle ``w+3`` and after edge ``w+5``.
+
+The enable travels with the coefficients. Every snapshot carries it to the
+replicas, and the slices take the term of slot 4 from the replica's copy, so
+all 50 outputs take or drop the tap on the same word. A ``CTRL`` write
+presented in cycle ``w`` that changes ``post3_enable`` also requests a commit
+in cycle ``w+2``: the replicas load the whole shadow and the new enable at
+edge ``w+4``, and codes driven from cycle ``w+7`` use them. Other changes
+waiting in the shadow are committed with it. A ``CTRL`` write that leaves the
+bit unchanged requests no commit. Clearing the enable therefore never leaves a
+committed third post-cursor on the outputs.
+
+The final revision with the enable held at zero is proved equal to the base,
+cycle for cycle at every output from reset (doc/verification.rst).
+
 Floorplan
 ---------
 
@@ -463,22 +495,33 @@ Sizes and margins
 Lane size
 ~~~~~~~~~
 
-The cell count was taken at the first synthesis of the full lane (slow
-corner, registers kept as written, both memories as black boxes).
+The cell count was taken at the first synthesis of the full lane with the
+eight-input tree (slow corner, registers kept as written, both memories as
+black boxes). The final revision was synthesized from the same base with its
+patch applied.
 
-=========  ===========  =========  ==============
-OWN_TAPS   cells        registers  area (um2)
-=========  ===========  =========  ==============
-3          14,194       3,691      2,688
-4          16,055       3,856      2,948
-5          19,035       4,421      3,378
-=========  ===========  =========  ==============
+===============  ===========  =========  ==============
+lane             cells        registers  area (um2)
+===============  ===========  =========  ==============
+OWN_TAPS 3       17,368       4,186      3,039.6
+OWN_TAPS 4       18,569       4,300      3,210.8
+OWN_TAPS 5       18,791       4,410      3,349.0
+final revision   20,869       4,533      3,622.2
+===============  ===========  =========  ==============
 
 ``OWN_TAPS`` is 5, the value whose first synthesis comes nearest the 25,000-cell
 estimate. Its fifth tap is the second pre-cursor ``x[n+2]``. An earlier
 freeze kept 4 on the reading that the fifth tap would be the third
 post-cursor, but that tap is the final revision's own addition and not a value
 of ``OWN_TAPS``, so the freeze was reopened.
+
+The lane stays below the estimate at 5. A tap costs far fewer cells than the
+2,000 planned, because the eight-input tree is built at every value of
+``OWN_TAPS`` and an absent tap removes only its term select, its coefficient
+copies and its LMS step (1,200 cells from 3 to 4, 220 from 4 to 5). The
+planned size is therefore corrected to the measured figures: 18,791 cells
+synthesized for the base lane and 20,869 for the final (11% more cells and
+8.2% more area). The placed counts are in the run table.
 
 Lane outline
 ~~~~~~~~~~~~
