@@ -1,25 +1,19 @@
 module coef_replica #(
-  parameter OWN_TAPS = 4
+  parameter [7:0] SLOTS = 8'b11101111
 ) (
-  input  wire                   clk,
-  input  wire                   rst_n,
-  input  wire                   scan_en,
-  input  wire                   test_mode,
-  input  wire                   load,
-  input  wire [6*OWN_TAPS+11:0] snapshot_coefficient,
-  input  wire [7*OWN_TAPS+13:0] snapshot_triple,
-  input  wire [3:0]             snapshot_offset,
-  output reg  [6*OWN_TAPS+11:0] coefficient,
-  output reg  [7*OWN_TAPS+13:0] triple,
-  output wire [2:0]             west_offset,
-  output wire [2:0]             east_offset
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        scan_en,
+  input  wire        test_mode,
+  input  wire        load,
+  input  wire [47:0] snapshot_coefficient,
+  input  wire [55:0] snapshot_triple,
+  input  wire [3:0]  snapshot_offset,
+  output wire [47:0] coefficient,
+  output wire [55:0] triple,
+  output wire [2:0]  west_offset,
+  output wire [2:0]  east_offset
 );
-
-  localparam TERMS = OWN_TAPS + 2;
-
-  // reset set: main tap 16, so 48 for its multiple (stored without its low bit)
-  localparam [6*TERMS-1:0] RESET_COEFFICIENT = 16 << 6;
-  localparam [7*TERMS-1:0] RESET_TRIPLE = 24 << 7;
 
   reg [3:0] offset;
   wire replica_clk;
@@ -33,17 +27,43 @@ module coef_replica #(
     .clk_gated (replica_clk)
   );
 
+  genvar k;
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : g_slot
+      if (SLOTS[k]) begin : g_present
+        // reset set: main tap 16, so 48 for its multiple (stored without its low bit)
+        localparam [5:0] RESET_COEFFICIENT = (k == 1) ? 6'd16 : 6'd0;
+        localparam [6:0] RESET_TRIPLE = (k == 1) ? 7'd24 : 7'd0;
+
+        reg [5:0] coefficient_copy;
+        reg [6:0] triple_copy;
+
+        always @(posedge replica_clk) begin
+          if (!rst_n) begin
+            coefficient_copy <= RESET_COEFFICIENT;
+            triple_copy <= RESET_TRIPLE;
+          end
+          else begin
+            coefficient_copy <= snapshot_coefficient[6*k+5:6*k];
+            triple_copy <= snapshot_triple[7*k+6:7*k];
+          end
+        end
+
+        assign coefficient[6*k+5:6*k] = coefficient_copy;
+        assign triple[7*k+6:7*k] = triple_copy;
+      end
+      else begin : g_absent
+        assign coefficient[6*k+5:6*k] = 6'd0;
+        assign triple[7*k+6:7*k] = 7'd0;
+      end
+    end
+  endgenerate
+
   always @(posedge replica_clk) begin
-    if (!rst_n) begin
-      coefficient <= RESET_COEFFICIENT;
-      triple <= RESET_TRIPLE;
+    if (!rst_n)
       offset <= 4'b0;
-    end
-    else begin
-      coefficient <= snapshot_coefficient;
-      triple <= snapshot_triple;
+    else
       offset <= snapshot_offset;
-    end
   end
 
   // {minus, zero, plus} for the slices' offset select

@@ -1,38 +1,36 @@
 module lane_coef #(
-  parameter OWN_TAPS = 4
+  parameter [7:0] SLOTS = 8'b11101111
 ) (
-  input  wire                    clk,
-  input  wire                    rst_n,
-  input  wire                    scan_en,
-  input  wire                    test_mode,
-  input  wire                    edge_west,
-  input  wire                    edge_east,
-  input  wire                    coef_write,
-  input  wire [2:0]              coef_slot,
-  input  wire [11:0]             coef_value,
-  input  wire                    offset_write,
-  input  wire [3:0]              offset_value,
-  input  wire                    commit_write,
-  input  wire                    auto_commit,
-  input  wire                    step,
-  input  wire [OWN_TAPS+1:0]     step_negative,
-  input  wire [9*OWN_TAPS+17:0]  step_magnitude,
-  input  wire [OWN_TAPS+2:0]     load,
-  input  wire [12*OWN_TAPS+23:0] load_coefficient,
-  input  wire [3:0]              load_offset,
-  output wire [12*OWN_TAPS+23:0] shadow_coefficient,
-  output reg  [3:0]              shadow_offset,
-  output reg                     replica_load,
-  output wire [6*OWN_TAPS+11:0]  snapshot_coefficient,
-  output wire [7*OWN_TAPS+13:0]  snapshot_triple,
-  output reg  [3:0]              snapshot_offset
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        scan_en,
+  input  wire        test_mode,
+  input  wire        edge_west,
+  input  wire        edge_east,
+  input  wire        coef_write,
+  input  wire [2:0]  coef_slot,
+  input  wire [11:0] coef_value,
+  input  wire        offset_write,
+  input  wire [3:0]  offset_value,
+  input  wire        commit_write,
+  input  wire        auto_commit,
+  input  wire        step,
+  input  wire [7:0]  step_negative,
+  input  wire [71:0] step_magnitude,
+  input  wire [8:0]  load,
+  input  wire [95:0] load_coefficient,
+  input  wire [3:0]  load_offset,
+  output wire [95:0] shadow_coefficient,
+  output reg  [3:0]  shadow_offset,
+  output reg         replica_load,
+  output wire [47:0] snapshot_coefficient,
+  output wire [55:0] snapshot_triple,
+  output reg  [3:0]  snapshot_offset
 );
-
-  localparam TERMS = OWN_TAPS + 2;
 
   // shadow set
   wire shadow_clk;
-  wire shadow_change = coef_write | offset_write | load[TERMS] | step;
+  wire shadow_change = coef_write | offset_write | load[8] | step;
 
   clock_gate u_shadow_gate (
     .clk       (clk),
@@ -43,32 +41,37 @@ module lane_coef #(
     .clk_gated (shadow_clk)
   );
 
-  genvar i;
+  genvar k;
   generate
-    for (i = 0; i < TERMS; i = i + 1) begin : g_shadow
-      localparam [2:0] SLOT = (i < OWN_TAPS) ? i : i + 5 - OWN_TAPS;
-      localparam [11:0] RESET_VALUE = (i == 1) ? 12'd1024 : 12'd0;
+    for (k = 0; k < 8; k = k + 1) begin : g_shadow
+      if (SLOTS[k]) begin : g_present
+        localparam [2:0] SLOT = k;
+        localparam [11:0] RESET_VALUE = (k == 1) ? 12'd1024 : 12'd0;
 
-      reg [11:0] value;
+        reg [11:0] value;
 
-      // load, then step, then register write
-      wire [11:0] base = load[i] ? load_coefficient[12*i+11:12*i] : value;
-      wire negative = step & step_negative[i];
-      wire [8:0] magnitude = step_magnitude[9*i+8:9*i] & {9{step}};
-      wire [12:0] stepped = {base[11], base} + ({4'b0, magnitude} ^ {13{negative}}) + {12'b0, negative};
-      wire [11:0] limited = (stepped[12] == stepped[11]) ? stepped[11:0] : {stepped[12], {11{~stepped[12]}}};
-      wire written = coef_write && coef_slot == SLOT;
-      wire held = (i == OWN_TAPS && edge_west) || (i == OWN_TAPS + 1 && edge_east);
-      wire [11:0] next = held ? 12'd0 : written ? coef_value : limited;
+        // load, then step, then register write
+        wire [11:0] base = load[k] ? load_coefficient[12*k+11:12*k] : value;
+        wire negative = step & step_negative[k];
+        wire [8:0] magnitude = step_magnitude[9*k+8:9*k] & {9{step}};
+        wire [12:0] stepped = {base[11], base} + ({4'b0, magnitude} ^ {13{negative}}) + {12'b0, negative};
+        wire [11:0] limited = (stepped[12] == stepped[11]) ? stepped[11:0] : {stepped[12], {11{~stepped[12]}}};
+        wire written = coef_write && coef_slot == SLOT;
+        wire held = (k == 5 && edge_west) || (k == 6 && edge_east);
+        wire [11:0] next = held ? 12'd0 : written ? coef_value : limited;
 
-      always @(posedge shadow_clk) begin
-        if (!rst_n)
-          value <= RESET_VALUE;
-        else
-          value <= next;
+        always @(posedge shadow_clk) begin
+          if (!rst_n)
+            value <= RESET_VALUE;
+          else
+            value <= next;
+        end
+
+        assign shadow_coefficient[12*k+11:12*k] = value;
       end
-
-      assign shadow_coefficient[12*i+11:12*i] = value;
+      else begin : g_absent
+        assign shadow_coefficient[12*k+11:12*k] = 12'd0;
+      end
     end
   endgenerate
 
@@ -77,7 +80,7 @@ module lane_coef #(
       shadow_offset <= 4'b0;
     else if (offset_write)
       shadow_offset <= offset_value;
-    else if (load[TERMS])
+    else if (load[8])
       shadow_offset <= load_offset;
   end
 
@@ -109,21 +112,27 @@ module lane_coef #(
   );
 
   generate
-    for (i = 0; i < TERMS; i = i + 1) begin : g_snapshot
-      wire [5:0] integer_part = shadow_coefficient[12*i+11:12*i+6];
-      wire [7:0] tripled = {integer_part[5], integer_part, 1'b0} + {{2{integer_part[5]}}, integer_part};
+    for (k = 0; k < 8; k = k + 1) begin : g_snapshot
+      if (SLOTS[k]) begin : g_present
+        wire [5:0] integer_part = shadow_coefficient[12*k+11:12*k+6];
+        wire [7:0] tripled = {integer_part[5], integer_part, 1'b0} + {{2{integer_part[5]}}, integer_part};
 
-      reg [5:0] coefficient_copy;
-      reg [6:0] triple_copy;
+        reg [5:0] coefficient_copy;
+        reg [6:0] triple_copy;
 
-      // the low bit of 3c is that of c, so it is not stored twice
-      always @(posedge snapshot_clk) begin
-        coefficient_copy <= integer_part;
-        triple_copy <= tripled[7:1];
+        // the low bit of 3c is that of c, so it is not stored twice
+        always @(posedge snapshot_clk) begin
+          coefficient_copy <= integer_part;
+          triple_copy <= tripled[7:1];
+        end
+
+        assign snapshot_coefficient[6*k+5:6*k] = coefficient_copy;
+        assign snapshot_triple[7*k+6:7*k] = triple_copy;
       end
-
-      assign snapshot_coefficient[6*i+5:6*i] = coefficient_copy;
-      assign snapshot_triple[7*i+6:7*i] = triple_copy;
+      else begin : g_absent
+        assign snapshot_coefficient[6*k+5:6*k] = 6'd0;
+        assign snapshot_triple[7*k+6:7*k] = 7'd0;
+      end
     end
   endgenerate
 

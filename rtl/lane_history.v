@@ -45,17 +45,18 @@ module lane_history (
   endgenerate
 
   // windows around symbols 12 and 37
-  wire [21:0] early = {east_symbols[27:22], west_symbols[27:22], own_symbols[27:18]};
-  wire [21:0] late = {east_symbols[77:72], west_symbols[77:72], own_symbols[77:68]};
+  wire [23:0] early = {east_symbols[27:22], west_symbols[27:22], own_symbols[29:18]};
+  wire [23:0] late = {east_symbols[77:72], west_symbols[77:72], own_symbols[79:68]};
 
+  // no access while the lane is in reset, when stages 1 to 3 may still hold data from before it
   sram_history u_history (
     .clk           (clk),
-    .read_enable   (read),
+    .read_enable   (read & rst_n),
     .read_address  (read_address),
     .read_data     (read_data),
-    .write_enable  (1'b1),
+    .write_enable  (rst_n),
     .write_address (write_stamp),
-    .write_data    ({20'b0, late, early})
+    .write_data    ({16'b0, late, early})
   );
 
 endmodule

@@ -1,28 +1,26 @@
 module lane_lms #(
-  parameter OWN_TAPS = 4
+  parameter [7:0] SLOTS = 8'b11101111
 ) (
-  input  wire                   clk,
-  input  wire                   rst_n,
-  input  wire                   scan_en,
-  input  wire                   test_mode,
-  input  wire                   rpt_valid,
-  input  wire [6:0]             rpt_stamp,
-  input  wire                   rpt_pos,
-  input  wire                   rpt_sign,
-  input  wire                   lms_enable,
-  input  wire [2:0]             lms_shift,
-  input  wire                   history_full,
-  input  wire [6:0]             write_stamp,
-  output wire                   history_read,
-  output wire [6:0]             history_address,
-  input  wire [63:0]            history_data,
-  input  wire [3:0]             shadow_offset,
-  output reg                    step,
-  output wire [OWN_TAPS+1:0]    step_negative,
-  output wire [9*OWN_TAPS+17:0] step_magnitude
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        scan_en,
+  input  wire        test_mode,
+  input  wire        rpt_valid,
+  input  wire [6:0]  rpt_stamp,
+  input  wire        rpt_pos,
+  input  wire        rpt_sign,
+  input  wire        lms_enable,
+  input  wire [2:0]  lms_shift,
+  input  wire        history_full,
+  input  wire [6:0]  write_stamp,
+  output wire        history_read,
+  output wire [6:0]  history_address,
+  input  wire [63:0] history_data,
+  input  wire [3:0]  shadow_offset,
+  output reg         step,
+  output wire [7:0]  step_negative,
+  output wire [71:0] step_magnitude
 );
-
-  localparam TERMS = OWN_TAPS + 2;
 
   // valid chain, outside the gate
   reg report_valid;
@@ -65,55 +63,74 @@ module lane_lms #(
     read_sign <= report_sign;
   end
 
-  // sample position select; x[p-3] is kept only when slot 4 is present
-  wire [21:0] sample = read_position ? history_data[43:22] : history_data[21:0];
+  // sample position select: own x[p-3] to x[p+2], then west and east x[p-1] to x[p+1]
+  wire [23:0] sample = read_position ? history_data[47:24] : history_data[23:0];
 
-  reg [2*OWN_TAPS-1:0] own_window;
   reg [5:0] west_window;
   reg [5:0] east_window;
   reg window_sign;
 
   always @(posedge payload_clk) begin
-    own_window <= sample[9:10-2*OWN_TAPS];
-    west_window <= sample[15:10];
-    east_window <= sample[21:16];
+    west_window <= sample[17:12];
+    east_window <= sample[23:18];
     window_sign <= read_sign;
   end
 
   // offset select with the shadow's offsets (01 is +1, 11 is -1)
   wire [1:0] west_symbol = (shadow_offset[1:0] == 2'b01) ? west_window[5:4] : (shadow_offset[1:0] == 2'b11) ? west_window[1:0] : west_window[3:2];
   wire [1:0] east_symbol = (shadow_offset[3:2] == 2'b01) ? east_window[5:4] : (shadow_offset[3:2] == 2'b11) ? east_window[1:0] : east_window[3:2];
-  wire [2*TERMS-1:0] symbols;
 
-  genvar i;
-  generate
-    for (i = 0; i < OWN_TAPS; i = i + 1) begin : g_own
-      assign symbols[2*i+1:2*i] = own_window[2*OWN_TAPS-1-2*i:2*OWN_TAPS-2-2*i];
-    end
-  endgenerate
-
-  assign symbols[2*TERMS-3:2*TERMS-4] = west_symbol;
-  assign symbols[2*TERMS-1:2*TERMS-2] = east_symbol;
-
-  // the step lowers S for e*v > 0, and |v| is 3 where both symbol bits agree
-  wire [TERMS-1:0] negative_next;
-  wire [TERMS-1:0] treble_next;
-  reg [TERMS-1:0] negative;
-  reg [TERMS-1:0] treble;
   reg [2:0] shift;
 
-  generate
-    for (i = 0; i < TERMS; i = i + 1) begin : g_sign
-      assign negative_next[i] = window_sign ~^ symbols[2*i+1];
-      assign treble_next[i] = symbols[2*i+1] ~^ symbols[2*i];
-    end
-  endgenerate
-
   always @(posedge payload_clk) begin
-    negative <= negative_next;
-    treble <= treble_next;
     shift <= lms_shift;
   end
+
+  // one window symbol for each present own slot, then the step sign and |v|
+  genvar k;
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : g_slot
+      if (SLOTS[k]) begin : g_present
+        wire [1:0] symbol;
+
+        if (k == 5) begin : g_west
+          assign symbol = west_symbol;
+        end
+        else if (k == 6) begin : g_east
+          assign symbol = east_symbol;
+        end
+        else begin : g_own
+          localparam POSITION = (k == 7) ? 5 : 4 - k;
+
+          reg [1:0] own_window;
+
+          always @(posedge payload_clk) begin
+            own_window <= sample[2*POSITION+1:2*POSITION];
+          end
+
+          assign symbol = own_window;
+        end
+
+        // the step lowers S for e*v > 0, and |v| is 3 where both symbol bits agree
+        reg negative;
+        reg treble;
+
+        always @(posedge payload_clk) begin
+          negative <= window_sign ~^ symbol[1];
+          treble <= symbol[1] ~^ symbol[0];
+        end
+
+        wire [8:0] unit = {7'b0, treble, 1'b1};
+
+        assign step_negative[k] = negative;
+        assign step_magnitude[9*k+8:9*k] = unit << shift;
+      end
+      else begin : g_absent
+        assign step_negative[k] = 1'b0;
+        assign step_magnitude[9*k+8:9*k] = 9'b0;
+      end
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -129,15 +146,5 @@ module lane_lms #(
       step <= window_valid;
     end
   end
-
-  // step magnitude |v| * 2**s
-  generate
-    for (i = 0; i < TERMS; i = i + 1) begin : g_magnitude
-      wire [8:0] unit = {7'b0, treble[i], 1'b1};
-      assign step_magnitude[9*i+8:9*i] = unit << shift;
-    end
-  endgenerate
-
-  assign step_negative = negative;
 
 endmodule

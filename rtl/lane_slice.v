@@ -1,31 +1,45 @@
 module lane_slice #(
-  parameter OWN_TAPS = 4
+  parameter OWN_TAPS = 5
 ) (
-  input  wire                   clk,
-  input  wire [1:0]             host_symbol,
-  input  wire [1:0]             west_symbol,
-  input  wire [1:0]             east_symbol,
-  output reg  [1:0]             host_stage1,
-  output reg  [1:0]             own_stage3,
-  output reg  [1:0]             west_stage3,
-  output reg  [1:0]             east_stage3,
-  input  wire [1:0]             own_next,
-  input  wire [2*OWN_TAPS-5:0]  own_previous,
-  input  wire [1:0]             west_next,
-  input  wire [1:0]             west_previous,
-  input  wire [1:0]             east_next,
-  input  wire [1:0]             east_previous,
-  input  wire [6*OWN_TAPS+11:0] coefficient,
-  input  wire [7*OWN_TAPS+13:0] triple,
-  input  wire [2:0]             west_offset,
-  input  wire [2:0]             east_offset,
-  output reg  [9:0]             sum
+  input  wire        clk,
+  input  wire [1:0]  host_symbol,
+  input  wire [1:0]  west_symbol,
+  input  wire [1:0]  east_symbol,
+  output reg  [1:0]  host_stage1,
+  output reg  [1:0]  own_stage3,
+  output reg  [1:0]  west_stage3,
+  output reg  [1:0]  east_stage3,
+  input  wire [1:0]  own_after,
+  input  wire [1:0]  own_next,
+  input  wire [5:0]  own_previous,
+  input  wire        third_enable,
+  input  wire [1:0]  west_next,
+  input  wire [1:0]  west_previous,
+  input  wire [1:0]  east_next,
+  input  wire [1:0]  east_previous,
+  input  wire [47:0] coefficient,
+  input  wire [55:0] triple,
+  input  wire [2:0]  west_offset,
+  input  wire [2:0]  east_offset,
+  output reg  [9:0]  sum
 );
 
-  localparam TERMS = OWN_TAPS + 2;
+  // own taps, both crosstalk taps and the third post-cursor input
+  localparam TERMS = OWN_TAPS + 3;
 
-  // each term is added as unsigned, 128 too high; the constant takes that back and adds the idle code, doubled
-  localparam [10:0] BIAS = 11'd128 - TERMS * 11'd128;
+  generate
+    if (TERMS < 6 || TERMS > 8) begin : g_unsupported
+      $error("lane_slice: OWN_TAPS %0d gives %0d terms, the tree takes 6 to 8", OWN_TAPS, TERMS);
+    end
+  endgenerate
+
+  // slots present as own taps; the others enter the tree as zero terms
+  localparam [7:0] PRESENT = {OWN_TAPS >= 5, 3'b111, OWN_TAPS >= 4, 3'b111};
+
+  // every input is added as unsigned and 128 too high, absent slots included; the constant takes
+  // eight of those back and adds the idle code, doubled
+  localparam [10:0] BIAS = 11'd128 - 11'd8 * 11'd128;
+  localparam [7:0] ZERO_TERM = 8'd128;
 
   function [10:0] majority;
     input [10:0] a;
@@ -53,130 +67,90 @@ module lane_slice #(
   wire [1:0] west_selected = ({2{west_offset[0]}} & west_next) | ({2{west_offset[1]}} & west_stage3) | ({2{west_offset[2]}} & west_previous);
   wire [1:0] east_selected = ({2{east_offset[0]}} & east_next) | ({2{east_offset[1]}} & east_stage3) | ({2{east_offset[2]}} & east_previous);
 
-  wire [2*TERMS-1:0] symbols = {east_selected, west_selected, own_previous, own_stage3, own_next};
+  // symbols by slot
+  wire [15:0] symbols = {own_after, east_selected, west_selected, own_previous, own_stage3, own_next};
+  wire [7:0] term_enable = {3'b111, third_enable, 4'b1111};
 
   // term select: c or 3c, inverted for a negative symbol, with the missing one added later
-  wire [8*TERMS-1:0] biased;
-  wire [11*TERMS-1:0] wide;
-  wire [TERMS-1:0] negate;
+  wire [87:0] wide;
+  wire [7:0] negate;
 
-  genvar i;
+  genvar k;
   generate
-    for (i = 0; i < TERMS; i = i + 1) begin : g_term
-      wire [1:0] symbol = symbols[2*i+1:2*i];
-      wire [7:0] single = {{2{coefficient[6*i+5]}}, coefficient[6*i+5:6*i]};
-      wire [7:0] treble = {triple[7*i+6:7*i], coefficient[6*i]};
-      wire [7:0] magnitude = symbol[0] ? treble : single;
-      wire [7:0] flipped = magnitude ^ {8{~symbol[1]}};
-      assign biased[8*i+7:8*i] = {~flipped[7], flipped[6:0]};
-      assign wide[11*i+10:11*i] = {3'b0, ~flipped[7], flipped[6:0]};
-      assign negate[i] = ~symbol[1];
+    for (k = 0; k < 8; k = k + 1) begin : g_term
+      if (PRESENT[k]) begin : g_present
+        wire [1:0] symbol = symbols[2*k+1:2*k];
+        wire [5:0] single_value = coefficient[6*k+5:6*k];
+        wire [7:0] single = {{2{single_value[5]}}, single_value};
+        wire [7:0] treble = {triple[7*k+6:7*k], single_value[0]};
+        wire [7:0] magnitude = symbol[0] ? treble : single;
+        wire [7:0] flipped = magnitude ^ {8{~symbol[1]}};
+        wire [7:0] biased = term_enable[k] ? {~flipped[7], flipped[6:0]} : ZERO_TERM;
+
+        assign wide[11*k+10:11*k] = {3'b0, biased};
+        assign negate[k] = term_enable[k] & ~symbol[1];
+      end
+      else begin : g_absent
+        assign wide[11*k+10:11*k] = {3'b0, ZERO_TERM};
+        assign negate[k] = 1'b0;
+      end
     end
   endgenerate
 
-  // first compression
-  wire [10:0] first_sum = wide[10:0] ^ wide[21:11] ^ wide[32:22];
-  wire [10:0] first_carry = majority(wide[10:0], wide[21:11], wide[32:22]);
-  wire [10:0] first_shifted = {first_carry[9:0], negate[0]};
+  wire [10:0] term_0 = wide[10:0];
+  wire [10:0] term_1 = wide[21:11];
+  wire [10:0] term_2 = wide[32:22];
+  wire [10:0] term_3 = wide[43:33];
+  wire [10:0] term_4 = wide[54:44];
+  wire [10:0] term_5 = wide[65:55];
+  wire [10:0] term_6 = wide[76:66];
+  wire [10:0] term_7 = wide[87:77];
 
-  wire [10:0] heap_a;
-  wire [10:0] heap_b;
-  wire [10:0] heap_c;
-  wire [10:0] heap_d;
-  wire [3:0] heap_ones;
+  // first level
+  wire [10:0] bias = {BIAS[10:1], negate[4]};
+  wire [10:0] first_a_sum = term_0 ^ term_1 ^ term_2;
+  wire [10:0] first_a_carry = majority(term_0, term_1, term_2);
+  wire [10:0] first_b_sum = term_3 ^ term_5 ^ term_6;
+  wire [10:0] first_b_carry = majority(term_3, term_5, term_6);
+  wire [10:0] first_c_sum = term_7 ^ term_4 ^ bias;
+  wire [10:0] first_c_carry = majority(term_7, term_4, bias);
 
-  generate
-    if (TERMS == 5) begin : g_stage4_five
-      wire [10:0] second_sum = first_sum ^ first_shifted ^ wide[43:33];
-      wire [10:0] second_carry = majority(first_sum, first_shifted, wide[43:33]);
+  // second level
+  wire [10:0] a_shifted = {first_a_carry[9:0], negate[0]};
+  wire [10:0] b_shifted = {first_b_carry[9:0], negate[3]};
+  wire [10:0] c_shifted = {first_c_carry[9:0], negate[7]};
+  wire [10:0] second_a_sum = first_a_sum ^ a_shifted ^ first_c_sum;
+  wire [10:0] second_a_carry = majority(first_a_sum, a_shifted, first_c_sum);
+  wire [10:0] second_b_sum = first_b_sum ^ b_shifted ^ c_shifted;
+  wire [10:0] second_b_carry = majority(first_b_sum, b_shifted, c_shifted);
 
-      reg [8:0] stage4_sum;
-      reg [8:0] stage4_carry;
-      reg [7:0] stage4_term;
-      reg [2:0] stage4_ones;
+  // stage 4 keeps only the bits that can be non-zero; bit 10 of the bias passes both levels alone,
+  // so stage 5 adds it back instead of a register holding it
+  reg [8:0] stage4_sum_a;
+  reg [8:0] stage4_carry_a;
+  reg [8:0] stage4_sum_b;
+  reg [9:0] stage4_carry_b;
+  reg [1:0] stage4_ones;
 
-      always @(posedge clk) begin
-        stage4_sum <= second_sum[8:0];
-        stage4_carry <= {second_carry[7:0], negate[1]};
-        stage4_term <= biased[39:32];
-        stage4_ones <= negate[4:2];
-      end
-
-      assign heap_a = {2'b0, stage4_sum};
-      assign heap_b = {2'b0, stage4_carry};
-      assign heap_c = {3'b0, stage4_term};
-      assign heap_d = 11'b0;
-      assign heap_ones = {1'b0, stage4_ones};
-    end
-    else begin : g_stage4_six
-      wire [10:0] other_sum = wide[43:33] ^ wide[54:44] ^ wide[65:55];
-      wire [10:0] other_carry = majority(wide[43:33], wide[54:44], wide[65:55]);
-      wire [10:0] second_sum = first_sum ^ first_shifted ^ other_sum;
-      wire [10:0] second_carry = majority(first_sum, first_shifted, other_sum);
-
-      reg [8:0] stage4_sum;
-      reg [8:0] stage4_carry;
-      reg [8:0] stage4_other;
-
-      always @(posedge clk) begin
-        stage4_sum <= second_sum[8:0];
-        stage4_carry <= {second_carry[7:0], negate[2]};
-        stage4_other <= {other_carry[7:0], negate[1]};
-      end
-
-      assign heap_a = {2'b0, stage4_sum};
-      assign heap_b = {2'b0, stage4_carry};
-      assign heap_c = {2'b0, stage4_other};
-
-      // the seventh term waits in stage 4 for the last compression
-      if (TERMS == 7) begin : g_seventh
-        reg [7:0] stage4_term;
-        reg [3:0] stage4_ones;
-
-        always @(posedge clk) begin
-          stage4_term <= biased[55:48];
-          stage4_ones <= negate[6:3];
-        end
-
-        assign heap_d = {3'b0, stage4_term};
-        assign heap_ones = stage4_ones;
-      end
-      else begin : g_six
-        reg [2:0] stage4_ones;
-
-        always @(posedge clk) begin
-          stage4_ones <= negate[5:3];
-        end
-
-        assign heap_d = 11'b0;
-        assign heap_ones = {1'b0, stage4_ones};
-      end
-    end
-  endgenerate
+  always @(posedge clk) begin
+    stage4_sum_a <= second_a_sum[8:0];
+    stage4_carry_a <= {second_a_carry[7:0], negate[1]};
+    stage4_sum_b <= second_b_sum[8:0];
+    stage4_carry_b <= {second_b_carry[8:0], negate[2]};
+    stage4_ones <= {negate[6], negate[5]};
+  end
 
   // final compression and carry-propagate add
+  wire [10:0] heap_a = {BIAS[10], 1'b0, stage4_sum_a};
+  wire [10:0] heap_b = {2'b0, stage4_carry_a};
+  wire [10:0] heap_c = {2'b0, stage4_sum_b};
+  wire [10:0] heap_d = {1'b0, stage4_carry_b};
   wire [10:0] third_sum = heap_a ^ heap_b ^ heap_c;
   wire [10:0] third_carry = majority(heap_a, heap_b, heap_c);
-  wire [10:0] third_shifted = {third_carry[9:0], heap_ones[0]};
-  wire [10:0] total;
-
-  generate
-    if (TERMS == 7) begin : g_stage5_four
-      wire [10:0] fourth_sum = third_sum ^ third_shifted ^ heap_d;
-      wire [10:0] fourth_carry = majority(third_sum, third_shifted, heap_d);
-      wire [10:0] fourth_shifted = {fourth_carry[9:0], heap_ones[1]};
-      wire [10:0] bias = {BIAS[10:1], heap_ones[2]};
-      wire [10:0] fifth_sum = fourth_sum ^ fourth_shifted ^ bias;
-      wire [10:0] fifth_carry = majority(fourth_sum, fourth_shifted, bias);
-      assign total = fifth_sum + {fifth_carry[9:0], heap_ones[3]};
-    end
-    else begin : g_stage5_three
-      wire [10:0] bias = {BIAS[10:1], heap_ones[1]};
-      wire [10:0] fourth_sum = third_sum ^ third_shifted ^ bias;
-      wire [10:0] fourth_carry = majority(third_sum, third_shifted, bias);
-      assign total = fourth_sum + {fourth_carry[9:0], heap_ones[2]};
-    end
-  endgenerate
+  wire [10:0] third_shifted = {third_carry[9:0], stage4_ones[0]};
+  wire [10:0] fourth_sum = third_sum ^ third_shifted ^ heap_d;
+  wire [10:0] fourth_carry = majority(third_sum, third_shifted, heap_d);
+  wire [10:0] total = fourth_sum + {fourth_carry[9:0], stage4_ones[1]};
 
   // the code drops the sum's least significant bit
   always @(posedge clk) begin

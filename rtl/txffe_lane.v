@@ -1,5 +1,5 @@
 module txffe_lane #(
-  parameter OWN_TAPS = 4
+  parameter OWN_TAPS = 5
 ) (
   input  wire         clk_tx,
   input  wire         rst_n,
@@ -24,9 +24,16 @@ module txffe_lane #(
   output wire [103:0] east_sym_out
 );
 
-  localparam TERMS = OWN_TAPS + 2;
-  localparam TAIL = OWN_TAPS - 2;
+  // present coefficient slots, bit k for slot k; slot 4 is absent in this revision
+  localparam [7:0] SLOTS = {OWN_TAPS >= 5, 3'b110, OWN_TAPS >= 4, 3'b111};
+
+  // symbols reached in the word before and in the next word
+  localparam TAIL = (OWN_TAPS >= 4) ? 2 : 1;
+  localparam AHEAD = (OWN_TAPS >= 5) ? 2 : 1;
   localparam GROUPS = 5;
+
+  // a slice input with no symbol takes a positive one, the sign of a zero term
+  localparam [1:0] POSITIVE = 2'b10;
 
   // chains are stitched after placement
   assign scan_out = 4'b0;
@@ -34,7 +41,7 @@ module txffe_lane #(
   // far copies of the word's ends
   wire [1:0] first_stage1;
   wire [1:0] last_stage1;
-  wire [1:0] own_ahead;
+  wire [2*AHEAD-1:0] own_ahead;
   wire [1:0] west_ahead;
   wire [1:0] east_ahead;
   wire [2*TAIL-1:0] own_tail;
@@ -42,7 +49,7 @@ module txffe_lane #(
   wire [1:0] east_tail;
 
   lane_north_copy #(
-    .OWN_TAPS (OWN_TAPS)
+    .TAIL (TAIL)
   ) u_north_copy (
     .clk         (clk_tx),
     .host_last   (host_sym[99:100-2*TAIL]),
@@ -54,9 +61,11 @@ module txffe_lane #(
     .east_tail   (east_tail)
   );
 
-  lane_south_copy u_south_copy (
+  lane_south_copy #(
+    .AHEAD (AHEAD)
+  ) u_south_copy (
     .clk          (clk_tx),
-    .host_first   (host_sym[1:0]),
+    .host_first   (host_sym[2*AHEAD-1:0]),
     .west_first   (west_sym_in[101:100]),
     .east_first   (east_sym_in[101:100]),
     .first_stage1 (first_stage1),
@@ -109,20 +118,20 @@ module txffe_lane #(
 
   // shadow set and commit snapshot
   wire step;
-  wire [TERMS-1:0] step_negative;
-  wire [9*TERMS-1:0] step_magnitude;
-  wire [TERMS:0] load_apply;
-  wire [12*TERMS-1:0] load_coefficient;
+  wire [7:0] step_negative;
+  wire [71:0] step_magnitude;
+  wire [8:0] load_apply;
+  wire [95:0] load_coefficient;
   wire [3:0] load_offset;
-  wire [12*TERMS-1:0] shadow_coefficient;
+  wire [95:0] shadow_coefficient;
   wire [3:0] shadow_offset;
   wire replica_load;
-  wire [6*TERMS-1:0] snapshot_coefficient;
-  wire [7*TERMS-1:0] snapshot_triple;
+  wire [47:0] snapshot_coefficient;
+  wire [55:0] snapshot_triple;
   wire [3:0] snapshot_offset;
 
   lane_coef #(
-    .OWN_TAPS (OWN_TAPS)
+    .SLOTS (SLOTS)
   ) u_coef (
     .clk                  (clk_tx),
     .rst_n                (rst_n),
@@ -153,7 +162,7 @@ module txffe_lane #(
 
   // coefficient bank
   lane_bank #(
-    .OWN_TAPS (OWN_TAPS)
+    .SLOTS (SLOTS)
   ) u_bank (
     .clk                (clk_tx),
     .rst_n              (rst_n),
@@ -193,7 +202,7 @@ module txffe_lane #(
   );
 
   lane_lms #(
-    .OWN_TAPS (OWN_TAPS)
+    .SLOTS (SLOTS)
   ) u_lms (
     .clk             (clk_tx),
     .rst_n           (rst_n),
@@ -217,8 +226,8 @@ module txffe_lane #(
   );
 
   // active coefficients, one replica for each group of ten slices
-  wire [GROUPS*6*TERMS-1:0] replica_coefficient;
-  wire [GROUPS*7*TERMS-1:0] replica_triple;
+  wire [GROUPS*48-1:0] replica_coefficient;
+  wire [GROUPS*56-1:0] replica_triple;
   wire [GROUPS*3-1:0] replica_west_offset;
   wire [GROUPS*3-1:0] replica_east_offset;
 
@@ -226,7 +235,7 @@ module txffe_lane #(
   generate
     for (g = 0; g < GROUPS; g = g + 1) begin : g_replica
       coef_replica #(
-        .OWN_TAPS (OWN_TAPS)
+        .SLOTS (SLOTS)
       ) u_replica (
         .clk                  (clk_tx),
         .rst_n                (rst_n),
@@ -236,11 +245,25 @@ module txffe_lane #(
         .snapshot_coefficient (snapshot_coefficient),
         .snapshot_triple      (snapshot_triple),
         .snapshot_offset      (snapshot_offset),
-        .coefficient          (replica_coefficient[g*6*TERMS+6*TERMS-1:g*6*TERMS]),
-        .triple               (replica_triple[g*7*TERMS+7*TERMS-1:g*7*TERMS]),
+        .coefficient          (replica_coefficient[48*g+47:48*g]),
+        .triple               (replica_triple[56*g+55:56*g]),
         .west_offset          (replica_west_offset[3*g+2:3*g]),
         .east_offset          (replica_east_offset[3*g+2:3*g])
       );
+    end
+  endgenerate
+
+  // symbols of word t as the slices see them, from the tail of word t-1 to the head of word t+1
+  wire [2*(TAIL+52)-1:0] own_window;
+  wire [103:0] west_window = {west_ahead, west_stage3, west_tail};
+  wire [103:0] east_window = {east_ahead, east_stage3, east_tail};
+
+  generate
+    if (AHEAD == 2) begin : g_ahead_two
+      assign own_window = {own_ahead, own_stage3, own_tail};
+    end
+    else begin : g_ahead_one
+      assign own_window = {POSITIVE, own_ahead, own_stage3, own_tail};
     end
   endgenerate
 
@@ -252,42 +275,18 @@ module txffe_lane #(
   generate
     for (n = 0; n < 50; n = n + 1) begin : g_slice
       localparam GROUP = n / 10;
+      localparam OWN = 2 * (n + TAIL);
+      localparam OTHER = 2 * (n + 1);
 
-      wire [1:0] own_next;
-      wire [1:0] west_next;
-      wire [1:0] east_next;
-      wire [1:0] west_previous;
-      wire [1:0] east_previous;
-      wire [2*TAIL-1:0] own_previous;
+      // x[n-1] to x[n-3]; a post-cursor that this revision lacks gets the symbol of a zero term
+      wire [5:0] own_previous;
 
-      // slice 49 looks ahead into the next word, held in stage 2
-      if (n == 49) begin : g_south
-        assign own_next = own_ahead;
-        assign west_next = west_ahead;
-        assign east_next = east_ahead;
-      end
-      else begin : g_inner_next
-        assign own_next = own_stage3[2*n+3:2*n+2];
-        assign west_next = west_stage3[2*n+3:2*n+2];
-        assign east_next = east_stage3[2*n+3:2*n+2];
-      end
-
-      // the first slices reach back into the word before
-      if (n == 0) begin : g_north
-        assign west_previous = west_tail;
-        assign east_previous = east_tail;
-      end
-      else begin : g_inner_previous
-        assign west_previous = west_stage3[2*n-1:2*n-2];
-        assign east_previous = east_stage3[2*n-1:2*n-2];
-      end
-
-      for (j = 1; j <= TAIL; j = j + 1) begin : g_previous
-        if (n - j < 0) begin : g_tail
-          assign own_previous[2*j-1:2*j-2] = own_tail[2*(TAIL+n-j)+1:2*(TAIL+n-j)];
+      for (j = 1; j <= 3; j = j + 1) begin : g_previous
+        if (j <= TAIL) begin : g_symbol
+          assign own_previous[2*j-1:2*j-2] = own_window[OWN-2*j+1:OWN-2*j];
         end
-        else begin : g_word
-          assign own_previous[2*j-1:2*j-2] = own_stage3[2*(n-j)+1:2*(n-j)];
+        else begin : g_none
+          assign own_previous[2*j-1:2*j-2] = POSITIVE;
         end
       end
 
@@ -302,14 +301,16 @@ module txffe_lane #(
         .own_stage3    (own_stage3[2*n+1:2*n]),
         .west_stage3   (west_stage3[2*n+1:2*n]),
         .east_stage3   (east_stage3[2*n+1:2*n]),
-        .own_next      (own_next),
+        .own_after     (own_window[OWN+5:OWN+4]),
+        .own_next      (own_window[OWN+3:OWN+2]),
         .own_previous  (own_previous),
-        .west_next     (west_next),
-        .west_previous (west_previous),
-        .east_next     (east_next),
-        .east_previous (east_previous),
-        .coefficient   (replica_coefficient[GROUP*6*TERMS+6*TERMS-1:GROUP*6*TERMS]),
-        .triple        (replica_triple[GROUP*7*TERMS+7*TERMS-1:GROUP*7*TERMS]),
+        .third_enable  (1'b0),
+        .west_next     (west_window[OTHER+3:OTHER+2]),
+        .west_previous (west_window[OTHER-1:OTHER-2]),
+        .east_next     (east_window[OTHER+3:OTHER+2]),
+        .east_previous (east_window[OTHER-1:OTHER-2]),
+        .coefficient   (replica_coefficient[48*GROUP+47:48*GROUP]),
+        .triple        (replica_triple[56*GROUP+55:56*GROUP]),
         .west_offset   (replica_west_offset[3*GROUP+2:3*GROUP]),
         .east_offset   (replica_east_offset[3*GROUP+2:3*GROUP]),
         .sum           (sums[10*n+9:10*n])
