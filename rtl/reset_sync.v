@@ -18,8 +18,10 @@ module reset_sync (
     end
   end
 
-  // test mode hands the reset port straight to the domain; written as and-or
-  // so that case analysis on test_mode cuts the port's path in func mode
-  assign rst_out_n = (test_mode & rst_in_n) | (~test_mode & stage2);
+  // Test mode hands the port straight to the domain. ORing the port in behind
+  // test_mode is enough, because stage2 is cleared while the port is low. Do
+  // not write this as a mux: synthesis then adds the redundant term
+  // rst_in_n & stage2, which keeps the raw port live in func mode.
+  assign rst_out_n = stage2 | (test_mode & rst_in_n);
 
 endmodule
