@@ -81,6 +81,8 @@ define stream
 endef
 
 .PHONY: txffe-early-synth all lane txffe lane-synth txffe-synth lane-place txffe-place lane-cts lane-grt lane-route lane-eco lane-final \
+        lane-outline final lane-final-rev txffe-final-rev lane-final-rev-synth lane-final-rev-place lane-final-rev-route \
+        txffe-final-rev-synth txffe-final-rev-place check-floorplan-final \
         txffe-cts txffe-grt txffe-route txffe-eco txffe-final lane-gds txffe-gds lane-abstract txffe-abstract lane-bands \
         handoff pictures lane-early-def txffe-early-def lane-equivalence ci ci-flow check-floorplan txffe-checks clean \
         scan-sim-lane scan-sim-txffe xreset-lane xreset-txffe
@@ -144,6 +146,16 @@ $(2)/$(3).lef: $(2)/$(3)_slow.lib ;
 endef
 $(eval $(call views,lane,$(LANE),txffe_lane,$(LANE_SDC)))
 LANE_VIEWS := $(foreach corner,$(CORNERS),$(LANE)/txffe_lane_$(corner).lib) $(LANE)/txffe_lane.lef
+
+# Constraints of a routed level by mode, as the timer reads them on the routed wires:
+# $(call mode_constraints,LEVEL,FOLDER,TOP,CONSTRAINTS)
+MODES := func shift
+define mode_constraints
+$(2)/outputs/$(3).%.sdc: $(2)/outputs/$(3).v flow/common/constraints.tcl constraints/$(4)_%.sdc constraints/$(4)_common.sdc
+	$$(call layout_script,$(1),flow/common/constraints.tcl,$(2)/6_final.odb,$(2)/logs/constraints_$$*.log)
+$(2)/outputs/$(3).%.sdc: private FLOW_EXTRA = FLOW_SDC=constraints/$(4)_$$*.sdc FLOW_SPEF=$(2)/outputs/$(3).slow.spef FLOW_OUTPUT=$$@
+endef
+$(eval $(call mode_constraints,lane,$(LANE),txffe_lane,lane))
 
 # lane: layout, with the memories' cells left empty, since the platform has no layout of them
 $(LANE)/6_final.gds: $(LANE)/6_final.def scripts/stream_gds.py
@@ -214,12 +226,144 @@ $(TOP)/outputs/txffe.v: $(STAMPS)/txffe.outputs
 # top: views for the level above
 $(eval $(call views,txffe,$(TOP),txffe,$(TOP_SDC) $(LANE_VIEWS)))
 TOP_VIEWS := $(foreach corner,$(CORNERS),$(TOP)/txffe_$(corner).lib) $(TOP)/txffe.lef
+$(eval $(call mode_constraints,txffe,$(TOP),txffe,txffe))
 
 # top: layout merged with the lane's
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(LANE)/txffe_lane.gds $(LANE)/txffe_lane.lef scripts/stream_gds.py
 	$(call stream,$(TOP)/6_final.def,$@,$(LANE)/txffe_lane.lef,$(LANE)/txffe_lane.gds,fake.*,0)
 
 $(TOP)/%.def: $(TOP)/%.odb ;
+
+# final revision: the patches of eco/ applied to a copy of the RTL, model, benches and design
+# descriptions, which make starts afresh whenever a patch or a copied file changes
+FINAL := build/final
+FINAL_SOURCES := $(FINAL)/src
+FINAL_LANE := build/lane_final
+FINAL_TOP := build/txffe_final
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+COPIED := $(sort $(wildcard rtl/* model/* tb/* designs/*.json)) design.json
+final_files = $(addprefix $(FINAL_SOURCES)/,$(call json_list,$(FINAL_SOURCES)/$(1),$(2)))
+
+$(STAMPS)/final.sources: $(COPIED) $(ECO_PATCHES)
+	$(content_stamp)
+$(FINAL_SOURCES)/patched: $(STAMPS)/final.sources
+	@rm -rf $(FINAL_SOURCES) && mkdir -p $(FINAL_SOURCES)
+	@cp -r rtl model tb designs design.json $(FINAL_SOURCES)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "patch: $$patch"; patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(FINAL_SOURCES) < $$patch || exit 1; \
+	done
+	@touch $@
+
+# design descriptions of the copy for sign-off, its own files taken from the copy
+$(FINAL)/lane.json: $(FINAL_SOURCES)/patched flow/final/design.py
+	python3 flow/final/design.py $(FINAL_SOURCES)/designs/lane.json $(FINAL_SOURCES) $@
+$(FINAL)/txffe.json: $(FINAL_SOURCES)/patched flow/final/design.py
+	python3 flow/final/design.py $(FINAL_SOURCES)/design.json $(FINAL_SOURCES) $@
+
+# final lane: synthesis
+$(STAMPS)/lane_final.synth: $(FINAL_SOURCES)/patched $(STAMPS)/final.sources tools/synth.tcl $(LANE_SDC)
+	$(content_stamp)
+
+$(FINAL_LANE)/synth.v: export SYNTH_TOP = txffe_lane
+$(FINAL_LANE)/synth.v: export SYNTH_FILES = $(call final_files,designs/lane.json,files)
+$(FINAL_LANE)/synth.v: export SYNTH_INCLUDES = $(call final_files,designs/lane.json,inc)
+$(FINAL_LANE)/synth.v: export SYNTH_SDC = constraints/lane_func.sdc
+$(FINAL_LANE)/synth.v: export SYNTH_MACRO_LIBS = $(MEMORY_LIBS)
+$(FINAL_LANE)/synth.v: export SYNTH_MACRO_LEFS = $(MEMORY_LEFS)
+$(FINAL_LANE)/synth.v: export SYNTH_BLACKBOXES = fakeregfile_128x64 fakeram_32x46
+$(FINAL_LANE)/synth.v: export SYNTH_KEEP_MODULES =
+$(FINAL_LANE)/synth.v: export SYNTH_RESETS = rst_n
+$(FINAL_LANE)/synth.v: $(STAMPS)/lane_final.synth
+	$(synthesize)
+
+# Final lane: the base lane's database after floorplan and grid without its netlist, then the final
+# netlist on that floorplan, placed, given its clock tree, routed and repaired by the base's stages.
+# Pins, outline, memories, grid and reserved bands are the base's.
+FINAL_LANE_SETUP := flow/lane_final/setup.tcl flow/lane/setup.tcl
+$(STAMPS)/lane_final.base: $(LANE)/2_2_pdn.def $(COMMON_FLOW) $(FINAL_LANE_SETUP) flow/common/base.tcl
+	$(content_stamp)
+$(FINAL_LANE)/2_0_base.odb: $(STAMPS)/lane_final.base
+	$(call layout_stage,lane_final,base,$(LANE)/2_2_pdn.odb)
+
+$(STAMPS)/lane_final.floorplan: $(FINAL_LANE)/synth.v $(FINAL_LANE)/2_0_base.def $(COMMON_FLOW) $(FINAL_LANE_SETUP) flow/lane_final/floorplan.tcl \
+  flow/common/base_floorplan.tcl $(LANE_SDC)
+	$(content_stamp)
+$(FINAL_LANE)/2_2_pdn.odb: $(STAMPS)/lane_final.floorplan
+	$(call layout_stage,lane_final,floorplan,$(FINAL_LANE)/synth.v)
+
+$(STAMPS)/lane_final.place: $(FINAL_LANE)/2_2_pdn.def $(COMMON_FLOW) $(FINAL_LANE_SETUP) flow/lane_final/place.tcl flow/lane/place.tcl $(LANE_SDC)
+	$(content_stamp)
+$(FINAL_LANE)/3_place.odb: $(STAMPS)/lane_final.place
+	$(call layout_stage,lane_final,place,$(FINAL_LANE)/2_2_pdn.odb)
+
+$(eval $(call routed_stages,lane_final,$(FINAL_LANE),flow/lane/setup.tcl flow/lane/cts.tcl $(LANE_SDC)))
+$(FINAL_LANE)/%.def: $(FINAL_LANE)/%.odb ;
+
+$(STAMPS)/lane_final.outputs: $(FINAL_LANE)/6_final.def flow/common/outputs.tcl $(COMMON_FLOW) $(FINAL_LANE_SETUP) $(LANE_SDC)
+	$(content_stamp)
+$(FINAL_LANE)/outputs/txffe_lane.v: private FLOW_EXTRA = FLOW_OUTPUT=$(FINAL_LANE)/outputs
+$(FINAL_LANE)/outputs/txffe_lane.v: $(STAMPS)/lane_final.outputs
+	$(call layout_script,lane_final,flow/common/outputs.tcl,$(FINAL_LANE)/6_final.odb,$(FINAL_LANE)/logs/outputs.log)
+
+$(eval $(call views,lane_final,$(FINAL_LANE),txffe_lane,$(FINAL_LANE_SETUP) $(LANE_SDC)))
+FINAL_LANE_VIEWS := $(foreach corner,$(CORNERS),$(FINAL_LANE)/txffe_lane_$(corner).lib) $(FINAL_LANE)/txffe_lane.lef
+$(eval $(call mode_constraints,lane_final,$(FINAL_LANE),txffe_lane,lane))
+
+$(FINAL_LANE)/6_final.gds: $(FINAL_LANE)/6_final.def scripts/stream_gds.py
+	$(call stream,$(FINAL_LANE)/6_final.def,$@,$(MEMORY_LEFS),,fake.*,1)
+$(FINAL_LANE)/txffe_lane.gds: $(FINAL_LANE)/6_final.gds
+	cp $< $@
+
+# Final top: the base top's database after floorplan and grid without its netlist, since the pin
+# placer follows the netlist, then the base top's stages on the final lane's views, whose outline
+# and pins are the base lane's.
+FINAL_TOP_SETUP := flow/txffe_final/setup.tcl flow/txffe/setup.tcl
+$(STAMPS)/txffe_final.synth: $(FINAL_SOURCES)/patched $(STAMPS)/final.sources tools/synth.tcl $(TOP_SDC) $(FINAL_LANE)/txffe_lane_slow.lib
+	$(content_stamp)
+
+$(FINAL_TOP)/synth.v: export SYNTH_TOP = txffe
+$(FINAL_TOP)/synth.v: export SYNTH_FILES = $(call final_files,design.json,files)
+$(FINAL_TOP)/synth.v: export SYNTH_INCLUDES = $(call final_files,design.json,inc)
+$(FINAL_TOP)/synth.v: export SYNTH_SDC = constraints/txffe_func.sdc
+$(FINAL_TOP)/synth.v: export SYNTH_MACRO_LIBS = $(FINAL_LANE)/txffe_lane_slow.lib
+$(FINAL_TOP)/synth.v: export SYNTH_MACRO_LEFS = $(FINAL_LANE)/txffe_lane.lef
+$(FINAL_TOP)/synth.v: export SYNTH_BLACKBOXES = txffe_lane
+$(FINAL_TOP)/synth.v: export SYNTH_KEEP_MODULES = reset_sync sync_2ff
+$(FINAL_TOP)/synth.v: export SYNTH_RESETS =
+$(FINAL_TOP)/synth.v: $(STAMPS)/txffe_final.synth
+	$(synthesize)
+
+$(STAMPS)/txffe_final.base: $(TOP)/2_2_pdn.def $(COMMON_FLOW) $(FINAL_TOP_SETUP) flow/common/base.tcl $(FINAL_LANE)/txffe_lane.lef
+	$(content_stamp)
+$(FINAL_TOP)/2_0_base.odb: $(STAMPS)/txffe_final.base
+	$(call layout_stage,txffe_final,base,$(TOP)/2_2_pdn.odb)
+
+$(STAMPS)/txffe_final.floorplan: $(FINAL_TOP)/synth.v $(FINAL_TOP)/2_0_base.def $(COMMON_FLOW) $(FINAL_TOP_SETUP) flow/txffe_final/floorplan.tcl \
+  flow/common/base_floorplan.tcl $(TOP_SDC)
+	$(content_stamp)
+$(FINAL_TOP)/2_2_pdn.odb: $(STAMPS)/txffe_final.floorplan
+	$(call layout_stage,txffe_final,floorplan,$(FINAL_TOP)/synth.v)
+
+$(STAMPS)/txffe_final.place: $(FINAL_TOP)/2_2_pdn.def $(COMMON_FLOW) $(FINAL_TOP_SETUP) flow/txffe_final/place.tcl flow/txffe/place.tcl $(TOP_SDC)
+	$(content_stamp)
+$(FINAL_TOP)/3_place.odb: $(STAMPS)/txffe_final.place
+	$(call layout_stage,txffe_final,place,$(FINAL_TOP)/2_2_pdn.odb)
+
+$(eval $(call routed_stages,txffe_final,$(FINAL_TOP),flow/txffe/setup.tcl flow/txffe/cts.tcl $(TOP_SDC) $(FINAL_LANE_VIEWS)))
+$(FINAL_TOP)/%.def: $(FINAL_TOP)/%.odb ;
+
+$(STAMPS)/txffe_final.outputs: $(FINAL_TOP)/6_final.def flow/common/outputs.tcl $(COMMON_FLOW) $(FINAL_TOP_SETUP) $(TOP_SDC) $(FINAL_LANE_VIEWS)
+	$(content_stamp)
+$(FINAL_TOP)/outputs/txffe.v: private FLOW_EXTRA = FLOW_OUTPUT=$(FINAL_TOP)/outputs
+$(FINAL_TOP)/outputs/txffe.v: $(STAMPS)/txffe_final.outputs
+	$(call layout_script,txffe_final,flow/common/outputs.tcl,$(FINAL_TOP)/6_final.odb,$(FINAL_TOP)/logs/outputs.log)
+
+$(eval $(call views,txffe_final,$(FINAL_TOP),txffe,$(FINAL_TOP_SETUP) $(TOP_SDC) $(FINAL_LANE_VIEWS)))
+FINAL_TOP_VIEWS := $(foreach corner,$(CORNERS),$(FINAL_TOP)/txffe_$(corner).lib) $(FINAL_TOP)/txffe.lef
+$(eval $(call mode_constraints,txffe_final,$(FINAL_TOP),txffe,txffe))
+
+$(FINAL_TOP)/6_final.gds: $(FINAL_TOP)/6_final.def $(FINAL_LANE)/txffe_lane.gds $(FINAL_LANE)/txffe_lane.lef scripts/stream_gds.py
+	$(call stream,$(FINAL_TOP)/6_final.def,$@,$(FINAL_LANE)/txffe_lane.lef,$(FINAL_LANE)/txffe_lane.gds,fake.*,0)
 
 # targets
 lane-synth: $(LANE)/synth.v
@@ -242,25 +386,54 @@ lane-abstract: $(LANE_VIEWS)
 txffe-abstract: $(TOP_VIEWS)
 lane: lane-gds lane-abstract $(LANE)/txffe_lane.gds
 txffe: txffe-gds
+lane-final-rev-synth: $(FINAL_LANE)/synth.v
+lane-final-rev-place: $(FINAL_LANE)/3_place.odb
+lane-final-rev-route: $(FINAL_LANE)/5_2_route.odb
+lane-final-rev: $(FINAL_LANE)/6_final.gds $(FINAL_LANE_VIEWS) $(FINAL_LANE)/txffe_lane.gds $(FINAL)/lane.json
+txffe-final-rev-synth: $(FINAL_TOP)/synth.v
+txffe-final-rev-place: $(FINAL_TOP)/3_place.odb
+txffe-final-rev: $(FINAL_TOP)/6_final.gds $(FINAL)/txffe.json
+final: lane-final-rev txffe-final-rev
 
-# hand-off views of both levels
+# the outline that the synthesized lane would give at the sizing rule, for a new freeze
+lane-outline: $(LANE)/synth.v
+	$(call layout_script,lane,flow/lane/outline.tcl,$(LANE)/synth.v,$(LANE)/logs/outline.log)
+	@grep "^outline:" $(LANE)/logs/outline.log
+
+# Hand-off views of both revisions at both levels, each in build/handoff/LEVEL:
+# $(call handoff_level,FOLDER,TOP,LEVEL)
 HANDOFF := build/handoff
-handoff: $(LANE)/6_final.gds $(LANE_VIEWS) $(LANE)/outputs/txffe_lane.v $(TOP)/6_final.gds $(TOP_VIEWS) $(TOP)/outputs/txffe.v
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/lane $(HANDOFF)/txffe
-	cp $(LANE)/6_final.gds $(HANDOFF)/lane/txffe_lane.gds
-	cp $(LANE_VIEWS) $(HANDOFF)/lane/
-	cp $(LANE)/outputs/txffe_lane.* $(HANDOFF)/lane/
-	cp $(TOP)/6_final.gds $(HANDOFF)/txffe/txffe.gds
-	cp $(TOP_VIEWS) $(HANDOFF)/txffe/
-	cp $(TOP)/outputs/txffe.* $(HANDOFF)/txffe/
-	@ls $(HANDOFF)/lane $(HANDOFF)/txffe
+define handoff_level
+	@mkdir -p $(HANDOFF)/$(3)
+	cp $(1)/6_final.gds $(HANDOFF)/$(3)/$(2).gds
+	cp $(foreach corner,$(CORNERS),$(1)/$(2)_$(corner).lib) $(1)/$(2).lef $(HANDOFF)/$(3)/
+	cp $(1)/outputs/$(2).v $(foreach corner,$(CORNERS),$(1)/outputs/$(2).$(corner).spef) $(HANDOFF)/$(3)/
+	cp $(foreach mode,$(MODES),$(1)/outputs/$(2).$(mode).sdc) $(HANDOFF)/$(3)/
+endef
+handoff_inputs = $(1)/6_final.gds $(foreach corner,$(CORNERS),$(1)/$(2)_$(corner).lib) $(1)/$(2).lef $(1)/outputs/$(2).v \
+  $(foreach mode,$(MODES),$(1)/outputs/$(2).$(mode).sdc)
+handoff: $(call handoff_inputs,$(LANE),txffe_lane) $(call handoff_inputs,$(TOP),txffe) \
+         $(call handoff_inputs,$(FINAL_LANE),txffe_lane) $(call handoff_inputs,$(FINAL_TOP),txffe)
+	@rm -rf $(HANDOFF)
+	$(call handoff_level,$(LANE),txffe_lane,lane)
+	$(call handoff_level,$(TOP),txffe,txffe)
+	$(call handoff_level,$(FINAL_LANE),txffe_lane,lane_final)
+	$(call handoff_level,$(FINAL_TOP),txffe,txffe_final)
+	@ls $(HANDOFF)/*
 
-# pictures of both layouts
+# pictures of both routed layouts: $(call picture,DEF,LEFS)
+define picture
+	@mkdir -p $(basename $@)/logs
+	@$(OPENROAD) -python -exit scripts/render_layout.py --def $(1) --lefs "$(2)" --out $@ > $(basename $@)/logs/picture.log 2>&1 \
+	  || { tail -20 $(basename $@)/logs/picture.log; exit 1; }
+	@grep -E "^(picture|units):" $(basename $@)/logs/picture.log
+endef
+
 pictures: build/lane.png build/txffe.png
-build/lane.png: $(LANE)/6_final.gds scripts/render_layout.py
-	$(KLAYOUT) -zz -r scripts/render_layout.py -rd gds=$< -rd lyp=$(LAYER_PROPERTIES) -rd out=$@
-build/txffe.png: $(TOP)/6_final.gds scripts/render_layout.py
-	$(KLAYOUT) -zz -r scripts/render_layout.py -rd gds=$< -rd lyp=$(LAYER_PROPERTIES) -rd out=$@
+build/lane.png: $(LANE)/6_final.def scripts/render_layout.py
+	$(call picture,$<,$(CELL_LEFS) $(MEMORY_LEFS))
+build/txffe.png: $(TOP)/6_final.def $(LANE)/txffe_lane.lef scripts/render_layout.py
+	$(call picture,$<,$(CELL_LEFS) $(LANE)/txffe_lane.lef)
 
 # the placed levels for signoff's early checks
 lane-early-def: $(LANE)/placed.def
@@ -289,6 +462,8 @@ txffe-checks: $(TOP)/checks.func.log $(TOP)/checks.shift.log
 
 check-floorplan: $(LANE)/3_place.def
 	$(call layout_script,lane,scripts/check_floorplan.tcl,$(LANE)/3_place.odb,$(LANE)/logs/check_floorplan.log)
+check-floorplan-final: $(FINAL_LANE)/3_place.def
+	$(call layout_script,lane_final,scripts/check_floorplan.tcl,$(FINAL_LANE)/3_place.odb,$(FINAL_LANE)/logs/check_floorplan.log)
 
 ci:
 	bash scripts/ci.sh
@@ -325,6 +500,9 @@ LANE_NETLIST ?= $(CHECKED_BUILD)/lane/outputs/txffe_lane.v
 TOP_NETLIST ?= $(CHECKED_BUILD)/txffe/outputs/txffe.v
 LANE_SYNTH ?= $(CHECKED_BUILD)/lane/synth.v
 TOP_SYNTH ?= $(CHECKED_BUILD)/txffe/synth.v
+# flow folders whose placement logs give the chains' lengths
+LANE_LEVEL ?= lane
+TOP_LEVEL ?= txffe
 LANE_PLACE_LOG := $(CHECKED_BUILD)/lane/logs/place.log
 TOP_PLACE_LOG := $(CHECKED_BUILD)/txffe/logs/place.log
 
@@ -333,7 +511,7 @@ SCAN_LANE := $(SIMCHECKS)/scan-lane
 scan-sim-lane: $(LANE_NETLIST) $(LANE_PLACE_LOG)
 	@rm -rf $(SCAN_LANE) && mkdir -p $(SCAN_LANE)
 	python3 tests/sim/netlist.py copy $(LANE_NETLIST) $(SCAN_LANE)/txffe_lane.v
-	python3 tests/scan/scan_chains.py --top txffe_lane --netlist $(SCAN_LANE)/txffe_lane.v --level lane \
+	python3 tests/scan/scan_chains.py --top txffe_lane --netlist $(SCAN_LANE)/txffe_lane.v --level $(LANE_LEVEL) \
 	  --log $(LANE_PLACE_LOG) --clock '*=clk_tx' --table $(SCAN_LANE)/chains.svh --report $(SCAN_LANE)/chains.txt
 	$(call simulate,lane_scan_tb,$(KIT_MODELS) $(MEMORY_MODELS) $(SCAN_LANE)/txffe_lane.v tests/scan/lane_scan_tb.sv,$(SCAN_LANE) tests/scan,$(SIM_CELLS),$(SCAN_LANE)/shift.log)
 
@@ -343,7 +521,7 @@ scan-sim-txffe: $(TOP_NETLIST) $(LANE_NETLIST) $(TOP_PLACE_LOG) $(LANE_PLACE_LOG
 	python3 tests/sim/netlist.py copy $(LANE_NETLIST) $(SCAN_TOP)/txffe_lane.v
 	python3 tests/sim/netlist.py copy $(TOP_NETLIST) $(SCAN_TOP)/txffe.v
 	python3 tests/scan/scan_chains.py --top txffe --netlist $(SCAN_TOP)/txffe.v --netlist $(SCAN_TOP)/txffe_lane.v \
-	  --partition txffe_lane=lane --level txffe --log $(TOP_PLACE_LOG) --log $(LANE_PLACE_LOG) \
+	  --partition txffe_lane=$(LANE_LEVEL) --level $(TOP_LEVEL) --log $(TOP_PLACE_LOG) --log $(LANE_PLACE_LOG) \
 	  --clock '*=clk_tx' --clock 33=clk_bc --clock 34=clk_cfg --table $(SCAN_TOP)/chains.svh --report $(SCAN_TOP)/chains.txt
 	$(call simulate,txffe_scan_tb,$(KIT_MODELS) $(MEMORY_MODELS) $(SCAN_TOP)/txffe_lane.v $(SCAN_TOP)/txffe.v tests/scan/txffe_scan_tb.sv,$(SCAN_TOP) tests/scan,$(SIM_CELLS),$(SCAN_TOP)/shift.log)
 
@@ -368,7 +546,7 @@ xreset-txffe: $(TOP_SYNTH) $(LANE_SYNTH)
 	$(call simulate,txffe_xreset_tb,$(KIT_MODELS) $(MEMORY_MODELS) $(XRESET_TOP)/txffe_lane.v $(XRESET_TOP)/txffe.v tests/xreset/txffe_xreset_tb.sv,,$(SIM_CELLS),$(XRESET_TOP)/synth_cfg_first.log,+order=cfg_first $(XRESET_PLUSARGS))
 
 clean:
-	rm -rf build/lane build/txffe build/stamps build/handoff build/lane.png build/txffe.png
+	rm -rf build/lane build/txffe build/lane_final build/txffe_final build/final build/stamps build/handoff build/lane.png build/txffe.png
 
 # FIFO reset protocol: unbounded proof, then reachability of resume after reset
 .PHONY: formal-fifo
@@ -380,7 +558,7 @@ formal-fifo:
 	cd tests/formal && timeout 600 sby -f -d ../../$(FORMAL)/fifo_reset_cover fifo_reset.sby cover
 
 # project checks on the built layouts, beyond what sign-off measures
-.PHONY: flat-timing target-checks band-ir signoff
+.PHONY: flat-timing target-checks band-ir signoff target-checks-final band-ir-final scan-sim-final xreset-final
 STA ?= sta
 SIGNOFF ?= signoff
 LANE_SIGNOFF ?= build/signoff/lane
@@ -399,15 +577,43 @@ target-checks:
 band-ir:
 	python3 scripts/band_ir.py $(LANE_SIGNOFF)
 
-# Every level from nothing to GDS, both sign-off runs one after the other, then the project's own
-# checks and simulations. A failed build stops it, and every later step runs even when one before it failed.
-SIGNOFF_CHECKS := flat-timing target-checks band-ir scan-sim-lane scan-sim-txffe xreset-lane xreset-txffe
+# the same checks of the final revision, whose floorplans come with the base's grid
+target-checks-final:
+	@status=0; \
+	  python3 scripts/target_checks.py --revision final --lane-netlist $(FINAL_LANE)/outputs/txffe_lane.v \
+	    --top-netlist $(FINAL_TOP)/outputs/txffe.v --lane-synth $(FINAL_LANE)/synth.v --lane-floorplan $(FINAL_LANE)/2_2_pdn.def \
+	    --lane-def $(FINAL_LANE)/6_final.def --top-def $(FINAL_TOP)/6_final.def --lane-lef $(FINAL_LANE)/txffe_lane.lef \
+	    --lane-clock-log $(FINAL_LANE)/logs/outputs.log || status=1; \
+	  for level in $(FINAL_LANE) $(FINAL_TOP); do \
+	    echo "bands: $$level"; $(KLAYOUT) -zz -r scripts/check_bands.py -rd gds=$$level/6_final.gds -rd floorplan=$$level/2_2_pdn.def -rd layer=M6 || status=1; \
+	  done; \
+	  exit $$status
+
+band-ir-final:
+	python3 scripts/band_ir.py build/signoff/lane_final
+
+scan-sim-final:
+	$(MAKE) scan-sim-lane scan-sim-txffe SIMCHECKS=$(SIMCHECKS)/final LANE_LEVEL=lane_final TOP_LEVEL=txffe_final \
+	  LANE_NETLIST=$(FINAL_LANE)/outputs/txffe_lane.v TOP_NETLIST=$(FINAL_TOP)/outputs/txffe.v \
+	  LANE_PLACE_LOG=$(FINAL_LANE)/logs/place.log TOP_PLACE_LOG=$(FINAL_TOP)/logs/place.log
+
+xreset-final: $(FINAL_SOURCES)/patched
+	$(MAKE) xreset-lane xreset-txffe SIMCHECKS=$(SIMCHECKS)/final \
+	  LANE_SYNTH=$(FINAL_LANE)/synth.v TOP_SYNTH=$(FINAL_TOP)/synth.v \
+	  XRESET_LANE_RTL="$(call final_files,designs/lane.json,files)" XRESET_TOP_RTL="$(call final_files,design.json,files)"
+
+# Both revisions at every level from nothing to GDS, the four sign-off runs one after the other,
+# then the project's own checks and simulations. A failed build stops it, and every later step
+# runs even when one before it failed.
+SIGNOFF_CHECKS := flat-timing target-checks band-ir scan-sim-lane scan-sim-txffe xreset-lane xreset-txffe \
+  target-checks-final band-ir-final scan-sim-final xreset-final
 signoff:
 	$(MAKE) clean
-	$(MAKE) lane txffe handoff
+	$(MAKE) lane txffe final handoff
 	@failed=""; \
-	  $(SIGNOFF) run signoff/lane.toml || failed="$$failed lane"; \
-	  $(SIGNOFF) run signoff/txffe.toml || failed="$$failed txffe"; \
+	  for configuration in lane txffe lane_final txffe_final; do \
+	    $(SIGNOFF) run signoff/$$configuration.toml || failed="$$failed $$configuration"; \
+	  done; \
 	  for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	  echo "signoff: every step passed"

@@ -526,35 +526,42 @@ synthesized for the base lane and 20,869 for the final (11% more cells and
 Lane outline
 ~~~~~~~~~~~~
 
-The synthesized area is 2,948 um2, of which the two memories take 349 um2
-(8.36 x 33.6 um and 6.08 x 11.2 um). At 43.5% utilization the core needs
-6,776 um2. The outline is 44.496 x 153.09 um (6,812 um2, 43.3%, aspect
-1:3.44). The width is a whole number of placement sites and of M5 tracks, so
-that the pins on the north and south edges land on tracks. The north band is
-40 um deep and holds the memories in its two corners with their pin edges
-facing each other, the south band is 6 um deep, and each of the 50 slices has
-2.14 um of height between them. About 8% of area more after the drop would
-bring the same outline to about 47%.
+The five-tap lane synthesizes to 3,361.0 um2 of cell and memory footprints
+(349 um2 of it the memories). At 43.5% utilization the lane needs 7,726.5 um2,
+which at an aspect of 1:3.5 is 46.98 um wide. The outline is 47.088 x 164.16
+um, a die of 7,730.0 um2 (43.48%, aspect 1:3.49). Its width is rounded up to a
+whole number of placement sites and of M5 tracks (109 times 0.432 um), so that
+the pins on the north and south edges land on tracks, and its height to whole
+rows (608). The core lies one row inside the die at the north and south
+edges. The north band is 40 um deep and holds the memories in its two corners
+with their pin edges facing each other, the south band is 6 um deep, and each
+of the 50 slices has 2.36 um of height between them.
+
+The final revision's synthesis fills the same outline to 47.01%. A
+trial of it was placed and routed in this outline before the freeze (run
+table, row r10-trial).
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL of the base revision is frozen, and with it the lane outline:
-44.496 x 153.09 um, a die of 6,811.9 um2, from the synthesized area of the
-first full synthesis at 43.5% (run record trial-placement). Both levels had
-then been routed and signed off once, with 100% of lines and branches
-covered. A later RTL change needs a reason from a report, a review or a
-failing test, and is recorded in its commit.
+The RTL of the base revision is frozen at five own taps, and with it the lane
+outline: 47.088 x 164.16 um, a die of 7,730.0 um2, from the synthesized area
+at 43.5%. The flow reads this outline from its
+settings and does not recompute it, and the floorplan check fails on any
+other. The previous freeze at four taps (44.496 x 153.09 um) was reopened
+because the sizing rule gives five taps (section Lane size). A later RTL change
+needs a reason from a report, a review or a failing test, and is recorded in
+its commit. The final revision changes the RTL only through its patch.
 
 Reserved M6 bands
 ~~~~~~~~~~~~~~~~~
 
-The reserved third of the M6 tracks is drawn as nine bands of 5.67 um, one in
-every 17.01 um of lane height. Each gap between bands holds a pair of the
+The reserved third of the M6 tracks is drawn as nine bands of 6.08 um, one in
+every 18.24 um of lane height. Each gap between bands holds a pair of the
 lane's M6 straps (0.288 um wide), and the M5 straps (0.12 um at a 5.4 um
-pitch) cross every band. The M5 straps bridge 11.34 um between the strap
+pitch) cross every band. The M5 straps bridge about 12.2 um between the strap
 pairs on either side of a band, so by the estimate of the plan's review the
-drop across a band is about 7.6e-6 x 11.34 squared V, which is 1.0 mV,
+drop across a band is about 7.6e-6 x 12.2 squared V, which is 1.1 mV,
 against the lane's share of 7 mV. Each memory has its own M5 strap pairs at a
 0.9 um pitch, joined to every one of its supply bars, because the memories
 draw more than the plan counted: sign-off gives the bank 3.0 mW and the
@@ -590,7 +597,7 @@ and outputs have 2 ns against their chain's clock. Minimum delays are zero.
 Top outline and IR split
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Eight lanes of 44.5 um with 10 um channels and 4 um side margins make the top
-434.16 um wide. Its height of 186.3 um is the lane's 153.09 um, a 3 um south
-margin and a north strip of about 30 um. The static drop is shared out as
+Eight lanes of 47.088 um with 10 um channels and 4 um side margins make the
+top 454.896 um wide. Its height of 197.37 um is the lane's 164.16 um, a 3 um
+south margin and a north strip of about 30 um. The static drop is shared out as
 1.0% for the lane and 2.0% for the top, since the two add.

@@ -1,6 +1,6 @@
 # Holds the placed lane and its flow settings to the floorplan and scan targets of the specification.
-set level lane
-source flow/lane/setup.tcl
+set level $::env(FLOW_LEVEL)
+source flow/$level/setup.tcl
 source flow/common/platform.tcl
 source flow/common/procs.tcl
 read_db $::env(FLOW_INPUT)
@@ -46,30 +46,34 @@ proc port_names {pattern} {
   return $names
 }
 
-# outline and utilization
+# frozen outline: the die, and the rows one row inside its north and south edges
 set ratio [expr {$height / $width}]
-if {abs($ratio - 3.5) > 0.35} {
-  fail [format "outline %.2f x %.2f um is 1:%.2f, not about 1:3.5" $width $height $ratio]
-} else {
-  pass [format "outline %.2f x %.2f um, 1:%.2f" $width $height $ratio]
-}
-if {abs($utilization - 0.435) > 1e-6} {
-  fail "the outline is sized at $utilization utilization, not 0.435"
-}
 if {[llength $outline] != 2} {
-  set area_file build/lane/synth_reports/area.rpt
-  if {![file exists $area_file]} {
-    fail "no synthesized area in $area_file to size the outline against"
+  fail "the flow has no frozen outline"
+} else {
+  lassign $outline frozen_width frozen_height
+  set core [$block getCoreArea]
+  if {[$die xMin] != 0 || [$die yMin] != 0 || [$die xMax] != [dbu $frozen_width] || [$die yMax] != [dbu $frozen_height]} {
+    fail [format "die %.3f x %.3f um differs from the frozen outline %.3f x %.3f um" $width $height $frozen_width $frozen_height]
+  } elseif {[$core xMin] != 0 || [$core xMax] != [$die xMax] || [$core yMin] != [dbu $core_inset] || [$core yMax] != [$die yMax] - [dbu $core_inset]} {
+    fail [format "core %.3f %.3f %.3f %.3f um is not the frozen outline less a row north and south" \
+      [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
   } else {
-    set synthesized [lindex [regexp -inline {area\s+([0-9.]+)} [read [open $area_file]]] 1]
-    set target [expr {$synthesized / 0.435}]
-    if {abs($width * $height / $target - 1) > 0.02} {
-      fail [format "core %.0f um2 is not the synthesized %.0f um2 at 43.5%% (%.0f um2)" [expr {$width * $height}] $synthesized $target]
-    } else {
-      pass [format "core %.0f um2 holds the synthesized %.0f um2 at %.1f%%" [expr {$width * $height}] $synthesized [expr {100 * $synthesized / ($width * $height)}]]
-    }
+    pass [format "die %.3f x %.3f um (%.1f um2) is the frozen outline, 1:%.2f" $width $height [expr {$width * $height}] $ratio]
   }
 }
+if {abs($ratio - 3.5) > 0.35} {
+  fail [format "outline %.2f x %.2f um is 1:%.2f, not about 1:3.5" $width $height $ratio]
+}
+
+# placed utilization: logic and memories, without taps and fill
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+puts [format "check: %.1f um2 of cells and memories placed, %.2f%% of the die" $used [expr {100 * $used / ($width * $height)}]]
 
 # Memories in the north band, flush with the north edge of the rows (one row short of the outline),
 # pins facing the logic. The placer rounds a macro's origin to the M4 pitch.

@@ -2,24 +2,18 @@
 # runs each check of the continuous integration and counts the results
 set -u
 out=build/ci
+rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-failures=""
 
 step() {
   local name=$1
   shift
-  echo "== $name"
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name"
+    echo "PASS $name" > "$out/$name.result"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL $name"
-    tail -30 "$out/$name.log"
+    echo "FAIL $name" > "$out/$name.result"
   fi
+  cat "$out/$name.result"
 }
 
 # the verdict line must say PASS, PARTIAL or OPEN with nothing failing
@@ -32,16 +26,41 @@ signoff_step() {
   [ $status -eq 0 ] && tail -1 "$log.raw" | grep -qE "^SIGNOFF (PASS|PARTIAL|OPEN)"
 }
 
-step lane-function signoff_step "$out/lane-function" signoff/lane.toml --only lock,design,bench --out "$out/signoff-lane"
-step txffe-function signoff_step "$out/txffe-function" signoff/txffe.toml --only lock,design,bench --out "$out/signoff-txffe"
-step lane-mutants signoff_step "$out/lane-mutants" signoff/lane.toml --only coverage,mutants --out "$out/signoff-lane-mutants" -j 4
-step txffe-mutants signoff_step "$out/txffe-mutants" signoff/txffe.toml --only coverage,mutants --out "$out/signoff-txffe-mutants" -j 4
-step lane-flow make ci-flow lane-early-def
-step lane-equivalence make lane-equivalence
-step lane-early signoff_step "$out/lane-early" signoff/lane.toml --early build/lane/placed.def --out "$out/signoff-lane-early"
-step txffe-synthesis make txffe-early-synth
-step txffe-early signoff_step "$out/txffe-early" signoff/txffe.toml --early build/txffe_early/synth.v --out "$out/signoff-txffe-early"
-step floorplan make check-floorplan
+# The benches, coverage and mutants of each level and the layout flow share no files, so they run
+# side by side. The top's mutants take most of the run: they start at once, with more jobs.
+{
+  step lane-function signoff_step "$out/lane-function" signoff/lane.toml --only lock,design,bench --out "$out/signoff-lane"
+  step lane-mutants signoff_step "$out/lane-mutants" signoff/lane.toml --only coverage,mutants --out "$out/signoff-lane-mutants" -j 4
+} &
+step txffe-function signoff_step "$out/txffe-function" signoff/txffe.toml --only lock,design,bench --out "$out/signoff-txffe" &
+step txffe-mutants signoff_step "$out/txffe-mutants" signoff/txffe.toml --only coverage,mutants --out "$out/signoff-txffe-mutants" -j 8 &
+{
+  step lane-flow make ci-flow lane-early-def
+  step lane-equivalence make lane-equivalence
+  step lane-early signoff_step "$out/lane-early" signoff/lane.toml --early build/lane/placed.def --out "$out/signoff-lane-early"
+  step floorplan make check-floorplan
+  step txffe-synthesis make txffe-early-synth
+  step txffe-early signoff_step "$out/txffe-early" signoff/txffe.toml --early build/txffe_early/synth.v --out "$out/signoff-txffe-early"
+  step final-flow make check-floorplan-final build/final/lane.json
+} &
+wait
+
+# a step that left no result failed
+steps="lane-function lane-mutants txffe-function txffe-mutants lane-flow lane-equivalence lane-early floorplan
+  txffe-synthesis txffe-early final-flow"
+passed=0
+failed=0
+failures=""
+for name in $steps; do
+  if grep -q "^PASS" "$out/$name.result" 2>/dev/null; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "== $name"
+    tail -30 "$out/$name.log" 2>/dev/null
+  fi
+done
 
 echo "failed:${failures:- none}"
 echo "$passed passed, $failed failed"

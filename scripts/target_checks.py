@@ -5,6 +5,9 @@ import sys
 
 SLVT_LIMIT_PCT = 32.0
 UTILIZATION_LIMIT_PCT = 43.5
+# the final revision's estimates, reported against and not held to
+FINAL_UTILIZATION_PCT = 47.0
+PLACED_ESTIMATES = {"base": {"block": 214000}, "final": {"lane": 27000, "block": 230000}}
 CHANNEL_LIMIT_UM = 12.0
 PORT_SKEW_LIMIT_PS = 30.0
 LANE_COUNT = 8
@@ -45,7 +48,7 @@ def slvt_share(level, netlist):
     return share <= SLVT_LIMIT_PCT, message
 
 
-def lane_utilization(synthesized, floorplan, lefs):
+def synthesized_utilization(synthesized, floorplan, lefs):
     sizes = lef_sizes(lefs)
     area = 0.0
     cells = 0
@@ -69,9 +72,45 @@ def lane_utilization(synthesized, floorplan, lefs):
                       re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups())
     outline = (x2 - x1) * (y2 - y1)
     utilization = 100.0 * area / outline
-    message = (f"lane utilization {utilization:.2f}% ({area:.1f} um2 synthesized, {cells} cells, "
-               f"outline {x2 - x1:.3f} x {y2 - y1:.3f} um), limit {UTILIZATION_LIMIT_PCT}%")
+    return utilization, f"{area:.1f} um2 synthesized, {cells} cells, outline {x2 - x1:.3f} x {y2 - y1:.3f} um"
+
+
+def lane_utilization(synthesized, floorplan, lefs):
+    utilization, details = synthesized_utilization(synthesized, floorplan, lefs)
+    message = f"lane utilization {utilization:.2f}% ({details}), limit {UTILIZATION_LIMIT_PCT}%"
     return utilization <= UTILIZATION_LIMIT_PCT + 1e-9, message
+
+
+def final_lane_utilization(synthesized, floorplan, lefs):
+    utilization, details = synthesized_utilization(synthesized, floorplan, lefs)
+    message = (f"final lane utilization {utilization:.2f}% in the frozen outline ({details}), "
+               f"estimate {FINAL_UTILIZATION_PCT}% ({utilization - FINAL_UTILIZATION_PCT:+.2f} points)")
+    return True, message
+
+
+def placed_components(path):
+    text = read(path)
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise RuntimeError(f"no components in {path}")
+    masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(1), re.M)
+    return [master for master in masters if not PHYSICAL_ONLY.match(master)]
+
+
+def placed_cells(revision, lane_def, top_def):
+    lane = len(placed_components(lane_def))
+    top = [master for master in placed_components(top_def) if master != "txffe_lane"]
+    if not lane or not top:
+        raise RuntimeError(f"no placed cells in {lane_def} or {top_def}")
+    counts = {"lane": lane, "block": LANE_COUNT * lane + len(top)}
+    parts = []
+    for level, count in counts.items():
+        estimate = PLACED_ESTIMATES[revision].get(level)
+        if estimate:
+            parts.append(f"{level} {count:,} against about {estimate:,} ({100.0 * (count / estimate - 1):+.1f}%)")
+        else:
+            parts.append(f"{level} {count:,}")
+    return True, f"{revision} placed cells: {', '.join(parts)}; the block counts {LANE_COUNT} lanes and the top's own {len(top):,}"
 
 
 def lane_channels(top_def, lane_lef):
@@ -89,6 +128,36 @@ def lane_channels(top_def, lane_lef):
     message = (f"channels between lanes {listed} um (west to east, widest {max(channels):.3f}), "
                f"orientations {' '.join(sorted(orientations))}, limit {CHANNEL_LIMIT_UM} um")
     return passed, message
+
+
+def lef_pin_centres(path, macro, pattern):
+    body = re.search(r"^MACRO\s+" + macro + r"\s(.*?)^END\s+" + macro, read(path), re.M | re.S).group(1)
+    centres = {}
+    for name, pin in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", body, re.M | re.S):
+        rect = re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", pin)
+        if re.match(pattern, name) and rect:
+            x1, y1, x2, y2 = (float(value) for value in rect.groups())
+            centres[name] = ((x1 + x2) / 2, (y1 + y2) / 2)
+    return centres
+
+
+def dac_pins(top_def, lane_lef):
+    lane_pins = lef_pin_centres(lane_lef, "txffe_lane", r"dac_code\[")
+    text = read(top_def)
+    units = def_units(text)
+    lanes = {int(index): (int(x) / units, int(y) / units) for index, x, y, orientation in
+             re.findall(r"-\s+u_lane_(\d+)\s+txffe_lane\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(N)\s", text)}
+    pins = re.findall(r"^\s*-\s+dac_code_(\d+)\[(\d+)\]\s.*?\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+-?\d+\s*\)\s+\(\s*(-?\d+)\s+-?\d+\s*\)"
+                      r"\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M | re.S)
+    if len(lanes) != LANE_COUNT or not lane_pins or len(pins) != LANE_COUNT * len(lane_pins):
+        raise RuntimeError(f"{len(lanes)} lanes in orientation N, {len(lane_pins)} lane DAC pins and {len(pins)} top DAC pins")
+    worst = 0.0
+    for lane, bit, layer, x1, x2, x, y in pins:
+        lane_x, _ = lanes[int(lane)]
+        top_x = (int(x) + (int(x1) + int(x2)) / 2) / units
+        offset = abs(top_x - (lane_x + lane_pins[f"dac_code[{bit}]"][0]))
+        worst = max(worst, offset if int(y) * 2 <= int(x2) - int(x1) + 84 else float("inf"))
+    return worst < 0.001, f"{len(pins)} DAC pins on the south edge, each at most {worst:.3f} um off its lane pin's x"
 
 
 def port_registers(log):
@@ -109,20 +178,25 @@ def main():
     cell_lefs = [os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("R", "L", "SL")]
     memory_lefs = [os.path.join(platform, "lef", f"{name}.lef") for name in ("fakeregfile_128x64", "fakeram_32x46")]
     parser = argparse.ArgumentParser()
+    parser.add_argument("--revision", choices=("base", "final"), default="base")
     parser.add_argument("--lane-netlist", default="build/lane/outputs/txffe_lane.v")
     parser.add_argument("--top-netlist", default="build/txffe/outputs/txffe.v")
     parser.add_argument("--lane-synth", default="build/lane/synth.v")
     parser.add_argument("--lane-floorplan", default="build/lane/2_1_floorplan.def")
+    parser.add_argument("--lane-def", default="build/lane/6_final.def")
     parser.add_argument("--top-def", default="build/txffe/6_final.def")
     parser.add_argument("--lane-lef", default="build/lane/txffe_lane.lef")
     parser.add_argument("--lane-clock-log", default="build/lane/logs/outputs.log")
     arguments = parser.parse_args()
 
+    utilization = lane_utilization if arguments.revision == "base" else final_lane_utilization
     checks = [
         ("slvt", lambda: slvt_share("lane", arguments.lane_netlist)),
         ("slvt", lambda: slvt_share("txffe", arguments.top_netlist)),
-        ("utilization", lambda: lane_utilization(arguments.lane_synth, arguments.lane_floorplan, cell_lefs + memory_lefs)),
+        ("utilization", lambda: utilization(arguments.lane_synth, arguments.lane_floorplan, cell_lefs + memory_lefs)),
+        ("placed cells", lambda: placed_cells(arguments.revision, arguments.lane_def, arguments.top_def)),
         ("channels", lambda: lane_channels(arguments.top_def, arguments.lane_lef)),
+        ("DAC pins", lambda: dac_pins(arguments.top_def, arguments.lane_lef)),
         ("port registers", lambda: port_registers(arguments.lane_clock_log)),
     ]
     failed = 0

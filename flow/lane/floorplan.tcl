@@ -1,13 +1,16 @@
-# outline; the width is a multiple of both the site and the M5 pitch, so that the lane's pins land on
-# the top's tracks
-if {[llength $outline] == 2} {
-  lassign $outline width height
-} else {
-  set area [expr {[netlist_area] / $utilization}]
-  set width [snap [expr {sqrt($area / $aspect_ratio)}] 0.432]
-  set height [snap [expr {$area / $width}] $row_height]
+# frozen outline; the width is a multiple of both the site and the M5 pitch, so that the lane's pins
+# land on the top's tracks
+if {[llength $outline] != 2} {
+  error "the lane's outline is not frozen as {width height}: $outline"
 }
-puts [format "floorplan: outline %.3f x %.3f um, synthesized area %.1f um2" $width $height [netlist_area]]
+lassign $outline width height
+if {abs($width - [snap $width 0.432]) > 1e-6 || abs($height - [snap $height $row_height]) > 1e-6} {
+  error "the outline $width x $height um is off the 0.432 um and row grid"
+}
+set synthesized [netlist_area]
+puts [format "floorplan: outline %.3f x %.3f um, synthesized area %.1f um2 (%.1f%%)" $width $height \
+  $synthesized [expr {100 * $synthesized / ($width * $height)}]]
+
 # The rows stop one row short of the north and south edges, so that the rails' via stacks stay
 # inside the outline and the view's obstructions end at the edge, where the top meets the pins.
 set core_top [expr {$height - $core_inset}]

@@ -13,10 +13,11 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set supply_pin_layer M6
 
-# outline, from the synthesized area until it is frozen as {width height}
+# Outline frozen at RTL freeze as {width height} in um. make lane-outline gives the one that the
+# synthesized area would give at this utilization and aspect ratio, for a new freeze.
+set outline {47.088 164.16}
 set utilization 0.435
 set aspect_ratio 3.5
-set outline {}
 
 # north band, slice rows and south band, keep-outs, in um
 set north_band 40.0
@@ -26,8 +27,9 @@ set macro_halo 2.0
 set core_inset 0.27
 set pin_corner_margin 1.0
 
-# M6 bands a third of their period (about 16.2 um) tall, each between two pairs of straps
-set band_period 16.2
+# M6 bands repeat about every 18.2 um, nine over the lane, each a third of its period tall and
+# between two pairs of straps
+set band_period 18.2
 
 # placement and scan
 set place_density 0.55

@@ -21,7 +21,7 @@ set strip_depth 30.0
 set lane_halo 1.0
 
 # the lane's M6 bands, continued through the channels
-set band_period 16.2
+set band_period 18.2
 
 # placement and scan
 set place_density 0.55
@@ -33,7 +33,8 @@ set synchronizer_first_stages {*u_sync_*stage1*}
 # clock tree and repair, in ps
 set clock_skew 20
 set clock_slew 45
-set setup_margin 10
+# sign-off's derate reads the scan wire from the west edge to lane 7 about 14 ps worse than the flow
+set setup_margin 30
 set hold_margin 10
 set eco_hold_floor 5
 
