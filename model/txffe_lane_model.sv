@@ -1,5 +1,5 @@
 module txffe_lane_model #(
-  parameter int OWN_TAPS = 4
+  parameter int OWN_TAPS = 5
 ) (
   input  logic         clk_tx,
   input  logic         rst_n,
@@ -28,7 +28,7 @@ module txffe_lane_model #(
 
   // fixed-point coefficients (value S/64) and the offset codes
   typedef struct packed {
-    logic [6:0][11:0] fixed;
+    logic [7:0][11:0] fixed;
     logic [1:0]       west_offset;
     logic [1:0]       east_offset;
   } coef_set_t;
@@ -64,14 +64,25 @@ module txffe_lane_model #(
     return set;
   endfunction
 
+  // slot 4 is reserved in this revision; slot 7 is the fifth own tap
   function automatic bit slot_present(int slot);
-    if (slot < 5)
+    if (slot < 4)
       return slot < OWN_TAPS;
     if (slot == 5)
       return !edge_west;
     if (slot == 6)
       return !edge_east;
+    if (slot == 7)
+      return OWN_TAPS >= 5;
     return 1'b0;
+  endfunction
+
+  // a bank word keeps S[11:1] of each coefficient, and a load restores twice that
+  function automatic coef_set_t stored_set(coef_set_t set);
+    for (int slot = 0; slot < 8; slot++)
+      set.fixed[slot][0] = 1'b0;
+    set.fixed[4] = '0;
+    return set;
   endfunction
 
   // cycle k is the one whose inputs the next edge samples
@@ -115,7 +126,7 @@ module txffe_lane_model #(
   // reports in flight, index i presented i cycles ago
   bit           report_valid [5];
   bit           report_sign [5];
-  logic [21:0]  report_window [5];
+  logic [23:0]  report_window [5];
   int           report_shift [5];
   logic [1:0]   report_west_offset [5];
   logic [1:0]   report_east_offset [5];
@@ -152,20 +163,20 @@ module txffe_lane_model #(
     dac_code = IDLE_CODES;
   end
 
-  // history slot of the word presented in cycle c: x[p-3..p+1], xw[p-1..p+1], xe[p-1..p+1]
-  function automatic logic [21:0] history_window(int word_cycle, int position);
-    logic [21:0] window;
+  // history slot of the word presented in cycle c: x[p-3..p+2], xw[p-1..p+1], xe[p-1..p+1]
+  function automatic logic [23:0] history_window(int word_cycle, int position);
+    logic [23:0] window;
     logic [99:0] own;
     logic [99:0] west;
     logic [99:0] east;
     own = host_ring[word_cycle & 255];
     west = west_ring[word_cycle & 255];
     east = east_ring[word_cycle & 255];
-    for (int i = 0; i < 5; i++)
+    for (int i = 0; i < 6; i++)
       window[2*i +: 2] = own[2*(position - 3 + i) +: 2];
     for (int i = 0; i < 3; i++) begin
-      window[10 + 2*i +: 2] = west[2*(position - 1 + i) +: 2];
-      window[16 + 2*i +: 2] = east[2*(position - 1 + i) +: 2];
+      window[12 + 2*i +: 2] = west[2*(position - 1 + i) +: 2];
+      window[18 + 2*i +: 2] = east[2*(position - 1 + i) +: 2];
     end
     return window;
   endfunction
@@ -175,18 +186,20 @@ module txffe_lane_model #(
     int step;
     int value;
     int sample;
-    logic [21:0] window;
+    logic [23:0] window;
     window = report_window[stage];
     error = report_sign[stage] ? 1 : -1;
     step = 1 << report_shift[stage];
-    for (int slot = 0; slot < 7; slot++) begin
+    for (int slot = 0; slot < 8; slot++) begin
       if (slot_present(slot)) begin
         if (slot < 5)
           sample = symbol(window[2*(4 - slot) +: 2]);
         else if (slot == 5)
-          sample = symbol(window[10 + 2*(1 + offset_value(report_west_offset[stage])) +: 2]);
+          sample = symbol(window[12 + 2*(1 + offset_value(report_west_offset[stage])) +: 2]);
+        else if (slot == 6)
+          sample = symbol(window[18 + 2*(1 + offset_value(report_east_offset[stage])) +: 2]);
         else
-          sample = symbol(window[16 + 2*(1 + offset_value(report_east_offset[stage])) +: 2]);
+          sample = symbol(window[10 +: 2]);
         value = fixed_value(set, slot) - error * sample * step;
         if (value > 2047)
           value = 2047;
@@ -198,12 +211,12 @@ module txffe_lane_model #(
     return set;
   endfunction
 
-  // own symbol x[i] of the word in host_hist[5], i from -3 to 50
+  // own symbol x[i] of the word in host_hist[5], i from -3 to 51
   function automatic int own_symbol(int i);
     if (i < 0)
       return symbol(host_hist[6][2*(50 + i) +: 2]);
     if (i > 49)
-      return symbol(host_hist[4][1:0]);
+      return symbol(host_hist[4][2*(i - 50) +: 2]);
     return symbol(host_hist[5][2*i +: 2]);
   endfunction
 
@@ -226,9 +239,11 @@ module txffe_lane_model #(
     east_offset = offset_value(active.east_offset);
     for (int n = 0; n < 50; n++) begin
       sum = 0;
-      for (int slot = 0; slot < 5; slot++)
-        if (slot < OWN_TAPS)
+      for (int slot = 0; slot < 4; slot++)
+        if (slot_present(slot))
           sum += integer_part(active, slot) * own_symbol(n + 1 - slot);
+      if (slot_present(7))
+        sum += integer_part(active, 7) * own_symbol(n + 2);
       sum += integer_part(active, 5) * neighbour_symbol(west_hist[5], west_hist[4], west_hist[3], n + west_offset);
       sum += integer_part(active, 6) * neighbour_symbol(east_hist[5], east_hist[4], east_hist[3], n + east_offset);
       code = 64 + (sum >>> 1);
@@ -260,7 +275,7 @@ module txffe_lane_model #(
         set_index = int'(write_data[3:0]);
         if (now - 1 > bank_busy_until) begin
           if (!write_data[8]) begin
-            bank[set_index] = current;
+            bank[set_index] = stored_set(current);
             valid_cycle = now + 2;
             valid_set = set_index;
             bank_busy_until = now + 1;

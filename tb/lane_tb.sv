@@ -119,7 +119,7 @@ module lane_tb;
   int          unrolled;
 
   // integer set for the directed checks
-  int          golden [7];
+  int          golden [8];
   int          golden_west;
   int          golden_east;
 
@@ -269,7 +269,7 @@ module lane_tb;
     west_word = west_tied ? '0 : random_word();
     east_word = east_tied ? '0 : random_word();
     if (pin_samples) begin
-      for (int i = 9; i <= 13; i++) begin
+      for (int i = 9; i <= 14; i++) begin
         host_sym[2*i +: 2] = 2'b10;
         host_sym[2*(i + 25) +: 2] = 2'b10;
       end
@@ -319,18 +319,19 @@ module lane_tb;
     e0 = cycle;
   endtask
 
-  // writes the integer set c0..c3, c5, c6 with zero fractions, then the offsets
-  task automatic write_integers(int c0, int c1, int c2, int c3, int c5, int c6, int west, int east);
+  // writes the integer set c0..c3, c5..c7 with zero fractions, then the offsets
+  task automatic write_integers(int c0, int c1, int c2, int c3, int c5, int c6, int c7, int west, int east);
     write_next(COEF, coef_data(0, c0 * 64));
     write_next(COEF, coef_data(1, c1 * 64));
     write_next(COEF, coef_data(2, c2 * 64));
     write_next(COEF, coef_data(3, c3 * 64));
     write_next(COEF, coef_data(5, c5 * 64));
     write_next(COEF, coef_data(6, c6 * 64));
+    write_next(COEF, coef_data(7, c7 * 64));
     write_next(OFFSET, offset_data(west, east));
   endtask
 
-  task automatic set_golden(int c0, int c1, int c2, int c3, int c5, int c6, int west, int east);
+  task automatic set_golden(int c0, int c1, int c2, int c3, int c5, int c6, int c7, int west, int east);
     golden[0] = c0;
     golden[1] = c1;
     golden[2] = c2;
@@ -338,6 +339,7 @@ module lane_tb;
     golden[4] = 0;
     golden[5] = c5;
     golden[6] = c6;
+    golden[7] = c7;
     golden_west = west;
     golden_east = east;
   endtask
@@ -347,7 +349,7 @@ module lane_tb;
     if (i < 0)
       return symbol(host_log[(word_cycle - 1) & 1023][2*(50 + i) +: 2]);
     if (i > 49)
-      return symbol(host_log[(word_cycle + 1) & 1023][1:0]);
+      return symbol(host_log[(word_cycle + 1) & 1023][2*(i - 50) +: 2]);
     return symbol(host_log[word_cycle & 1023][2*i +: 2]);
   endfunction
 
@@ -370,7 +372,8 @@ module lane_tb;
   function automatic int golden_code(int word_cycle, int n);
     int sum;
     int code;
-    sum = golden[0] * own_at(word_cycle, n + 1)
+    sum = golden[7] * own_at(word_cycle, n + 2)
+        + golden[0] * own_at(word_cycle, n + 1)
         + golden[1] * own_at(word_cycle, n)
         + golden[2] * own_at(word_cycle, n - 1)
         + golden[3] * own_at(word_cycle, n - 2)
@@ -405,9 +408,9 @@ module lane_tb;
         first = n;
     end
     if (first >= 0)
-      fail($sformatf("%s: %0d codes differ from the integer set {%0d %0d %0d %0d %0d %0d / %0d %0d}, first code %0d expected %0d seen %0d",
+      fail($sformatf("%s: %0d codes differ from the integer set {%0d %0d %0d %0d %0d %0d %0d / %0d %0d}, first code %0d expected %0d seen %0d",
                      golden_label, golden_mismatches(), golden[0], golden[1], golden[2], golden[3], golden[5], golden[6],
-                     golden_west, golden_east, first, golden_code(cycle - 6, first), dac_code[7*first +: 7]));
+                     golden[7], golden_west, golden_east, first, golden_code(cycle - 6, first), dac_code[7*first +: 7]));
   end
 
   task automatic check_golden(string what);
@@ -523,7 +526,7 @@ module lane_tb;
     host_fixed = '0;
     do_reset(10);
     wait_cycles(12);
-    set_golden(0, 16, 0, 0, 0, 0, 0, 0);
+    set_golden(0, 16, 0, 0, 0, 0, 0, 0, 0);
     check_golden_for(2, "reset set before the impulse");
     host_sym[51:50] = 2'b11;
     impulse_cycle = cycle;
@@ -543,7 +546,7 @@ module lane_tb;
 
     host_random = 1'b1;
     write_next(CTRL, LMS_ENABLE | AUTO_COMMIT | (32'd1 << 2));
-    write_integers(2, 14, -3, 1, 2, -2, 1, -1);
+    write_integers(2, 14, -3, 1, 2, -2, -1, 1, -1);
     write_next(COMMIT, 0);
     random_traffic(9000, 70, 6, 0);
     random_traffic(2500, 70, 3, 2);
@@ -551,22 +554,69 @@ module lane_tb;
     $display("FIGURE codes_per_cycle %0d", int'(checked_codes / known_cycles));
   endtask
 
-  // R1: window across words with a pre-cursor and offsets +1 and -1
+  // R1: window across words with both pre-cursors and offsets +1 and -1
+  localparam int R1_PASSES = 10;
+
   logic [99:0]  r1_host [64];
   logic [99:0]  r1_west [64];
   logic [99:0]  r1_east [64];
-  logic [349:0] r1_trace [6][64];
+  logic [349:0] r1_trace [R1_PASSES][64];
+
+  // word t is presented at trace index 20, so its codes are at index 26
+  localparam int R1_WORD = 20;
+  localparam int R1_CODES = 26;
+
+  // each pass changes one symbol next to word t; offset and reference pass per pass
+  function automatic int r1_offset(int pass);
+    return (pass >= 3 && pass <= 5) ? -1 : 1;
+  endfunction
+
+  function automatic int r1_reference(int pass);
+    return (pass >= 3 && pass <= 5) ? 3 : 0;
+  endfunction
+
+  // codes of word t that must change, and the other word whose codes may change with them
+  task automatic r1_expected(int pass, output logic [49:0] word_t, output int other, output logic [49:0] other_codes);
+    word_t = '0;
+    other = -1;
+    other_codes = '0;
+    case (pass)
+      1, 2: word_t[49] = 1'b1;
+      4, 5: word_t[0] = 1'b1;
+      6: begin
+        word_t[49:48] = 2'b11;
+        other = R1_CODES + 1;
+        other_codes[2:0] = '1;
+      end
+      7: begin
+        word_t[49] = 1'b1;
+        other = R1_CODES + 1;
+        other_codes[3:0] = '1;
+      end
+      8: begin
+        word_t[1:0] = 2'b11;
+        other = R1_CODES - 1;
+        other_codes[49:47] = '1;
+      end
+      9: begin
+        word_t[0] = 1'b1;
+        other = R1_CODES - 1;
+        other_codes[49:46] = '1;
+      end
+      default: ;
+    endcase
+  endtask
 
   task automatic r1_pass(int pass);
     longint unsigned saved;
     int offset;
     int start;
-    offset = (pass < 3) ? 1 : -1;
+    offset = r1_offset(pass);
     saved = rng;
     do_reset(8);
-    write_integers(5, 12, -4, 2, 7, -6, offset, offset);
+    write_integers(5, 12, -4, 2, 7, -6, -3, offset, offset);
     write_next(COMMIT, 0);
-    set_golden(5, 12, -4, 2, 7, -6, offset, offset);
+    set_golden(5, 12, -4, 2, 7, -6, -3, offset, offset);
     while (cycle < e0 + 24)
       next_cycle();
     start = cycle;
@@ -576,20 +626,28 @@ module lane_tb;
         west_word = r1_west[i];
         east_word = r1_east[i];
       end
-      // word 20 is t; pass 1 and 2 change symbol 0 of t+1, pass 4 and 5 symbol 49 of t-1
-      if (pass == 1 && i == 21)
+      // neighbours' symbol 0 of t+1 and symbol 49 of t-1, then own symbols 0 and 1 of t+1 and 49 and 48 of t-1
+      if (pass == 1 && i == R1_WORD + 1)
         east_word[1:0] = ~r1_east[i][1:0];
-      if (pass == 2 && i == 21)
+      if (pass == 2 && i == R1_WORD + 1)
         west_word[1:0] = ~r1_west[i][1:0];
-      if (pass == 4 && i == 19)
+      if (pass == 4 && i == R1_WORD - 1)
         east_word[99:98] = ~r1_east[i][99:98];
-      if (pass == 5 && i == 19)
+      if (pass == 5 && i == R1_WORD - 1)
         west_word[99:98] = ~r1_west[i][99:98];
+      if (pass == 6 && i == R1_WORD + 1)
+        host_sym[1:0] = ~r1_host[i][1:0];
+      if (pass == 7 && i == R1_WORD + 1)
+        host_sym[3:2] = ~r1_host[i][3:2];
+      if (pass == 8 && i == R1_WORD - 1)
+        host_sym[99:98] = ~r1_host[i][99:98];
+      if (pass == 9 && i == R1_WORD - 1)
+        host_sym[97:96] = ~r1_host[i][97:96];
       r1_trace[pass][i] = dac_code;
       if (i >= 7 && i <= 64) begin
         check_golden($sformatf("R1 pass %0d", pass));
-        if (pass == 0 && int'(dac_code[7*49 +: 7]) != golden_code(cycle - 6, 49))
-          fail("R1: code 49 differs from the formula");
+        if (int'(dac_code[7*48 +: 7]) != golden_code(cycle - 6, 48) || int'(dac_code[7*49 +: 7]) != golden_code(cycle - 6, 49))
+          fail($sformatf("R1 pass %0d: code 48 or 49 differs from the formula", pass));
       end
       next_cycle();
     end
@@ -597,35 +655,42 @@ module lane_tb;
   endtask
 
   task automatic run_r1();
+    logic [49:0] word_t;
+    logic [49:0] other_codes;
+    int other;
+    int reference;
     int differ;
-    int code;
-    int at;
+    bit changed;
+    bit allowed;
     for (int i = 0; i < 64 + unrolled; i++) begin
       r1_host[i] = random_word();
       r1_west[i] = random_word();
       r1_east[i] = random_word();
     end
-    for (int pass = 0; pass < 6 + unrolled; pass++)
+    for (int pass = 0; pass < R1_PASSES + unrolled; pass++)
       r1_pass(pass);
-    for (int pass = 1; pass < 6 + unrolled; pass++) begin
+    for (int pass = 1; pass < R1_PASSES + unrolled; pass++) begin
       if (pass == 3)
         continue;
-      code = (pass < 3) ? 49 : 0;
-      at = 26;
+      reference = r1_reference(pass);
+      r1_expected(pass, word_t, other, other_codes);
       differ = 0;
       for (int i = 0; i < 64 + unrolled; i++) begin
         for (int n = 0; n < 50 + unrolled; n++) begin
-          if (r1_trace[pass][i][7*n +: 7] != r1_trace[(pass < 3) ? 0 : 3][i][7*n +: 7]) begin
+          changed = r1_trace[pass][i][7*n +: 7] != r1_trace[reference][i][7*n +: 7];
+          if (changed)
             differ++;
-            if (!(i == at && n == code))
-              fail($sformatf("R1 pass %0d: code %0d of trace cycle %0d changed, only code %0d of cycle %0d may", pass, n, i, code, at));
+          if (i == R1_CODES) begin
+            if (changed != word_t[n])
+              fail($sformatf("R1 pass %0d: code %0d of word t %s", pass, n, changed ? "changed" : "did not follow the changed symbol"));
+          end else begin
+            allowed = (i == other) && other_codes[n];
+            if (changed && !allowed)
+              fail($sformatf("R1 pass %0d: code %0d of trace cycle %0d changed, outside word t and the changed word", pass, n, i));
           end
         end
       end
-      if (r1_trace[pass][at][7*code +: 7] == r1_trace[(pass < 3) ? 0 : 3][at][7*code +: 7])
-        fail($sformatf("R1 pass %0d: code %0d of word t did not follow the neighbour's symbol", pass, code));
-      else
-        note($sformatf("R1 pass %0d: %0d code differs, code %0d of word t", pass, differ, code));
+      note($sformatf("R1 pass %0d: %0d codes differ, %0d of them in word t", pass, differ, $countones(word_t)));
     end
   endtask
 
@@ -637,7 +702,7 @@ module lane_tb;
     west_tied = 1'b1;
     east_tied = 1'b1;
     do_reset(8);
-    set_golden(0, 16, 0, 0, 0, 0, 0, 0);
+    set_golden(0, 16, 0, 0, 0, 0, 0, 0, 0);
     for (int i = 0; i < 6 + unrolled; i++) begin
       check_idle("R2: idle after reset");
       next_cycle();
@@ -656,7 +721,7 @@ module lane_tb;
 
     // again in mid-traffic
     quiet = 1'b0;
-    write_integers(-3, 9, 4, -2, 5, 3, -1, 1);
+    write_integers(-3, 9, 4, -2, 5, 3, 2, -1, 1);
     write_next(COMMIT, 0);
     wait_cycles(3);
     write_next(BANK, 32'h002);
@@ -678,9 +743,9 @@ module lane_tb;
     host_random = 1'b0;
     west_tied = 1'b1;
     east_tied = 1'b1;
-    write_integers(31, 31, 31, 31, -32, -32, 0, 0);
+    write_integers(31, 31, 31, 31, -32, -32, 31, 0, 0);
     write_next(COMMIT, 0);
-    set_golden(31, 31, 31, 31, -32, -32, 0, 0);
+    set_golden(31, 31, 31, 31, -32, -32, 31, 0, 0);
     for (int level = 0; level < 4 + unrolled; level++) begin
       host_fixed = {50{2'(level)}};
       wait_cycles(7);
@@ -689,13 +754,13 @@ module lane_tb;
     host_fixed = {50{2'b11}};
     wait_cycles(7);
     if (dac_code !== {50{7'd127}})
-      fail("R2: a sum of +564 does not give code 127 in every slice");
-    write_integers(-32, -32, -32, -32, 31, 31, 0, 0);
+      fail("R2: a sum of +657 does not give code 127 in every slice");
+    write_integers(-32, -32, -32, -32, 31, 31, -32, 0, 0);
     write_next(COMMIT, 0);
     wait_cycles(6);
     if (dac_code !== {50{7'd0}})
-      fail("R2: a sum of -570 does not give code 0 in every slice");
-    set_golden(-32, -32, -32, -32, 31, 31, 0, 0);
+      fail("R2: a sum of -666 does not give code 0 in every slice");
+    set_golden(-32, -32, -32, -32, 31, 31, -32, 0, 0);
     check_golden_for(3, "R2: saturation at the low end");
   endtask
 
@@ -704,7 +769,7 @@ module lane_tb;
     int stamp;
     // CTRL in the first cycle after reset: lms on, auto-commit, shift 6
     write_reg(CTRL, LMS_ENABLE | AUTO_COMMIT | (32'd6 << 2));
-    set_golden(0, 16, 0, 0, 0, 0, 0, 0);
+    set_golden(0, 16, 0, 0, 0, 0, 0, 0, 0);
     while (cycle <= e0 + 129) begin
       if (cycle == e0)
         stamp = first_stamp;
@@ -737,14 +802,14 @@ module lane_tb;
     do_reset(8);
     fill_reports("R3 after power-up", 1'b0, 100);
     write_next(CTRL, 0);
-    write_integers(4, 11, -5, 3, 2, -2, 0, 1);
+    write_integers(4, 11, -5, 3, 2, -2, 3, 0, 1);
     write_next(COMMIT, 0);
     wait_cycles(8);
     write_next(BANK, 32'h109);
     wait_cycles(5);
     write_next(COMMIT, 0);
     wait_cycles(5);
-    set_golden(0, 16, 0, 0, 0, 0, 0, 0);
+    set_golden(0, 16, 0, 0, 0, 0, 0, 0, 0);
     check_golden_for(8, "R3: load of a never-stored set");
 
     write_next(BANK, 32'h004);
@@ -757,35 +822,36 @@ module lane_tb;
     e0 = cycle;
     fill_reports("R3 after a reset in traffic", 1'b1, (cycle - 5) & 127);
     write_next(CTRL, 0);
-    write_integers(1, 9, 2, -1, 1, 1, 1, 1);
+    write_integers(1, 9, 2, -1, 1, 1, -2, 1, 1);
     write_next(COMMIT, 0);
     wait_cycles(4);
     write_next(BANK, 32'h104);
     wait_cycles(5);
     write_next(COMMIT, 0);
     wait_cycles(5);
-    set_golden(0, 16, 0, 0, 0, 0, 0, 0);
+    set_golden(0, 16, 0, 0, 0, 0, 0, 0, 0);
     check_golden_for(8, "R3: load of a set stored only before the reset");
-    write_integers(-2, 10, 3, 0, -1, 2, -1, 0);
+    write_integers(-2, 10, 3, 0, -1, 2, 4, -1, 0);
     write_next(BANK, 32'h00c);
     wait_cycles(3);
-    write_integers(0, 1, 0, 0, 0, 0, 0, 0);
+    write_integers(0, 1, 0, 0, 0, 0, 0, 0, 0);
     write_next(BANK, 32'h10c);
     wait_cycles(5);
     write_next(COMMIT, 0);
     wait_cycles(5);
-    set_golden(-2, 10, 3, 0, -1, 2, -1, 0);
+    set_golden(-2, 10, 3, 0, -1, 2, 4, -1, 0);
     check_golden_for(8, "R3: load of a set stored since the reset");
   endtask
 
   // R5: store and load at every offset from a report, one step below an integer boundary
-  task automatic r5_below(int k0, int k1, int k2, int k3, int k5, int k6);
+  task automatic r5_below(int k0, int k1, int k2, int k3, int k5, int k6, int k7);
     write_next(COEF, coef_data(0, k0 * 64 - 1));
     write_next(COEF, coef_data(1, k1 * 64 - 1));
     write_next(COEF, coef_data(2, k2 * 64 - 1));
     write_next(COEF, coef_data(3, k3 * 64 - 1));
     write_next(COEF, coef_data(5, k5 * 64 - 1));
     write_next(COEF, coef_data(6, k6 * 64 - 1));
+    write_next(COEF, coef_data(7, k7 * 64 - 1));
     write_next(OFFSET, offset_data(1, 1));
   endtask
 
@@ -803,6 +869,7 @@ module lane_tb;
     end
   endtask
 
+  // the pinned samples are +1, so a report with sign 0 steps every slot up by 2**shift
   task automatic run_r5();
     int set_index;
     bit stepped;
@@ -815,14 +882,14 @@ module lane_tb;
     for (int offset = -6; offset <= 8 + unrolled; offset++) begin
       set_index = offset + 6;
       write_next(CTRL, LMS_ENABLE | ((offset & 1) ? AUTO_COMMIT : 0));
-      r5_below(2, 10, -3, 1, 4, -2);
+      r5_below(2, 10, -3, 1, 4, -2, -1);
       write_next(COMMIT, 0);
       wait_cycles(2);
       r5_schedule(offset, 32'(set_index));
       wait_cycles(10);
       write_next(COMMIT, 0);
       wait_cycles(5);
-      set_golden(2, 10, -3, 1, 4, -2, 1, 1);
+      set_golden(2, 10, -3, 1, 4, -2, -1, 1, 1);
       check_golden_for(3, $sformatf("R5 store at report%s: committed shadow", signed_text(offset)));
       write_next(BANK, 32'h100 | set_index);
       wait_cycles(5);
@@ -830,20 +897,21 @@ module lane_tb;
       wait_cycles(5);
       stepped = (offset >= 4);
       if (stepped)
-        set_golden(2, 10, -3, 1, 4, -2, 1, 1);
+        set_golden(2, 10, -3, 1, 4, -2, -1, 1, 1);
       else
-        set_golden(1, 9, -4, 0, 3, -3, 1, 1);
+        set_golden(1, 9, -4, 0, 3, -3, -2, 1, 1);
       check_golden_for(3, $sformatf("R5 store at report%s: stored set", signed_text(offset)));
     end
 
-    // loads: the step is applied to a set loaded at or before its edge
+    // loads: a step of 2 is applied to a set loaded at or before its edge; the load restores 2*stored,
+    // so the stored k*64-1 comes back as k*64-2
     for (int offset = -8; offset <= 8 + unrolled; offset++) begin
       set_index = (offset + 8) & 15;
-      write_next(CTRL, LMS_ENABLE | ((offset & 1) ? 0 : AUTO_COMMIT));
-      r5_below(2, 10, -3, 1, 4, -2);
+      write_next(CTRL, LMS_ENABLE | (32'd1 << 2) | ((offset & 1) ? 0 : AUTO_COMMIT));
+      r5_below(2, 10, -3, 1, 4, -2, -1);
       write_next(BANK, 32'(set_index));
       wait_cycles(4);
-      write_integers(-1, 12, 2, -2, 1, 1, 1, 1);
+      write_integers(-1, 12, 2, -2, 1, 1, 3, 1, 1);
       write_next(COMMIT, 0);
       wait_cycles(2);
       r5_schedule(offset, 32'h100 | set_index);
@@ -851,10 +919,35 @@ module lane_tb;
       write_next(COMMIT, 0);
       wait_cycles(5);
       if (offset <= 0)
-        set_golden(2, 10, -3, 1, 4, -2, 1, 1);
+        set_golden(2, 10, -3, 1, 4, -2, -1, 1, 1);
       else
-        set_golden(1, 9, -4, 0, 3, -3, 1, 1);
+        set_golden(1, 9, -4, 0, 3, -3, -2, 1, 1);
       check_golden_for(3, $sformatf("R5 load at report%s", signed_text(offset)));
+    end
+
+    // truncation: a step of 1 on the loaded k*64-2 stays below the boundary, where an untruncated
+    // or rounded load would reach it; the second set holds the ends of the range
+    for (int offset = -8; offset <= 8 + unrolled; offset++) begin
+      set_index = (offset + 3) & 15;
+      write_next(CTRL, LMS_ENABLE | ((offset & 1) ? AUTO_COMMIT : 0));
+      if (offset % 4 == 0)
+        r5_below(-31, 32, 3, -2, 1, -1, 2);
+      else
+        r5_below(2, 10, -3, 1, 4, -2, -1);
+      write_next(BANK, 32'(set_index));
+      wait_cycles(4);
+      write_integers(-1, 12, 2, -2, 1, 1, 3, 1, 1);
+      write_next(COMMIT, 0);
+      wait_cycles(2);
+      r5_schedule(offset, 32'h100 | set_index);
+      wait_cycles(10);
+      write_next(COMMIT, 0);
+      wait_cycles(5);
+      if (offset % 4 == 0)
+        set_golden(-32, 31, 2, -3, 0, -2, 1, 1, 1);
+      else
+        set_golden(1, 9, -4, 0, 3, -3, -2, 1, 1);
+      check_golden_for(3, $sformatf("R5 truncation, load at report%s", signed_text(offset)));
     end
   endtask
 
@@ -895,9 +988,9 @@ module lane_tb;
     int age;
     do_reset(8);
     write_next(CTRL, LMS_ENABLE | AUTO_COMMIT | (32'd6 << 2));
-    write_integers(3, 13, -2, 1, 2, -3, 0, 0);
+    write_integers(3, 13, -2, 1, 2, -3, -2, 0, 0);
     write_next(COMMIT, 0);
-    set_golden(3, 13, -2, 1, 2, -3, 0, 0);
+    set_golden(3, 13, -2, 1, 2, -3, -2, 0, 0);
     while (cycle < e0 + 130) begin
       if (cycle >= e0 + 16)
         check_golden("written: before the fill");
@@ -926,7 +1019,7 @@ module lane_tb;
       if (i % 40 == 0)
         write_reg(CTRL, LMS_ENABLE | AUTO_COMMIT | (32'(below(8)) << 2));
       else if (i % 40 == 20)
-        write_reg(COEF, coef_data(below(7), below(4096) - 2048));
+        write_reg(COEF, coef_data(below(8), below(4096) - 2048));
       next_cycle();
     end
   endtask
@@ -938,14 +1031,14 @@ module lane_tb;
     // first cycle after reset
     write_next(COEF, coef_data(0, 7 * 64));
     write_next(COMMIT, 0);
-    set_golden(0, 16, 0, 0, 0, 0, 0, 0);
+    set_golden(0, 16, 0, 0, 0, 0, 0, 0, 0);
     wait_cycles(4);
     check_golden_for(1, "regs: reset set at e0+6");
-    set_golden(7, 16, 0, 0, 0, 0, 0, 0);
+    set_golden(7, 16, 0, 0, 0, 0, 0, 0, 0);
     check_golden_for(6, "regs: write at e0 committed at e0+1");
 
     // writes around a commit at w: those taking effect before w+2 are in the snapshot
-    write_integers(1, 10, 1, 1, 1, 1, 0, 0);
+    write_integers(1, 10, 1, 1, 1, 1, 2, 0, 0);
     write_next(COMMIT, 0);
     wait_cycles(2);
     write_next(COEF, coef_data(0, 4 * 64));
@@ -955,14 +1048,15 @@ module lane_tb;
     write_next(COEF, coef_data(3, 6 * 64));
     write_next(COEF, coef_data(5, -7 * 64));
     write_next(COEF, coef_data(6, 8 * 64));
+    write_next(COEF, coef_data(7, -3 * 64));
     write_next(OFFSET, offset_data(-1, 1));
-    while (cycle < commit_cycle + 7)
+    while (cycle < commit_cycle + 8)
       next_cycle();
-    set_golden(4, 10, -5, 1, 1, 1, 0, 0);
+    set_golden(4, 10, -5, 1, 1, 1, 2, 0, 0);
     check_golden_for(3, "regs: commit with writes around it");
     write_next(COMMIT, 0);
     wait_cycles(5);
-    set_golden(4, 10, -5, 6, -7, 8, -1, 1);
+    set_golden(4, 10, -5, 6, -7, 8, -3, -1, 1);
     check_golden_for(3, "regs: next commit");
 
     // one write per cycle to the same register, with a commit every cycle
@@ -971,11 +1065,13 @@ module lane_tb;
       write_next(COMMIT, 0);
     end
     wait_cycles(5);
-    set_golden(4, 13, -5, 6, -7, 8, -1, 1);
+    set_golden(4, 13, -5, 6, -7, 8, -3, -1, 1);
     check_golden_for(3, "regs: writes applied in order");
 
-    // reserved slots, unlisted addresses, reserved fields
+    // reserved slot, unlisted addresses, reserved fields
     write_next(COEF, 32'hffc0_1f04);
+    write_next(COEF, coef_data(4, -20 * 64));
+    write_next(CTRL, 32'hffff_ffe0);
     write_next(COEF, 32'h0003_0507);
     write_next(8'h05, 32'hffff_ffff);
     write_next(8'h80, 32'h0000_0001);
@@ -984,16 +1080,16 @@ module lane_tb;
     write_next(OFFSET, 32'hffff_fff6);
     write_next(COMMIT, 32'hdead_beef);
     wait_cycles(5);
-    set_golden(4, 13, -3, 6, -7, 8, 0, 1);
+    set_golden(4, 13, -3, 6, -7, 8, 5, 0, 1);
     check_golden_for(3, "regs: reserved fields and addresses");
 
     // bank writes while an operation runs are ignored
-    write_integers(2, 11, 1, -1, 3, -2, 1, 0);
+    write_integers(2, 11, 1, -1, 3, -2, -4, 1, 0);
     write_next(BANK, 32'h001);
     write_next(BANK, 32'h002);
     write_next(BANK, 32'h101);
     write_next(BANK, 32'h003);
-    write_integers(0, 5, 0, 0, 0, 0, 0, 0);
+    write_integers(0, 5, 0, 0, 0, 0, 0, 0, 0);
     wait_cycles(1);
     write_next(BANK, 32'h103);
     write_next(BANK, 32'h102);
@@ -1001,22 +1097,22 @@ module lane_tb;
     write_next(BANK, 32'h005);
     write_next(COMMIT, 0);
     wait_cycles(5);
-    set_golden(2, 11, 1, -1, 3, -2, 1, 0);
+    set_golden(2, 11, 1, -1, 3, -2, -4, 1, 0);
     check_golden_for(3, "regs: load of set 3, stored three cycles after set 1");
-    write_integers(-1, 8, 2, 2, -2, 1, -1, -1);
+    write_integers(-1, 8, 2, 2, -2, 1, 6, -1, -1);
     write_next(BANK, 32'h005);
     wait_cycles(2);
     write_next(BANK, 32'h102);
     wait_cycles(5);
     write_next(COMMIT, 0);
     wait_cycles(5);
-    set_golden(0, 16, 0, 0, 0, 0, 0, 0);
+    set_golden(0, 16, 0, 0, 0, 0, 0, 0, 0);
     check_golden_for(3, "regs: load of set 2, whose store came during a store");
     write_next(BANK, 32'h105);
     wait_cycles(5);
     write_next(COMMIT, 0);
     wait_cycles(5);
-    set_golden(-1, 8, 2, 2, -2, 1, -1, -1);
+    set_golden(-1, 8, 2, 2, -2, 1, 6, -1, -1);
     check_golden_for(3, "regs: load of set 5");
     write_next(BANK, 32'h101);
     write_next(BANK, 32'h003);
@@ -1026,13 +1122,13 @@ module lane_tb;
     wait_cycles(5);
     write_next(COMMIT, 0);
     wait_cycles(5);
-    set_golden(0, 16, 0, 0, 0, 0, 0, 0);
+    set_golden(0, 16, 0, 0, 0, 0, 0, 0, 0);
     check_golden_for(3, "regs: load four cycles after a load");
     write_next(BANK, 32'h103);
     wait_cycles(5);
     write_next(COMMIT, 0);
     wait_cycles(5);
-    set_golden(2, 11, 1, -1, 3, -2, 1, 0);
+    set_golden(2, 11, 1, -1, 3, -2, -4, 1, 0);
     check_golden_for(3, "regs: set 3 kept while stores were ignored");
 
     // register writes at every cycle from a report with auto-commit
@@ -1042,7 +1138,7 @@ module lane_tb;
     for (int gap = 0; gap < 9 + unrolled; gap++) begin
       send_report(stamp_of(cycle - 3 - gap), gap & 1, gap < 5);
       wait_cycles(gap);
-      write_next((gap & 1) ? COMMIT : COEF, coef_data(gap % 4, 3 * 64 + gap));
+      write_next((gap & 1) ? COMMIT : COEF, coef_data((gap % 5 == 4) ? 7 : gap % 5, 3 * 64 + gap));
       wait_cycles(10);
     end
 
@@ -1057,7 +1153,7 @@ module lane_tb;
     e0 = cycle;
     write_next(COMMIT, 0);
     wait_cycles(5);
-    set_golden(0, 16, 0, 0, 0, 0, 0, 0);
+    set_golden(0, 16, 0, 0, 0, 0, 0, 0, 0);
     check_golden_for(6, "regs: writes at the reset boundaries");
 
     // sustained traffic with dense writes
@@ -1081,7 +1177,7 @@ module lane_tb;
         check_idle("resets: idle after a reset alone");
         next_cycle();
       end
-      set_golden(0, 16, 0, 0, 0, 0, 0, 0);
+      set_golden(0, 16, 0, 0, 0, 0, 0, 0, 0);
       check_golden_for(4, "resets: reset set after a reset alone");
       quiet = 1'b0;
       write_next(CTRL, LMS_ENABLE | AUTO_COMMIT | (32'(i) << 2));
@@ -1090,10 +1186,10 @@ module lane_tb;
 
     // operations in flight when a reset starts
     for (int gap = 1; gap <= 5 + unrolled; gap++) begin
-      write_integers(3, 9, -2, 2, 1, -1, 1, -1);
+      write_integers(3, 9, -2, 2, 1, -1, -3, 1, -1);
       write_next(BANK, 32'h00a);
       wait_cycles(4);
-      write_integers(-4, 7, 1, 0, 2, 2, 0, 0);
+      write_integers(-4, 7, 1, 0, 2, 2, 1, 0, 0);
       write_reg(BANK, (gap & 1) ? 32'h10a : 32'h00b);
       wait_cycles(gap);
       write_reg(COMMIT, 0);
@@ -1102,7 +1198,7 @@ module lane_tb;
       wait_cycles(5);
       write_next(COMMIT, 0);
       wait_cycles(5);
-      set_golden(0, 16, 0, 0, 0, 0, 0, 0);
+      set_golden(0, 16, 0, 0, 0, 0, 0, 0, 0);
       check_golden_for(3, $sformatf("resets: operation %0d cycles before the reset", gap));
       write_next(CTRL, LMS_ENABLE | AUTO_COMMIT);
       random_traffic(140, 80, 6, 0);
@@ -1119,18 +1215,18 @@ module lane_tb;
       east_tied = (phase == 2);
       do_reset(8);
       write_next(CTRL, LMS_ENABLE | AUTO_COMMIT | (32'd2 << 2));
-      write_integers(1, 12, -2, 1, 6, -5, 1, -1);
+      write_integers(1, 12, -2, 1, 6, -5, -2, 1, -1);
       write_next(COMMIT, 0);
       wait_cycles(5);
-      set_golden(1, 12, -2, 1, edge_west ? 0 : 6, edge_east ? 0 : -5, 1, -1);
+      set_golden(1, 12, -2, 1, edge_west ? 0 : 6, edge_east ? 0 : -5, -2, 1, -1);
       check_golden_for(4, $sformatf("edges phase %0d: straps hold their slots", phase));
       random_traffic(1200, 80, 5, 0);
       write_next(CTRL, 0);
       wait_cycles(6);
-      write_integers(2, 10, -1, 1, 9, -9, -1, 1);
+      write_integers(2, 10, -1, 1, 9, -9, 3, -1, 1);
       write_next(COMMIT, 0);
       wait_cycles(5);
-      set_golden(2, 10, -1, 1, edge_west ? 0 : 9, edge_east ? 0 : -9, -1, 1);
+      set_golden(2, 10, -1, 1, edge_west ? 0 : 9, edge_east ? 0 : -9, 3, -1, 1);
       check_golden_for(4, $sformatf("edges phase %0d: writes to strapped slots", phase));
     end
     edge_west = 1'b0;
@@ -1181,7 +1277,7 @@ module lane_tb;
     east_tied = 1'b0;
     west_word = '0;
     east_word = '0;
-    for (int i = 0; i < 7; i++)
+    for (int i = 0; i < 8; i++)
       golden[i] = 0;
     golden_west = 0;
     golden_east = 0;

@@ -819,6 +819,18 @@ module txffe_tb;
   int           impulse_at = -1;
   logic [99:0]  impulse_word [0:7];
 
+  // Loops over words and codes add this runtime zero to their bounds, because Verilator unrolls
+  // constant loops and the unrolled comparisons take far longer to compile than to run.
+  int unrolled = 0;
+
+  // R1: a stored run of words, replayed with one symbol of one lane inverted
+  localparam int REPLAY_LENGTH = 40;
+  localparam int REPLAY_FLIP = 21;
+  logic [99:0]  replay_word [0:REPLAY_LENGTH-1][0:7];
+  int           replay_at = -1;
+  int           flip_lane = -1;
+  int           flip_symbol = 0;
+
   function automatic logic [99:0] random_word();
     return {4'($urandom), $urandom, $urandom, $urandom};
   endfunction
@@ -872,6 +884,11 @@ module txffe_tb;
       word = host_mode == HOST_RANDOM ? random_word() : host_constant[k];
       if (c == impulse_at)
         word = impulse_word[k];
+      if (replay_at >= 0 && c >= replay_at && c < replay_at + REPLAY_LENGTH) begin
+        word = replay_word[c - replay_at][k];
+        if (k == flip_lane && c - replay_at == REPLAY_FLIP)
+          word[2*flip_symbol +: 2] = ~word[2*flip_symbol +: 2];
+      end
       host[k] = word;
       host_words[c & (HIST - 1)][k] = word;
     end
@@ -996,8 +1013,9 @@ module txffe_tb;
   // a random coefficient set with a strong main tap, written and committed
   function automatic void random_set(input logic [7:0] mask, input bit commit);
     int value;
-    for (int slot = 0; slot < 7; slot++) begin
-      if (slot == 4)
+    for (int slot = 0; slot < 8; slot++) begin
+      // the reserved slot 4 now and then, which the lanes must ignore
+      if (slot == 4 && $urandom_range(0, 3) != 0)
         continue;
       value = slot == 1 ? $urandom_range(640, 1280) : int'($urandom_range(0, 1024)) - 512;
       write1(mask, 8'h01, coef_word(slot, value));
@@ -1143,10 +1161,15 @@ module txffe_tb;
   int latency_max = -1;
   int latency_min = 1 << 30;
 
-  task automatic measure_latency();
+  // first cycle in which a code of the impulse word changes; with look-ahead taps the codes 48 and 49
+  // of the word before change a cycle earlier, so they can be left out
+  task automatic measure_latency(input logic [49:0] codes);
     int start;
     int seen [0:7];
     logic [349:0] previous [0:7];
+    logic [349:0] compared;
+    for (int n = 0; n < 50 + unrolled; n++)
+      compared[7*n +: 7] = {7{codes[n]}};
     host_mode = HOST_CONSTANT;
     for (int k = 0; k < 8; k++) begin
       host_constant[k] = {50{2'b10}};
@@ -1161,7 +1184,7 @@ module txffe_tb;
     while (cycle < start + 20) begin
       @(negedge clk_tx);
       for (int k = 0; k < 8; k++)
-        if (seen[k] < 0 && dac[k] !== previous[k])
+        if (seen[k] < 0 && (dac[k] & compared) !== (previous[k] & compared))
           seen[k] = cycle - start;
     end
     for (int k = 0; k < 8; k++) begin
@@ -1180,7 +1203,7 @@ module txffe_tb;
   task automatic run_workload();
     int lanes [$];
     power_up();
-    measure_latency();
+    measure_latency({50{1'b1}});
     wait_history();
     for (int round = 0; round < 9; round++) begin
       logic [7:0] mask;
@@ -1209,18 +1232,72 @@ module txffe_tb;
     end
   endtask
 
+  // codes of one replay, by replay index and lane
+  logic [349:0] replay_codes [0:6][0:REPLAY_LENGTH+7][0:7];
+
+  task automatic replay(input int pass, input int lane, input int symbol);
+    flip_lane = lane;
+    flip_symbol = symbol;
+    replay_at = cycle + 2;
+    while (cycle < replay_at + REPLAY_LENGTH + 8)
+      @(negedge clk_tx);
+    for (int i = 0; i < REPLAY_LENGTH + 8 + unrolled; i++)
+      for (int k = 0; k < 8 + unrolled; k++)
+        replay_codes[pass][i][k] = design_codes[(replay_at + i) & (HIST - 1)][k];
+    replay_at = -1;
+    flip_lane = -1;
+    tx_cycles(4);
+  endtask
+
+  // word t is replay index 20; its codes are at index 26, those of word t+1 at 27
+  function automatic void replay_compare(input int pass, input int lane, input int symbol);
+    int differ;
+    differ = 0;
+    for (int i = 8; i <= REPLAY_LENGTH + 4 + unrolled; i++)
+      for (int k = 0; k < 8 + unrolled; k++)
+        for (int n = 0; n < 50 + unrolled; n++) begin
+          bit changed;
+          bit must;
+          bit may;
+          changed = replay_codes[pass][i][k][7*n +: 7] !== replay_codes[0][i][k][7*n +: 7];
+          must = 1'b0;
+          may = 1'b0;
+          if (i == REPLAY_FLIP + 5) begin
+            if (k == lane)
+              must = n == 49 || (n == 48 && symbol == 0);
+            else if (k == lane - 1 || k == lane + 1)
+              must = n == 49 && symbol == 0;
+          end else if (i == REPLAY_FLIP + 6) begin
+            if (k == lane)
+              may = n <= 2 + symbol;
+            else if (k == lane - 1 || k == lane + 1)
+              may = n == 0 && symbol == 1;
+          end
+          if (changed)
+            differ++;
+          if (must && !changed)
+            fail($sformatf("R1: symbol %0d of word t+1 on lane %0d did not change code %0d of word t on lane %0d", symbol, lane, n, k));
+          if (changed && !must && !may)
+            fail($sformatf("R1: symbol %0d of word t+1 on lane %0d changed code %0d on lane %0d at replay index %0d",
+                           symbol, lane, n, k, i));
+        end
+    $display("note: R1 symbol %0d of word t+1 on lane %0d: %0d codes changed", symbol, lane, differ);
+  endfunction
+
   task automatic run_r1();
+    int lanes [3];
     power_up();
     wait_history();
     for (int phase = 0; phase < 2; phase++) begin
       int offset;
       offset = phase == 0 ? 1 : -1;
       write1(8'hFF, 8'h01, coef_word(0, phase == 0 ? 448 : -384));
-      write1(8'hFF, 8'h01, coef_word(1, 960));
+      write1(8'hFF, 8'h01, coef_word(1, 640));
       write1(8'hFF, 8'h01, coef_word(2, -320));
       write1(8'hFF, 8'h01, coef_word(3, 192));
       write1(8'hFF, 8'h01, coef_word(5, 384));
       write1(8'hFF, 8'h01, coef_word(6, -448));
+      write1(8'hFF, 8'h01, coef_word(7, phase == 0 ? -256 : 320));
       offset_commit(8'hFF, offset_code(offset), offset_code(offset));
       settle();
       for (int k = 0; k < 8; k++)
@@ -1230,6 +1307,27 @@ module txffe_tb;
         if (code49_checked[k] < 250)
           fail($sformatf("lane %0d: code 49 checked only %0d times", k, code49_checked[k]));
       $display("note: offsets %0d: code 49 checked in %0d cycles on every lane", offset, code49_checked[0]);
+      if (phase == 1)
+        break;
+
+      // latency of the word's own codes, with both pre-cursors on
+      latency_max = -1;
+      latency_min = 1 << 30;
+      measure_latency({2'b00, {48{1'b1}}});
+      if (latency_max != 6 || latency_min != 6)
+        fail($sformatf("R1: latency %0d to %0d cycles with both pre-cursors, expected 6 on every lane", latency_min, latency_max));
+
+      // symbols 0 and 1 of word t+1 on an outer, an inner and a random lane
+      for (int i = 0; i < REPLAY_LENGTH + unrolled; i++)
+        for (int k = 0; k < 8 + unrolled; k++)
+          replay_word[i][k] = random_word();
+      lanes = '{0, 7, $urandom_range(1, 6)};
+      replay(0, -1, 0);
+      for (int j = 0; j < 3; j++)
+        for (int symbol = 0; symbol < 2; symbol++) begin
+          replay(1 + 2*j + symbol, lanes[j], symbol);
+          replay_compare(1 + 2*j + symbol, lanes[j], symbol);
+        end
     end
   endtask
 

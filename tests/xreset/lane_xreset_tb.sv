@@ -1,3 +1,5 @@
+`include "memory_access.svh"
+
 module lane_xreset_tb;
 
   localparam int CTRL = 8'h00;
@@ -6,7 +8,7 @@ module lane_xreset_tb;
 
   logic         clk_tx = 1'b0;
   logic         rst_n = 1'b1;
-  logic [99:0]  host_sym = '0;
+  logic [99:0]  host_sym = 'x;
   logic         reg_valid = 1'b0;
   logic [7:0]   reg_addr = '0;
   logic [31:0]  reg_data = '0;
@@ -14,8 +16,8 @@ module lane_xreset_tb;
   logic [6:0]   rpt_stamp = '0;
   logic         rpt_pos = 1'b0;
   logic         rpt_sign = 1'b0;
-  logic [103:0] west_sym_in = '0;
-  logic [103:0] east_sym_in = '0;
+  logic [103:0] west_sym_in = 'x;
+  logic [103:0] east_sym_in = 'x;
   wire  [349:0] dac_code;
   wire  [103:0] west_sym_out;
   wire  [103:0] east_sym_out;
@@ -50,19 +52,30 @@ module lane_xreset_tb;
   int cycle = 0;
   int e0 = -1;
   int unknown = 0;
-  int reset_cycles = 8;
+  int reset_cycles = 4;
   string phase = "power-up";
 
-  // known words on every data input, new each cycle
+  // Words are unknown up to the first reset cycle and known from the second, so that a reset of
+  // the minimum length must flush them out of stages 1 to 3. They change a little after the
+  // falling edge, to read the flag that the test sets at that edge.
+  bit data_known = 1'b0;
+
   always @(negedge clk_tx) begin
     cycle <= cycle + 1;
-    for (int word = 0; word < 4; word++) begin
-      host_sym[word * 32 +: 32] <= $urandom;
-      west_sym_in[word * 32 +: 32] <= $urandom;
-      east_sym_in[word * 32 +: 32] <= $urandom;
+    #0.1;
+    if (!data_known) begin
+      host_sym <= 'x;
+      west_sym_in <= 'x;
+      east_sym_in <= 'x;
+    end else begin
+      for (int word = 0; word < 4; word++) begin
+        host_sym[word * 32 +: 32] <= $urandom;
+        west_sym_in[word * 32 +: 32] <= $urandom;
+        east_sym_in[word * 32 +: 32] <= $urandom;
+      end
+      west_sym_in[103:96] <= $urandom;
+      east_sym_in[103:96] <= $urandom;
     end
-    west_sym_in[103:96] <= $urandom;
-    east_sym_in[103:96] <= $urandom;
   end
 
   // every output known from the first cycle after reset
@@ -121,7 +134,9 @@ module lane_xreset_tb;
 
     // the reset alone, at its minimum length
     rst_n = 1'b0;
-    wait_cycles(reset_cycles);
+    next_cycle();
+    data_known = 1'b1;
+    wait_cycles(reset_cycles - 1);
     rst_n = 1'b1;
     e0 = cycle;
     phase = "reset only";
@@ -165,8 +180,39 @@ module lane_xreset_tb;
     write_register(COMMIT, 32'h0);
     wait_cycles(20);
 
+    // the reset again at its minimum length, with a store, a load and reports in flight
+    phase = "reset in traffic";
+    write_register(BANK, 32'h0000_0005);
+    next_cycle();
+    report(7'(cycle - e0 - 20), 1'b1, 1'b0);
+    next_cycle();
+    report(7'(cycle - e0 - 21), 1'b0, 1'b1);
+    rst_n = 1'b0;
+    wait_cycles(reset_cycles);
+    rst_n = 1'b1;
+    e0 = cycle;
+    phase = "after a reset in traffic";
+    write_register(BANK, 32'h0000_0105);
+    wait_cycles(8);
+    write_register(COMMIT, 32'h0);
+    wait_cycles(8);
+    write_register(CTRL, 32'h0000_0003);
+    wait_cycles(e0 + 140 - cycle);
+    for (int index = 0; index < 8; index++) begin
+      report(7'(cycle - e0 - 30), index[0], index[1]);
+      next_cycle();
+    end
+    write_register(BANK, 32'h0000_0006);
+    wait_cycles(8);
+    write_register(BANK, 32'h0000_0106);
+    wait_cycles(8);
+    write_register(COMMIT, 32'h0);
+    wait_cycles(20);
+
     if (live == 0)
       $fatal(1, "FAIL the codes never left idle");
+    if (memory_access::faults != 0)
+      $fatal(1, "FAIL the memories were accessed in reset or saw unknown pins in %0d edges", memory_access::faults);
     if (unknown != 0)
       $fatal(1, "FAIL unknown outputs in %0d cycles after a reset of %0d cycles", unknown, reset_cycles);
     $display("PASS every output known for %0d cycles after a reset of %0d cycles", cycle - e0, reset_cycles);

@@ -1,3 +1,5 @@
+`include "memory_access.svh"
+
 module txffe_xreset_tb;
 
   logic         clk_tx = 1'b0;
@@ -174,6 +176,33 @@ module txffe_xreset_tb;
     bc_valid = 1'b0;
   endtask
 
+  // through the lanes' gated registers: commit, load of a set never stored, reports, training
+  task automatic traffic();
+    phase = "CTRL and commit";
+    write_register(8'hFF, 8'h00, 32'h0000_0003);
+    write_register(8'hFF, 8'h03, 32'h0);
+    phase = "load of a set never stored";
+    write_register(8'hFF, 8'h04, 32'h0000_0109);
+    write_register(8'hFF, 8'h03, 32'h0);
+    phase = "reports";
+    send_frame(5);
+    repeat (100)
+      @(negedge clk_tx);
+    send_frame(40);
+    repeat (100)
+      @(negedge clk_tx);
+    phase = "training";
+    write_register(8'h00, 8'h00, 32'h0000_00FF);
+    repeat (100)
+      @(negedge clk_tx);
+    phase = "store and load";
+    write_register(8'hFF, 8'h04, 32'h0000_0002);
+    write_register(8'hFF, 8'h04, 32'h0000_0102);
+    write_register(8'hFF, 8'h03, 32'h0);
+    repeat (100)
+      @(negedge clk_tx);
+  endtask
+
   string order = "tx_first";
 
   initial begin
@@ -210,42 +239,40 @@ module txffe_xreset_tb;
     repeat (20)
       @(negedge clk_cfg);
 
-    // through the lanes' gated registers: commit, load of a set never stored, reports, training
-    phase = "CTRL and commit";
-    write_register(8'hFF, 8'h00, 32'h0000_0003);
-    write_register(8'hFF, 8'h03, 32'h0);
-    phase = "load of a set never stored";
-    write_register(8'hFF, 8'h04, 32'h0000_0109);
-    write_register(8'hFF, 8'h03, 32'h0);
-    phase = "reports";
-    send_frame(5);
-    repeat (100)
-      @(negedge clk_tx);
-    send_frame(40);
-    repeat (100)
-      @(negedge clk_tx);
-    phase = "training";
-    write_register(8'h00, 8'h00, 32'h0000_00FF);
-    repeat (100)
-      @(negedge clk_tx);
-    phase = "store and load";
-    write_register(8'hFF, 8'h04, 32'h0000_0002);
-    write_register(8'hFF, 8'h04, 32'h0000_0102);
-    write_register(8'hFF, 8'h03, 32'h0);
-    repeat (100)
-      @(negedge clk_tx);
+    traffic();
+
+    // all three together at their minimum lengths, with a frame and a write on their way
+    phase = "after all resets together";
+    fork
+      send_frame(70);
+      write_register(8'hFF, 8'h04, 32'h0000_0006);
+      begin
+        repeat (3)
+          @(negedge clk_bc);
+        fork
+          reset_tx();
+          reset_bc();
+          reset_cfg();
+        join
+      end
+    join
+    repeat (20)
+      @(negedge clk_cfg);
+    traffic();
 
     if (live == 0)
       $fatal(1, "FAIL the codes never left idle");
+    if (memory_access::faults != 0)
+      $fatal(1, "FAIL the memories were accessed in reset or saw unknown pins in %0d edges", memory_access::faults);
     if (unknown_codes != 0 || unknown_ready != 0)
       $fatal(1, "FAIL unknown outputs: codes in %0d lane-cycles, cfg_ready or scan_out in %0d cycles (order %s)",
              unknown_codes, unknown_ready, order);
-    $display("PASS codes and cfg_ready known after each reset alone (order %s, %0.1f ns)", order, $realtime);
+    $display("PASS codes and cfg_ready known after each reset alone and all together (order %s, %0.1f ns)", order, $realtime);
     $finish;
   end
 
   initial begin
-    #50000;
+    #100000;
     $fatal(1, "FAIL watchdog (%s)", phase);
   end
 
