@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who looked for faults they could show with a
-concrete case. A second set of cases was raised later against the plan and the
-requirements. Each finding below has changed the specification, and each has
+concrete case. A second set of cases (C1, C2) was raised later against the
+plan and the requirements, and the change to five own taps and the final
+revision was reviewed in the same way (R7 to R11). Each finding below has changed the specification, and each has
 the test or run that covers it. Tests are named as ``BENCH:RUN`` (the lane
 bench is ``lane_tb``, the top bench ``txffe_tb``).
 
@@ -20,8 +21,8 @@ bench is ``lane_tb``, the top bench ``txffe_tb``).
    * - R1
      - high
      - Output 49 of word t needs symbol 0 of word t+1 (pre-cursor and offset +1). Read through the window stage it arrives one edge late, so codes would leave at the seventh edge, and a 125 um path would run the lane's length.
-     - Stage 4 of slice 49 reads the south-end copies of symbol 0 in stage 2. Symbols that cross the word boundary are captured again at the far end of the slice rows.
-     - ``lane_tb:r1``, ``txffe_tb:r1`` (non-zero pre-cursor, offsets +1, code 49 checked; a neighbour's symbol 0 of word t+1 changes only code 49 of word t); latency figures 6 and 0
+     - Stage 4 of slices 48 and 49 reads the south-end copies of own symbols 0 and 1 and the neighbours' symbol 0 in stage 2. Symbols that cross the word boundary are captured again at the far end of the slice rows.
+     - ``lane_tb:r1``, ``txffe_tb:r1`` (both pre-cursors non-zero, offsets +1, codes 48 and 49 checked; own symbol 0 of word t+1 changes only codes 48 and 49 of word t, own symbol 1 only code 49, a neighbour's symbol 0 only code 49); latency figures 6 and 0
    * - R2
      - high
      - Registers behind clock gates never see the synchronous reset when no traffic opens the gates, so coefficients and PRBS states keep power-up or scan values.
@@ -41,7 +42,7 @@ bench is ``lane_tb``, the top bench ``txffe_tb``).
      - medium
      - A two-word bank store or load tears against an LMS step, so a stored or loaded set differs from every shadow state by a whole step.
      - A store writes both words from a one-cycle snapshot. A load fills a holding register and writes the shadow in one cycle, and a step in that cycle is applied to the loaded set.
-     - ``lane_tb:r5`` (store and load at every cycle offset from a report, coefficients one step below an integer boundary)
+     - ``lane_tb:r5`` (store and load at every cycle offset from a report, coefficients one step below an integer boundary, and a load one step either side of a boundary that an untruncated or rounded load would cross)
    * - R6
      - medium
      - A reserved M6 band as tall as a third of the lane drops 26 mV across the M5 straps that bridge it, against the lane's 7 mV share.
@@ -57,3 +58,28 @@ bench is ``lane_tb``, the top bench ``txffe_tb``).
      - A report on a word sent before a transmit reset arrives after the reset, when the fill count already marks its address valid, and steps the coefficients with unrelated symbols.
      - The same fill rule as R3: every report is dropped until the history has been filled since reset, which outlasts the round trip.
      - ``lane_tb:stale`` (report on a word sent before reset, arriving after the fill count of the old rule)
+   * - R7
+     - high
+     - The proof pairs the revisions from their own power-up states. Stages 1 to 5 have no reset and the history writes every cycle, so at the first edges the two copies write different words at different addresses, and the bank's controls are free.
+     - Both memories' enables are gated by the lane reset, and the lane's minimum reset is four cycles, which refills stages 1 to 3 from the ports. The proof assumes such a reset from its first step.
+     - ``make xreset-lane`` (a check bound into both macros fails any access in a reset cycle and any unknown input after it; it fails with a three-cycle reset); ``make proof`` (memory inputs proved equal every cycle)
+   * - R8
+     - high
+     - Plain k-induction fails at every depth: with the shadow's main tap one apart in the two copies and no traffic, a commit after k-6 cycles makes the codes differ at step k.
+     - The proof states and proves, in one run, that every matched register is equal and every register of the final revision alone holds its disabled value.
+     - ``make proof`` (closes; a copy with one invariant dropped does not close by induction at the same depth)
+   * - R9
+     - high
+     - A seventh term registered unreduced in stage 4 adds a carry-save level to stage 5 in the base and two in the final, 90 to 140 ps each at SS against a 49 ps margin, and eight terms fell silently into the six-term branch.
+     - One eight-input tree for both revisions, split two levels and two over stages 4 and 5; absent terms are the zero term. A term count the tree does not hold stops elaboration.
+     - Placed and routed timing of the base and of the final's trial in the frozen outline (run record lane-five-taps); elaboration fails at OWN_TAPS 2 and 6; ``make proof`` (stage-4 registers equal)
+   * - R10
+     - medium
+     - The step from four to five taps added 450 term registers, and the same step again for the drop would bring the base outline to 49%, not about 47%.
+     - The shared tree removes the per-slice term register. The final's utilization is measured in the frozen outline.
+     - Synthesis of both revisions (Sizes and margins) and ``make target-checks-final`` on the final layout
+   * - R11
+     - medium
+     - With the third post-cursor committed at -4.0, a write that clears the enable zeroes the shadow field but commits nothing, so every code keeps the tap.
+     - The enable rides on every snapshot to the replicas, the slices take the term from the replica's copy, and a CTRL write that changes the enable commits.
+     - Final revision: ``lane_tb:regs`` (enable set and cleared with and without pending changes and commits, all 50 codes checked cycle by cycle), ``txffe_tb`` broadcast run (all lanes switch on one word)

@@ -1,12 +1,26 @@
 load_parasitics extraction
 report_corners eco_start
 
+# The func constraints hold scan_en at 0, which leaves its net without slews, while sign-off also
+# judges it in shift. Its slew is counted and repaired with the case analysis lifted for a moment.
+proc scan_enable_slew_misses {} {
+  unset_case_analysis [get_ports $::scan_enable]
+  set misses [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports $::scan_enable]
+  return $misses
+}
+
 # The last misses, and hold slack under the floor that sign-off's single corners need, are repaired
-# on the extracted wires; only the nets that changed are routed again.
-if {[timing_missed 0 $eco_hold_floor]} {
+# on the extracted wires; only the nets that changed are routed again. Slew misses open the round too.
+set slew_misses [scan_enable_slew_misses]
+puts "eco: $slew_misses pins over their slew limit"
+if {[timing_missed 0 $eco_hold_floor] || $slew_misses > 0} {
   set snapshot [placement_snapshot]
   remove_fillers
   global_route -start_incremental
+  unset_case_analysis [get_ports $scan_enable]
+  repair_design
+  set_case_analysis 0 [get_ports $scan_enable]
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
