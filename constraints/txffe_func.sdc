@@ -34,22 +34,22 @@ set_output_delay {*}$clk_cfg_mean -max 2200 [get_ports cfg_ready]
 set_output_delay {*}$clk_cfg_mean -min 0 [get_ports cfg_ready]
 
 # Scan ports carry nothing in this mode and are timed in shift. Each chain keeps its own clock
-# and 200 ps, which leaves room for the strip's wire from the west edge to the far lanes.
+# and 100 ps, which leaves room for the 450 um of strip wire from the west edge to lane 7.
 set tx_scan_in {}
 set tx_scan_out {}
 for {set bit 0} {$bit <= 32} {incr bit} {
   lappend tx_scan_in "scan_in\[$bit\]"
   lappend tx_scan_out "scan_out\[$bit\]"
 }
-set_input_delay {*}$clk_tx_mean -max 200 [get_ports $tx_scan_in]
+set_input_delay {*}$clk_tx_mean -max 100 [get_ports $tx_scan_in]
 set_input_delay {*}$clk_tx_mean -min 0 [get_ports $tx_scan_in]
-set_output_delay {*}$clk_tx_mean -max 200 [get_ports $tx_scan_out]
+set_output_delay {*}$clk_tx_mean -max 100 [get_ports $tx_scan_out]
 set_output_delay {*}$clk_tx_mean -min 0 [get_ports $tx_scan_out]
-set_input_delay {*}$clk_bc_mean -max 200 [get_ports {scan_in[33]}]
+set_input_delay {*}$clk_bc_mean -max 100 [get_ports {scan_in[33]}]
 set_input_delay {*}$clk_bc_mean -min 0 [get_ports {scan_in[33]}]
-set_output_delay {*}$clk_bc_mean -max 200 [get_ports {scan_out[33]}]
+set_output_delay {*}$clk_bc_mean -max 100 [get_ports {scan_out[33]}]
 set_output_delay {*}$clk_bc_mean -min 0 [get_ports {scan_out[33]}]
-set_input_delay {*}$clk_cfg_mean -max 200 [get_ports {scan_in[34]}]
+set_input_delay {*}$clk_cfg_mean -max 100 [get_ports {scan_in[34]}]
 set_input_delay {*}$clk_cfg_mean -min 0 [get_ports {scan_in[34]}]
-set_output_delay {*}$clk_cfg_mean -max 200 [get_ports {scan_out[34]}]
+set_output_delay {*}$clk_cfg_mean -max 100 [get_ports {scan_out[34]}]
 set_output_delay {*}$clk_cfg_mean -min 0 [get_ports {scan_out[34]}]

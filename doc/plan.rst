@@ -592,7 +592,10 @@ edge_*, test_mode      500 ps            static
 Every input is driven by BUFx4_ASAP7_75t_R, clocks included. Outputs are
 loaded with 4 fF (the analog row's input and the neighbour lane's pin),
 ``cfg_ready`` and the scan outputs with 10 fF. In ``shift`` the scan inputs
-and outputs have 2 ns against their chain's clock. Minimum delays are zero.
+and outputs have 2 ns against their chain's clock. In ``func`` they carry
+nothing, and the top gives them 100 ps against their chain's clock, which
+leaves room for the 450 um of strip wire between the west edge and lane 7.
+Minimum delays are zero.
 
 Top outline and IR split
 ~~~~~~~~~~~~~~~~~~~~~~~~

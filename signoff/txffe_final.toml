@@ -81,7 +81,7 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.2]
+input_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -93,7 +93,7 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.2]
+output_ns = [0.0, 0.1]
 load_ff = 10
 
 [[timing.port]]
