@@ -1,44 +1,132 @@
 Integration notes
 =================
 
-``make handoff`` writes each level's views to ``build/handoff/LEVEL/``: GDS,
-LEF, Liberty for the slow, typical and fast corners, the routed netlist, SPEF
-for each corner and the SDC of each mode. The lane's Liberty views are
-written one corner a session, from an SDC without input drivers, so that the
-fast view carries the fast clock-to-output delays.
+The block is delivered in two revisions with the same pins, outline and
+memories. The base revision has five own taps (two pre-cursors, the main tap
+and two post-cursors) and serves the first engine supplier. The final revision
+adds the third post-cursor tap ``x[n-3]`` with its adaptation and the enable
+bit ``CTRL.post3_enable`` for the second supplier's longer host trace. With
+the enable at 0, its reset value, the final revision behaves exactly as the
+base at every lane output, which a proof at lane RTL shows
+(doc/verification.rst).
 
-Clocks and resets
------------------
+Views
+-----
+
+``make handoff`` writes each level of each revision to
+``build/handoff/LEVEL/``, with ``LEVEL`` one of ``lane``, ``txffe``,
+``lane_final`` and ``txffe_final``:
+
+=========================  =================================================
+file                       content
+=========================  =================================================
+``NAME.gds``               layout, the lane's merged into the top's
+``NAME.lef``               abstract with pins, obstructions and supply pins
+``NAME_slow.lib``,         timing views at SS, TT and FF, each written in a
+``NAME_typical.lib``,      session of its own corner from an SDC without
+``NAME_fast.lib``          input drivers
+``NAME.v``                 routed netlist
+``NAME.CORNER.spef``       parasitics at each corner
+``NAME.func.sdc``,         constraints of each mode
+``NAME.shift.sdc``
+=========================  =================================================
+
+``NAME`` is ``txffe_lane`` or ``txffe``. The views of the two revisions differ
+only in their contents: the final's lane views have the same pins, pin
+shapes, outline (47.088 x 164.16 um) and memory placement as the base's.
+
+What differs between the revisions
+----------------------------------
+
+======================  ===========================  ===========================
+item                    base                         final
+======================  ===========================  ===========================
+own taps                slots 7, 0, 1, 2, 3          slots 7, 0, 1, 2, 3 and 4
+``CTRL`` bit 5          reserved, ignored            ``post3_enable``, resets 0
+``COEF`` slot 4         ignored                      present while enabled
+bank field of slot 4    written as zero              slot 4 while enabled
+pins, outline, macros   same                         same
+latency                 6 cycles                     6 cycles
+======================  ===========================  ===========================
+
+A ``CTRL`` write that changes ``post3_enable`` commits the shadow set, so the
+tap enters or leaves all 50 outputs of a lane on one word (specification,
+section Final revision).
+
+Clocks
+------
 
 ``clk_tx`` enters the top at the centre of its north edge, ``clk_bc``,
 ``clk_cfg`` and the three resets on its west edge. The three clocks are
 asynchronous to each other, and ``clk_bc``, which is forwarded with the back
-channel, may stop. At power-up all three resets must be asserted together,
-with all clocks running, for at least 8 cycles of ``clk_tx``, 4 of ``clk_bc``
-and 4 of ``clk_cfg``. A reset shorter than that, for example a pulse on
-``rst_bc_n`` while ``clk_bc`` is stopped, is not supported.
+channel, may stop. The lane's clock pin is at the centre of its north edge,
+and its tree runs down a central trunk. The lane's insertion delay, from its
+clock pin to its registers, is given in its Liberty views:
 
-The back-channel budget counts from the ``clk_bc`` edge at its pin in func,
-and every other port budget from the mean clock arrival at the registers.
-In ``shift`` every clock runs at 100 MHz with ``scan_en`` high.
+==========  ==================  ==================
+corner      base                final
+==========  ==================  ==================
+SS          192 to 247 ps       204 to 248 ps
+TT          141 to 180 ps       147 to 179 ps
+FF          110 to 141 ps       114 to 140 ps
+==========  ==================  ==================
 
-Floor and layers
-----------------
+The top's tree reaches the eight lane clock pins early by that delay, so that
+the lanes' registers and the top's strip registers see one clock.
 
-The analog row abuts the top's south edge, where the DAC codes leave below
-their lanes in code order. The lane row carries horizontal bands of M6 that
-are left free for the switch core's buses: nine bands of 5.67 um in every
-17.01 um of lane height, continued through the channels. Nothing of either
-level is drawn in them. The top uses M1 to M7 and feeds the lanes from M7
-straps joined to their M6 supply pins. The static drop is shared as 1.0% for
-the lane and 2.0% for the top.
+Port budgets and modes
+----------------------
 
-Scan
-----
+In ``func`` the host symbols have 376 ps of input delay, the DAC codes 330 ps
+of output delay, the back channel 1.6 ns against the ``clk_bc`` edge at its
+pin, and the configuration port 2.2 ns each way. Every budget but the back
+channel's counts from the mean clock arrival at the registers. The scan ports
+carry nothing in ``func`` and have 100 ps against their chain's clock. In
+``shift`` every clock runs at 100 MHz with ``scan_en`` high, and the scan
+ports have 2 ns. Minimum delays are zero, inputs are driven by
+BUFx4_ASAP7_75t_R, and outputs are loaded with 4 fF (10 fF for ``cfg_ready``
+and the scan outputs).
+
+Scan and test mode
+------------------
 
 Each lane has four chains and the top one chain for each clock domain. Bits
 ``4k+3:4k`` of ``scan_in`` and ``scan_out`` are lane ``k``'s chains, bit 32
 the top's ``clk_tx`` chain, bit 33 its ``clk_bc`` chain and bit 34 its
 ``clk_cfg`` chain. Chains use ASAP7's scan flip-flop, which has only an
-inverted output, and the scan simulation reports each chain's length and
-parity.
+inverted output, so a chain inverts. ``test_mode`` bypasses the reset
+synchronizers and holds every clock gate open. The scan simulations report
+each chain's length and parity for both revisions.
+
+Resets
+------
+
+Each domain's reset port is asserted asynchronously and released through a
+synchronizer. At power-up all three resets must be asserted together, with
+all clocks running, for at least 8 cycles of ``clk_tx``, 4 of ``clk_bc`` and
+4 of ``clk_cfg``. A reset shorter than that, for example a pulse on
+``rst_bc_n`` while ``clk_bc`` is stopped, is not supported. The lanes' own
+reset (``rst_n``) must last at least 4 cycles, which the top always gives
+(it holds it for at least 8); neither lane memory is accessed while it is
+low.
+
+Floor, layers and power
+-----------------------
+
+The analog row abuts the top's south edge, where the DAC codes leave below
+their lanes in code order. The lane row carries horizontal bands of M6 that
+are left free for the switch core's buses: nine bands of 6.08 um in every
+18.24 um of lane height, continued through the channels. Nothing of either
+level is drawn in them. The lanes use M1 to M6 with their supply pins on M6;
+the top uses M1 to M7 and feeds the lanes from M7 straps joined to those
+pins. The static drop is shared as 1.0% for the lane and 2.0% for the top,
+since the two add.
+
+Estimates
+---------
+
+Both memories (``fakeregfile_128x64`` and ``fakeram_32x46``) have only a
+typical timing view and no layout. Their timing carries a 10% derate at the
+slow and fast corners, their power is what their Liberty view and the
+counted 3 mW and 0.5 mW give, and their GDS cells are empty. Timing, power
+and IR drop figures that rest on them are estimates.
