@@ -84,7 +84,8 @@
       "+test=reset_cfg +seed=8",
       "+test=reset_all +seed=9",
       "+test=crc +seed=10",
-      "+test=broadcast +seed=11"
+      "+test=broadcast +seed=11",
+      "+test=handshake +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

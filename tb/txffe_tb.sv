@@ -1603,6 +1603,51 @@ module txffe_tb;
     end
   endtask
 
+  // The configuration reset is released just after a clk_tx edge, with the next clk_cfg edge between
+  // the two clk_tx edges that follow. The transmit half leaves reset at the second of them at the
+  // earliest, the configuration half sees that through a two-flop synchronizer, and its registered
+  // block clears one edge later, so cfg_ready is still low at the first three clk_cfg edges after it.
+  task automatic run_handshake();
+    power_up();
+    for (int round = 0; round < 6 + unrolled; round++) begin
+      realtime next_cfg;
+      int ready_edge;
+      random_set(8'($urandom_range(1, 255)), 1'b1);
+      settle();
+
+      @(negedge clk_cfg);
+      rst_cfg_n = 1'b0;
+      on_cfg_reset(cycle);
+      cfg_words.delete();
+      cfg_valid = 1'b0;
+      repeat ($urandom_range(4, 8)) @(negedge clk_cfg);
+
+      // release phase
+      do begin
+        @(posedge clk_tx);
+        next_cfg = cfg_edge_time + 4.0;
+      end while (next_cfg - $realtime < tx_period + 0.3 || next_cfg - $realtime > 2.0 * tx_period - 0.2);
+      #0.05;
+      rst_cfg_n = 1'b1;
+      random_set(8'($urandom_range(1, 255)), 1'b1);
+
+      repeat (2) @(posedge clk_tx);
+      ready_edge = 0;
+      for (int edge_count = 1; edge_count <= 10 && ready_edge == 0; edge_count++) begin
+        @(posedge clk_cfg);
+        if (cfg_ready === 1'b1)
+          ready_edge = edge_count;
+      end
+      if (ready_edge == 0)
+        fail("cfg_ready still low ten clk_cfg edges after the transmit half left reset");
+      else if (ready_edge <= 3)
+        fail($sformatf("cfg_ready high at clk_cfg edge %0d after the transmit half could first leave reset", ready_edge));
+      $display("note: cfg_ready high from clk_cfg edge %0d after the transmit half left reset", ready_edge);
+      settle();
+      tx_cycles($urandom_range(5, 30));
+    end
+  endtask
+
   task automatic run_reset_all();
     int lanes [$];
     power_up();
@@ -1785,6 +1830,7 @@ module txffe_tb;
       "reset_all": run_reset_all();
       "crc":       run_crc();
       "broadcast": run_broadcast();
+      "handshake": run_handshake();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     tx_cycles(LAG + 4);
