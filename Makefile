@@ -558,13 +558,16 @@ formal-fifo:
 	cd tests/formal && timeout 600 sby -f -d ../../$(FORMAL)/fifo_reset_cover fifo_reset.sby cover
 
 # project checks on the built layouts, beyond what sign-off measures
-.PHONY: flat-timing target-checks band-ir signoff target-checks-final band-ir-final scan-sim-final xreset-final
+.PHONY: flat-timing flat-timing-final proof target-checks band-ir signoff target-checks-final band-ir-final scan-sim-final xreset-final
 STA ?= sta
 SIGNOFF ?= signoff
 LANE_SIGNOFF ?= build/signoff/lane
 
 flat-timing:
 	python3 scripts/flat_timing.py --folder build/flat_timing --sta $(STA)
+
+flat-timing-final:
+	python3 scripts/flat_timing.py --folder build/flat_timing_final --sta $(STA) --lane $(FINAL_LANE) --top $(FINAL_TOP)
 
 target-checks:
 	@status=0; \
@@ -606,14 +609,17 @@ xreset-final: $(FINAL_SOURCES)/patched
 # then the project's own checks and simulations. A failed build stops it, and every later step
 # runs even when one before it failed.
 SIGNOFF_CHECKS := flat-timing target-checks band-ir scan-sim-lane scan-sim-txffe xreset-lane xreset-txffe \
-  target-checks-final band-ir-final scan-sim-final xreset-final
+  formal-fifo flat-timing-final target-checks-final band-ir-final scan-sim-final xreset-final proof
 signoff:
 	$(MAKE) clean
 	$(MAKE) lane txffe final handoff
 	@failed=""; \
 	  for configuration in lane txffe lane_final txffe_final; do \
-	    $(SIGNOFF) run signoff/$$configuration.toml || failed="$$failed $$configuration"; \
+	    $(SIGNOFF) run signoff/$$configuration.toml $(SIGNOFF_FLAGS) || failed="$$failed $$configuration"; \
 	  done; \
 	  for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	  echo "signoff: every step passed"
+
+# base-versus-final proof at lane RTL
+include tests/proof/proof.mk

@@ -10,11 +10,11 @@ CHECKS = ("setup", "hold")
 RESULT = re.compile(r"^flat: (\S+) (\S+) (setup|hold) worst (\S+) total (\S+)$", re.M)
 
 
-def start(mode, corner, folder, sta, threads, sdc):
+def start(mode, corner, folder, sta, threads, sdc, lane, top):
     reports = os.path.join(folder, f"{mode}.{corner}")
     os.makedirs(reports, exist_ok=True)
     environment = dict(os.environ, TIMING_MODE=mode, TIMING_CORNER=corner, TIMING_REPORTS=reports,
-                       TIMING_SDC=sdc.format(mode=mode))
+                       TIMING_SDC=sdc.format(mode=mode), TIMING_LANE=lane, TIMING_TOP=top)
     log = open(os.path.join(folder, f"{mode}.{corner}.log"), "w")
     command = [sta, "-no_init", "-no_splash", "-threads", str(threads), "-exit", "scripts/flat_timing.tcl"]
     return subprocess.Popen(command, env=environment, stdout=log, stderr=subprocess.STDOUT), log
@@ -27,13 +27,16 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--sdc", default="constraints/txffe_{mode}.sdc")
+    parser.add_argument("--lane", default="build/lane")
+    parser.add_argument("--top", default="build/txffe")
     arguments = parser.parse_args()
 
     # one corner a session, so each mode and corner runs on its own
     runs = {}
     for mode in MODES:
         for corner in CORNERS:
-            runs[mode, corner] = start(mode, corner, arguments.folder, arguments.sta, arguments.threads, arguments.sdc)
+            runs[mode, corner] = start(mode, corner, arguments.folder, arguments.sta, arguments.threads, arguments.sdc,
+                                     arguments.lane, arguments.top)
 
     failed = False
     rows = []

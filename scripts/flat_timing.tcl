@@ -2,6 +2,8 @@ set mode $::env(TIMING_MODE)
 set corner $::env(TIMING_CORNER)
 set reports $::env(TIMING_REPORTS)
 set lane_count 8
+set lane_folder $::env(TIMING_LANE)
+set top_folder $::env(TIMING_TOP)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set tag [dict get {slow SS fast FF} $corner]
 
@@ -15,8 +17,8 @@ read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_liberty $platform/lib/NLDM/fakeram_32x46.lib
 
 # both levels' routed netlists, the lane eight times
-read_verilog build/lane/outputs/txffe_lane.v
-read_verilog build/txffe/outputs/txffe.v
+read_verilog $lane_folder/outputs/txffe_lane.v
+read_verilog $top_folder/outputs/txffe.v
 link_design txffe
 set lanes [get_cells -filter "ref_name == txffe_lane" *]
 if {[llength $lanes] != $lane_count} {
@@ -25,9 +27,9 @@ if {[llength $lanes] != $lane_count} {
 
 # parasitics of each level
 proc read_parasitics {corner count} {
-  read_spef build/txffe/outputs/txffe.$corner.spef
+  read_spef $::top_folder/outputs/txffe.$corner.spef
   for {set index 0} {$index < $count} {incr index} {
-    read_spef -path u_lane_$index build/lane/outputs/txffe_lane.$corner.spef
+    read_spef -path u_lane_$index $::lane_folder/outputs/txffe_lane.$corner.spef
   }
 }
 read_parasitics $corner $lane_count
