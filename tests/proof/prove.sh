@@ -1,0 +1,106 @@
+#!/usr/bin/env bash
+# prove.sh WORK BASE_TREE FINAL_TREE DEPTH EXPECT [DROP]
+# EXPECT: pass (both halves of the induction hold), counterexample (the base case fails from reset)
+# or open (the induction step fails)
+set -euo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+work=$1
+base_tree=$(cd "$2" && pwd)
+final_tree=$(cd "$3" && pwd)
+depth=$4
+expect=$5
+drop=${6:-}
+limit=${PROOF_TIMEOUT:-1500}
+miter="python3 $here/miter.py"
+
+rm -rf "$work"
+mkdir -p "$work"
+cd "$work"
+start=$(date +%s)
+
+# elaborate and cut each revision
+for side in base final; do
+  tree=$base_tree
+  [ $side = final ] && tree=$final_tree
+  $miter elaborate --tree "$tree" --script $side.ys --macros $side.macros --out $side.json
+  yosys -q -l $side.elaborate.log $side.ys > /dev/null
+  $miter cut --json $side.json --module lane_$side $(printf -- '--macro %s ' $(cat $side.macros)) \
+    --out $side.cut.json --list $side.list.json
+done
+
+# random runs of both copies side by side, for the pairs and the settling
+$miter pair --base base.list.json --final final.list.json --out pair.sv
+$miter stimulus --base base.list.json --final final.list.json --out stimulus.sv
+$miter bench --base base.list.json --final final.list.json --out bench.v
+cat > netlist.ys <<EOF
+read_json base.cut.json
+read_json final.cut.json
+read_verilog -sv pair.sv stimulus.sv
+hierarchy -check -top stimulus
+proc
+flatten
+opt_clean
+write_verilog -noattr netlist.v
+EOF
+yosys -q -l netlist.log netlist.ys > /dev/null
+verilator --binary --timing -j 4 -O1 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+  --top-module bench bench.v netlist.v -Mdir simulation > simulation.log 2>&1 || { tail -20 simulation.log; exit 1; }
+
+traces=""
+for seed in 1 2 3; do
+  simulation/Vbench +verilator+rand+reset+0 +seed=$seed +cycles=2000 +trace=pair$seed.txt > /dev/null
+  traces="$traces --trace pair$seed.txt"
+done
+for seed in $(seq 1 16); do
+  simulation/Vbench +verilator+rand+reset+0 +seed=$((100 + seed)) +quiet=100 +cycles=120 +trace=zero$seed.txt > /dev/null
+  simulation/Vbench +verilator+rand+reset+2 +verilator+seed+$seed +seed=$((100 + seed)) +quiet=100 +cycles=120 \
+    +trace=random$seed.txt > /dev/null
+  traces="$traces --power-up zero$seed.txt --power-up random$seed.txt"
+done
+
+$miter invariants --base base.list.json --final final.list.json --base-netlist base.cut.json \
+  --final-netlist final.cut.json $traces ${drop:+--drop "$drop"} --report pairs.json \
+  --reduced-netlist final.reduced.json --out miter.sv --settled-out settled.sv --settled-step settled.step \
+  | tee invariants.log
+rm -f pair*.txt zero*.txt random*.txt
+
+$miter sby --base "$PWD/base.cut.json" --final "$PWD/final.cut.json" --reduced "$PWD/final.reduced.json" \
+  --miter "$PWD/miter.sv" --settled "$PWD/settled.sv" --settled-step "$(cat settled.step)" --depth "$depth" \
+  --extra "${PROOF_EXTRA_STEPS:-0}" --out lane.sby
+prepared=$(date +%s)
+
+case $expect in
+  pass) tasks="basecase induction" ;;
+  counterexample) tasks="basecase" ;;
+  open) tasks="induction" ;;
+  *) echo "unknown expectation $expect"; exit 2 ;;
+esac
+
+for task in $tasks; do
+  ( timeout "$limit" sby -f -d $task lane.sby $task > $task.log 2>&1; echo $? > $task.status ) &
+done
+wait
+finished=$(date +%s)
+
+# each half reports its own status line; anything else (time-out, crash, undecided) is no result
+status() {
+  local found
+  found=$(grep -o "Status returned by engine for $1: [A-Za-z]*" $1.log 2>/dev/null | tail -1 | awk '{print $NF}')
+  echo "${found:-none}"
+}
+basecase=skipped
+induction=skipped
+for task in $tasks; do
+  eval "$task=\$(status $task)"
+done
+
+summary="preparation $((prepared - start)) s, solvers $((finished - prepared)) s; base case $basecase, induction $induction"
+case $expect in
+  pass) [ "$basecase" = pass ] && [ "$induction" = pass ] ;;
+  counterexample) [ "$basecase" = FAIL ] && grep -q "failed assertion" basecase.log ;;
+  open) [ "$induction" = FAIL ] ;;
+esac && verdict=expected || verdict=UNEXPECTED
+echo "$(basename "$work"): $summary ($verdict for '$expect')" | tee verdict.txt
+grep -h "failed assertion" basecase.log induction.log 2>/dev/null | head -5 || true
+[ $verdict = expected ]
