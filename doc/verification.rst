@@ -12,30 +12,65 @@ Testbenches
 ===============  =====  =====================================================
 bench            runs   content
 ===============  =====  =====================================================
-``lane_tb``      10     workload (sustained traffic, 50 codes checked a
-                        cycle, latency 6), R1, R2, R3, R5, stale reports
-                        across a reset, reports on the word being written,
-                        register writes, resets, edge straps
-``txffe_tb``     11     workload (400 codes checked a cycle, latency 6,
+``lane_tb``      13     workload (sustained traffic, 50 codes checked a
+                        cycle, latency 6), R1 (codes 48 and 49 and the word
+                        boundary), R2, R3, R5 (with the bank's truncation),
+                        stale reports across a reset, reports on the word
+                        being written, register writes, resets, edge straps
+``txffe_tb``     12     workload (400 codes checked a cycle, latency 6,
                         spread 0), R1, R2, R4 for each FIFO with its write
                         clock stopped, each reset alone, all resets together,
-                        bad CRC, broadcast writes
+                        the configuration FIFO's resume after a reset
+                        released at a known phase, bad CRC, broadcast writes
 ===============  =====  =====================================================
+
+The final revision's benches are the same files with the patch in eco/
+applied. Its workload runs with the third post-cursor enabled and non-zero,
+R1 and R5 include it, and the register runs set and clear the enable in
+mid-traffic with and without commits, checking all 50 codes cycle by cycle
+(finding R11).
 
 Through the crossings the arrival cycle of a write or report is known only
 within a window, so the top bench runs two references, one applying each
 event at its earliest cycle and one at its latest, and requires every lane to
 match one of them and switch from the late to the early one at most once.
-Outside those windows the comparison is exact.
+Outside those windows the comparison is exact. The scheme allows one change
+of coefficient set per lane in each window, so cases with an enable change
+and a second commit in one window are checked at the lane only.
 
-Both benches reach 100% of the RTL's lines and branches. Of the mutants that
-the sign-off command draws, the lane's bench catches 30 of 30 and 19 of 20 in
-control logic, and the top's 29 of 30 and 20 of 20. The surviving mutant at
-each level holds a coefficient replica's clock gate open. The commit snapshot
-behind it has no reset but its own gate is open in reset, so after a reset of
-two cycles or more it already holds the reset set, and the mutant can change
-an output only after a reset one cycle long, which the minimum reset length
-excludes. No test catches it.
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Every bench reaches 100% of the RTL's lines and branches. The mutants that the
+sign-off command draws were caught as follows, in the runs named in the
+run table.
+
+========================  ===========  ================
+configuration             all          control logic
+========================  ===========  ================
+lane, base                30 of 30     18 of 20
+top, base                 29 of 30     18 of 20
+lane, final               30 of 30     19 of 20
+top, final                29 of 30     17 of 20
+========================  ===========  ================
+
+The survivors, and why no test within the specification can see them:
+
+- A coefficient replica's clock gate held open (both levels, both
+  revisions). The commit snapshot reloads from the shadow during reset, so
+  after a reset of two cycles or more it holds the reset set, and the mutant
+  changes an output only after a reset one cycle long, which the minimum
+  lengths (4 cycles at the lane, 8 at the top) exclude.
+- The lane's shadow clock gate enabled always (base). The shadow's next-value
+  logic holds its value when nothing writes it, and the straps that could
+  otherwise change a slot are static.
+- A first stage of the back-channel FIFO's write-half reset synchronizer stuck
+  at 1 (top). The half leaves reset one edge earlier but cannot resume before
+  it sees the transmit half's release, which takes as long as before, and both
+  pointers were cleared during the minimum reset.
+- The test-mode bypass lost in a back-channel FIFO synchronizer (top). In test
+  mode the write half resumes at most one ``clk_bc`` edge later, before the
+  deframer can push its first report.
 
 The same runs pass on the synthesized and the routed netlists of both levels,
 from random and all-ones start states, in the sign-off command's gate-level
