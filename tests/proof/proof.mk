@@ -1,19 +1,29 @@
-# Base against final at lane RTL, then two runs that must not pass: a final revision whose third
-# post-cursor is not held at zero (a counterexample from reset), and the proof without the main
-# tap's shadow invariant (the induction step fails).
-PROOF := build/proof
-PROOF_DEPTH := 2
-PROOF_DROPPED := u_coef\.g_shadow\[1\]\.g_present\.value\[11:0\]
+# Base against final revision with its enable held at 0: k-induction over a miter of the two lanes.
+# The main proof must close; the faulty final must give a counterexample from reset, and the run with
+# the slot 4 shadow invariant dropped must fail its induction step at the same depth.
+PROOF_DIR ?= build/proof
+PROOF_DEPTH ?= 2
+PROOF_PATCH ?= eco/rtl.patch
+PROOF_DROP ?= u_coef\.g_shadow\[4\]\.g_present\.value\[.*\]
 
 .PHONY: proof
-proof: $(FINAL_SOURCES)/patched
-	@rm -rf $(PROOF) && mkdir -p $(PROOF)
-	@cp -r $(FINAL_SOURCES) $(PROOF)/faulty_tree
-	@patch -p1 -s --fuzz=0 -d $(PROOF)/faulty_tree < tests/proof/faulty.patch
-	@status=0; \
-	  tests/proof/prove.sh $(PROOF)/main . $(FINAL_SOURCES) $(PROOF_DEPTH) pass > $(PROOF)/main.log 2>&1 & main=$$!; \
-	  tests/proof/prove.sh $(PROOF)/faulty . $(PROOF)/faulty_tree $(PROOF_DEPTH) counterexample > $(PROOF)/faulty.log 2>&1 & faulty=$$!; \
-	  tests/proof/prove.sh $(PROOF)/dropped . $(FINAL_SOURCES) $(PROOF_DEPTH) open '$(PROOF_DROPPED)' > $(PROOF)/dropped.log 2>&1 & dropped=$$!; \
-	  wait $$main || status=1; wait $$faulty || status=1; wait $$dropped || status=1; \
-	  tail -n 3 $(PROOF)/main.log $(PROOF)/faulty.log $(PROOF)/dropped.log; \
-	  if [ $$status = 0 ]; then echo "pass: proof"; else echo "FAIL: proof"; fi; exit $$status
+proof:
+	@test -f $(PROOF_PATCH) || { echo "proof: $(PROOF_PATCH) missing"; exit 1; }
+	rm -rf $(PROOF_DIR)
+	mkdir -p $(PROOF_DIR)/trees
+	rsync -a --exclude /.git --exclude /build ./ $(PROOF_DIR)/trees/final/
+	patch -p1 -s -d $(PROOF_DIR)/trees/final < $(PROOF_PATCH)
+	rsync -a $(PROOF_DIR)/trees/final/ $(PROOF_DIR)/trees/faulty/
+	patch -p1 -s -d $(PROOF_DIR)/trees/faulty < tests/proof/faulty.patch
+	tests/proof/prove.sh $(PROOF_DIR)/main . $(PROOF_DIR)/trees/final $(PROOF_DEPTH) pass \
+	  > $(PROOF_DIR)/main.log 2>&1 & \
+	PROOF_EXTRA_STEPS=1 tests/proof/prove.sh $(PROOF_DIR)/faulty . $(PROOF_DIR)/trees/faulty $(PROOF_DEPTH) \
+	  counterexample > $(PROOF_DIR)/faulty.log 2>&1 & \
+	tests/proof/prove.sh $(PROOF_DIR)/dropped . $(PROOF_DIR)/trees/final $(PROOF_DEPTH) open '$(PROOF_DROP)' \
+	  > $(PROOF_DIR)/dropped.log 2>&1 & \
+	wait
+	@failed=0; for run in main faulty dropped; do \
+	  if [ -f $(PROOF_DIR)/$$run/verdict.txt ]; then cat $(PROOF_DIR)/$$run/verdict.txt; \
+	  else echo "$$run: no verdict, see $(PROOF_DIR)/$$run.log"; tail -5 $(PROOF_DIR)/$$run.log; fi; \
+	  grep -q "(expected for" $(PROOF_DIR)/$$run/verdict.txt 2>/dev/null || failed=$$((failed + 1)); \
+	done; echo "proof: $$((3 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]

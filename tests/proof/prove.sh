@@ -44,7 +44,7 @@ opt_clean
 write_verilog -noattr netlist.v
 EOF
 yosys -q -l netlist.log netlist.ys > /dev/null
-verilator --binary --timing -j 4 -O1 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+verilator --binary --timing -j 2 -O1 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
   --top-module bench bench.v netlist.v -Mdir simulation > simulation.log 2>&1 || { tail -20 simulation.log; exit 1; }
 
 traces=""
