@@ -16,3 +16,12 @@ lane-ir,lane,final,42.2,0,9.3,0,0,3550,18948,sign-off IR 1.41% VDD / 1.34% VSS a
 lane-ir,lane,final,47.8,0,9.5,0,0,3550,18943,memory M5 straps at 0.9 um; sign-off IR 0.51% VDD / 0.48% VSS
 lane-ir,lane,signoff,49.1,0,9.9,0,0,6811.9,19255,whole sign-off PASS on the layout of c791b9c
 top-signoff,txffe,signoff,56.9,0,9.6,0,0,80884,14934,whole sign-off run 6: crossings open (FIFO resets)
+r10-trial,lane,final,29.7,0,10.9,0,,3361.0,22401,five taps in the frozen 47.088 x 164.16 um outline; 43.48% of the die
+r10-trial,lane_final,final,50.9,0,10.7,0,,3622.2,24549,draft patch in the same outline; 47.01% of the die
+lane-five-taps,lane,signoff,35.1,0,10.6,0,0,7730.0,22399,logic layout decks timing pass; IR 0.63%; 31.0 mW
+lane-five-taps,txffe,signoff,-3.9,-3.9,11.7,0,,89783,14944,scan_in[31] to lane 7 in func; repair margin 10 to 30 ps
+lane-five-taps,lane_final,signoff,49.9,0,9.7,0,,7730.0,,slew 0.455 ns on the scan enable's net; ECO repairs slew with scan_en free
+lane-five-taps,txffe_final,final,-1.7,-2.2,16.2,0,,89783,,flow: lane scan outputs to west ports in func; scan budget 200 to 100 ps
+lane-five-taps,txffe,signoff,91.8,0,7.7,0,,89783,15503,partial run after both fixes: logic layout timing pass
+lane-five-taps,lane_final,signoff,50.2,0,12.1,0,,7730.0,24884,partial run after the slew repair: logic layout timing pass
+lane-five-taps,txffe_final,signoff,98.2,0,10.9,0,,89783,14887,partial run: logic layout timing pass
