@@ -899,8 +899,6 @@ def command_invariants(args):
                   held_groups=held_groups, held_value=held_value, dropped=dropped, last=last)
     write_miter(args.out, reduced=None, **common)
     write_miter(args.settled_out, reduced=reduced, settled=True, **common)
-    if args.reduced_out:
-        write_miter(args.reduced_out, reduced=reduced, **common)
     print("%d runs of %d cycles traced; %d pairs, %d renamed, %d compared in %d invariants, %d left at their power-up "
           "value; base only %d, final held %d in %d invariants, final free %d; settled from step %d%s" %
           (len(runs), cycles, len(pairs), len(report["renamed_pairs"]), len(compared), len(groups), len(power_up),
@@ -973,10 +971,7 @@ def write_miter(path, base, final, ports, pins, groups, partner, held_groups, he
         connections += ["    .%s (%s_%s)" % (pin["port"], side, pin["port"]) for pin in drives]
         connections.append("    .proof_state (%s_state)" % side)
         if side == "final" and reduced is not None:
-            if settled:
-                values = [value for _, value, _ in reduced]
-            else:
-                values = ["cycle >= 5'd%d ? %s : final_state[%d]" % (start, value, index) for index, value, start in reduced]
+            values = [value for _, value, _ in reduced]
             connections.append("    .proof_reduced ({\n      %s})" % ",\n      ".join(reversed(values)))
         lines += ["  %s u_%s (" % (info["module"], side), ",\n".join(connections), "  );", ""]
 
@@ -1060,18 +1055,21 @@ def command_sby(args):
     # the base case runs from reset on the plain miter, the induction step on the settled one
     files = [args.base, args.final, args.reduced, args.miter, args.settled]
     names = [name.rsplit("/", 1)[-1] for name in files]
+    bounded = not args.basecase_engine.startswith("smtbmc")
+    basecase_engine = args.basecase_engine if bounded else args.basecase_engine.replace("smtbmc", "smtbmc --basecase", 1)
     text = [
         "[tasks]",
         "basecase",
         "induction",
         "",
         "[options]",
-        "mode prove",
+        "basecase: mode %s" % ("bmc" if bounded else "prove"),
+        "induction: mode prove",
         "basecase: depth %d" % (args.settled_step + args.depth + args.extra),
         "induction: depth %d" % args.depth,
         "",
         "[engines]",
-        "basecase: %s" % args.engine.replace("smtbmc", "smtbmc --basecase", 1),
+        "basecase: %s" % basecase_engine,
         "induction: %s" % args.engine.replace("smtbmc", "smtbmc --induction", 1),
         "",
         "[script]",
@@ -1137,7 +1135,6 @@ def main():
     invariants.add_argument("--reduced-netlist", required=True)
     invariants.add_argument("--out", required=True)
     invariants.add_argument("--settled-out", required=True)
-    invariants.add_argument("--reduced-out")
     invariants.add_argument("--settled-step", required=True)
     invariants.set_defaults(run=command_invariants)
 
@@ -1151,6 +1148,7 @@ def main():
     sby.add_argument("--depth", type=int, required=True)
     sby.add_argument("--extra", type=int, default=0)
     sby.add_argument("--engine", default="smtbmc z3")
+    sby.add_argument("--basecase-engine", default="smtbmc z3")
     sby.add_argument("--out", required=True)
     sby.set_defaults(run=command_sby)
 

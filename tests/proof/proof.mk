@@ -1,10 +1,10 @@
-# Base against final revision with its enable held at 0: k-induction over a miter of the two lanes.
-# The main proof must close; the faulty final must give a counterexample from reset, and the run with
-# the slot 4 shadow invariant dropped must fail its induction step at the same depth.
+# base against final revision: the proof, a faulty final and a dropped invariant
 PROOF_DIR ?= build/proof
 PROOF_DEPTH ?= 2
 PROOF_PATCH ?= eco/rtl.patch
 PROOF_DROP ?= u_coef\.g_shadow\[4\]\.g_present\.value\[.*\]
+PROOF_BASECASE_ENGINE ?= smtbmc z3
+export PROOF_BASECASE_ENGINE
 
 .PHONY: proof
 proof:

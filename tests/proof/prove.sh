@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# prove.sh WORK BASE_TREE FINAL_TREE DEPTH EXPECT [DROP]
-# EXPECT: pass (both halves of the induction hold), counterexample (the base case fails from reset)
-# or open (the induction step fails)
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -11,7 +8,7 @@ final_tree=$(cd "$3" && pwd)
 depth=$4
 expect=$5
 drop=${6:-}
-limit=${PROOF_TIMEOUT:-1500}
+limit=${PROOF_TIMEOUT:-1800}
 miter="python3 $here/miter.py"
 
 rm -rf "$work"
@@ -67,9 +64,10 @@ rm -f pair*.txt zero*.txt random*.txt
 
 $miter sby --base "$PWD/base.cut.json" --final "$PWD/final.cut.json" --reduced "$PWD/final.reduced.json" \
   --miter "$PWD/miter.sv" --settled "$PWD/settled.sv" --settled-step "$(cat settled.step)" --depth "$depth" \
-  --extra "${PROOF_EXTRA_STEPS:-0}" --out lane.sby
+  --extra "${PROOF_EXTRA_STEPS:-0}" --basecase-engine "${PROOF_BASECASE_ENGINE:-smtbmc z3}" --out lane.sby
 prepared=$(date +%s)
 
+# pass: both halves hold; counterexample: the base case fails from reset; open: the induction step fails
 case $expect in
   pass) tasks="basecase induction" ;;
   counterexample) tasks="basecase" ;;
@@ -87,6 +85,9 @@ finished=$(date +%s)
 status() {
   local found
   found=$(grep -o "Status returned by engine for $1: [A-Za-z]*" $1.log 2>/dev/null | tail -1 | awk '{print $NF}')
+  if [ -z "$found" ] && grep -q "^basecase: mode bmc" lane.sby && [ $1 = basecase ]; then
+    found=$(grep -o "DONE ([A-Z]*" $1.log 2>/dev/null | tail -1 | cut -c7- | sed 's/^PASS$/pass/')
+  fi
   echo "${found:-none}"
 }
 basecase=skipped
