@@ -621,5 +621,16 @@ signoff:
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	  echo "signoff: every step passed"
 
+# The release bars on every configuration, after make signoff has run with SIGNOFF_FLAGS=--record
+# on the same commit, since a release run compares its figures with the record.
+.PHONY: release
+release:
+	@failed=""; \
+	  for configuration in lane txffe lane_final txffe_final; do \
+	    $(SIGNOFF) run signoff/$$configuration.toml --release --out build/release/$$configuration || failed="$$failed $$configuration"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "release: failed:$$failed"; exit 1; fi; \
+	  echo "release: every configuration passed"
+
 # base-versus-final proof at lane RTL
 include tests/proof/proof.mk

@@ -32,7 +32,7 @@ bench is ``lane_tb``, the top bench ``txffe_tb``).
      - high
      - A report within 128 cycles of reset reads a history word never written, and a load of a set never stored reads unknown data, so coefficients and codes become unknown.
      - Reports are dropped until all 128 history words have been written since reset; one valid bit a set turns a load of a never-stored set into a load of the reset set.
-     - ``lane_tb:r3`` (reports in every cycle from the first after reset to the fill, at written and unwritten stamps, loads of never-stored sets); ``make xreset-lane``; the base-versus-final proof is not written yet
+     - ``lane_tb:r3`` (reports in every cycle from the first after reset to the fill, at written and unwritten stamps, loads of never-stored sets); ``make xreset-lane``; ``make proof``, whose memory model relies on these rules
    * - R4
      - medium
      - Resetting one half of a back-channel FIFO while the partner's clock is stopped replays stale entries, and the partner's pointer then jumps by several Gray steps.

@@ -566,7 +566,7 @@ against the lane's share of 7 mV. Each memory has its own M5 strap pairs at a
 0.9 um pitch, joined to every one of its supply bars, because the memories
 draw more than the plan counted: sign-off gives the bank 3.0 mW and the
 history 5.9 mW (their Liberty power and the counted figures together), and
-the lane 28.7 mW at the workload.
+the lane 31.0 mW at the workload (32.4 mW in the final revision).
 
 Port budgets
 ~~~~~~~~~~~~

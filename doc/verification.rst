@@ -122,8 +122,28 @@ released its reset since the reset started, could not be proved: the
 synchronizer model lets a change made long before an edge resolve late, which
 real flip-flops do not, and the data properties hold regardless.
 
-Not yet done
-------------
+The base-versus-final proof
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The final revision with the third post-cursor tap, and the proof that it
-matches the base with its tap disabled, are not started.
+``make proof`` proves at lane RTL that the final revision, with its enable
+never written 1, drives the same outputs as the base in every cycle from
+reset and gives both memories the same inputs, by k-induction (smtbmc with
+z3) over a sequential miter (The First Taste of Formal Verification, sections
+"Sequential Miter" and "Inductive Invariant"). Both macros are cut out, their
+input pins compared, and their read data is one free input shared by the two
+copies, so the memories' contents need no invariant. The assumptions, all on
+the lane's inputs, are a lane reset of the four-cycle minimum from the first
+step, no ``CTRL`` write with bit 5 set, and ``scan_en`` and ``test_mode`` at 0
+(in scan or test mode every clock gate opens and a register may load any
+value, the enable included). The invariants, proved in the same run, are that
+each of the 4,410 register bits of the base equals its match in the final (891
+assertions) and that the final's own 109 bits of slot 4 and its enable hold
+their disabled value; tests/proof/README.rst gives the method. Depth 1 does
+not close; depth 2 does.
+
+In the release run the proof closed (72 s of preparation, 778 s in the
+solvers). A final revision whose slot 4 takes ``COEF`` writes while disabled
+gives a counterexample from reset (the bank's write data differs at step 8),
+and the proof without the invariant on the slot 4 shadow does not close by
+induction at the same depth. The proof does not cover scan or test mode, and
+it models each clock gate as an enable.
