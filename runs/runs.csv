@@ -25,3 +25,7 @@ lane-five-taps,txffe_final,final,-1.7,-2.2,16.2,0,,89783,,flow: lane scan output
 lane-five-taps,txffe,signoff,91.8,0,7.7,0,,89783,15503,partial run after both fixes: logic layout timing pass
 lane-five-taps,lane_final,signoff,50.2,0,12.1,0,,7730.0,24884,partial run after the slew repair: logic layout timing pass
 lane-five-taps,txffe_final,signoff,98.2,0,10.9,0,,89783,14887,partial run: logic layout timing pass
+release,lane,signoff,35.1,0,10.6,0,0,7730.0,22399,release build of 07a6394; SIGNOFF PASS; IR 0.63%; 31.0 mW
+release,txffe,signoff,91.8,0,7.7,0,0,89783,15503,release build of 07a6394; SIGNOFF PASS; IR 0.75%; flat +29.8 / +9.1
+release,lane_final,signoff,50.2,0,12.1,0,0,7730.0,24884,release build of 07a6394; SIGNOFF PASS; 47.01% of the outline
+release,txffe_final,signoff,98.2,0,10.9,0,0,89783,14887,release build of 07a6394; SIGNOFF PASS; flat +49.9 / +11.2
