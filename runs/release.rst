@@ -61,3 +61,6 @@ flat timing of both blocks agrees with it within 1.5 ps.
 
 Release bars
 ------------
+
+The release bars (``signoff run --release`` on each configuration, as ``make
+release`` runs them) were started on the same build after the recorded runs.
