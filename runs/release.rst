@@ -63,4 +63,12 @@ Release bars
 ------------
 
 The release bars (``signoff run --release`` on each configuration, as ``make
-release`` runs them) were started on the same build after the recorded runs.
+release`` runs them) were run on the same build after the recorded runs, with
+``runs/signoff.csv`` as those runs wrote it:
+
+- ``lane``: SIGNOFF PASS lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+- ``txffe``: SIGNOFF PASS txffe: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+- ``lane_final``: SIGNOFF PASS lane_final: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+- ``txffe_final``: SIGNOFF PASS txffe_final: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Every configuration passes the release bars with nothing open.
