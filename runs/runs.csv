@@ -29,3 +29,6 @@ release,lane,signoff,35.1,0,10.6,0,0,7730.0,22399,release build of 07a6394; SIGN
 release,txffe,signoff,91.8,0,7.7,0,0,89783,15503,release build of 07a6394; SIGNOFF PASS; IR 0.75%; flat +29.8 / +9.1
 release,lane_final,signoff,50.2,0,12.1,0,0,7730.0,24884,release build of 07a6394; SIGNOFF PASS; 47.01% of the outline
 release,txffe_final,signoff,98.2,0,10.9,0,0,89783,14887,release build of 07a6394; SIGNOFF PASS; flat +49.9 / +11.2
+release-make,all,signoff,,,,,,,,make signoff on 07a6394: own checks pass; sign-off calls stopped (--release with --record refused); band-ir-final ran before its report; rerun (runs/release.rst)
+proof-trial,lane,proof,,,,,,,,make proof on a copy of the patched sources only: failed for missing cell and memory models; the proof now copies the whole tree
+release-bars,all,release,,,,,,,,signoff run --release on the release build: lane txffe lane_final txffe_final SIGNOFF PASS
