@@ -548,7 +548,8 @@ The RTL of the base revision is frozen at five own taps, and with it the lane
 outline: 47.088 x 164.16 um, a die of 7,730.0 um2, from the synthesized area
 at 43.5%. The flow reads this outline from its
 settings and does not recompute it, and the floorplan check fails on any
-other. The previous freeze at four taps (44.496 x 153.09 um) was reopened
+other. The lane's limits hold the die area to 7,730.0 um2 (the goal
+die_area_um2), so that sign-off fails on any other outline too. The previous freeze at four taps (44.496 x 153.09 um) was reopened
 because the sizing rule gives five taps (section Lane size). A later RTL change
 needs a reason from a report, a review or a failing test, and is recorded in
 its commit. The final revision changes the RTL only through its patch.

@@ -36,3 +36,9 @@ min = 50
 [[goal]]
 figure = "bench_latency_cycles"
 max = 6
+
+# the outline frozen at RTL freeze: 47.088 x 164.16 um at 43.5% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 7729.9
+max = 7730.1

@@ -121,12 +121,6 @@ what = "unread_input"
 names = ["reg_data*"]
 reason = "reserved bits of the register data bus; only the defined fields of the lane registers are decoded"
 
-# the outline frozen at RTL freeze (specification, section RTL freeze)
-[[goal]]
-figure = "die_area_um2"
-min = 7729.9
-max = 7730.1
-
 [files]
 synth = "build/lane/synth.v"
 def = "build/lane/6_final.def"

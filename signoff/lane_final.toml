@@ -140,12 +140,6 @@ max = 6
 figure = "placed_cells_of_estimate"
 value = "placed_cells / 27000"
 
-# the outline frozen at RTL freeze (specification, section RTL freeze)
-[[goal]]
-figure = "die_area_um2"
-min = 7729.9
-max = 7730.1
-
 [files]
 synth = "build/lane_final/synth.v"
 def = "build/lane_final/6_final.def"
