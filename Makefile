@@ -200,7 +200,7 @@ build/txffe_early/synth.v: $(STAMPS)/txffe_early.synth
 
 txffe-early-synth: build/txffe_early/synth.v
 
-$(STAMPS)/txffe.floorplan: $(TOP)/synth.v $(LANE)/txffe_lane.lef $(COMMON_FLOW) flow/txffe/setup.tcl flow/txffe/floorplan.tcl $(TOP_SDC)
+$(STAMPS)/txffe.floorplan: $(TOP)/synth.v $(LANE_VIEWS) $(COMMON_FLOW) flow/txffe/setup.tcl flow/txffe/floorplan.tcl $(TOP_SDC)
 	$(content_stamp)
 $(TOP)/2_1_floorplan.odb: $(STAMPS)/txffe.floorplan
 	$(call layout_stage,txffe,floorplan,$(TOP)/synth.v)
@@ -333,7 +333,7 @@ $(FINAL_TOP)/synth.v: export SYNTH_RESETS =
 $(FINAL_TOP)/synth.v: $(STAMPS)/txffe_final.synth
 	$(synthesize)
 
-$(STAMPS)/txffe_final.base: $(TOP)/2_2_pdn.def $(COMMON_FLOW) $(FINAL_TOP_SETUP) flow/common/base.tcl $(FINAL_LANE)/txffe_lane.lef
+$(STAMPS)/txffe_final.base: $(TOP)/2_2_pdn.def $(COMMON_FLOW) $(FINAL_TOP_SETUP) flow/common/base.tcl $(FINAL_LANE_VIEWS)
 	$(content_stamp)
 $(FINAL_TOP)/2_0_base.odb: $(STAMPS)/txffe_final.base
 	$(call layout_stage,txffe_final,base,$(TOP)/2_2_pdn.odb)
@@ -434,6 +434,13 @@ build/lane.png: $(LANE)/6_final.def scripts/render_layout.py
 	$(call picture,$<,$(CELL_LEFS) $(MEMORY_LEFS))
 build/txffe.png: $(TOP)/6_final.def $(LANE)/txffe_lane.lef scripts/render_layout.py
 	$(call picture,$<,$(CELL_LEFS) $(LANE)/txffe_lane.lef)
+
+# The base configurations' [frozen] start: die, rows and pins of release 1.0's routed layouts, from
+# a build of commit 07a6394 in RELEASE_BUILD. The files are committed.
+.PHONY: frozen-starts
+frozen-starts:
+	python3 scripts/frozen_start.py --release 1.0 --commit 07a6394 $(RELEASE_BUILD)/lane/6_final.def signoff/frozen/lane-1.0.def
+	python3 scripts/frozen_start.py --release 1.0 --commit 07a6394 $(RELEASE_BUILD)/txffe/6_final.def signoff/frozen/txffe-1.0.def
 
 # the placed levels for signoff's early checks
 lane-early-def: $(LANE)/placed.def

@@ -1,8 +1,8 @@
 create_clock -name clk_tx -period 941 [get_ports clk_tx]
 
-# scan shifting is off in mission mode
+# scan shifting is off in functional mode
 set_case_analysis 0 [get_ports scan_en]
-# test mode, which holds the clock gates open, is off in mission mode
+# test mode, which holds the clock gates open, is off in functional mode
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/lane_common.sdc

@@ -14,7 +14,7 @@ set_input_delay {*}$clk_tx_mean -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$clk_tx_mean -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_tx_mean -min 0 [get_ports {scan_out[*]}]
 
-# functional ports keep their mission budgets
+# functional ports keep their functional budgets
 set_input_delay {*}$clk_tx_mean -max 440 [get_ports {host_sym[*]}]
 set_input_delay {*}$clk_tx_mean -min 0 [get_ports {host_sym[*]}]
 set_output_delay {*}$clk_tx_mean -max 350 [get_ports {dac_code[*]}]

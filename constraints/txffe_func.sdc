@@ -5,9 +5,9 @@ create_clock -name clk_tx -period $period_tx [get_ports clk_tx]
 create_clock -name clk_bc -period $period_bc [get_ports clk_bc]
 create_clock -name clk_cfg -period $period_cfg [get_ports clk_cfg]
 
-# scan shifting is off in mission mode
+# scan shifting is off in functional mode
 set_case_analysis 0 [get_ports scan_en]
-# test mode, which bypasses the reset synchronizers and opens the clock gates, is off in mission mode
+# test mode, which bypasses the reset synchronizers and opens the clock gates, is off in functional mode
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/txffe_common.sdc

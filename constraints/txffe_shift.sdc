@@ -36,7 +36,7 @@ set_input_delay {*}$clk_cfg_mean -min 0 [get_ports {scan_in[34]}]
 set_output_delay {*}$clk_cfg_mean -max 2000 [get_ports {scan_out[34]}]
 set_output_delay {*}$clk_cfg_mean -min 0 [get_ports {scan_out[34]}]
 
-# functional ports keep their mission budgets
+# functional ports keep their functional budgets
 set_input_delay {*}$clk_tx_mean -max 376 [get_ports {host_sym_*}]
 set_input_delay {*}$clk_tx_mean -min 0 [get_ports {host_sym_*}]
 set_output_delay {*}$clk_tx_mean -max 330 [get_ports {dac_code_*}]

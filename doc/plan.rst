@@ -399,7 +399,7 @@ beyond the round trip, the engine must not complete such a frame.
 Modes
 ~~~~~
 
-``func`` is the mission mode. In ``shift`` every clock port runs at 100 MHz
+``func`` is the functional mode. In ``shift`` every clock port runs at 100 MHz
 with ``scan_en`` high. ``test_mode`` bypasses the reset synchronizers and
 holds the clock gates open. Each lane has four scan chains, and each top
 domain one, and every chain reaches the top's ports. Chains keep to one clock

@@ -27,7 +27,7 @@ sdc = "constraints/txffe_func.sdc"
 name = "shift"
 sdc = "constraints/txffe_shift.sdc"
 
-# shift keeps the mission budgets on the functional ports; drivers and loads are the specification's
+# in shift the functional ports keep their functional budgets; drivers and loads are the specification's
 [[timing.port]]
 name = "host_*"
 modes = ["shift"]
