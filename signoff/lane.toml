@@ -121,6 +121,11 @@ what = "unread_input"
 names = ["reg_data*"]
 reason = "reserved bits of the register data bus; only the defined fields of the lane registers are decoded"
 
+# the integrator's view as released in 1.0
+[frozen]
+start = "signoff/frozen/lane-1.0.def"
+keep = ["pins", "pin_order", "outline"]
+
 [files]
 synth = "build/lane/synth.v"
 def = "build/lane/6_final.def"

@@ -133,6 +133,11 @@ scheme = "qualified"
 from = ["u_bc_fifo.u_core.storage", "u_cfg_fifo.u_core.storage"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written"
 
+# the integrator's view as released in 1.0
+[frozen]
+start = "signoff/frozen/txffe-1.0.def"
+keep = ["pins", "pin_order", "outline"]
+
 [files]
 synth = "build/txffe/synth.v"
 def = "build/txffe/6_final.def"
