@@ -19,7 +19,7 @@ MEMORY_LIBS := $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM)/lib/NLDM/
 MEMORY_LEFS := $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeram_32x46.lef
 CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
-COMMON_FLOW := flow/common/run.tcl flow/common/platform.tcl flow/common/procs.tcl
+COMMON_FLOW := flow/common/run.tcl flow/common/platform.tcl flow/common/procs.tcl flow/common/spares.tcl
 LANE_SDC := constraints/lane_func.sdc constraints/lane_common.sdc
 TOP_SDC := constraints/txffe_func.sdc constraints/txffe_common.sdc
 
@@ -106,7 +106,7 @@ $(LANE)/synth.v: $(STAMPS)/lane.synth
 	$(synthesize)
 
 # lane: layout stages, each restarted from the last one whose inputs changed
-$(STAMPS)/lane.floorplan: $(LANE)/synth.v $(COMMON_FLOW) flow/lane/setup.tcl flow/lane/floorplan.tcl $(LANE_SDC)
+$(STAMPS)/lane.floorplan: $(LANE)/synth.v $(COMMON_FLOW) flow/lane/setup.tcl flow/lane/floorplan.tcl flow/lane/spares.tcl signoff/frozen/lane-1.0.def $(LANE_SDC)
 	$(content_stamp)
 $(LANE)/2_1_floorplan.odb: $(STAMPS)/lane.floorplan
 	$(call layout_stage,lane,floorplan,$(LANE)/synth.v)
@@ -200,7 +200,7 @@ build/txffe_early/synth.v: $(STAMPS)/txffe_early.synth
 
 txffe-early-synth: build/txffe_early/synth.v
 
-$(STAMPS)/txffe.floorplan: $(TOP)/synth.v $(LANE_VIEWS) $(COMMON_FLOW) flow/txffe/setup.tcl flow/txffe/floorplan.tcl $(TOP_SDC)
+$(STAMPS)/txffe.floorplan: $(TOP)/synth.v $(LANE_VIEWS) $(COMMON_FLOW) flow/txffe/setup.tcl flow/txffe/floorplan.tcl flow/txffe/spares.tcl signoff/frozen/txffe-1.0.def $(TOP_SDC)
 	$(content_stamp)
 $(TOP)/2_1_floorplan.odb: $(STAMPS)/txffe.floorplan
 	$(call layout_stage,txffe,floorplan,$(TOP)/synth.v)
@@ -286,7 +286,7 @@ $(FINAL_LANE)/2_0_base.odb: $(STAMPS)/lane_final.base
 	$(call layout_stage,lane_final,base,$(LANE)/2_2_pdn.odb)
 
 $(STAMPS)/lane_final.floorplan: $(FINAL_LANE)/synth.v $(FINAL_LANE)/2_0_base.def $(COMMON_FLOW) $(FINAL_LANE_SETUP) flow/lane_final/floorplan.tcl \
-  flow/common/base_floorplan.tcl $(LANE_SDC)
+  flow/lane/spares.tcl flow/common/base_floorplan.tcl $(LANE_SDC)
 	$(content_stamp)
 $(FINAL_LANE)/2_2_pdn.odb: $(STAMPS)/lane_final.floorplan
 	$(call layout_stage,lane_final,floorplan,$(FINAL_LANE)/synth.v)
@@ -339,7 +339,7 @@ $(FINAL_TOP)/2_0_base.odb: $(STAMPS)/txffe_final.base
 	$(call layout_stage,txffe_final,base,$(TOP)/2_2_pdn.odb)
 
 $(STAMPS)/txffe_final.floorplan: $(FINAL_TOP)/synth.v $(FINAL_TOP)/2_0_base.def $(COMMON_FLOW) $(FINAL_TOP_SETUP) flow/txffe_final/floorplan.tcl \
-  flow/common/base_floorplan.tcl $(TOP_SDC)
+  flow/txffe/spares.tcl flow/common/base_floorplan.tcl $(TOP_SDC)
 	$(content_stamp)
 $(FINAL_TOP)/2_2_pdn.odb: $(STAMPS)/txffe_final.floorplan
 	$(call layout_stage,txffe_final,floorplan,$(FINAL_TOP)/synth.v)

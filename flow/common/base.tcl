@@ -2,6 +2,9 @@
 # supply shapes and reserved M6 bands. Its logic and signal wiring go, so that the final netlist
 # can take their place.
 set block [ord::get_db_block]
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 set removed 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

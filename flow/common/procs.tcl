@@ -604,3 +604,121 @@ proc centre_root {port} {
   $root setLocation $centre $y
   puts [format "cts: root %s from x %.2f to %.2f um" [$root getName] [um $x] [um $centre]]
 }
+
+# cells from each output port matching the pattern back to its register, through buffers and inverters
+proc output_cone {pattern} {
+  set cells {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    set net [$bterm getNet]
+    while 1 {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        error "[$bterm getName] has no register behind it"
+      }
+      lappend cells $driver
+      set master [[$driver getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $master]} break
+      if {![regexp {^(BUF|INV)} $master]} {
+        error "[$bterm getName] comes from $master [$driver getName], not a register"
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return $cells
+}
+
+# An exclusive region over the south band, from the core's edge up to the last whole row within depth
+# (um), holds the cells from the DAC pins back to the code registers and the cells given; a later call
+# adds what buffering added.
+proc fence_output_band {depth cells} {
+  set block [ord::get_db_block]
+  set bottom [um [[$block getCoreArea] yMin]]
+  set top_y [expr {$bottom + floor(($depth - $bottom) / $::row_height + 1e-9) * $::row_height}]
+  set group [$block findGroup output_band]
+  if {$group eq "NULL"} {
+    set region [odb::dbRegion_create $block output_band]
+    $region setRegionType EXCLUSIVE
+    set core [$block getCoreArea]
+    odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] [dbu $top_y]
+    set group [odb::dbGroup_create $region output_band]
+  }
+  set registers 0
+  foreach cell [concat [output_cone dac_code*] $cells] {
+    if {[regexp {^(DFF|SDF)} [[$cell getMaster] getName]] && ![string match spare_* [$cell getName]]} {
+      incr registers
+    }
+    if {[$cell getGroup] eq "NULL"} {
+      $group addInst $cell
+    }
+  }
+  set core [$block getCoreArea]
+  set band [expr {[um [$core dx]] * ($top_y - [um [$core yMin]])}]
+  set used 0.0
+  set fixed 0.0
+  foreach inst [$block getInsts] {
+    set area [expr {[um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    if {[$inst getGroup] eq $group} {
+      set used [expr {$used + $area}]
+    } elseif {[$inst isFixed] && [um [lindex [$inst getLocation] 1]] < $top_y} {
+      set fixed [expr {$fixed + $area}]
+    }
+  }
+  puts [format "floorplan: output band %.2f um deep, %.1f um2, %d code registers and %d other cells in it, %.1f um2 (%.1f%% of its free area)" \
+    [expr {$top_y - [um [$core yMin]]}] $band $registers [expr {[llength [$group getInsts]] - $registers}] $used \
+    [expr {100 * $used / ($band - $fixed)}]]
+}
+
+# The pins that the pin placer chose at release 1.0 are frozen: each port still without a pin gets
+# its pin from the frozen view, shape for shape. Each region {pattern edge low high} (um along the
+# edge) must then hold every such pin whose port matches it.
+proc place_frozen_pins {def regions} {
+  set block [ord::get_db_block]
+  set channel [open $def]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units] || $units != [[ord::get_db_tech] getDbUnitsPerMicron]} {
+    error "$def is not in the database's units"
+  }
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+    error "$def has no pins"
+  }
+  set die [$block getDieArea]
+  set placed 0
+  foreach entry [regexp -all -inline {\n\s*- [^;]*;} $section] {
+    if {[string match "*+ SPECIAL*" $entry]} continue
+    if {![regexp {^\s*- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;$} \
+        $entry -> name layer x1 y1 x2 y2 x y]} {
+      error "unparsed pin in $def: [string trim $entry]"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "$def has a pin $name that the netlist lacks"
+    }
+    if {[llength [$bterm getBPins]]} continue
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus PLACED
+    incr placed
+
+    set edge [expr {$x <= [$die xMin] + 100 ? "left" : $x >= [$die xMax] - 100 ? "right" : $y >= [$die yMax] - 100 ? "top" : "bottom"}]
+    set along [um [expr {$edge in {left right} ? $y : $x}]]
+    foreach region $regions {
+      lassign $region pattern region_edge low high
+      if {[string match $pattern $name] && ($edge ne $region_edge || $along < $low || $along > $high)} {
+        error [format "frozen pin %s on the %s edge at %.3f um lies outside %s %.3f-%.3f" $name $edge $along $region_edge $low $high]
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
+      error "port [$bterm getName] has no pin in $def"
+    }
+  }
+  puts "floorplan: $placed pins placed as frozen in $def"
+}

@@ -75,12 +75,15 @@ for {set n 0} {$n <= $slice_count + 1} {incr n} {
   }
 }
 
-# the rest of the north edge, between the memories
+# The rest of the north edge, between the memories, where the pin placer put them at release 1.0;
+# they are frozen since.
 set north_left [expr {[um [$bank_master getWidth]] + $macro_halo}]
 set north_right [expr {$width - [um [$history_master getWidth]] - $macro_halo}]
-set north_ports [get_ports {rst_n host_sym[*] reg_* rpt_* edge_* scan_en test_mode scan_in[*] scan_out[*]}]
-set_io_pin_constraint -pin_names $north_ports -region top:$north_left-$north_right
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}[strap_exclusions top $width]
+set regions {}
+foreach pattern {rst_n host_sym* reg_* rpt_* edge_* scan_en test_mode scan_in* scan_out*} {
+  lappend regions [list $pattern top $north_left $north_right]
+}
+place_frozen_pins $frozen_pins $regions
 
 # reserved M6 bands
 foreach band [reserved_bands $height $band_period] {
@@ -88,5 +91,7 @@ foreach band [reserved_bands $height $band_period] {
 }
 
 swap_scan_flops $scan_enable
+
+source flow/lane/spares.tcl
 
 report_design_area

@@ -11,6 +11,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 buffer_all_ports $port_buffer
 estimate_parasitics -placement
 repair_design -case_ports
+fence_output_band $south_band {}
 detailed_placement
 improve_placement
 check_placement -verbose

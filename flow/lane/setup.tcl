@@ -6,6 +6,9 @@ set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.le
 set macro_libs [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
                      $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_32x46.lib]
 
+# pins as released in 1.0
+set frozen_pins signoff/frozen/lane-1.0.def
+
 # layers
 set signal_layers M2-M6
 set clock_layers M4-M6

@@ -8,4 +8,6 @@ if {[$die xMin] != 0 || [$die yMin] != 0 || [$die xMax] != [dbu $width] || [$die
 
 swap_scan_flops $scan_enable
 
+source flow/lane/spares.tcl
+
 report_design_area

@@ -51,18 +51,20 @@ foreach lane $lanes {
   incr index
 }
 
-# host symbols above their lanes, the slow clocks, resets, streams and test ports on the west edge
+# Host symbols above their lanes, and the slow clocks, resets, streams and test ports on the west
+# edge above the lanes, where the pin placer put them at release 1.0; they are frozen since.
+set regions {}
 set index 0
 foreach lane $lanes {
   lassign [$lane getOrigin] lane_x lane_y
-  set_io_pin_constraint -pin_names [get_ports "host_sym_$index\[*\]"] \
-    -region top:[um $lane_x]-[expr {[um $lane_x] + $lane_width}]
+  lappend regions [list "host_sym_$index\[*\]" top [um $lane_x] [expr {[um $lane_x] + $lane_width}]]
   incr index
 }
 set strip_bottom [expr {$south_margin + $lane_height + $lane_halo}]
-set_io_pin_constraint -pin_names [get_ports {clk_bc clk_cfg rst_* bc_* cfg_* scan_en test_mode scan_in[*] scan_out[*]}] \
-  -region left:$strip_bottom-$height
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}[strap_exclusions top $width]
+foreach pattern {clk_bc clk_cfg rst_* bc_* cfg_* scan_en test_mode scan_in* scan_out*} {
+  lappend regions [list $pattern left $strip_bottom $height]
+}
+place_frozen_pins $frozen_pins $regions
 
 # reserved M6 bands through the lanes and the channels
 foreach band [reserved_bands $lane_height $band_period] {
@@ -70,5 +72,7 @@ foreach band [reserved_bands $lane_height $band_period] {
 }
 
 swap_scan_flops $scan_enable
+
+source flow/txffe/spares.tcl
 
 report_design_area

@@ -5,6 +5,9 @@ set lane_master txffe_lane
 set macro_lefs [list build/lane/txffe_lane.lef]
 set macro_libs [list build/lane/txffe_lane_CORNER.lib]
 
+# pins as released in 1.0
+set frozen_pins signoff/frozen/txffe-1.0.def
+
 # layers
 set signal_layers M2-M7
 set clock_layers M4-M7
