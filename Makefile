@@ -565,7 +565,7 @@ formal-fifo:
 	cd tests/formal && timeout 600 sby -f -d ../../$(FORMAL)/fifo_reset_cover fifo_reset.sby cover
 
 # project checks on the built layouts, beyond what sign-off measures
-.PHONY: flat-timing flat-timing-final proof target-checks band-ir signoff target-checks-final band-ir-final scan-sim-final xreset-final
+.PHONY: flat-timing flat-timing-final dac-timing dac-timing-final proof target-checks band-ir signoff target-checks-final band-ir-final scan-sim-final xreset-final
 STA ?= sta
 SIGNOFF ?= signoff
 LANE_SIGNOFF ?= build/signoff/lane
@@ -575,6 +575,13 @@ flat-timing:
 
 flat-timing-final:
 	python3 scripts/flat_timing.py --folder build/flat_timing_final --sta $(STA) --lane $(FINAL_LANE) --top $(FINAL_TOP)
+
+# clock-pin-to-DAC-pin delay of every code bit at SS and FF, at the lane and flat at the top
+dac-timing:
+	python3 scripts/dac_timing.py --folder build/dac_timing --sta $(STA) --lane $(LANE) --top $(TOP)
+
+dac-timing-final:
+	python3 scripts/dac_timing.py --folder build/dac_timing_final --sta $(STA) --lane $(FINAL_LANE) --top $(FINAL_TOP)
 
 target-checks:
 	@status=0; \
@@ -615,8 +622,8 @@ xreset-final: $(FINAL_SOURCES)/patched
 # Both revisions at every level from nothing to GDS, the four sign-off runs one after the other,
 # then the project's own checks and simulations. A failed build stops it, and every later step
 # runs even when one before it failed.
-SIGNOFF_CHECKS := flat-timing target-checks band-ir scan-sim-lane scan-sim-txffe xreset-lane xreset-txffe \
-  formal-fifo flat-timing-final target-checks-final band-ir-final scan-sim-final xreset-final proof
+SIGNOFF_CHECKS := flat-timing dac-timing target-checks band-ir scan-sim-lane scan-sim-txffe xreset-lane xreset-txffe \
+  formal-fifo flat-timing-final dac-timing-final target-checks-final band-ir-final scan-sim-final xreset-final proof
 signoff:
 	$(MAKE) clean
 	$(MAKE) lane txffe final handoff
