@@ -28,7 +28,9 @@ LEVEL_LOGIC = ("top-level logic", 0xbcbd22)
 PORT_BUFFERS = ("port buffers", 0x8c8c8c)
 CLOCK_BUFFERS = ("clock buffers", 0x303030)
 OTHER = ("repeaters and ties", 0xd0d0d0)
-SPARE_COLOURS = [0x8c564b, 0x17becf, 0x7f7f7f, 0xaec7e8, 0xffbb78, 0x98df8a, 0xff9896]
+SPARE_CELLS = ("spare cells", 0x00e000)
+SPARE_PREFIX = "spare_"
+EXTRA_COLOURS = [0x8c564b, 0x17becf, 0x7f7f7f, 0xaec7e8, 0xffbb78, 0x98df8a, 0xff9896]
 CLOCK_COLOURS = [0x000000, 0xb01030, 0x1040b0, 0x107040]
 BAND_COLOUR = 0xf2e2b8
 BAND_EDGE_COLOUR = 0xa07830
@@ -78,7 +80,7 @@ units = {}
 for label, colour, keys in UNITS:
     for key in keys:
         units[key] = (label, colour)
-spare_colours = iter(SPARE_COLOURS)
+extra_colours = iter(EXTRA_COLOURS)
 keys = sorted(units, key=len, reverse=True)
 
 
@@ -90,7 +92,7 @@ def named_unit(name):
     parts = name_parts(name)
     if len(parts) > 1:
         key = re.sub(r"_\d+$", "", re.sub(r"\[\d+\]", "", parts[0]))
-        units[key] = (key, next(spare_colours, OTHER[1]))
+        units[key] = (key, next(extra_colours, OTHER[1]))
         keys.insert(0, key)
         print(f"units: no label for {key}, shown under its own name")
         return key
@@ -120,8 +122,13 @@ for net in clock_nets:
 
 # Each cell takes its unit from its name, else from the most common unit among its neighbours,
 # in rounds. Cells that none reaches and that sit on a port, and their neighbours, are port buffers.
+# Spare cells are known by their prefix and cast no vote, so that a spare taken into use by a
+# metal change does not pull its new neighbours into its class.
 unit_of = {}
 for inst in cells + macros:
+    if inst.getName().startswith(SPARE_PREFIX):
+        unit_of[inst.getName()] = SPARE_CELLS[0]
+        continue
     unit = named_unit(inst.getName())
     if unit is not None:
         unit_of[inst.getName()] = unit
@@ -143,7 +150,7 @@ def spread(open_cells):
         found = {}
         for name in open_cells:
             votes = collections.Counter(unit_of[other] for other in neighbours[name]
-                                        if unit_of.get(other, CLOCK_BUFFERS[0]) != CLOCK_BUFFERS[0])
+                                        if unit_of.get(other, CLOCK_BUFFERS[0]) not in (CLOCK_BUFFERS[0], SPARE_CELLS[0]))
             if votes:
                 found[name] = votes.most_common(1)[0][0]
         if not found:
@@ -163,7 +170,8 @@ for name in open_cells:
 for name in spread([name for name in open_cells if name not in unit_of]):
     unit_of[name] = OTHER[0]
 unit_counts = collections.Counter(unit_of[inst.getName()] for inst in cells)
-if cells and all(named_unit(inst.getName()) in (None, LEVEL_LOGIC[0]) for inst in cells):
+logic = [inst for inst in cells if not inst.getName().startswith(SPARE_PREFIX)]
+if logic and all(named_unit(inst.getName()) in (None, LEVEL_LOGIC[0]) for inst in logic):
     raise SystemExit("units: no cell name carries a unit")
 
 # clock nets by the port at their root; leaves are the nets that reach a register or a macro
@@ -230,7 +238,7 @@ def lighter(colour):
 styles = []
 if bands:
     styles.append(("reserved M6 bands", BAND_COLOUR, "band"))
-for label, colour in list(units.values()) + [LEVEL_LOGIC, CLOCK_BUFFERS, PORT_BUFFERS, OTHER]:
+for label, colour in list(units.values()) + [LEVEL_LOGIC, CLOCK_BUFFERS, PORT_BUFFERS, OTHER, SPARE_CELLS]:
     if unit_counts[label] and label not in [style[0] for style in styles]:
         styles.append((label, colour, "cells"))
 if bands:

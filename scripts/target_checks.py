@@ -88,21 +88,31 @@ def final_lane_utilization(synthesized, floorplan, lefs):
     return True, message
 
 
+# Standard cells as the SLVT share counts them (fill, decap and taps aside, spare cells included),
+# with the spare cells and the macros counted apart
 def placed_components(path):
     text = read(path)
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
     if not section:
         raise RuntimeError(f"no components in {path}")
-    masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(1), re.M)
-    return [master for master in masters if not PHYSICAL_ONLY.match(master)]
+    counts = {"cells": 0, "spare": 0, "macros": 0}
+    for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), re.M):
+        if PHYSICAL_ONLY.match(master):
+            continue
+        if not re.search(r"_ASAP7_75t_(R|L|SL)$", master):
+            counts["macros"] += 1
+            continue
+        counts["cells"] += 1
+        counts["spare"] += name.startswith("spare_")
+    return counts
 
 
 def placed_cells(revision, lane_def, top_def):
-    lane = len(placed_components(lane_def))
-    top = [master for master in placed_components(top_def) if master != "txffe_lane"]
-    if not lane or not top:
+    lane = placed_components(lane_def)
+    top = placed_components(top_def)
+    if not lane["cells"] or not top["cells"]:
         raise RuntimeError(f"no placed cells in {lane_def} or {top_def}")
-    counts = {"lane": lane, "block": LANE_COUNT * lane + len(top)}
+    counts = {"lane": lane["cells"], "block": LANE_COUNT * lane["cells"] + top["cells"]}
     parts = []
     for level, count in counts.items():
         estimate = PLACED_ESTIMATES[revision].get(level)
@@ -110,7 +120,9 @@ def placed_cells(revision, lane_def, top_def):
             parts.append(f"{level} {count:,} against about {estimate:,} ({100.0 * (count / estimate - 1):+.1f}%)")
         else:
             parts.append(f"{level} {count:,}")
-    return True, f"{revision} placed cells: {', '.join(parts)}; the block counts {LANE_COUNT} lanes and the top's own {len(top):,}"
+    return True, (f"{revision} placed standard cells: {', '.join(parts)}; the block counts {LANE_COUNT} lanes and the top's "
+                  f"own {top['cells']:,}; spare cells {lane['spare']:,} a lane and {top['spare']:,} at the top; "
+                  f"{lane['macros']} memories a lane and {top['macros']} lanes at the top, counted apart")
 
 
 def lane_channels(top_def, lane_lef):
