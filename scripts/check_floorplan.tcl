@@ -277,6 +277,43 @@ if {!$misplaced} {
   pass "pins: host and control north, DAC south in code order, exchange at their slices' heights"
 }
 
+# every code register and its path to the DAC pin in the south band
+set band_top [expr {$core_inset + floor(($south_band - $core_inset) / $row_height + 1e-9) * $row_height}]
+set outside 0
+set registers 0
+foreach cell [output_cone dac_code*] {
+  if {[regexp {^(DFF|SDF)} [[$cell getMaster] getName]]} {
+    incr registers
+  }
+  set box [$cell getBBox]
+  if {[um [$box yMax]] > $band_top + $epsilon} {
+    incr outside
+    if {$outside <= 5} {
+      fail [format "%s of the DAC output path lies at y %.2f um, above the south band (%.2f um)" [$cell getName] [um [$box yMin]] $band_top]
+    }
+  }
+}
+if {$registers != [llength [port_names {dac_code*}]]} {
+  fail "$registers code registers for [llength [port_names {dac_code*}]] DAC pins"
+} elseif {!$outside} {
+  pass "south band: $registers code registers and their pin drivers below [format %.2f $band_top] um"
+}
+
+# spare groups fixed in place, off the scan chains
+set spares 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  incr spares
+  if {![$inst isFixed]} {
+    fail "spare cell [$inst getName] is not fixed"
+  }
+}
+if {$spares == 0} {
+  fail "no spare cells"
+} else {
+  pass "spare cells: $spares, fixed"
+}
+
 # routing layers
 if {$signal_layers ne "M2-M6" && $signal_layers ne "M1-M6"} {
   fail "signal layers are $signal_layers, not M1 to M6"
@@ -344,8 +381,9 @@ if {$covered != $flop_count} {
 if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   fail "scan chains are uneven: $lengths"
 }
+# spare flops stay plain and off the chains, so that a metal change can take one into use
 foreach inst [$block getInsts] {
-  if {[string match DFF* [[$inst getMaster] getName]]} {
+  if {[string match DFF* [[$inst getMaster] getName]] && ![string match spare_*_flop [$inst getName]]} {
     fail "flop [$inst getName] has no scan twin"
   }
 }
