@@ -469,6 +469,84 @@ edge, in one orientation, with channels of at most 12 um, and the top logic in
 a north strip. The deframer and decoder sit at the west end, and each training
 generator and host multiplexer sits above its lane.
 
+Output band
+~~~~~~~~~~~
+
+Stage 6 is placed in the south band. The floorplan script traces each
+``dac_code`` pin back through buffers and inverters to its register and puts
+the register, its output inverter (the scan flip-flop has only an inverted
+output) and the pin's port buffer into an exclusive region over the band's
+whole rows, from 0.27 um to 5.94 um. The band holds nothing else but three
+spare-cell groups. Clock and repair buffers that serve the band stand just
+above it.
+
+====================================================  ====  ==========
+cells in the band                                     each  area (um2)
+====================================================  ====  ==========
+350 code registers, SDFHx1 (1.35 x 0.27 um)           0.36  127.6
+350 output inverters, INVx1 (0.162 x 0.27 um)         0.04  15.3
+350 port buffers, BUFx2 (0.27 x 0.27 um)              0.07  25.5
+3 spare groups (section Spare cells)                  1.30  3.9
+total                                                       172.3
+====================================================  ====  ==========
+
+The band's 21 rows give 267.0 um2, of which the cells take 64.9% once the
+taps are counted out. At that density the band routes without a violation,
+so the depth stays 6 um and the slices keep their 2.36 um pitch and the
+exchange pins their heights. The long wire now lies between stage 5 in the
+slices and stage 6 in the band, and costs little: the worst stage-5 to
+stage-6 path (run record release-1.1) runs from slice 7's sum to code 7, with
+more than 500 ps of slack at SS, so the lane's margin still sits in the
+stage-5 trees of the slices.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a small late change can be made in
+the metal layers alone. A group is one run of twelve RVT cells in one row.
+
+==========  =====  ===================================================
+cell        count  use in a change
+==========  =====  ===================================================
+INVx2       2      an inversion; with AO22x1, a 2:1 multiplexer
+NAND2x1     1      a two-input gate of either polarity (decode terms)
+NOR2x1      1
+AND2x2      1
+OR2x2       1
+AO21x1      1      an and-or term (saturation select, register decode)
+OA21x2      1      an or-and term (enables, valid and ready qualifiers)
+XOR2x1      1      a sign or parity term (LMS step sign, CRC)
+AO22x1      1      a 2:1 multiplexer (code select, deframer lane select)
+DFFHQNx1    1      a register stage
+TIELOx1     1      ties every input of the group
+==========  =====  ===================================================
+
+The mix follows the logic that a late change would touch: the saturation and
+code registers, the LMS steps, the register decode in the lane, and the
+top's decoder and deframer. ASAP7 has no multiplexer cell, so an AO22 and an
+inverter stand in for one.
+
+The lane has 28 groups (336 cells, 1.5% of its placed cells): three columns
+at a sixth, a half and five sixths of the width, seven rows of them over the
+slice rows, one row in the south band, and four groups between the memories.
+The top has 16 groups (192 cells, 1.2%) in two rows of eight along the
+strip. The groups are placed and fixed in the floorplan step, before global
+placement, so every later step leaves them in place. Each cell is named
+``spare_NN_function`` (for example ``spare_07_nand2``), and each group's tie
+net ``spare_NN_low``. The tie net is held against repair, which would
+otherwise give most of its pins tie cells of their own, so a change must
+release it before it takes a pin off it. Outputs are left open.
+
+The flip-flop of each group is a plain DFFHQNx1, so the chains, which take
+only scan flip-flops, leave it out. Its D input is tied low and its clock pin
+is on a clock net: ``clk_tx`` in the lane, and ``clk_tx``, ``clk_cfg`` and
+``clk_bc`` in turn at the top. A clock pin tied low would leave an unclocked
+register, which the timer reports and sign-off counts as unconstrained. With
+the clock connected and the data constant, no path ends at a spare flip-flop.
+Sign-off's structure, equivalence and constraint checks pass with the spares
+in place and need no entry for them. The project's floorplan check takes the
+spare flip-flops out of its rule that every flip-flop is a scan flip-flop.
+
 Power and layers
 ~~~~~~~~~~~~~~~~
 
@@ -597,6 +675,65 @@ and outputs have 2 ns against their chain's clock. In ``func`` they carry
 nothing, and the top gives them 100 ps against their chain's clock, which
 leaves room for the 450 um of strip wire between the west edge and lane 7.
 Minimum delays are zero.
+
+Port buffers
+~~~~~~~~~~~~
+
+Every port that switches meets a buffer (BUFx2) first, at both levels. The
+lane's DAC pins and the top's DAC pins are only about 3 um apart, so a code
+passes two port buffers, but each has a reason, and dropping either was laid
+out and failed (run record top-port-buffers).
+
+=====================  ======  =============================================
+ports                  level   reason for the buffer
+=====================  ======  =============================================
+dac_code               lane    With the code register's inverter on the pin,
+                               the top's timing-driven placement buffered
+                               every lane pin again, and the top's worst DAC
+                               path grew by 45 ps.
+dac_code_N             top     Sign-off asks for a buffer or pad between
+                               each switching port and logic, and takes a
+                               lane pin for logic. The buffer also keeps the
+                               analog row's load off the lane's timing view.
+host_sym, host_sym_N   both    The host's driver sees one known load, and at
+                               the top the pin meets the training
+                               multiplexer, not the lane.
+west/east_sym_in/out   lane    The pins face the neighbour across a 10 um
+                               channel and carry 104 bits a side.
+reg_*, rpt_*, rst_n,   lane    The pins fan out to the register block and the
+edge_*                         LMS in the north band.
+bc_*, cfg_*, rst_*     top     The west-edge pins fan out into the strip.
+scan_en, test_mode     both    The nets reach every flip-flop or clock gate.
+scan_in, scan_out      both    The top's strip wire to lane 7 is 450 um.
+=====================  ======  =============================================
+
+The top places 3,731 port buffers as before, and the DAC path between a lane
+pin and the top's pin holds one buffer on 2,266 codes and two on 534 (release
+1.0: one on 2,188, two on 371, three or four on 241).
+
+DAC timing at the analog row
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The analog row samples all 2,800 codes on one clock, so what it needs is how
+far apart the codes settle. The delay from the clock pin of each code
+register to its DAC pin, measured by ``make dac-timing`` on the routed
+layouts with the top timed flat, is:
+
+=====  ======  =======================  =======================
+level  corner  late delay (ps)          early delay (ps)
+=====  ======  =======================  =======================
+lane   SS      156.3 to 234.3 (78.0)    130.2 to 203.7 (73.5)
+lane   FF      71.9 to 106.4 (34.5)     61.8 to 92.7 (30.8)
+top    SS      182.8 to 264.5 (81.7)    156.3 to 227.6 (71.3)
+top    FF      85.3 to 119.9 (34.5)     73.4 to 104.9 (31.5)
+=====  ======  =======================  =======================
+
+The figure in parentheses is the spread over all bits. The analog row can
+count on a spread of at most 82 ps at SS and 35 ps at FF between the earliest
+and the latest code of the block, and on every code changing no sooner than
+73 ps and settling no later than 265 ps after its register's clock pin.
+With the code registers spread over the slices (release 1.0), the top's
+spread was 245 ps at SS and 104 ps at FF.
 
 Top outline and IR split
 ~~~~~~~~~~~~~~~~~~~~~~~~
