@@ -66,9 +66,9 @@ clock pin to its registers, is given in its Liberty views:
 ==========  ==================  ==================
 corner      base                final
 ==========  ==================  ==================
-SS          192 to 247 ps       204 to 248 ps
-TT          141 to 180 ps       147 to 179 ps
-FF          110 to 141 ps       114 to 140 ps
+SS          178 to 218 ps       182 to 213 ps
+TT          131 to 158 ps       132 to 157 ps
+FF          103 to 125 ps       103 to 127 ps
 ==========  ==================  ==================
 
 The top's tree reaches the eight lane clock pins early by that delay, so that
@@ -114,13 +114,32 @@ Floor, layers and power
 -----------------------
 
 The analog row abuts the top's south edge, where the DAC codes leave below
-their lanes in code order. The lane row carries horizontal bands of M6 that
+their lanes in code order. Every code register stands in its lane's south
+band, within 6 um of the lane's pin, and its code passes the lane's port
+buffer and the top's. From a code register's clock pin to the top's DAC pin
+the codes of the whole block spread by at most 82 ps at SS and 35 ps at FF,
+and every code changes no sooner than 73 ps and settles no later than 265 ps
+after that clock pin (the specification, section DAC timing at the analog
+row). The lane row carries horizontal bands of M6 that
 are left free for the switch core's buses: nine bands of 6.08 um in every
 18.24 um of lane height, continued through the channels. Nothing of either
 level is drawn in them. The lanes use M1 to M6 with their supply pins on M6;
 the top uses M1 to M7 and feeds the lanes from M7 straps joined to those
 pins. The static drop is shared as 1.0% for the lane and 2.0% for the top,
 since the two add.
+
+Spare cells
+-----------
+
+Both levels carry fixed groups of spare cells for a change in the metal
+layers alone: 28 groups in each lane (336 cells) and 16 along the top's strip
+(192 cells). Each group holds two inverters, NAND2, NOR2, AND2, OR2, AO21,
+OA21, XOR2 and AO22 gates, a plain flip-flop and a tie cell, and its cells are
+named ``spare_NN_function``. Their inputs are tied low through the group's
+tie net ``spare_NN_low``, which is held against repair, and their outputs are
+open. Each spare flip-flop is clocked (``clk_tx`` in the lanes; ``clk_tx``,
+``clk_cfg`` and ``clk_bc`` in turn at the top) and lies outside the scan
+chains. The specification (section Spare cells) gives their places.
 
 Estimates
 ---------

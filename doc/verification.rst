@@ -96,13 +96,28 @@ target                 check
 ``target-checks``      SLVT share, lane utilization, channel widths, skew at
                        the lane's port registers, the reserved M6 bands
 ``band-ir``            the static drop at the centres of the reserved bands
+``dac-timing``         the delay from each code register's clock pin to its DAC
+                       pin at SS and FF, at the lane and flat at the top, with
+                       its minimum, maximum and spread (measured, not judged)
+``check-floorplan``    the placed lane against the floorplan and scan targets,
+                       the code registers in the south band and the spare
+                       cells fixed among them (also in CI)
 =====================  ========================================================
 
 Each was seen failing on a bad input: a broken or shortened chain, a clock
 gate without its reset term, FIFO copies with the resume condition removed or
 the reset made synchronous, an SDC with a shorter period, a netlist with its
 cells renamed to SLVT, a lane moved to widen a channel, shifted bands and a
-lowered voltage near a band.
+lowered voltage near a band. ``dac-timing`` fails on a missing SPEF, on a
+report cut short and on a session that times out. ``check-floorplan`` gives
+six findings on release 1.0's placed lane, whose code registers lie among the
+slices and which has no spare cells.
+
+The base configurations compare the routed layouts with release 1.0's die,
+rows and pins (``signoff/frozen/``, written by ``scripts/frozen_start.py``
+with ``make frozen-starts`` from a build of that release), so that sign-off
+shows that the integrator's view did not move. A copy of the start with one
+pin moved by one track failed that check at both levels.
 
 The FIFO proof
 ~~~~~~~~~~~~~~
