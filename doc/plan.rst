@@ -539,13 +539,21 @@ release it before it takes a pin off it. Outputs are left open.
 
 The flip-flop of each group is a plain DFFHQNx1, so the chains, which take
 only scan flip-flops, leave it out. Its D input is tied low and its clock pin
-is on a clock net: ``clk_tx`` in the lane, and ``clk_tx``, ``clk_cfg`` and
-``clk_bc`` in turn at the top. A clock pin tied low would leave an unclocked
+is on a clock net: ``clk_tx`` in the lane. At the top the two groups of the
+second column, over the deframer, are on ``clk_bc``, the two of the third,
+over the decoder, on ``clk_cfg``, and the rest on ``clk_tx``, so that no
+slow clock's tree runs the length of the strip to reach a spare. A clock pin tied low would leave an unclocked
 register, which the timer reports and sign-off counts as unconstrained. With
 the clock connected and the data constant, no path ends at a spare flip-flop.
 Sign-off's structure, equivalence and constraint checks pass with the spares
-in place and need no entry for them. The project's floorplan check takes the
-spare flip-flops out of its rule that every flip-flop is a scan flip-flop.
+in place and need no entry for them (run record release-1.1). The project's
+floorplan check takes a spare flip-flop out of its rule that every flip-flop
+is a scan flip-flop only while its D input is on its group's tie net, so a
+spare that a change takes into use is held to the rule. Such a change must
+give the flip-flop its scan path or list the exception, and a reset if the
+logic needs one. A logic 1 comes from an inverter of the group, since the
+group has no TIEHI cell. Each tie net drives 23 inputs, which sign-off's
+electrical check passes (Liberty and the constraints set no fanout limit).
 
 Power and layers
 ~~~~~~~~~~~~~~~~

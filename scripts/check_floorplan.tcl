@@ -381,11 +381,13 @@ if {$covered != $flop_count} {
 if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   fail "scan chains are uneven: $lengths"
 }
-# spare flops stay plain and off the chains, so that a metal change can take one into use
+# A spare flop stays plain and off the chains while its data input is tied; one that a change has
+# taken into use counts as any other flop.
 foreach inst [$block getInsts] {
-  if {[string match DFF* [[$inst getMaster] getName]] && ![string match spare_*_flop [$inst getName]]} {
-    fail "flop [$inst getName] has no scan twin"
-  }
+  if {![string match DFF* [[$inst getMaster] getName]]} continue
+  set data [[$inst findITerm D] getNet]
+  if {[string match spare_*_flop [$inst getName]] && $data ne "NULL" && [string match spare_*_low [$data getName]]} continue
+  fail "flop [$inst getName] has no scan twin"
 }
 if {!$failures} {
   pass "scan: four chains of $lengths flops on one clock"

@@ -69,7 +69,16 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--lane", default="build/lane")
     parser.add_argument("--top", default="build/txffe")
+    parser.add_argument("--window-limit", action="append", default=[], metavar="CORNER=PS",
+                        help="the longest window at the top's pins, from the clock port, that the specification allows")
     arguments = parser.parse_args()
+    limits = {}
+    for item in arguments.window_limit:
+        corner, _, value = item.partition("=")
+        if corner not in CORNERS or not re.fullmatch(r"\d+(\.\d+)?", value):
+            print(f"FAIL: window limit {item} is not CORNER=PS with a corner of {', '.join(CORNERS)}")
+            return 1
+        limits[corner] = float(value)
 
     missing = sorted({name for level in LEVELS for corner in CORNERS
                       for name in inputs(level, corner, arguments.lane, arguments.top) if not os.path.isfile(name)})
@@ -90,6 +99,7 @@ def main():
     failed = False
     rows = []
     records = []
+    windows = []
     for (level, corner), (process, log) in runs.items():
         try:
             status = process.wait(timeout=arguments.timeout)
@@ -145,6 +155,11 @@ def main():
             lane, bit = PORT.match(port).groups(default="")
             records.append([level, corner, lane, bit, port, *bits[port, "max"], *bits[port, "min"]])
 
+        # From the clock port, the earliest change and the latest settle over all bits
+        first = min(bits[port, "min"][2] for port in ports)
+        last = max(bits[port, "max"][2] for port in ports)
+        windows.append((level, corner, first, last, last - first))
+
     with open(os.path.join(arguments.folder, "dac_timing.csv"), "w", newline="") as table:
         writer = csv.writer(table)
         writer.writerow(["level", "corner", "lane", "bit", "port",
@@ -157,6 +172,17 @@ def main():
     for level, corner, lane, count, late_min, late_max, late_spread, early_min, early_max, early_spread in rows:
         print(f"{level:<5} {corner:<6} {lane:<4} {count:>5} {late_min:>9.1f} {late_max:>9.1f} {late_spread:>7.1f}"
               f" {early_min:>9.1f} {early_max:>9.1f} {early_spread:>7.1f}")
+    print(f"{'level':<5} {'corner':<6} {'first change':>12} {'last settle':>12} {'window':>7}  (ps from the clock port)")
+    for level, corner, first, last, window in windows:
+        limit = limits.get(corner) if level == "top" else None
+        over = limit is not None and window > limit
+        failed |= over
+        note = "" if limit is None else f"  limit {limit:.0f}{'  FAIL' if over else ''}"
+        print(f"{level:<5} {corner:<6} {first:>12.1f} {last:>12.1f} {window:>7.1f}{note}")
+    for corner in limits:
+        if ("top", corner) not in [(level, found) for level, found, *_ in windows]:
+            print(f"FAIL: no window measured at the top at {corner} to hold to its limit")
+            failed = True
     print("FAIL: dac timing" if failed else "pass: dac timing")
     return 1 if failed else 0
 
