@@ -576,12 +576,14 @@ flat-timing:
 flat-timing-final:
 	python3 scripts/flat_timing.py --folder build/flat_timing_final --sta $(STA) --lane $(FINAL_LANE) --top $(FINAL_TOP)
 
-# clock-pin-to-DAC-pin delay of every code bit at SS and FF, at the lane and flat at the top
+# Clock-pin-to-DAC-pin delay of every code bit at SS and FF, at the lane and flat at the top, and
+# the window in which the codes change, held to the specification's (DAC timing at the analog row)
+DAC_WINDOW := --window-limit slow=190 --window-limit fast=90
 dac-timing:
-	python3 scripts/dac_timing.py --folder build/dac_timing --sta $(STA) --lane $(LANE) --top $(TOP)
+	python3 scripts/dac_timing.py --folder build/dac_timing --sta $(STA) --lane $(LANE) --top $(TOP) $(DAC_WINDOW)
 
 dac-timing-final:
-	python3 scripts/dac_timing.py --folder build/dac_timing_final --sta $(STA) --lane $(FINAL_LANE) --top $(FINAL_TOP)
+	python3 scripts/dac_timing.py --folder build/dac_timing_final --sta $(STA) --lane $(FINAL_LANE) --top $(FINAL_TOP) $(DAC_WINDOW)
 
 target-checks:
 	@status=0; \

@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who looked for faults they could show with a
 concrete case. A second set of cases (C1, C2) was raised later against the
 plan and the requirements, and the change to five own taps and the final
-revision was reviewed in the same way (R7 to R11). Each finding below has changed the specification, and each has
+revision was reviewed in the same way (R7 to R11), as were the output band,
+the spare cells and the port buffers of release 1.1 (R12 to R18). Each finding below has changed the specification, and each has
 the test or run that covers it. Tests are named as ``BENCH:RUN`` (the lane
 bench is ``lane_tb``, the top bench ``txffe_tb``).
 
@@ -83,3 +84,38 @@ bench is ``lane_tb``, the top bench ``txffe_tb``).
      - With the third post-cursor committed at -4.0, a write that clears the enable zeroes the shadow field but commits nothing, so every code keeps the tap.
      - The enable rides on every snapshot to the replicas, the slices take the term from the replica's copy, and a CTRL write that changes the enable commits.
      - Final revision: ``lane_tb:regs`` (enable set and cleared with and without pending changes and commits, all 50 codes checked cycle by cycle), ``txffe_tb`` broadcast run (all lanes switch on one word)
+   * - R12
+     - high
+     - The DAC spread was given as the late delays' spread and the early delays' spread apart, each from its own register's clock pin. A sampler on one clock sees everything from the earliest change to the latest settle: 108 ps at SS on those figures, more with the clock spread over eight lanes.
+     - The window is stated from the top's clock port, from the earliest change to the latest settle over all 2,800 code bits, with the constraints' 5% on-chip variation. ``make dac-timing`` fails above the specification's window.
+     - ``make dac-timing`` and ``make dac-timing-final`` in ``make signoff`` (run record release-1.1)
+   * - R13
+     - medium
+     - The exchange budgets add to 900 ps, but a flat path needs 913 ps plus the channel: a lane that uses 462 ps on each side meets both budgets, and the flat path misses by about 12 ps.
+     - None in this release: the budgets are the lane's since release 1.0, and changing them moves every lane path. The assembled block is timed flat, which holds the real paths.
+     - ``make flat-timing`` and ``make flat-timing-final`` (func and shift, SS and FF)
+   * - R14
+     - medium
+     - The lane's DAC budget leaves the top 20 ps, but the top's port buffer and wire take at least 30 ps at SS on the measured figures, so a lane that uses all of its 350 ps misses at the top by about 10 ps.
+     - None in this release, for the reason of R13; the top's sign-off and the flat timing hold the real paths.
+     - Top sign-off (DAC output budget at SS); ``make flat-timing``
+   * - R15
+     - medium
+     - A metal change that takes a spare flip-flop into use adds a register without scan or reset, and the floorplan check, which exempted spares by name, still passes.
+     - A spare flip-flop is exempt only while its D input is on its group's tie net. The specification says what a change that uses one must add.
+     - ``make check-floorplan`` (fails on a copy with ``spare_00_flop``'s D moved to ``rst_n``)
+   * - R16
+     - low
+     - At the top the spare flip-flops took the three clocks in turn along the strip, so ``clk_cfg`` and ``clk_bc`` trees ran about 400 um to spares that no change in those domains could use, and balanced the west-end sinks to them.
+     - The spares over the deframer are on ``clk_bc``, those over the decoder on ``clk_cfg``, the rest on ``clk_tx``.
+     - Top layout and sign-off (run record release-1.1)
+   * - R17
+     - low
+     - The specification counted 2,800 codes where it meant code bits (400 codes of seven bits).
+     - The text says code bits.
+     - Reading of the specification
+   * - R18
+     - low
+     - Each spare tie net drives 23 inputs, and the group has no TIEHI, so a change that needs a logic 1 uses up a gate.
+     - The tie net passes sign-off's electrical check, which has no fanout limit here. A logic 1 comes from one of the group's two inverters.
+     - Sign-off electrical check at both levels (run record release-1.1)

@@ -116,11 +116,10 @@ Floor, layers and power
 The analog row abuts the top's south edge, where the DAC codes leave below
 their lanes in code order. Every code register stands in its lane's south
 band, within 6 um of the lane's pin, and its code passes the lane's port
-buffer and the top's. From a code register's clock pin to the top's DAC pin
-the codes of the whole block spread by at most 82 ps at SS and 35 ps at FF,
-and every code changes no sooner than 73 ps and settles no later than 265 ps
-after that clock pin (the specification, section DAC timing at the analog
-row). The lane row carries horizontal bands of M6 that
+buffer and the top's. Counted from the ``clk_tx`` edge at the top's clock pin,
+every code bit of the block changes and settles within a window of at most
+190 ps at SS and 90 ps at FF, in both revisions (the specification, section
+DAC timing at the analog row, gives where it lies). The lane row carries horizontal bands of M6 that
 are left free for the switch core's buses: nine bands of 6.08 um in every
 18.24 um of lane height, continued through the channels. Nothing of either
 level is drawn in them. The lanes use M1 to M6 with their supply pins on M6;

@@ -569,9 +569,13 @@ A third of the M6 tracks over the lane row is reserved for the switch core's
 buses, as horizontal bands through all lanes and channels. Each band is at
 most 18 um tall, because the M5 straps must bridge it: at about 18 mW a lane
 the drop across a band of height ``B`` um is about ``7.6e-6 * B**2`` V, so one
-band of a third of the lane would drop 26 mV against the lane's 7 mV share.
-The grid is sized for 25 mW a lane. The history memory counts 3 mW and the
-bank 0.5 mW.
+band of a third of the lane (55 um) would drop 23 mV against the lane's 7 mV share.
+The grid was sized for the plan's 25 mW a lane, with the history memory
+counted at 3 mW and the bank at 0.5 mW. Sign-off gives the lane 31.2 mW at
+the workload (32.3 mW in the final revision), and a static drop of 0.67% in
+both revisions against the lane's 1.0% share (run record release-1.1). The
+drop grows in proportion to the current, so the grid carries about 46 mW a
+lane within its share, half again the workload.
 
 At most 32% of each level's cells are SLVT.
 
@@ -653,7 +657,7 @@ against the lane's share of 7 mV. Each memory has its own M5 strap pairs at a
 0.9 um pitch, joined to every one of its supply bars, because the memories
 draw more than the plan counted: sign-off gives the bank 3.0 mW and the
 history 5.9 mW (their Liberty power and the counted figures together), and
-the lane 31.0 mW at the workload (32.4 mW in the final revision).
+the lane 31.2 mW at the workload (32.3 mW in the final revision).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -715,33 +719,38 @@ scan_en, test_mode     both    The nets reach every flip-flop or clock gate.
 scan_in, scan_out      both    The top's strip wire to lane 7 is 450 um.
 =====================  ======  =============================================
 
-The top places 3,731 port buffers as before, and the DAC path between a lane
-pin and the top's pin holds one buffer on 2,266 codes and two on 534 (release
+The top places a buffer at each of its 3,726 signal ports other than the clocks, as before, and the DAC path between a lane
+pin and the top's pin holds one buffer on 2,266 code bits and two on 534 (release
 1.0: one on 2,188, two on 371, three or four on 241).
 
 DAC timing at the analog row
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The analog row samples all 2,800 codes on one clock, so what it needs is how
-far apart the codes settle. The delay from the clock pin of each code
-register to its DAC pin, measured by ``make dac-timing`` on the routed
-layouts with the top timed flat, is:
+The analog row samples all 2,800 code bits of the block on one clock, so
+what it needs is the window in which they can change. ``make dac-timing``
+measures it on the routed layouts, with the top timed flat and the
+constraints' 5% on-chip variation: for each bit the late (max) and early
+(min) arrival at its pin, both from the ``clk_tx`` edge at the top's clock
+pin, and the same from its register's clock pin.
 
-=====  ======  =======================  =======================
-level  corner  late delay (ps)          early delay (ps)
-=====  ======  =======================  =======================
-lane   SS      156.3 to 234.3 (78.0)    130.2 to 203.7 (73.5)
-lane   FF      71.9 to 106.4 (34.5)     61.8 to 92.7 (30.8)
-top    SS      182.8 to 264.5 (81.7)    156.3 to 227.6 (71.3)
-top    FF      85.3 to 119.9 (34.5)     73.4 to 104.9 (31.5)
-=====  ======  =======================  =======================
+=============  ======  ====================  ====================  ========
+revision       corner  first change (ps)     last settle (ps)      window
+=============  ======  ====================  ====================  ========
+base           SS      493.3                 674.3                 181.0
+base           FF      264.5                 350.0                 85.5
+final          SS      480.8                 649.8                 169.0
+final          FF      256.2                 342.9                 86.7
+=============  ======  ====================  ====================  ========
 
-The figure in parentheses is the spread over all bits. The analog row can
-count on a spread of at most 82 ps at SS and 35 ps at FF between the earliest
-and the latest code of the block, and on every code changing no sooner than
-73 ps and settling no later than 265 ps after its register's clock pin.
-With the code registers spread over the slices (release 1.0), the top's
-spread was 245 ps at SS and 104 ps at FF.
+The analog row can count on a window of at most 190 ps at SS and 90 ps at FF
+in both revisions, which leaves at least 751 ps of every 941 ps cycle in which
+no code bit changes. ``make dac-timing`` fails above those figures. Within the
+window, the delay from a register's clock pin to its DAC pin spreads over
+81.4 ps (late) at SS and 34.4 ps at FF in the base revision, and 70.3 ps and
+29.5 ps in the final; the rest of the window is the spread of the clock over
+the 2,800 registers and the difference between early and late timing. With
+the code registers spread over the slices (release 1.0), the register-to-pin
+spread was 245.2 ps at SS and 103.9 ps at FF.
 
 Top outline and IR split
 ~~~~~~~~~~~~~~~~~~~~~~~~

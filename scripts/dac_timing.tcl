@@ -56,14 +56,6 @@ if {$level eq "lane"} {
 set_propagated_clock [all_clocks]
 report_parasitic_annotation > $reports/annotation.rpt
 
-# sign-off's 5% on-chip variation; the memories keep their own derate
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-foreach memory {fakeregfile_128x64 fakeram_32x46} {
-  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$memory]
-  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$memory]
-}
-
 # rising-edge registers of clk_tx
 set launch {}
 foreach pin [all_registers -rise_clock clk_tx -edge_triggered -clock_pins] {
