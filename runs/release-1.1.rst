@@ -70,3 +70,63 @@ block power at the workload            252.9 mW           254.1 mW
 The DAC figures come from ``make dac-timing`` and ``make dac-timing-final`` on
 release 1.0's build and on this one; release 1.0's were measured after the
 fact with the same script.
+
+DAC timing by lane
+------------------
+
+The late delay from each code register's clock pin to its DAC pin, in ps,
+minimum to maximum with the spread in parentheses, of the base revision, at
+the lane alone and at the top's pins for each lane (``make dac-timing``, whose
+table also gives the early delays):
+
+=====  ======  ====  =========================  =========================
+level  corner  lane  release 1.0                release 1.1
+=====  ======  ====  =========================  =========================
+lane   SS      all   158.6 to 438.5 (279.9)     156.3 to 234.3 (78.0)
+lane   FF      all   72.4 to 191.5 (119.2)      71.9 to 106.4 (34.5)
+top    SS      0     224.7 to 466.3 (241.6)     183.2 to 264.3 (81.1)
+top    SS      1     224.7 to 466.4 (241.6)     186.3 to 264.1 (77.8)
+top    SS      2     243.9 to 466.3 (222.4)     221.3 to 264.2 (42.9)
+top    SS      3     221.2 to 466.3 (245.2)     199.2 to 264.1 (64.9)
+top    SS      4     252.4 to 466.3 (214.0)     193.0 to 264.1 (71.2)
+top    SS      5     255.8 to 466.3 (210.5)     210.6 to 264.3 (53.7)
+top    SS      6     252.5 to 466.4 (213.8)     182.9 to 264.3 (81.4)
+top    SS      7     248.2 to 466.4 (218.2)     183.0 to 264.1 (81.2)
+top    SS      all   221.2 to 466.4 (245.2)     182.9 to 264.3 (81.4)
+top    FF      0     102.6 to 205.0 (102.5)     85.4 to 119.7 (34.3)
+top    FF      1     103.1 to 205.1 (101.9)     86.4 to 119.6 (33.2)
+top    FF      2     110.7 to 205.0 (94.3)      102.3 to 119.7 (17.3)
+top    FF      3     101.1 to 205.0 (103.9)     91.5 to 119.7 (28.2)
+top    FF      4     115.5 to 205.1 (89.6)      89.0 to 119.6 (30.6)
+top    FF      5     116.3 to 205.1 (88.8)      96.6 to 119.7 (23.1)
+top    FF      6     115.2 to 205.1 (89.9)      85.4 to 119.7 (34.4)
+top    FF      7     112.9 to 205.1 (92.1)      85.4 to 119.7 (34.3)
+top    FF      all   101.1 to 205.1 (103.9)     85.4 to 119.7 (34.4)
+=====  ======  ====  =========================  =========================
+
+The same for the final revision (``make dac-timing-final``):
+
+=====  ======  ====  =========================  =========================
+level  corner  lane  release 1.0                release 1.1
+=====  ======  ====  =========================  =========================
+lane   SS      all   156.4 to 415.2 (258.8)     153.4 to 220.6 (67.2)
+lane   FF      all   71.2 to 184.7 (113.5)      70.1 to 98.9 (28.8)
+top    SS      0     183.1 to 443.0 (259.9)     180.0 to 250.0 (70.1)
+top    SS      1     196.6 to 442.9 (246.3)     179.8 to 249.7 (69.9)
+top    SS      2     215.9 to 442.8 (227.0)     180.3 to 250.1 (69.8)
+top    SS      3     232.0 to 442.9 (210.9)     180.3 to 250.0 (69.7)
+top    SS      4     183.5 to 442.9 (259.4)     183.5 to 249.8 (66.3)
+top    SS      5     183.0 to 442.9 (259.9)     202.0 to 249.7 (47.7)
+top    SS      6     183.2 to 442.9 (259.7)     180.0 to 249.7 (69.7)
+top    SS      7     183.2 to 443.0 (259.8)     180.3 to 249.7 (69.3)
+top    SS      all   183.0 to 443.0 (260.1)     179.8 to 250.1 (70.3)
+top    FF      0     84.8 to 198.3 (113.5)      83.6 to 113.1 (29.5)
+top    FF      1     90.1 to 198.2 (108.1)      83.5 to 112.9 (29.4)
+top    FF      2     98.7 to 198.2 (99.5)       83.7 to 113.1 (29.4)
+top    FF      3     106.2 to 198.2 (92.1)      83.7 to 113.0 (29.4)
+top    FF      4     84.9 to 198.2 (113.3)      85.0 to 113.0 (27.9)
+top    FF      5     84.7 to 198.2 (113.5)      92.8 to 113.0 (20.1)
+top    FF      6     84.8 to 198.3 (113.4)      83.6 to 112.9 (29.3)
+top    FF      7     84.8 to 198.3 (113.5)      83.7 to 112.9 (29.2)
+top    FF      all   84.7 to 198.3 (113.6)      83.5 to 113.1 (29.5)
+=====  ======  ====  =========================  =========================
