@@ -30,10 +30,10 @@ read by both the floorplan and the grid.
 Result
 ------
 
-====================  ======  =====
-lane                  before  after
-====================  ======  =====
-router violations     12      0
-global route overflow 0       0
-setup at route, slow  20.8    26.9
-====================  ======  =====
+=====================  ======  =====
+lane                   before  after
+=====================  ======  =====
+router violations      12      0
+global route overflow  0       0
+setup at route, slow   20.8    26.9
+=====================  ======  =====

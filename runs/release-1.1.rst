@@ -50,22 +50,20 @@ and +6.5 ps in func). Excerpts of each report, with these paths, are in
 Before and after
 ----------------
 
-=====================================  =================  =================
-figure                                 release 1.0        release 1.1
-=====================================  =================  =================
-DAC window at the top, SS and FF       334.4 and 148.0    181.0 and 85.5
-  (from the clock pin; final revision)   (353.6, 159.0)     (169.0, 86.7)
-DAC register-to-pin spread at the top  245.2 and 103.9    81.4 and 34.4
-  (SS and FF, ps)
-spare cells                            none               336 a lane, 192
-                                                          at the top
-worst setup SS, lane and top           +35.1, +91.8 ps    +44.1, +116.6 ps
-worst hold FF, lane and top            +10.6, +7.7 ps     +10.0, +9.2 ps
-final: setup SS, lane and top          +50.2, +98.2 ps    +50.0, +110.2 ps
-final: hold FF, lane and top           +12.1, +10.9 ps    +8.6, +5.4 ps
-block power at the workload            252.9 mW           254.1 mW
-  (final revision)                       (264.2 mW)         (263.0 mW)
-=====================================  =================  =================
+==========================================  ==================  ==================
+figure                                      release 1.0         release 1.1
+==========================================  ==================  ==================
+DAC window at the top, SS and FF (ps)       334.4 and 148.0     181.0 and 85.5
+same, final revision                        353.6 and 159.0     169.0 and 86.7
+DAC register-to-pin spread, SS and FF (ps)  245.2 and 103.9     81.4 and 34.4
+spare cells, lane and top                   none                336 and 192
+worst setup SS, lane and top                +35.1 and +91.8     +44.1 and +116.6
+worst hold FF, lane and top                 +10.6 and +7.7      +10.0 and +9.2
+final: setup SS, lane and top               +50.2 and +98.2     +50.0 and +110.2
+final: hold FF, lane and top                +12.1 and +10.9     +8.6 and +5.4
+block power at the workload                 252.9 mW            254.1 mW
+same, final revision                        264.2 mW            263.0 mW
+==========================================  ==================  ==================
 
 The DAC figures come from ``make dac-timing`` and ``make dac-timing-final`` on
 release 1.0's build and on this one; release 1.0's were measured after the

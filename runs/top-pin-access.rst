@@ -36,13 +36,13 @@ ended inside the lanes' obstruction. The lanes stay 3 um above the edge.
 Result
 ------
 
-========================  ===========  ==========  ============
+========================  ===========  ===========  ============
 top                       first route  lanes flush  rows inset
-========================  ===========  ==========  ============
-global route overflow     0            66,346      0
-router violations         14,662       not routed  0
+========================  ===========  ===========  ============
+global route overflow     0            66,346       0
+router violations         14,662       not routed   0
 setup at global route     93.5 ps                   84.6 ps
-========================  ===========  ==========  ============
+========================  ===========  ===========  ============
 
 Nothing of the lane is drawn in the reserved M6 bands (``make lane-bands``).
 The check was seen to fail on the same layout with the bands moved 3 um down,
