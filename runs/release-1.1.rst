@@ -29,6 +29,34 @@ txffe_final    SIGNOFF PASS    +110.2 ps  +5.4 ps   0.75%       263.0 mW
 The tops' power includes their eight lanes. The final top's hold figure is
 its worst over both modes; in func it is +6.5 ps.
 
+Clean-checkout make signoff
+---------------------------
+
+A clean checkout of ``01b0e80``, beside the lock, was built from an empty
+``build/`` at the default eight threads by one ``make signoff`` run, with no
+step re-run by hand. It took 80.5 minutes and ended with ``signoff: every step
+passed``:
+
+- ``SIGNOFF PASS lane: 30 passed``, ``SIGNOFF PASS txffe: 31 passed``,
+  ``SIGNOFF PASS lane_final: 30 passed``, ``SIGNOFF PASS txffe_final: 31
+  passed``, each with ``lock`` passed and ``record`` passed against the
+  figures above;
+- flat timing, func: base +44.7 ps setup at SS and +8.2 ps hold at FF, final
+  +45.7 ps and +7.6 ps; shift met;
+- ``dac-timing``: window at the top's pins 181.0 ps at SS and 85.5 ps at FF
+  (limits 190 and 90), final 169.0 and 86.7;
+- target checks: SLVT 5.5% and 1.9% (final 4.9% and 2.9%), lane utilization
+  43.48% (final 47.01%), placed standard cells 22,643 a lane and 15,541 at the
+  top, block 196,685 (final 24,965, 14,900 and 214,620), channels 10.03 um,
+  port registers at most 10.4 ps off the mean (final 7.6 ps), nothing in the
+  reserved M6 bands;
+- band IR at most 0.48% at a band centre (final 0.50%);
+- scan shift through all chains of both revisions, four-state runs of every
+  reset, the FIFO proof, and the base-versus-final proof, which closed by
+  k-induction at depth 2 (61 s of preparation, 615 s in the solvers), while
+  the faulty final gave a counterexample and the copy with a dropped
+  invariant stayed open.
+
 Where the margin sits
 ---------------------
 
