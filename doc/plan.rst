@@ -719,9 +719,11 @@ scan_en, test_mode     both    The nets reach every flip-flop or clock gate.
 scan_in, scan_out      both    The top's strip wire to lane 7 is 450 um.
 =====================  ======  =============================================
 
-The top places a buffer at each of its 3,726 signal ports other than the clocks, as before, and the DAC path between a lane
-pin and the top's pin holds one buffer on 2,266 code bits and two on 534 (release
-1.0: one on 2,188, two on 371, three or four on 241).
+The top places a buffer at each of its 3,726 signal ports other than the
+clocks, as before. Between a lane pin and the top's pin the DAC path holds
+one buffer on 1,984 code bits, two on 802 and three on 14 in the base
+revision, and one on 2,593 and two on 207 in the final (release 1.0's base:
+one on 2,188, two on 371, three or four on 241).
 
 DAC timing at the analog row
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -41,7 +41,7 @@ build                          buffers between lane pin and top pin
 =============================  ====================================
 release 1.0                    1 on 2,188, 2 on 371, 3 on 213, 4 on 28
 trial b                        2 on 1,962, 3 on 832, 4 on 5, 6 on 1
-both levels buffered (1.1)     1 on 2,266, 2 on 534
+both levels buffered (1.1)     1 on 1,984, 2 on 802, 3 on 14
 =============================  ====================================
 
 The worst clock-pin-to-DAC-pin delay at the top rose to 333.5 ps at SS
