@@ -57,6 +57,14 @@ passed``:
   the faulty final gave a counterexample and the copy with a dropped
   invariant stayed open.
 
+Release bars
+------------
+
+``make release`` then ran ``signoff run --release`` on all four configurations
+in the same checkout, in 29 minutes: SIGNOFF PASS at ``lane`` (30 passed),
+``txffe`` (31), ``lane_final`` (30) and ``txffe_final`` (31), with ``lock``
+passed in each and nothing open.
+
 Where the margin sits
 ---------------------
 

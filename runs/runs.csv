@@ -42,3 +42,4 @@ r11-record,txffe,signoff,116.6,0,9.2,0,0,89783,,recorded beside the lock; SIGNOF
 r11-record,lane_final,signoff,50.0,0,8.6,0,0,3978.3,24965,recorded beside the lock; SIGNOFF PASS; IR 0.67%; 32.3 mW
 r11-record,txffe_final,signoff,110.2,0,5.4,0,0,89783,,recorded beside the lock; SIGNOFF PASS; IR 0.75%; 263.0 mW with the lanes
 r11-make-signoff,all,signoff,44.1,0,5.4,0,0,,196685,make signoff on a clean checkout of 01b0e80 beside the lock: four SIGNOFF PASS with lock and record; every own check and both proofs pass; 80.5 min
+r11-release,all,release,,,,,,,,make release on the clean checkout of 01b0e80: lane txffe lane_final txffe_final SIGNOFF PASS with lock passed
