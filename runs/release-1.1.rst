@@ -3,8 +3,8 @@ Release 1.1: sign-off of both revisions
 
 Release 1.1 fences the lane's stage-6 code registers into the south band,
 adds spare-cell groups to both levels, takes the pins that the pin placer
-chose at release 1.0 from a frozen view of that release, and holds the base
-configurations to release 1.0's pins, pin order and outline. The RTL, the
+chose at release 1.0 from a frozen view of that release (run record
+top-frozen-pins), and holds the base configurations to release 1.0's pins, pin order and outline. The RTL, the
 benches, the outline and the pins are those of release 1.0.
 
 Recorded run
@@ -64,6 +64,10 @@ Release bars
 in the same checkout, in 29 minutes: SIGNOFF PASS at ``lane`` (30 passed),
 ``txffe`` (31), ``lane_final`` (30) and ``txffe_final`` (31), with ``lock``
 passed in each and nothing open.
+
+One recorded run was stopped and run again: a ``txffe_final`` run that a
+waiting job started before the tops were rebuilt with the moved spare-flop
+clocks read the old layout, and was killed before it wrote its figures.
 
 Where the margin sits
 ---------------------

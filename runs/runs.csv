@@ -35,7 +35,7 @@ release-bars,all,release,,,,,,,,signoff run --release on the release build: lane
 r11-band,lane,signoff,45.8,0,9.7,0,0,3655.4,22180,stage-6 registers fenced into the south band with spare cells; SIGNOFF PASS apart from the lock (no lock beside that checkout)
 r11-trial-a,txffe,signoff,92.5,0,11.6,0,0,,13071,no buffer at the top's DAC ports: electrical fails 2130 ports (runs/top-port-buffers.rst)
 r11-trial-b,lane,signoff,41.7,0,7.7,0,0,,,no port buffer at the lane's DAC pins: lane electrical passes; the top then buffers every DAC net twice (runs/top-port-buffers.rst)
-r11-pins,txffe,signoff,101.5,0,12.0,0,0,2155.5,,top synthesized again: the pin placer moved 809 pins and frozen failed; pins now come from release 1.0's view
+r11-pins,txffe,signoff,101.5,0,12.0,0,0,2155.5,,top synthesized again: the pin placer moved 809 pins and frozen failed; pins now come from release 1.0's view (runs/top-frozen-pins.rst)
 r11-check,all,signoff,44.1,0,8.6,0,0,,,both revisions with the port buffers kept and frozen pins: lane and txffe SIGNOFF PASS; finals failed only record (and levels through it)
 r11-record,lane,signoff,44.1,0,10.0,0,0,3688.8,22643,recorded beside the lock; SIGNOFF PASS; IR 0.67%; 31.2 mW
 r11-record,txffe,signoff,116.6,0,9.2,0,0,89783,,recorded beside the lock; SIGNOFF PASS; IR 0.75%; 254.1 mW with the lanes
@@ -43,3 +43,4 @@ r11-record,lane_final,signoff,50.0,0,8.6,0,0,3978.3,24965,recorded beside the lo
 r11-record,txffe_final,signoff,110.2,0,5.4,0,0,89783,,recorded beside the lock; SIGNOFF PASS; IR 0.75%; 263.0 mW with the lanes
 r11-make-signoff,all,signoff,44.1,0,5.4,0,0,,196685,make signoff on a clean checkout of 01b0e80 beside the lock: four SIGNOFF PASS with lock and record; every own check and both proofs pass; 80.5 min
 r11-release,all,release,,,,,,,,make release on the clean checkout of 01b0e80: lane txffe lane_final txffe_final SIGNOFF PASS with lock passed
+r11-record-stopped,txffe_final,signoff,,,,,,,,recorded run started on the layout before the tops were rebuilt; killed before it wrote figures and run again
