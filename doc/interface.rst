@@ -92,15 +92,15 @@ Registers are written, never read. A write presented on ``reg_*`` in cycle
 ``w`` takes effect at edge ``w+2``. An address that is not listed, and a
 reserved field, is ignored.
 
-=======  ======  ================================================================
+=======  ======  ==============================================================================================
 address  name    fields
-=======  ======  ================================================================
-0x00     CTRL    0: ``lms_enable``; 1: ``auto_commit``; 4:2: ``lms_shift``; 5: reserved (final: ``post3_enable``)
+=======  ======  ==============================================================================================
+0x00     CTRL    0: ``lms_enable``; 1: ``auto_commit``; 4:2: ``lms_shift``; 5: reserved (final: ``post3_enable``); 8: reserved (metal change 1: ``main_hold``)
 0x01     COEF    2:0: slot; 13:8: integer part; 21:16: fraction
 0x02     OFFSET  1:0: west offset; 3:2: east offset
 0x03     COMMIT  any value: commit the shadow set
 0x04     BANK    3:0: set; 8: operation (0 store, 1 load)
-=======  ======  ================================================================
+=======  ======  ==============================================================================================
 
 ``CTRL`` resets to zero. In the final revision bit 5 is ``post3_enable``,
 which makes slot 4 present; a write that changes it also commits the shadow
@@ -110,6 +110,19 @@ Slots 0 to 3 (first pre-cursor, main, first and second post-cursor), 5
 (west), 6 (east) and 7 (second pre-cursor) are present. A write to slot 4
 (the final revision's third post-cursor) is ignored, as is one to slot 5
 while ``edge_west`` is 1 and one to slot 6 while ``edge_east`` is 1.
+
+Metal change 1 (release 1.2) gives both revisions ``CTRL`` bit 8,
+``main_hold``, which release 1.1 ignores as reserved. It resets to 0 and is
+written with the other ``CTRL`` fields, so a write presented in cycle ``w``
+sets it at edge ``w+2``. While it is 1, a used report steps every present
+coefficient except slot 1, the main tap, which keeps its value. A report
+presented in cycle ``q`` reads ``main_hold`` in cycle ``q+4``, for its step
+at edge ``q+5``. A ``COEF`` write to slot 1, a bank load, a store, a commit
+and an auto-commit act as they do with ``main_hold`` at 0, also at the edge
+of a step, and a held slot 1 still reaches the snapshot and the bank. In the
+final revision slot 4 steps under ``main_hold`` like the other slots, and bit
+5 stays ``post3_enable``. With bit 8 written 0 the lane behaves as release
+1.1's, cycle for cycle.
 
 ======  ======
 code    offset
@@ -254,6 +267,11 @@ entries in a FIFO when either side is reset        discarded; only a pop at the 
                                                    reading clock after the reset starts still delivers
 reports released by the deframer but not yet in    discarded by a transmit or back-channel reset
 the FIFO
+``CTRL`` write that changes ``main_hold`` and an    a step at edge ``q+5`` uses ``main_hold`` of cycle ``q+4``:
+LMS step (metal change 1)                          the new value from a write presented in cycle ``q+2`` or
+                                                   earlier, the old one from a write in cycle ``q+3``
+``main_hold`` 1 and a ``COEF`` write to slot 1 or  the write or load sets slot 1; the step leaves it alone
+a bank load at the edge of a step
 ``TRAIN`` change                                   takes effect between words; a lane never gets a mixed word
 two writes to one register                         applied in order
 reports to different lanes                         delivered in frame order, one a cycle

@@ -453,6 +453,134 @@ committed third post-cursor on the outputs.
 The final revision with the enable held at zero is proved equal to the base,
 cycle for cycle at every output from reset (doc/verification.rst).
 
+Metal change 1: main-tap hold
+-----------------------------
+
+Release 1.1's base layers are the masks of both revisions. Release 1.2
+changes both revisions in the metal layers alone, on the lane's spare cells.
+The top is not changed.
+
+The first engine's laser driver regulates its swing from the main cursor's
+amplitude with a loop of its own. With the main tap adapting at the same
+time the two loops fight, so the engine needs a register bit that holds the
+main tap while the other taps adapt.
+
+Function
+~~~~~~~~
+
+``CTRL`` bit 8 is ``main_hold``. It resets to 0 and is written with the
+other ``CTRL`` fields, so a write presented in cycle ``w`` sets it at edge
+``w+2``. While it is 1, a used report steps every present coefficient except
+slot 1, which keeps its value. A report presented in cycle ``q`` reads
+``main_hold`` in cycle ``q+4`` for its step at edge ``q+5``. Slot 1's
+``COEF`` writes, bank loads and stores, commits and auto-commits are not
+changed, also at the edge of a step. In the final revision slot 4 steps
+under ``main_hold`` like the other slots. Release 1.1 ignored bit 8 as
+reserved, so with bit 8 written 0 the lane is release 1.1's, cycle for
+cycle. The interface document gives the field and its outcomes.
+
+Bit 8 is used because the lane registers it already, behind a buffered pin,
+in both revisions: it is the low bit of the integer part of ``COEF`` and the
+operation bit of ``BANK``. Bits 5 to 7 of ``reg_data`` reach no logic in the
+base, so their pins have no port buffer, and a metal change cannot add one
+(review finding R19).
+
+Gates
+~~~~~
+
+``main_hold`` is a spare flip-flop on the free-running ``clk_tx``, with its
+write multiplexer and synchronous reset ahead of it. Holding slot 1's
+register would also block a ``COEF`` write or a bank load at the edge of a
+step, and gating the shared ``step`` would stop every slot. Slot 1's
+magnitude also carries the constant unit bit shifted by the shared
+``lms_shift``, so zeroing its own sign and magnitude registers would still
+move it (R20). The step is therefore stopped at slot 1's adder: every net
+that carries a step term into the adder is forced to the value it has when
+no step is taken. Synthesis folds the sign into the terms, so some of them
+are 1 at no step. A term at 0 gets an AND with the inverted ``main_hold``, a
+term at 1 an OR with ``main_hold``.
+
+The cut points are found in each revision's routed netlist by
+``scripts/eco_cut_points.py``. It traces slot 1's next-state cone back to
+registers, takes each net that depends only on the step's own registers
+(``step``, slot 1's sign and magnitude registers and ``shift``) and feeds
+the rest of the cone, checks that it loads nothing outside the cone, and
+evaluates it from the cells' Liberty functions with ``step`` at 0. The base
+has 10 such nets (6 at 0 and 4 at 1) and the final revision 12 (7 and 5).
+
+The four spare groups between the memories, next to the coefficient logic,
+hold the change. The terms with the least setup slack take AND2 and OR2
+cells, and the rest OA21 and AO21 cells with their third input left on the
+tie net. The register's own output drives only an inverter and the scan
+chain, and a second inverter gives the AND gates their copy, so that the
+path from a ``CTRL`` write to a step at the next edge stays short.
+
+===================  ========  =====================================  ========  ========
+cell                 master    function                               base      final
+===================  ========  =====================================  ========  ========
+spare_26_flop        DFFHQNx1  ``main_hold``                          used      used
+spare_26_inv1        INVx2     ``main_hold`` from the register's QN   used      used
+spare_26_inv0        INVx2     inverted copy for the AND terms        used      used
+spare_27_inv0        INVx2     ``write_ctrl`` from its register's QN  used      used
+spare_27_inv1        INVx2     ``reg_data`` bit 8 from its register   used      used
+spare_26_ao22        AO22x1    write multiplexer                      used      used
+spare_27_oa21        OA21x2    synchronous reset (base)               used
+spare_25_oa21        OA21x2    synchronous reset (final)                        used
+spare_24_inv1        INVx2     ``scan_en`` inverted                   used      used
+spare_27_ao22        AO22x1    scan multiplexer                       used      used
+spare_24_and2 to 27  AND2x2    step terms at 0                        4         4
+spare_24, 26 _oa21   OA21x2    step terms at 0                        2         2
+spare_27_oa21        OA21x2    step term at 0 (final)                           1
+spare_24_or2 to 27   OR2x2     step terms at 1                        4         4
+spare_26_ao21        AO21x1    step term at 1 (final)                           1
+===================  ========  =====================================  ========  ========
+total                                                                 19 cells  21 cells
+===================  ========  =====================================  ========  ========
+
+The change adds, moves, resizes and swaps no cell. It connects the spares,
+takes their used inputs off the tie nets and routes the touched nets again
+(38 in the base and 42 in the final revision). The run record of metal
+change 1 gives each cell's nets and the timing of the new paths.
+
+Scan
+~~~~
+
+The block is full scan, so ``main_hold`` joins a ``clk_tx`` chain. An AO22
+ahead of its D input selects the chain's data while ``scan_en`` is 1 and the
+register's next state otherwise, with ``scan_en`` inverted by a spare
+inverter. The flip-flop is stitched in front of the nearest scan flip-flop
+of a shortest chain, which then takes its scan data from the new
+flip-flop's output. That chain grows by one, and chain lengths still differ
+by at most one: 1103, 1103, 1102 and 1103 in the base (chain 0 grew) and
+1133, 1134, 1133 and 1134 in the final revision (chain 1 grew). The change's
+log records the lengths, and the scan tracer, the scan-shift runs and the
+floorplan check take them from it.
+
+What a second change has left
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the four groups between the memories the base keeps 3 flip-flops, 3
+inverters, 2 AO22, 4 AO21, 1 OA21 and every NAND2, NOR2 and XOR2, but no
+AND2 or OR2. The final revision keeps the same less one AO21 and the OA21.
+The other 24 groups of the lane and all 16 of the top are untouched. A
+second change near the coefficient logic would build its AND and OR terms
+from NAND2, NOR2 and the inverters that are left, or reach the top row of
+slice-row groups, about 22 um further south.
+
+Layout
+~~~~~~
+
+Each revision's change starts from its release 1.1 routed database, rebuilt
+by make from the committed files. Before the change is applied, a digest of
+the rebuilt layout's cells, places, orientations, fill and rows is checked
+against the digest of release 1.1, computed from a build of that commit and
+committed as a generated file (R23). The change is the flow stage
+``flow/lane_eco1/eco1.tcl`` (``flow/lane_final_eco1/eco1.tcl`` for the final
+revision). It writes the routed database, its views and the GDS. The top's
+layout, netlist, parasitics and constraints are release 1.1's; its timing
+views are written again with the changed lane's, and its GDS is merged with
+the changed lane's.
+
 Floorplan
 ---------
 

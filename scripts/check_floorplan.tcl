@@ -321,11 +321,65 @@ if {$signal_layers ne "M2-M6" && $signal_layers ne "M1-M6"} {
   pass "signals on $signal_layers, supply pins on $supply_pin_layer"
 }
 
+# a net's source through buffers and inverters: {port NAME inversions}, {pin ITERM inversions} or {none}
+proc net_source {net} {
+  set inversions 0
+  for {set step 0} {$net ne "NULL" && $step < 100} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName] $inversions]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return [list pin $driver $inversions]
+    }
+    if {[string match INV* $master]} { incr inversions }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list none "" $inversions]
+}
+
+# A plain flop is on a chain through an AO22 ahead of its D: one pair takes scan_en and the scan
+# data, the other the inverted scan_en and the functional data. Gives {net ""} with the scan
+# data's net, or {NULL reason}.
+proc scan_link {flop} {
+  lassign [net_source [[$flop findITerm D] getNet]] kind driver
+  if {$kind ne "pin" || ![string match AO22* [[[$driver getInst] getMaster] getName]] || [[$driver getMTerm] getName] ne "Y"} {
+    return [list NULL "its D does not come from an AO22 through buffers"]
+  }
+  set multiplexer [$driver getInst]
+  set roles {}
+  foreach pair {{A1 A2} {B1 B2}} {
+    set enable {}
+    foreach pin $pair {
+      lassign [net_source [[$multiplexer findITerm $pin] getNet]] kind name inversions
+      lappend enable [expr {$kind eq "port" && $name eq $::scan_enable ? $inversions % 2 : ""}]
+    }
+    foreach {select other} {0 1 1 0} {
+      if {[lindex $enable $select] ne "" && [lindex $enable $other] eq ""} {
+        dict set roles [expr {[lindex $enable $select] ? "functional" : "scan"}] [lindex $pair $other]
+      }
+    }
+  }
+  if {[lsort [dict keys $roles]] ne {functional scan}} {
+    return [list NULL "[$multiplexer getName] ahead of it is not selected by $::scan_enable and its inverse"]
+  }
+  return [list [[$multiplexer findITerm [dict get $roles scan]] getNet] ""]
+}
+
 # scan chains: each from its port through scan flops of one clock to its port, together covering every scan flop
 read_sdc $sdc
 set flop_count [llength [scan_flops]]
 set covered 0
 set lengths {}
+set linked {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set length 0
@@ -348,6 +402,16 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       if {$last eq ""} { set last [$inst getName] }
       lappend clocks {*}[lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $clock }]
       set net [[$inst findITerm SI] getNet]
+      incr length
+    } elseif {[string match DFFHQN* $master] && [[$driver getMTerm] getName] eq "QN"} {
+      lassign [scan_link $inst] net reason
+      if {$net eq "NULL"} {
+        fail "scan chain $chain reaches the plain flop [$inst getName], but $reason"
+        break
+      }
+      if {$last eq ""} { set last [$inst getName] }
+      lappend clocks {*}[lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $clock }]
+      lappend linked [$inst getName]
       incr length
     } elseif {[regexp {^(BUF|INV|HB)} $master]} {
       set net "NULL"
@@ -375,22 +439,64 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 if {[llength $lengths] != 4 || $scan_chain_count != 4} {
   fail "the lane has $scan_chain_count scan chains, not four"
 }
-if {$covered != $flop_count} {
-  fail "the chains hold $covered of $flop_count scan flops"
+if {[llength [lsort -unique $linked]] != [llength $linked]} {
+  fail "a plain flop lies on two chains: [lsort $linked]"
+}
+if {$covered != $flop_count + [llength $linked]} {
+  fail "the chains hold $covered of $flop_count scan flops and [llength $linked] linked plain flops"
 }
 if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   fail "scan chains are uneven: $lengths"
 }
-# A spare flop stays plain and off the chains while its data input is tied; one that a change has
-# taken into use counts as any other flop.
+
+# A metal change's stage prints the lengths it left, in the placement log's format.
+if {[info exists ::env(FLOW_SCAN_RECORD)]} {
+  set record $::env(FLOW_SCAN_RECORD)
+  set recorded {}
+  if {[catch {open $record} channel]} {
+    fail "no scan record $record"
+  } else {
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^scan: scan_in\[([0-9]+)\] -> scan_out\[([0-9]+)\] through ([0-9]+) flops} $line -> input output count]} {
+        if {$input != $output || [dict exists $recorded $output]} {
+          fail "the scan record $record has the line '$line'"
+        }
+        dict set recorded $output $count
+      }
+    }
+    close $channel
+    for {set chain 0} {$chain < [llength $lengths]} {incr chain} {
+      if {![dict exists $recorded $chain]} {
+        fail "the scan record $record gives no length for chain $chain"
+      } elseif {[dict get $recorded $chain] != [lindex $lengths $chain]} {
+        fail "scan chain $chain holds [lindex $lengths $chain] flops, the record $record [dict get $recorded $chain]"
+      }
+    }
+    if {[dict size $recorded] != $scan_chain_count} {
+      fail "the scan record $record gives [dict size $recorded] chains, not $scan_chain_count"
+    }
+  }
+}
+
+# A spare flop stays plain and off the chains while its data input is tied. One that a change has
+# taken into use must sit on a chain behind its scan multiplexer.
 foreach inst [$block getInsts] {
   if {![string match DFF* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  if {$name in $linked} continue
   set data [[$inst findITerm D] getNet]
-  if {[string match spare_*_flop [$inst getName]] && $data ne "NULL" && [string match spare_*_low [$data getName]]} continue
-  fail "flop [$inst getName] has no scan twin"
+  set spare [string match spare_*_flop $name]
+  if {$spare && $data ne "NULL" && [string match spare_*_low [$data getName]]} continue
+  if {$spare} {
+    fail "spare flop $name has left its tie net (D on [expr {$data eq "NULL" ? "no net" : [$data getName]}]) but is on no scan chain"
+  } else {
+    fail "flop $name has no scan twin"
+  }
 }
 if {!$failures} {
-  pass "scan: four chains of $lengths flops on one clock"
+  set through [expr {[llength $linked] ? ", [llength $linked] of them through a scan multiplexer ([join $linked])" : ""}]
+  set recorded_in [expr {[info exists record] ? ", as recorded in $record" : ""}]
+  pass "scan: four chains of $lengths flops on one clock$through$recorded_in"
   puts "check_floorplan: pass"
 } else {
   puts "check_floorplan: $failures failures"

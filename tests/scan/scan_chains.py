@@ -9,6 +9,9 @@ import netlist  # noqa: E402
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDFH")
+PLAIN_FLOP = re.compile(r"^DFFHQN")
+MULTIPLEXER = re.compile(r"^AO22")
+TIE = re.compile(r"^TIE")
 CLOCK_GATE = re.compile(r"^ICG")
 
 
@@ -75,6 +78,32 @@ class Level:
             return bit, driver, parity
         raise Broken(f"loop through {bit}")
 
+    # A plain flop joins a chain through an AO22 ahead of its D: one pair takes scan_en and the
+    # scan data, the other the inverted scan_en and the functional data. Gives the scan data's
+    # pin and net and the inversions from the multiplexer to D.
+    def scan_link(self, instance, pins):
+        source, driver, parity = self.through_buffers(pins["D"][0], None)
+        if driver is None or not MULTIPLEXER.match(driver[0]) or driver[2] != "Y":
+            what = f"{driver[0]} {driver[1]}" if driver else source
+            raise Broken(f"D of the plain flop {instance} comes from {what}, not from a scan multiplexer")
+        cell, multiplexer, _, inputs = driver
+        roles = {}
+        for pair in (("A1", "A2"), ("B1", "B2")):
+            if any(len(inputs.get(pin, [])) != 1 for pin in pair):
+                raise Broken(f"{cell} {multiplexer} ahead of {instance} has an open input")
+            enable = []
+            for pin in pair:
+                follows, _, inversions = self.through_buffers(inputs[pin][0], None)
+                enable.append(inversions if follows == "scan_en" else None)
+            for select, other in ((0, 1), (1, 0)):
+                if enable[select] is not None and enable[other] is None:
+                    role = "functional" if enable[select] else "scan"
+                    roles[role] = pair[other]
+        if sorted(roles) != ["functional", "scan"]:
+            raise Broken(f"{cell} {multiplexer} ahead of {instance} is not selected by scan_en and its inverse")
+        data = roles["scan"]
+        return data, multiplexer, self.resolve(inputs[data][0]), parity
+
     def trace(self, scan_out):
         if scan_out in self.chains:
             return self.chains[scan_out]
@@ -83,6 +112,7 @@ class Level:
         clocks = set()
         flops = []
         seen = set()
+        sink = scan_out
         bit = self.resolve(scan_out)
         while True:
             if bit in seen:
@@ -108,7 +138,17 @@ class Level:
                     raise Broken(f"SE of {instance} follows {enable}, not scan_en")
                 clock, _, _ = self.through_buffers(pins["CLK"][0], CLOCK_GATE)
                 clocks.add(clock if self.is_input(clock) else f"{clock} (not a port)")
+                sink = f"SI of {instance}"
                 bit = self.resolve(pins["SI"][0])
+            elif PLAIN_FLOP.match(cell) and pin == "QN":
+                data_pin, multiplexer, data, inversions = self.scan_link(instance, pins)
+                length += 1
+                parity ^= 1 ^ inversions
+                flops.append(instance)
+                clock, _, _ = self.through_buffers(pins["CLK"][0], CLOCK_GATE)
+                clocks.add(clock if self.is_input(clock) else f"{clock} (not a port)")
+                sink = f"{data_pin} of {multiplexer} ahead of {instance}"
+                bit = data
             elif cell in self.modules and pin.startswith("scan_out["):
                 inner = Level.of(self.modules, cell).trace(pin)
                 length += inner["length"]
@@ -124,9 +164,9 @@ class Level:
                     clocks.add(clock if self.is_input(clock) else f"{clock} (not a port)")
                 scan_in = inner["scan_in"]
                 index = cell_port_index(self.modules[cell], scan_in)
+                sink = f"{scan_in} of {instance}"
                 bit = self.resolve(pins["scan_in"][index])
             else:
-                sink = f"SI of {flops[-1]}" if flops else scan_out
                 raise Broken(f"{sink} is driven by {cell} {instance} pin {pin}, {length} flops from {scan_out}")
         chain = {"length": length, "parity": parity, "flops": flops, "clocks": clocks, "scan_in": bit}
         self.chains[scan_out] = chain
@@ -149,6 +189,8 @@ def cell_port_index(module, bit):
 def flow_lengths(paths):
     found = {}
     for path in paths:
+        if not os.path.isfile(path):
+            sys.exit(f"FAIL: no scan log {path}")
         for line in open(path):
             match = re.match(r"scan: (scan_in\[\d+\]) -> (scan_out\[\d+\]) through (\d+) flops", line)
             if match:
@@ -163,7 +205,8 @@ def main():
     parser.add_argument("--partition", action="append", default=[],
                         help="MODULE=LEVEL: a partition and the flow folder whose log gives its chains")
     parser.add_argument("--level", required=True, help="the flow folder of the top")
-    parser.add_argument("--log", action="append", required=True, help="placement log of a flow folder")
+    parser.add_argument("--log", action="append", required=True,
+                        help="log of a flow folder with its chains' scan: lines, from placement or a metal change's stage")
     parser.add_argument("--clock", action="append", default=[], help="BIT=PORT: the clock port of a chain")
     parser.add_argument("--table", required=True)
     parser.add_argument("--report", required=True)
@@ -212,28 +255,32 @@ def main():
             logged = expected.get((folder, scan_out))
             where = scan_out if name == args.top else f"{name} {scan_out}"
             if logged is None and own:
-                failures.append(f"{where}: no length in the flow's placement log of {folder}")
+                failures.append(f"{where}: no length in the scan log of {folder}")
             elif logged is not None and logged != own:
-                failures.append(f"{where}: {own} flops in the netlist, {logged} in the flow's placement log")
+                failures.append(f"{where}: {own} flops in the netlist, {logged} in the scan log")
 
     for (folder, scan_out) in expected:
         if folder in folders.values():
             name = [module for module, level_folder in folders.items() if level_folder == folder][0]
             traced = name in Level.cache and scan_out in Level.cache[name].chains
             if not traced and not any(failure.startswith(f"{scan_out}: broken") for failure in failures):
-                failures.append(f"{folder} {scan_out}: in the flow's placement log but not in the netlist")
+                failures.append(f"{folder} {scan_out}: in the scan log but not in the netlist")
 
     every_flop = set(all_scan_flops(modules, args.top, ""))
     missing = every_flop - on_chains
     if missing:
         failures.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+    used = set(used_plain_flops(modules, args.top, "")) - on_chains
+    if used:
+        failures.append(f"{len(used)} plain flops in use (D not from a tie cell) on no chain, such as {sorted(used)[0]}")
+    linked = on_chains - every_flop
 
     with open(args.report, "w") as report:
         report.write("chain  length  inverted  clock\n")
         for index, length, parity in rows:
             clocks = ",".join(sorted(level.chains.get(f"scan_out[{index}]", {}).get("clocks", []))) or "-"
             report.write(f"{index:5d}  {length:6d}  {parity:8d}  {clocks}\n")
-        report.write(f"scan flops {len(every_flop)}, on chains {len(on_chains)}\n")
+        report.write(f"scan flops {len(every_flop)}, plain flops linked {len(linked)}, on chains {len(on_chains)}\n")
         for failure in failures:
             report.write(f"FAIL {failure}\n")
 
@@ -253,6 +300,18 @@ def all_scan_flops(modules, name, prefix):
             yield prefix + instance
         elif cell in modules:
             yield from all_scan_flops(modules, cell, f"{prefix}{instance}/")
+
+
+# plain flops whose D is driven by anything but a tie cell; a spare waits on its tie net
+def used_plain_flops(modules, name, prefix):
+    level = Level.of(modules, name)
+    for cell, instance, pins in modules[name].instances:
+        if PLAIN_FLOP.match(cell) and len(pins.get("D", [])) == 1:
+            source, driver, _ = level.through_buffers(pins["D"][0], None)
+            if (driver is None and level.is_input(source)) or (driver is not None and not TIE.match(driver[0])):
+                yield prefix + instance
+        elif cell in modules:
+            yield from used_plain_flops(modules, cell, f"{prefix}{instance}/")
 
 
 if __name__ == "__main__":
