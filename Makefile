@@ -473,17 +473,26 @@ $(eval $(call mode_constraints,lane_final_eco1,$(ECO1_FINAL_LANE),txffe_lane,lan
 ECO1_LANE_VIEWS := $(foreach corner,$(CORNERS),$(ECO1_LANE)/txffe_lane_$(corner).lib) $(ECO1_LANE)/txffe_lane.lef
 ECO1_FINAL_LANE_VIEWS := $(foreach corner,$(CORNERS),$(ECO1_FINAL_LANE)/txffe_lane_$(corner).lib) $(ECO1_FINAL_LANE)/txffe_lane.lef
 
-# The tops keep release 1.1's layout, netlist, parasitics and constraints; their timing views are
-# written again with the changed lane's, and their layouts merged with its.
+# The tops keep release 1.1's layout: each is read from release 1.1's DEF against the changed lane's
+# views and timed, its outputs and views are written again, and its layout is merged with the lane's.
 # $(call eco1_top,LEVEL,FOLDER,RELEASED_FOLDER,RELEASED_LEVEL,LANE_FOLDER,LANE_VIEWS,SOURCES_STAMP,SYNTH_FILES,SYNTH_INCLUDES)
 define eco1_top
-$(2)/6_final.def: $(3)/6_final.def $(RELEASE_DIGEST) scripts/layout_digest.py
-	@mkdir -p $$(@D)/outputs $$(@D)/logs
+$(STAMPS)/$(1).retime: $(3)/6_final.def $(6) flow/txffe_eco1/retime.tcl flow/$(1)/retime.tcl flow/$(1)/setup.tcl \
+  flow/common/platform.tcl flow/common/procs.tcl $(TOP_SDC) $(RELEASE_DIGEST) scripts/layout_digest.py
+	$$(content_stamp)
+$(2)/6_final.odb: private FLOW_EXTRA = FLOW_OUTPUT=$(2)/6_final
+$(2)/6_final.odb: $(STAMPS)/$(1).retime
 	@python3 scripts/layout_digest.py check --digest $(RELEASE_DIGEST) --level $(4) $(3)/6_final.def
-	cp $(3)/6_final.def $$@
-$(2)/outputs/txffe.v: $(2)/6_final.def $(3)/outputs/txffe.v
-	cp $(3)/outputs/txffe.v $(foreach corner,$(CORNERS),$(3)/outputs/txffe.$(corner).spef) $(2)/outputs/
-	cp $(foreach mode,$(MODES),$(3)/outputs/txffe.$(mode).sdc) $(2)/outputs/
+	$$(call layout_script,$(1),flow/$(1)/retime.tcl,$(3)/6_final.odb,$(2)/logs/retime.log)
+	@grep -E "^retime: (slow|fast)" $(2)/logs/retime.log
+$(2)/6_final.def: $(2)/6_final.odb ;
+
+$(STAMPS)/$(1).outputs: $(2)/6_final.def flow/common/outputs.tcl $(COMMON_FLOW) flow/$(1)/setup.tcl $(TOP_SDC) $(6)
+	$$(content_stamp)
+$(2)/outputs/txffe.v: private FLOW_EXTRA = FLOW_OUTPUT=$(2)/outputs
+$(2)/outputs/txffe.v: $(STAMPS)/$(1).outputs
+	$$(call layout_script,$(1),flow/common/outputs.tcl,$(2)/6_final.odb,$(2)/logs/outputs.log)
+
 $(2)/6_final.gds: $(2)/6_final.def $(5)/txffe_lane.gds $(5)/txffe_lane.lef scripts/stream_gds.py
 	$$(call stream,$(2)/6_final.def,$$@,$(5)/txffe_lane.lef,$(5)/txffe_lane.gds,fake.*,0)
 
@@ -508,15 +517,18 @@ $(eval $(call eco1_top,txffe_final_eco1,$(ECO1_FINAL_TOP),$(FINAL_TOP),txffe_fin
   $(STAMPS)/eco1_final.sources $(ECO1_FINAL_SOURCES)/patched,$(call eco1_final_files,design.json,files),$(call eco1_final_files,design.json,inc)))
 $(eval $(call views,txffe_eco1,$(ECO1_TOP),txffe,$(TOP_SDC) $(ECO1_LANE_VIEWS)))
 $(eval $(call views,txffe_final_eco1,$(ECO1_FINAL_TOP),txffe,$(TOP_SDC) $(ECO1_FINAL_LANE_VIEWS)))
+$(eval $(call mode_constraints,txffe_eco1,$(ECO1_TOP),txffe,txffe))
+$(eval $(call mode_constraints,txffe_final_eco1,$(ECO1_FINAL_TOP),txffe,txffe))
 
 .PHONY: lane-eco1 lane-final-eco1 txffe-eco1 txffe-final-eco1 eco1
 lane-eco1: $(ECO1_LANE)/6_final.gds $(ECO1_LANE)/txffe_lane.gds $(ECO1_LANE_VIEWS) $(ECO1_LANE)/synth.v $(ECO1_LANE)/outputs/txffe_lane.v $(ECO1)/lane.json
 lane-final-eco1: $(ECO1_FINAL_LANE)/6_final.gds $(ECO1_FINAL_LANE)/txffe_lane.gds $(ECO1_FINAL_LANE_VIEWS) $(ECO1_FINAL_LANE)/synth.v \
   $(ECO1_FINAL_LANE)/outputs/txffe_lane.v $(ECO1)/lane_final.json
 txffe-eco1: lane-eco1 $(ECO1_TOP)/6_final.gds $(ECO1_TOP)/synth.v $(ECO1_TOP)/outputs/txffe.v $(ECO1)/txffe.json \
-  $(foreach corner,$(CORNERS),$(ECO1_TOP)/txffe_$(corner).lib)
+  $(foreach corner,$(CORNERS),$(ECO1_TOP)/txffe_$(corner).lib) $(foreach mode,$(MODES),$(ECO1_TOP)/outputs/txffe.$(mode).sdc)
 txffe-final-eco1: lane-final-eco1 $(ECO1_FINAL_TOP)/6_final.gds $(ECO1_FINAL_TOP)/synth.v $(ECO1_FINAL_TOP)/outputs/txffe.v \
-  $(ECO1)/txffe_final.json $(foreach corner,$(CORNERS),$(ECO1_FINAL_TOP)/txffe_$(corner).lib)
+  $(ECO1)/txffe_final.json $(foreach corner,$(CORNERS),$(ECO1_FINAL_TOP)/txffe_$(corner).lib) \
+  $(foreach mode,$(MODES),$(ECO1_FINAL_TOP)/outputs/txffe.$(mode).sdc)
 eco1: txffe-eco1 txffe-final-eco1
 
 # targets
@@ -719,7 +731,8 @@ xreset-txffe: $(TOP_SYNTH) $(LANE_SYNTH)
 	$(call simulate,txffe_xreset_tb,$(KIT_MODELS) $(MEMORY_MODELS) $(XRESET_TOP)/txffe_lane.v $(XRESET_TOP)/txffe.v tests/xreset/txffe_xreset_tb.sv,,$(SIM_CELLS),$(XRESET_TOP)/synth_cfg_first.log,+order=cfg_first $(XRESET_PLUSARGS))
 
 clean:
-	rm -rf build/lane build/txffe build/lane_final build/txffe_final build/final build/stamps build/handoff build/lane.png build/txffe.png
+	rm -rf build/lane build/txffe build/lane_final build/txffe_final build/final build/stamps build/handoff build/lane.png build/txffe.png \
+	  build/eco1 build/lane_eco1 build/txffe_eco1 build/lane_final_eco1 build/txffe_final_eco1 build/signoff-logs
 
 # FIFO reset protocol: unbounded proof, then reachability of resume after reset
 .PHONY: formal-fifo
@@ -790,7 +803,7 @@ xreset-final: $(FINAL_SOURCES)/patched
 # the same checks of both revisions with metal change 1; the tops keep release 1.1's layout
 .PHONY: flat-timing-eco1 flat-timing-final-eco1 dac-timing-eco1 dac-timing-final-eco1 target-checks-eco1 \
         target-checks-final-eco1 band-ir-eco1 band-ir-final-eco1 scan-sim-eco1 scan-sim-final-eco1 xreset-eco1 xreset-final-eco1 \
-        check-floorplan-eco1 check-floorplan-final-eco1
+        check-floorplan-eco1 check-floorplan-final-eco1 frozen-tops-eco1
 flat-timing-eco1:
 	python3 scripts/flat_timing.py --folder build/flat_timing_eco1 --sta $(STA) --lane $(ECO1_LANE) --top $(ECO1_TOP)
 
@@ -845,6 +858,20 @@ check-floorplan-final-eco1: private FLOW_EXTRA = FLOW_SCAN_RECORD=$(ECO1_FINAL_L
 check-floorplan-final-eco1: $(ECO1_FINAL_LANE)/6_final.odb
 	$(call layout_script,lane_final_eco1,scripts/check_floorplan.tcl,$(ECO1_FINAL_LANE)/6_final.odb,$(ECO1_FINAL_LANE)/logs/check_floorplan.log)
 
+# The tops of metal change 1 against release 1.1's: the same base layers by the committed digest,
+# and the same DEF and netlist, byte for byte. Sign-off's frozen check refuses a start equal to the
+# final layout, so this stands in for it at the tops.
+# $(call same_top,LEVEL,FOLDER,RELEASED_FOLDER)
+define same_top
+	@python3 scripts/layout_digest.py check --digest $(RELEASE_DIGEST) --level $(1) $(2)/6_final.def
+	@cmp $(3)/6_final.def $(2)/6_final.def && echo "pass: $(2)/6_final.def is $(3)/6_final.def, byte for byte"
+	@cmp $(3)/outputs/txffe.v $(2)/outputs/txffe.v && echo "pass: $(2)/outputs/txffe.v is $(3)/outputs/txffe.v, byte for byte"
+endef
+.PHONY: frozen-tops-eco1
+frozen-tops-eco1:
+	$(call same_top,txffe,$(ECO1_TOP),$(TOP))
+	$(call same_top,txffe_final,$(ECO1_FINAL_TOP),$(FINAL_TOP))
+
 xreset-eco1: $(ECO1_BASE_SOURCES)/patched
 	$(MAKE) xreset-lane xreset-txffe SIMCHECKS=$(SIMCHECKS)/eco1 \
 	  LANE_SYNTH=$(ECO1_LANE)/synth.v TOP_SYNTH=$(ECO1_TOP)/synth.v \
@@ -855,32 +882,63 @@ xreset-final-eco1: $(ECO1_FINAL_SOURCES)/patched
 	  LANE_SYNTH=$(ECO1_FINAL_LANE)/synth.v TOP_SYNTH=$(ECO1_FINAL_TOP)/synth.v \
 	  XRESET_LANE_RTL="$(call eco1_final_files,designs/lane.json,files)" XRESET_TOP_RTL="$(call eco1_final_files,design.json,files)"
 
-# Both revisions at every level from nothing to GDS, the four sign-off runs one after the other,
-# then the project's own checks and simulations. A failed build stops it, and every later step
-# runs even when one before it failed.
-SIGNOFF_CHECKS := flat-timing dac-timing target-checks band-ir scan-sim-lane scan-sim-txffe xreset-lane xreset-txffe \
-  formal-fifo flat-timing-final dac-timing-final target-checks-final band-ir-final scan-sim-final xreset-final proof
+# Both revisions at every level from nothing to GDS, release 1.1's layouts and metal change 1 on
+# them, then the eight sign-off runs in two streams (a lane before its top), then the project's
+# own checks and simulations in three streams. A failed build stops it, and every later step runs
+# even when one before it failed. Each step's output is in build/signoff-logs.
+SIGNOFF_STREAMS := "lane txffe lane_eco1 txffe_eco1" "lane_final txffe_final lane_final_eco1 txffe_final_eco1"
+SIGNOFF_CONFIGURATIONS := lane txffe lane_final txffe_final lane_eco1 txffe_eco1 lane_final_eco1 txffe_final_eco1
+CHECK_STREAMS := "flat-timing dac-timing flat-timing-final dac-timing-final flat-timing-eco1 dac-timing-eco1 \
+    flat-timing-final-eco1 dac-timing-final-eco1 target-checks target-checks-final target-checks-eco1 target-checks-final-eco1" \
+  "band-ir band-ir-final band-ir-eco1 band-ir-final-eco1 scan-sim-lane scan-sim-txffe scan-sim-final scan-sim-eco1 \
+    scan-sim-final-eco1 check-floorplan-eco1 check-floorplan-final-eco1 xreset-lane xreset-txffe xreset-final xreset-eco1 \
+    xreset-final-eco1 frozen-tops-eco1" \
+  "formal-fifo proof"
+SIGNOFF_LOGS := build/signoff-logs
+
+# $(call in_streams,STREAMS,COMMAND): each stream's items one after another, the streams side by side;
+# COMMAND gets the item as $$item and writes $(SIGNOFF_LOGS)/ITEM.log. Prints each item's last line
+# and leaves the failed items in $$failed.
+define in_streams
+	mkdir -p $(SIGNOFF_LOGS); \
+	  for stream in $(1); do for item in $$stream; do rm -f $(SIGNOFF_LOGS)/$$item.status; done; done; \
+	  for stream in $(1); do \
+	    ( for item in $$stream; do \
+	        { $(2); } > $(SIGNOFF_LOGS)/$$item.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$item.status; \
+	        echo "$$item: $$(tail -1 $(SIGNOFF_LOGS)/$$item.log)"; \
+	      done ) & \
+	  done; \
+	  wait; \
+	  for stream in $(1); do for item in $$stream; do \
+	    [ "$$(cat $(SIGNOFF_LOGS)/$$item.status 2>/dev/null)" = 0 ] || failed="$$failed $$item"; \
+	  done; done
+endef
+
 signoff:
 	$(MAKE) clean
-	$(MAKE) lane txffe final handoff
+	$(MAKE) -j2 lane txffe final eco1 handoff
 	@failed=""; \
-	  for configuration in lane txffe lane_final txffe_final; do \
-	    $(SIGNOFF) run signoff/$$configuration.toml $(SIGNOFF_FLAGS) || failed="$$failed $$configuration"; \
-	  done; \
-	  for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	  $(call in_streams,$(SIGNOFF_STREAMS),$(SIGNOFF) run signoff/$$item.toml $(SIGNOFF_FLAGS)); \
+	  $(call in_streams,$(CHECK_STREAMS),$(MAKE) $$item); \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	  echo "signoff: every step passed"
 
-# The release bars on every configuration, after make signoff has run with SIGNOFF_FLAGS=--record
-# on the same commit, since a release run compares its figures with the record.
+# The release bars on every configuration, after a run with SIGNOFF_FLAGS=--record on the same
+# layouts, since a release run compares its figures with the record.
 .PHONY: release
 release:
 	@failed=""; \
-	  for configuration in lane txffe lane_final txffe_final; do \
-	    $(SIGNOFF) run signoff/$$configuration.toml --release --out build/release/$$configuration || failed="$$failed $$configuration"; \
-	  done; \
+	  $(call in_streams,$(SIGNOFF_STREAMS),$(SIGNOFF) run signoff/$$item.toml --release --out build/release/$$item); \
 	  if [ -n "$$failed" ]; then echo "release: failed:$$failed"; exit 1; fi; \
 	  echo "release: every configuration passed"
+
+# The figures of every configuration recorded in runs/signoff.csv, on the built layouts
+.PHONY: record
+record:
+	@failed=""; \
+	  $(call in_streams,$(SIGNOFF_STREAMS),$(SIGNOFF) run signoff/$$item.toml --record); \
+	  if [ -n "$$failed" ]; then echo "record: failed:$$failed"; exit 1; fi; \
+	  echo "record: every configuration passed"
 
 # base-versus-final proof at lane RTL
 include tests/proof/proof.mk

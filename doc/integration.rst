@@ -10,12 +10,20 @@ the enable at 0, its reset value, the final revision behaves exactly as the
 base at every lane output, which a proof at lane RTL shows
 (doc/verification.rst).
 
+Release 1.2 adds metal change 1 to both revisions: ``CTRL`` bit 8,
+``main_hold``, holds the main tap while the other taps adapt. It is made in
+the metal layers alone on release 1.1's layouts, whose cells, places and fill
+are unchanged, and it changes only the lane. Both revisions are delivered with
+and without it.
+
 Views
 -----
 
 ``make handoff`` writes each level of each revision to
 ``build/handoff/LEVEL/``, with ``LEVEL`` one of ``lane``, ``txffe``,
-``lane_final`` and ``txffe_final``:
+``lane_final`` and ``txffe_final`` (release 1.1) and ``lane_eco1``,
+``txffe_eco1``, ``lane_final_eco1`` and ``txffe_final_eco1`` (metal change 1,
+release 1.2):
 
 =========================  =================================================
 file                       content
@@ -52,6 +60,27 @@ latency                 6 cycles                     6 cycles
 A ``CTRL`` write that changes ``post3_enable`` commits the shadow set, so the
 tap enters or leaves all 50 outputs of a lane on one word (specification,
 section Final revision).
+
+Metal change 1
+--------------
+
+==========================  ===========================================================
+item                        with metal change 1 (release 1.2)
+==========================  ===========================================================
+``CTRL`` bit 8              ``main_hold``, resets 0; while 1, LMS steps leave slot 1 alone
+configurations              ``lane_eco1``, ``txffe_eco1``, ``lane_final_eco1``,
+                            ``txffe_final_eco1``
+lane layout                 release 1.1's cells, places and fill; 19 (base) or 21
+                            (final) spare cells connected, the touched nets re-routed
+top layout                  release 1.1's, with the changed lane's GDS and views
+pins, outline, timing       unchanged; the lane's views are written again from the
+budgets                     changed layout
+latency                     6 cycles
+==========================  ===========================================================
+
+A host that never writes bit 8 sees release 1.1's behaviour. The lane's
+register map and the outcomes where a ``CTRL`` write meets an LMS step are in
+the interface document.
 
 Clocks
 ------
@@ -98,6 +127,22 @@ inverted output, so a chain inverts. ``test_mode`` bypasses the reset
 synchronizers and holds every clock gate open. The scan simulations report
 each chain's length and parity for both revisions.
 
+Metal change 1 puts ``main_hold``'s flip-flop, a plain spare flip-flop behind
+an AO22 scan multiplexer on ``scan_en``, into one lane chain. That chain
+grows by one flip-flop, and its parity changes, because the new flip-flop also
+has only an inverted output:
+
+==============  ========================  ========================
+chain           base (release 1.1 / 1.2)  final (release 1.1 / 1.2)
+==============  ========================  ========================
+lane chain 0    1102 / 1103               1133 / 1133
+lane chain 1    1103 / 1103               1133 / 1134
+lane chain 2    1102 / 1102               1133 / 1133
+lane chain 3    1103 / 1103               1134 / 1134
+==============  ========================  ========================
+
+The top's chains are unchanged.
+
 Resets
 ------
 
@@ -139,6 +184,11 @@ tie net ``spare_NN_low``, which is held against repair, and their outputs are
 open. Each spare flip-flop is clocked (``clk_tx`` in the lanes; ``clk_tx``,
 ``clk_cfg`` and ``clk_bc`` in turn at the top) and lies outside the scan
 chains. The specification (section Spare cells) gives their places.
+
+Metal change 1 uses 19 (base) or 21 (final) cells of the four lane groups
+between the memories, including one flip-flop, which joins a scan chain. The
+specification (section Metal change 1) lists them by instance and says what
+a second change would have left.
 
 Estimates
 ---------
