@@ -8,7 +8,6 @@ import sys
 CLOCK = "clk_tx"
 RESET_CYCLES = 4
 CTRL_ADDRESS = 0x00
-ENABLE_BIT = 5
 HELD_LOW = ("scan_en", "test_mode")
 GATE_PORTS = {"CLK", "ENA", "SE", "GCLK"}
 SETTLE_LIMIT = 64
@@ -240,7 +239,7 @@ def lane_ports(base, final):
         ports[name] = port
     extra = [name for name in final["ports"] if name not in base["ports"] and name != "proof_state"]
     if extra:
-        fail("ports only the final revision has: %s" % extra)
+        fail("ports only the second copy has: %s" % extra)
     return ports
 
 
@@ -395,8 +394,9 @@ def command_stimulus(args):
     lines.append("  wire reg_valid = random[27:26] == 2'd0 && cycle >= quiet;")
     lines.append("  wire [7:0] reg_addr = random[31:28] == 4'd0 ? random[71:64] : {5'd0, random[66:64] == 3'd7 ? 3'd0 : random[66:64]};")
     lines.append("  wire [31:0] reg_data_raw = random[63:32];")
-    lines.append("  wire [31:0] reg_data = reg_addr == 8'h%02x ? reg_data_raw & ~(32'd1 << %d) : reg_data_raw;" %
-                 (CTRL_ADDRESS, ENABLE_BIT))
+    mask = sum(1 << bit for bit in args.held_bits)
+    lines.append("  wire [31:0] reg_data = reg_addr == 8'h%02x ? reg_data_raw & ~32'h%08x : reg_data_raw;" %
+                 (CTRL_ADDRESS, mask))
     for name in HELD_LOW:
         lines.append("  wire %s = 1'b0;" % name)
     lines.append("")
@@ -885,7 +885,7 @@ def command_invariants(args):
         if len(dropped) != 1:
             fail("--drop %s matches %d invariants: %s" % (args.drop, len(dropped), dropped[:8]))
 
-    # every register of the final revision with an invariant is read through its reduced value
+    # every register of the second copy with an invariant is read through its reduced value
     reduced = []
     for group in groups:
         if label(group) not in dropped:
@@ -896,7 +896,8 @@ def command_invariants(args):
     reduce_final(args.final_netlist, [index for index, _, _ in reduced], args.reduced_netlist)
 
     common = dict(base=base, final=final, ports=ports, pins=pins, groups=groups, partner=partner,
-                  held_groups=held_groups, held_value=held_value, dropped=dropped, last=last)
+                  held_groups=held_groups, held_value=held_value, dropped=dropped, last=last,
+                  held_bits=args.held_bits)
     write_miter(args.out, reduced=None, **common)
     write_miter(args.settled_out, reduced=reduced, settled=True, **common)
     print("%d runs of %d cycles traced; %d pairs, %d renamed, %d compared in %d invariants, %d left at their power-up "
@@ -930,7 +931,7 @@ def reduce_final(path, indices, out):
 
 
 def write_miter(path, base, final, ports, pins, groups, partner, held_groups, held_value, dropped, last, reduced,
-                settled=False):
+                held_bits, settled=False):
     widths = [len(base["registers"]), len(final["registers"])]
     lines = ["module miter (", "  input wire clk_tx"]
     inputs = [name for name in ports if ports[name]["direction"] == "input" and name != CLOCK]
@@ -979,7 +980,8 @@ def write_miter(path, base, final, ports, pins, groups, partner, held_groups, he
     lines.append("  always @* begin")
     lines.append("    if (cycle < 5'd%d)" % RESET_CYCLES)
     lines.append("      assume (!rst_n);")
-    lines.append("    assume (!(reg_valid && reg_addr == 8'h%02x && reg_data[%d]));" % (CTRL_ADDRESS, ENABLE_BIT))
+    for bit in held_bits:
+        lines.append("    assume (!(reg_valid && reg_addr == 8'h%02x && reg_data[%d]));" % (CTRL_ADDRESS, bit))
     for name in HELD_LOW:
         lines.append("    assume (!%s);" % name)
     lines.append("  end")
@@ -1008,7 +1010,7 @@ def write_miter(path, base, final, ports, pins, groups, partner, held_groups, he
     lines.append("  end")
     lines.append("")
 
-    lines.append("  // matched registers equal, registers of the final revision alone at their disabled value")
+    lines.append("  // matched registers equal, registers of the second copy alone at their disabled value")
     lines.append("  always @* begin")
     serial = 0
     for kind, group_list in (("pair", groups), ("held", held_groups)):
@@ -1085,6 +1087,13 @@ def command_sby(args):
     open(args.out, "w").write("\n".join(text) + "\n")
 
 
+def ctrl_bits(text):
+    bits = sorted({int(word) for word in text.split(",") if word.strip()})
+    if not bits or any(bit < 0 or bit > 31 for bit in bits):
+        raise argparse.ArgumentTypeError("expected CTRL bit numbers 0 to 31, comma separated: %r" % text)
+    return bits
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -1113,6 +1122,7 @@ def main():
     stimulus = commands.add_parser("stimulus")
     stimulus.add_argument("--base", required=True)
     stimulus.add_argument("--final", required=True)
+    stimulus.add_argument("--held-bits", type=ctrl_bits, required=True)
     stimulus.add_argument("--out", required=True)
     stimulus.set_defaults(run=command_stimulus)
 
@@ -1130,6 +1140,7 @@ def main():
     invariants.add_argument("--trace", action="append", required=True)
     invariants.add_argument("--power-up", action="append", default=[])
     invariants.add_argument("--min-cycles", type=int, default=1000)
+    invariants.add_argument("--held-bits", type=ctrl_bits, required=True)
     invariants.add_argument("--drop")
     invariants.add_argument("--report", required=True)
     invariants.add_argument("--reduced-netlist", required=True)

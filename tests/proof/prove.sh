@@ -5,9 +5,10 @@ here=$(cd "$(dirname "$0")" && pwd)
 work=$1
 base_tree=$(cd "$2" && pwd)
 final_tree=$(cd "$3" && pwd)
-depth=$4
-expect=$5
-drop=${6:-}
+held_bits=$4
+depth=$5
+expect=$6
+drop=${7:-}
 limit=${PROOF_TIMEOUT:-1800}
 miter="python3 $here/miter.py"
 
@@ -28,7 +29,7 @@ done
 
 # random runs of both copies side by side, for the pairs and the settling
 $miter pair --base base.list.json --final final.list.json --out pair.sv
-$miter stimulus --base base.list.json --final final.list.json --out stimulus.sv
+$miter stimulus --base base.list.json --final final.list.json --held-bits "$held_bits" --out stimulus.sv
 $miter bench --base base.list.json --final final.list.json --out bench.v
 cat > netlist.ys <<EOF
 read_json base.cut.json
@@ -57,7 +58,7 @@ for seed in $(seq 1 16); do
 done
 
 $miter invariants --base base.list.json --final final.list.json --base-netlist base.cut.json \
-  --final-netlist final.cut.json $traces ${drop:+--drop "$drop"} --report pairs.json \
+  --final-netlist final.cut.json $traces --held-bits "$held_bits" ${drop:+--drop "$drop"} --report pairs.json \
   --reduced-netlist final.reduced.json --out miter.sv --settled-out settled.sv --settled-step settled.step \
   | tee invariants.log
 rm -f pair*.txt zero*.txt random*.txt
@@ -69,16 +70,20 @@ prepared=$(date +%s)
 
 # pass: both halves hold; counterexample: the base case fails from reset; open: the induction step fails
 case $expect in
-  pass) tasks="basecase induction" ;;
+  pass) tasks="induction basecase" ;;
   counterexample) tasks="basecase" ;;
   open) tasks="induction" ;;
   *) echo "unknown expectation $expect"; exit 2 ;;
 esac
 
+# one half after the other, so that a run holds one solver at a time
 for task in $tasks; do
-  ( timeout "$limit" sby -f -d $task lane.sby $task > $task.log 2>&1; echo $? > $task.status ) &
+  begun=$(date +%s)
+  code=0
+  timeout "$limit" sby -f -d $task lane.sby $task > $task.log 2>&1 || code=$?
+  echo $code > $task.status
+  echo $(( $(date +%s) - begun )) > $task.seconds
 done
-wait
 finished=$(date +%s)
 
 # each half reports its own status line; anything else (time-out, crash, undecided) is no result
@@ -93,14 +98,14 @@ status() {
 basecase=skipped
 induction=skipped
 for task in $tasks; do
-  eval "$task=\$(status $task)"
+  printf -v $task '%s (%s s)' "$(status $task)" "$(cat $task.seconds)"
 done
 
 summary="preparation $((prepared - start)) s, solvers $((finished - prepared)) s; base case $basecase, induction $induction"
 case $expect in
-  pass) [ "$basecase" = pass ] && [ "$induction" = pass ] ;;
-  counterexample) [ "$basecase" = FAIL ] && grep -q "failed assertion" basecase.log ;;
-  open) [ "$induction" = FAIL ] ;;
+  pass) [ "${basecase% (*}" = pass ] && [ "${induction% (*}" = pass ] ;;
+  counterexample) [ "${basecase% (*}" = FAIL ] && grep -q "failed assertion" basecase.log ;;
+  open) [ "${induction% (*}" = FAIL ] ;;
 esac && verdict=expected || verdict=UNEXPECTED
 echo "$(basename "$work"): $summary ($verdict for '$expect')" | tee verdict.txt
 grep -h "failed assertion" basecase.log induction.log 2>/dev/null | head -5 || true
