@@ -601,11 +601,19 @@ define picture
 	@grep -E "^(picture|units):" $(basename $@)/logs/picture.log
 endef
 
+.PHONY: pictures-eco1
 pictures: build/lane.png build/txffe.png
 build/lane.png: $(LANE)/6_final.def scripts/render_layout.py
 	$(call picture,$<,$(CELL_LEFS) $(MEMORY_LEFS))
 build/txffe.png: $(TOP)/6_final.def $(LANE)/txffe_lane.lef scripts/render_layout.py
 	$(call picture,$<,$(CELL_LEFS) $(LANE)/txffe_lane.lef)
+
+# the lane of metal change 1, with the spare cells in use in their own colour
+pictures-eco1: build/lane_eco1.png build/lane_final_eco1.png
+build/lane_eco1.png: $(ECO1_LANE)/6_final.def scripts/render_layout.py
+	$(call picture,$<,$(CELL_LEFS) $(MEMORY_LEFS))
+build/lane_final_eco1.png: $(ECO1_FINAL_LANE)/6_final.def scripts/render_layout.py
+	$(call picture,$<,$(CELL_LEFS) $(MEMORY_LEFS))
 
 # The base configurations' [frozen] start: die, rows and pins of release 1.0's routed layouts, from
 # a build of commit 07a6394 in RELEASE_BUILD. The files are committed.
@@ -805,10 +813,12 @@ xreset-final: $(FINAL_SOURCES)/patched
         target-checks-final-eco1 band-ir-eco1 band-ir-final-eco1 scan-sim-eco1 scan-sim-final-eco1 xreset-eco1 xreset-final-eco1 \
         check-floorplan-eco1 check-floorplan-final-eco1 frozen-tops-eco1
 flat-timing-eco1:
-	python3 scripts/flat_timing.py --folder build/flat_timing_eco1 --sta $(STA) --lane $(ECO1_LANE) --top $(ECO1_TOP)
+	python3 scripts/flat_timing.py --folder build/flat_timing_eco1 --sta $(STA) --lane $(ECO1_LANE) --top $(ECO1_TOP) \
+	  --through 'u_lane_*/main_hold*'
 
 flat-timing-final-eco1:
-	python3 scripts/flat_timing.py --folder build/flat_timing_final_eco1 --sta $(STA) --lane $(ECO1_FINAL_LANE) --top $(ECO1_FINAL_TOP)
+	python3 scripts/flat_timing.py --folder build/flat_timing_final_eco1 --sta $(STA) --lane $(ECO1_FINAL_LANE) --top $(ECO1_FINAL_TOP) \
+	  --through 'u_lane_*/main_hold*'
 
 dac-timing-eco1:
 	python3 scripts/dac_timing.py --folder build/dac_timing_eco1 --sta $(STA) --lane $(ECO1_LANE) --top $(ECO1_TOP) $(DAC_WINDOW)

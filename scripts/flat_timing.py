@@ -8,13 +8,15 @@ MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 CHECKS = ("setup", "hold")
 RESULT = re.compile(r"^flat: (\S+) (\S+) (setup|hold) worst (\S+) total (\S+)$", re.M)
+THROUGH = re.compile(r"^flat_through: (\S+) (\S+) (setup|hold) worst (\S+)$", re.M)
 
 
-def start(mode, corner, folder, sta, threads, sdc, lane, top):
+def start(mode, corner, folder, sta, threads, sdc, lane, top, through):
     reports = os.path.join(folder, f"{mode}.{corner}")
     os.makedirs(reports, exist_ok=True)
     environment = dict(os.environ, TIMING_MODE=mode, TIMING_CORNER=corner, TIMING_REPORTS=reports,
-                       TIMING_SDC=sdc.format(mode=mode), TIMING_LANE=lane, TIMING_TOP=top)
+                       TIMING_SDC=sdc.format(mode=mode), TIMING_LANE=lane, TIMING_TOP=top,
+                       TIMING_THROUGH=(through or "") if mode == "func" else "")
     log = open(os.path.join(folder, f"{mode}.{corner}.log"), "w")
     command = [sta, "-no_init", "-no_splash", "-threads", str(threads), "-exit", "scripts/flat_timing.tcl"]
     return subprocess.Popen(command, env=environment, stdout=log, stderr=subprocess.STDOUT), log
@@ -29,6 +31,7 @@ def main():
     parser.add_argument("--sdc", default="constraints/txffe_{mode}.sdc")
     parser.add_argument("--lane", default="build/lane")
     parser.add_argument("--top", default="build/txffe")
+    parser.add_argument("--through", help="nets of a change, whose worst functional paths are reported too")
     arguments = parser.parse_args()
 
     # one corner a session, so each mode and corner runs on its own
@@ -36,7 +39,7 @@ def main():
     for mode in MODES:
         for corner in CORNERS:
             runs[mode, corner] = start(mode, corner, arguments.folder, arguments.sta, arguments.threads, arguments.sdc,
-                                     arguments.lane, arguments.top)
+                                     arguments.lane, arguments.top, arguments.through)
 
     failed = False
     rows = []
@@ -67,10 +70,19 @@ def main():
             worst, total = found[check]
             failed |= worst < 0
             rows.append((mode, corner, check, worst, total))
+        if arguments.through and mode == "func":
+            through = {check: float(worst) for _, _, check, worst in THROUGH.findall(output)}
+            if set(through) != set(CHECKS):
+                print(f"FAIL: {mode} {corner}: no paths through {arguments.through}; see {log.name}")
+                failed = True
+                continue
+            for check in CHECKS:
+                rows.append((mode, corner, f"{check} through {arguments.through}", through[check], None))
 
     print(f"{'mode':<6} {'corner':<6} {'check':<6} {'worst ps':>9} {'total ps':>9}")
     for mode, corner, check, worst, total in rows:
-        print(f"{mode:<6} {corner:<6} {check:<6} {worst:>9.1f} {total:>9.1f}{'  FAIL' if worst < 0 else ''}")
+        total = f"{total:>9.1f}" if total is not None else " " * 9
+        print(f"{mode:<6} {corner:<6} {check:<6} {worst:>9.1f} {total}{'  FAIL' if worst < 0 else ''}")
     print("FAIL: flat timing" if failed else "pass: flat timing")
     return 1 if failed else 0
 

@@ -58,3 +58,21 @@ foreach {check side} {setup max hold min} {
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
   puts [format "flat: %s %s %s worst %.1f total %.1f" $mode $corner $check $worst $total]
 }
+
+# worst functional paths through the nets of a change, where one is named
+if {[info exists ::env(TIMING_THROUGH)] && $::env(TIMING_THROUGH) ne ""} {
+  set through [get_pins -of_objects [get_nets $::env(TIMING_THROUGH)]]
+  if {![llength $through]} {
+    error "no pin on the nets $::env(TIMING_THROUGH)"
+  }
+  report_checks -path_delay max -through $through -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/through.setup.rpt
+  report_checks -path_delay min -through $through -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/through.hold.rpt
+  foreach {check side} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $side -through $through -group_path_count 1]
+    if {![llength $paths]} {
+      error "no $check path through the nets $::env(TIMING_THROUGH)"
+    }
+    set worst [get_property [lindex $paths 0] slack]
+    puts [format "flat_through: %s %s %s worst %.1f" $mode $corner $check $worst]
+  }
+}

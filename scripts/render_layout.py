@@ -29,6 +29,8 @@ PORT_BUFFERS = ("port buffers", 0x8c8c8c)
 CLOCK_BUFFERS = ("clock buffers", 0x303030)
 OTHER = ("repeaters and ties", 0xd0d0d0)
 SPARE_CELLS = ("spare cells", 0x00e000)
+USED_SPARES = ("spare cells in use", 0xff00ff)
+USED_SPARE_MARGIN = 0.4
 SPARE_PREFIX = "spare_"
 EXTRA_COLOURS = [0x8c564b, 0x17becf, 0x7f7f7f, 0xaec7e8, 0xffbb78, 0x98df8a, 0xff9896]
 CLOCK_COLOURS = [0x000000, 0xb01030, 0x1040b0, 0x107040]
@@ -124,10 +126,20 @@ for net in clock_nets:
 # in rounds. Cells that none reaches and that sit on a port, and their neighbours, are port buffers.
 # Spare cells are known by their prefix and cast no vote, so that a spare taken into use by a
 # metal change does not pull its new neighbours into its class.
+# a spare is in use once a signal pin of it is on a net other than its group's tie net
+def spare_in_use(inst):
+    tie = inst.getName().rsplit("_", 1)[0] + "_low"
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if iterm.getSigType() == "SIGNAL" and net is not None and net.getName() != tie:
+            return True
+    return False
+
+
 unit_of = {}
 for inst in cells + macros:
     if inst.getName().startswith(SPARE_PREFIX):
-        unit_of[inst.getName()] = SPARE_CELLS[0]
+        unit_of[inst.getName()] = USED_SPARES[0] if spare_in_use(inst) else SPARE_CELLS[0]
         continue
     unit = named_unit(inst.getName())
     if unit is not None:
@@ -150,7 +162,7 @@ def spread(open_cells):
         found = {}
         for name in open_cells:
             votes = collections.Counter(unit_of[other] for other in neighbours[name]
-                                        if unit_of.get(other, CLOCK_BUFFERS[0]) not in (CLOCK_BUFFERS[0], SPARE_CELLS[0]))
+                                        if unit_of.get(other, CLOCK_BUFFERS[0]) not in (CLOCK_BUFFERS[0], SPARE_CELLS[0], USED_SPARES[0]))
             if votes:
                 found[name] = votes.most_common(1)[0][0]
         if not found:
@@ -252,6 +264,9 @@ for kind in ("leaves", "trunk"):
         if (root, kind) in clock_wires:
             colour = CLOCK_COLOURS[index % len(CLOCK_COLOURS)]
             styles.append((f"{root} {kind}", lighter(colour) if kind == "leaves" else colour, kind))
+# spares in use are drawn over the clock wires, with a margin, since they are few and small
+if unit_counts[USED_SPARES[0]]:
+    styles.append((*USED_SPARES, "cells"))
 styles.append(("outline", 0x000000, "outline"))
 styles.append(("text", 0x000000, "text"))
 layer_of = {label: index + 1 for index, (label, _, _) in enumerate(styles)}
@@ -290,7 +305,10 @@ def bounds(item):
 die = block.getDieArea()
 die_width, die_height = micron(die.dx()), micron(die.dy())
 for inst in cells:
-    shapes(unit_of[inst.getName()]).insert(micron_box(bounds(inst)))
+    box = micron_box(bounds(inst))
+    if unit_of[inst.getName()] == USED_SPARES[0]:
+        box = box.enlarged(USED_SPARE_MARGIN, USED_SPARE_MARGIN)
+    shapes(unit_of[inst.getName()]).insert(box)
 for band in bands:
     shapes("reserved M6 bands").insert(micron_box(band))
     shapes("band edges").insert(frame(micron_box(band)))
