@@ -6,7 +6,7 @@ requirements and the plan, and who looked for faults they could show with a
 concrete case. A second set of cases (C1, C2) was raised later against the
 plan and the requirements, and the change to five own taps and the final
 revision was reviewed in the same way (R7 to R11), as were the output band,
-the spare cells and the port buffers of release 1.1 (R12 to R18). Each finding below has changed the specification, and each has
+the spare cells and the port buffers of release 1.1 (R12 to R18) and metal change 1 of release 1.2 (R19 to R23). Each finding below has changed the specification, and each has
 the test or run that covers it. Tests are named as ``BENCH:RUN`` (the lane
 bench is ``lane_tb``, the top bench ``txffe_tb``).
 
@@ -119,3 +119,28 @@ bench is ``lane_tb``, the top bench ``txffe_tb``).
      - Each spare tie net drives 23 inputs, and the group has no TIEHI, so a change that needs a logic 1 uses up a gate.
      - The tie net passes sign-off's electrical check, which has no fanout limit here. A logic 1 comes from one of the group's two inverters.
      - Sign-off electrical check at both levels (run record release-1.1)
+   * - R19
+     - high
+     - With ``main_hold`` on ``CTRL`` bit 6, the change wires the lane pin ``reg_data[6]`` to a spare gate. The base registers only the data bits that a field uses, so bits 5 to 7 reach nothing and have no port buffer, and sign-off's electrical check fails on the pin. A metal change cannot add a buffer.
+     - ``main_hold`` is ``CTRL`` bit 8, which both revisions already register behind a buffered pin (the low bit of ``COEF``'s integer part and the ``BANK`` operation bit). The change reads that register's output.
+     - Sign-off electrical check of ``lane_eco1`` and ``lane_final_eco1``; ``lane_tb:hold`` (bit 8 written both ways alone and with the other fields, reserved bits, a ``COEF`` write whose bit 8 falls between the ``CTRL`` write and the step)
+   * - R20
+     - high
+     - ``main_hold`` is 1 and a used report arrives with ``lms_shift`` 2. Gating ``step`` stops every slot; zeroing slot 1's own sign and magnitude registers still moves it by 4/64, since its magnitude carries the unit bit shifted by the shared ``lms_shift``, and a zeroed sign can move it the wrong way.
+     - Every net that carries a step term into slot 1's adder is forced to its no-step value while held, so a ``COEF`` write or a bank load at the same edge still lands. ``scripts/eco_cut_points.py`` finds the nets in each revision's netlist (10 in the base, 12 in the final) and evaluates their no-step values.
+     - ``lane_tb:hold`` (every ``lms_shift``, both signs, symbols of 1 and 3, slot 1 unchanged and the other slots stepping, ``COEF`` writes and bank loads at the step's edge), ``lane_tb:hold_timing``; ``make mutants-eco1``; ``make proof``
+   * - R21
+     - high
+     - A plain flip-flop behind an AO22 scan multiplexer is stitched into a lane chain. The chain tracer follows only scan flip-flops, buffers and inverters, so the scan-shift runs report the chain broken, the floorplan check fails a spare that has left its tie net, and two new flip-flops in one chain break the rule that lengths differ by at most one.
+     - One new flip-flop, in a shortest chain. The tracer and the floorplan check accept the spare link (a plain flip-flop whose D comes from an AO22 selected by ``scan_en`` and its inverse) and take the chain lengths from the change's log; a spare flip-flop in use off a chain fails.
+     - ``make scan-sim-eco1`` and ``scan-sim-final-eco1`` (every chain shifted, lengths from the change's log); ``make check-floorplan-eco1`` and ``check-floorplan-final-eco1``; the floorplan check failed on a copy whose new flip-flop is left off its chain (run record metal-change-1)
+   * - R22
+     - medium
+     - The final revision's change disturbs slot 4's step or the commit that a change of ``post3_enable`` makes. The changed base against release 1.1's base, and the changed pair with ``post3_enable`` at 0, both still prove.
+     - A third proof: the changed final against release 1.1's final, with bit 8 of every ``CTRL`` write at 0 and ``post3_enable`` free, with a faulty change of its own.
+     - ``make proof`` (four proofs and their negative runs; the faulty changed final gives a counterexample)
+   * - R23
+     - medium
+     - A tool or thread-count change makes the rebuild of release 1.1 move one cell or rename a filler. The change's ``base_layers`` check passes against that rebuild, and the new metal no longer fits the masks already made.
+     - A digest of release 1.1's cells, places, orientations, fill and rows, computed from a build of the release commit, is committed as a generated file, and the change's stage checks the rebuild against it before it runs.
+     - The change's stage in every build; the check failed on a lane with one cell moved by one site (run record digest-check)
