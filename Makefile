@@ -892,6 +892,19 @@ xreset-final-eco1: $(ECO1_FINAL_SOURCES)/patched
 	  LANE_SYNTH=$(ECO1_FINAL_LANE)/synth.v TOP_SYNTH=$(ECO1_FINAL_TOP)/synth.v \
 	  XRESET_LANE_RTL="$(call eco1_final_files,designs/lane.json,files)" XRESET_TOP_RTL="$(call eco1_final_files,design.json,files)"
 
+# hand mutants of the change's new lines, each through the lane bench's hold runs; an argued one must survive every run
+.PHONY: mutants-eco1
+MUTANTS_ECO1 := build/mutants-eco1
+MUTANTS_ECO1_LIST ?= tests/mutants/eco1.txt
+MUTANTS_ECO1_ARGUED ?= tests/mutants/eco1-argued.txt
+MUTANTS_ECO1_JOBS ?= 4
+mutants-eco1: $(ECO1)/lane.json $(ECO1)/lane_final.json
+	python3 tests/mutants/run_mutants.py --name mutants-eco1 --list $(MUTANTS_ECO1_LIST) \
+	  --argued $(MUTANTS_ECO1_ARGUED) --runs hold,hold_timing --cells $(SIM_CELLS) \
+	  --revision base $(ECO1)/lane.json $(ECO1_BASE_SOURCES) eco/eco1/base-rtl.patch \
+	  --revision final $(ECO1)/lane_final.json $(ECO1_FINAL_SOURCES) eco/eco1/final-rtl.patch \
+	  --work $(MUTANTS_ECO1) --jobs $(MUTANTS_ECO1_JOBS)
+
 # Both revisions at every level from nothing to GDS, release 1.1's layouts and metal change 1 on
 # them, then the eight sign-off runs in two streams (a lane before its top), then the project's
 # own checks and simulations in three streams. A failed build stops it, and every later step runs

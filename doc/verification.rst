@@ -162,3 +162,110 @@ gives a counterexample from reset (the bank's write data differs at step 8),
 and the proof without the invariant on the slot 4 shadow does not close by
 induction at the same depth. The proof does not cover scan or test mode, and
 it models each clock gate as an enable.
+
+Metal change 1
+--------------
+
+Both changed revisions have their own copies of the models and benches, made
+by the patches in eco/eco1/, and the locked files stay as they are and still
+pass on release 1.1's RTL. The changed lane model leaves slot 1 out of a step
+while ``main_hold`` is set, so the existing runs, whose random ``CTRL``
+writes carry a random bit 8, compare exactly with the changed RTL. Two runs
+are added to the lane bench of both revisions:
+
+=================  ===========================================================
+run                content
+=================  ===========================================================
+``hold``           one report on pinned samples at every ``lms_shift`` from 0
+                   to 7, both signs and symbols of 1 and 3, held and not, with
+                   and without auto-commit (128 cases); bit 8 written alone,
+                   without ``lms_enable``, with the other fields and with the
+                   reserved bits; a ``COEF`` write to slot 1 or 2 two to four
+                   cycles after the report; a bank load two cycles before to
+                   two after it; a store and a commit two to five cycles
+                   after it; 3,500 cycles of traffic with ``main_hold``
+                   toggling; a reset, after which slot 1 steps again. In the
+                   final revision ``post3_enable`` is cleared and set while
+                   held, alone and together with bit 8.
+``hold_timing``    a ``CTRL`` write that sets or clears ``main_hold`` from
+                   three cycles before the report to six after it: the new
+                   value applies from a write in cycle ``q+2``, and
+                   ``lms_shift`` changed by the same write from ``q+1``. In
+                   the final revision ``post3_enable`` is set while held, and
+                   slot 4 takes the step for a write in cycle ``q+3`` or
+                   earlier.
+=================  ===========================================================
+
+Each case checks all 50 codes against a coefficient set computed by the
+bench, before and after the commit, with each coefficient placed one unit of
+``S`` below its next integer part, so that every step shows in the codes.
+About half the steps of ``hold`` are held (1,229 of 2,498 in the base). Both
+runs fail on release 1.1's RTL. The top's bench is unchanged: its runs never
+write bit 8, and the lane runs cover the field. The lane bench now has twelve
+runs, which is as many as the sign-off command takes.
+
+Coverage stays at 100% of lines and branches (200 and 74 in the changed
+base, 210 and 78 in the changed final). The drawn mutants are caught as in
+release 1.1 (lane 30 of 30; control 18 of 20 in the base and 19 of 20 in the
+final), but none of them falls on the change, so ``make mutants-eco1`` (also
+in CI) applies mutants of the changed lines themselves (tests/mutants/eco1.txt),
+one at a time, and runs ``hold`` and ``hold_timing`` on each. It fails when a
+mutant's text no longer fits the lines that the RTL patch adds, when the
+unmutated bench fails, when a mutant survives that is not argued, and when an
+argued one is caught; the argued ones go through all twelve runs. In its last
+run 17 of 20 mutants of the changed base and 19 of 22 of the changed final
+were caught, each by both runs. The three others cannot be seen at the ports,
+in either revision:
+
+- ``negative`` left ungated by the hold (``negative_ungated``). With the hold
+  at 1, slot 1's magnitude is gated to zero, and an ungated sign adds the
+  all-ones word and a carry of 1, which together add exactly zero modulo
+  2^13, so slot 1 keeps its value.
+- ``main_hold``'s reset lost, or its reset value 1 (``reset_lost``,
+  ``reset_to_1``). Only a step reads ``main_hold``, and a step needs a report
+  used while ``lms_enable`` is 1. Reset clears ``lms_enable``, and only a
+  ``CTRL`` write sets it again, which loads ``main_hold`` at the same edge. A
+  report reads ``lms_enable`` in cycle ``q+1`` and ``main_hold`` in cycle
+  ``q+4``, and a reset between the two empties the step pipeline, so no step
+  reads the value held through a reset. These arguments are not proved; the
+  mutants survive all twelve runs, in which the lost reset does hold
+  ``main_hold`` at 1 through every reset.
+
+The own checks run on the changed revisions as on the released ones
+(``flat-timing-eco1``, ``dac-timing-eco1``, ``target-checks-eco1``,
+``band-ir-eco1``, ``scan-sim-eco1``, ``xreset-eco1`` and their ``-final-``
+forms), with two more. ``check-floorplan-eco1`` holds the changed lanes to the
+floorplan and scan rules with the chain lengths of the change's log, and
+failed on a copy whose new flip-flop is left off its chain.
+``frozen-tops-eco1`` stands in for sign-off's frozen check at the tops (see
+signoff/pending): the release digest of the top's base layers, and a byte
+comparison of its DEF and netlist with release 1.1's. It failed once on a top
+whose netlist had been written from the DEF, and fails on a copy of the DEF
+with one pin moved by one track. ``flat-timing-eco1`` also reports the worst
+functional paths through the change's nets in all eight lanes. The change's
+stage itself fails when the rebuilt release layout differs from the
+committed digest of release 1.1 (run record digest-check).
+
+``make proof`` runs three more proofs with the same method, each with a
+faulty change that must give a counterexample from reset:
+
+==================================  =======================  ===================================
+proof                               ``CTRL`` bits held at 0  faulty change
+==================================  =======================  ===================================
+changed base = release 1.1's base   8                        the step term ORed instead of
+                                                             ANDed with the hold
+changed final = release 1.1's       8 (``post3_enable``      ``post3_next`` follows
+final                               free)                    ``main_hold`` between writes
+changed base = changed final        5 (``main_hold`` free)   a ``COEF`` write to slot 1 ignored
+                                                             while held
+==================================  =======================  ===================================
+
+In one run of all nine (775 s with the machine busy), the four proofs closed
+by k-induction at depth 2 and the five negative runs behaved as expected. The
+new proofs' base cases ran on ABC's ``bmc3`` (about 60 s each); on z3 they
+also passed, in 508 to 696 s. No LMS step can happen in the 131 cycles after
+a reset, far beyond the base case's depth, so each faulty change acts on a
+register write; a fault that only touches a step leaves the base case
+passing and the induction step open, as two such faults did in trial runs.
+Nothing compares a lane with ``main_hold`` and ``post3_enable`` both at 1,
+since no reference revision has both; the benches cover that case.

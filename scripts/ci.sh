@@ -36,6 +36,7 @@ step txffe-function signoff_step "$out/txffe-function" signoff/txffe.toml --only
 # metal change 1: the changed lanes' benches, coverage and mutants, and the mutants of the new logic
 {
   step eco1-sources make eco1-sources
+  step eco1-mutants make mutants-eco1
   step lane-eco1-function signoff_step "$out/lane-eco1-function" signoff/lane_eco1.toml --only design,bench --out "$out/signoff-lane-eco1"
   step lane-final-eco1-function signoff_step "$out/lane-final-eco1-function" signoff/lane_final_eco1.toml --only design,bench \
     --out "$out/signoff-lane-final-eco1"
@@ -56,7 +57,8 @@ wait
 
 # a step that left no result failed
 steps="lane-function lane-mutants txffe-function txffe-mutants lane-flow lane-equivalence lane-early floorplan
-  txffe-synthesis txffe-early final-flow eco1-sources lane-eco1-function lane-final-eco1-function lane-eco1-mutants"
+  txffe-synthesis txffe-early final-flow eco1-sources eco1-mutants lane-eco1-function lane-final-eco1-function
+  lane-eco1-mutants"
 passed=0
 failed=0
 failures=""
