@@ -826,11 +826,13 @@ dac-timing-eco1:
 dac-timing-final-eco1:
 	python3 scripts/dac_timing.py --folder build/dac_timing_final_eco1 --sta $(STA) --lane $(ECO1_FINAL_LANE) --top $(ECO1_FINAL_TOP) $(DAC_WINDOW)
 
-# $(call eco1_target_checks,REVISION,LANE_FOLDER,TOP_FOLDER,LANE_FLOORPLAN)
+# The utilization is that of the released lane's synthesis, whose cells the change keeps; the changed
+# RTL's synthesis serves only equivalence and simulation.
+# $(call eco1_target_checks,REVISION,LANE_FOLDER,TOP_FOLDER,LANE_FLOORPLAN,TOP_FLOORPLAN,RELEASED_LANE_FOLDER)
 define eco1_target_checks
 	@status=0; \
 	  python3 scripts/target_checks.py --revision $(1) --lane-netlist $(2)/outputs/txffe_lane.v \
-	    --top-netlist $(3)/outputs/txffe.v --lane-synth $(2)/synth.v --lane-floorplan $(4) \
+	    --top-netlist $(3)/outputs/txffe.v --lane-synth $(6)/synth.v --lane-floorplan $(4) \
 	    --lane-def $(2)/6_final.def --top-def $(3)/6_final.def --lane-lef $(2)/txffe_lane.lef \
 	    --lane-clock-log $(2)/logs/outputs.log || status=1; \
 	  echo "bands: $(2)"; $(KLAYOUT) -zz -r scripts/check_bands.py -rd gds=$(2)/6_final.gds -rd floorplan=$(4) -rd layer=M6 || status=1; \
@@ -838,10 +840,10 @@ define eco1_target_checks
 	  exit $$status
 endef
 target-checks-eco1:
-	$(call eco1_target_checks,base,$(ECO1_LANE),$(ECO1_TOP),$(LANE)/2_1_floorplan.def,$(TOP)/2_1_floorplan.def)
+	$(call eco1_target_checks,base,$(ECO1_LANE),$(ECO1_TOP),$(LANE)/2_1_floorplan.def,$(TOP)/2_1_floorplan.def,$(LANE))
 
 target-checks-final-eco1:
-	$(call eco1_target_checks,final,$(ECO1_FINAL_LANE),$(ECO1_FINAL_TOP),$(FINAL_LANE)/2_2_pdn.def,$(FINAL_TOP)/2_2_pdn.def)
+	$(call eco1_target_checks,final,$(ECO1_FINAL_LANE),$(ECO1_FINAL_TOP),$(FINAL_LANE)/2_2_pdn.def,$(FINAL_TOP)/2_2_pdn.def,$(FINAL_LANE))
 
 band-ir-eco1:
 	python3 scripts/band_ir.py build/signoff/lane_eco1
@@ -916,7 +918,7 @@ CHECK_STREAMS := "flat-timing dac-timing flat-timing-final dac-timing-final flat
   "band-ir band-ir-final band-ir-eco1 band-ir-final-eco1 scan-sim-lane scan-sim-txffe scan-sim-final scan-sim-eco1 \
     scan-sim-final-eco1 check-floorplan-eco1 check-floorplan-final-eco1 xreset-lane xreset-txffe xreset-final xreset-eco1 \
     xreset-final-eco1 frozen-tops-eco1" \
-  "formal-fifo proof"
+  "formal-fifo proof mutants-eco1"
 SIGNOFF_LOGS := build/signoff-logs
 
 # $(call in_streams,STREAMS,COMMAND): each stream's items one after another, the streams side by side;

@@ -139,11 +139,8 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 start = "build/txffe/6_final.def"
 keep = ["netlist", "base_layers", "pins", "pin_order", "outline"]
 
-# the change's own targets
-[[goal]]
-figure = "cells_added"
-max = 0
-
+# the change's own targets; cells_added comes from the frozen check, which cannot run at the top
+# (signoff/pending), where make frozen-tops-eco1 shows the layout unchanged
 [[goal]]
 figure = "bench_codes_per_cycle"
 min = 400
