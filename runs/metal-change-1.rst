@@ -170,6 +170,16 @@ and ``make flat-timing-final-eco1`` (func, paths through the ``main_hold``
 nets of all eight lanes). At the lane the reset's input delay is zero; flat,
 ``rst_n`` comes from the top's registers and the hold margin grows.
 
+Picture
+-------
+
+.. image:: metal-change-1-lane.png
+   :width: 300
+
+The changed base lane, drawn by ``make pictures-eco1``
+(``scripts/render_layout.py``), with the 19 spare cells in use in magenta,
+between the memories at the top of the north band.
+
 Scan
 ----
 

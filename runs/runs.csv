@@ -44,3 +44,14 @@ r11-record,txffe_final,signoff,110.2,0,5.4,0,0,89783,,recorded beside the lock; 
 r11-make-signoff,all,signoff,44.1,0,5.4,0,0,,196685,make signoff on a clean checkout of 01b0e80 beside the lock: four SIGNOFF PASS with lock and record; every own check and both proofs pass; 80.5 min
 r11-release,all,release,,,,,,,,make release on the clean checkout of 01b0e80: lane txffe lane_final txffe_final SIGNOFF PASS with lock passed
 r11-record-stopped,txffe_final,signoff,,,,,,,,recorded run started on the layout before the tops were rebuilt; killed before it wrote figures and run again
+r12-eco1-run1,lane_final,eco1,-14.4,-46.5,9.2,,0,,24965,metal change 1: spares in cut-point order from groups 18-20 and 24-27; the register drives every gate; base met
+r12-eco1-run2,lane_final,eco1,-34.0,-255.1,9.2,,0,,24965,least-slack terms first on AND2 and OR2; the new DFFHQNx1 drives nine loads (306 ps slew)
+r12-eco1-run3,lane_final,eco1,-1.4,-1.4,9.2,,0,,24965,the register drives an inverter and the chain; a second inverter feeds the AND terms
+r12-eco1-run4,lane_final,eco1,25.9,0,9.2,,0,,24965,groups 24-27 only; 21 spares; 42 nets routed again
+r12-eco1,lane,eco1,30.8,0,9.0,,0,,22643,groups 24-27; 19 spares; 38 nets routed again; release digest passed
+r12-retime,txffe,retime,102.0,0,8.2,,,,,release 1.1 top timed with the changed lane's views; DEF and netlist equal release 1.1's
+r12-record,lane_eco1,signoff,34.1,0,8.3,0,0,3688.8,22643,recorded beside the lock; SIGNOFF PASS; cells_added 0; 39 nets re-routed; 31.2 mW
+r12-record,txffe_eco1,signoff,117.0,0,9.2,0,0,,,recorded beside the lock; SIGNOFF OPEN: frozen refused (start equals the final layout); 254.0 mW with the lanes
+r12-record,lane_final_eco1,signoff,38.3,0,8.6,0,0,,24965,recorded beside the lock; SIGNOFF PASS; cells_added 0; 42 nets re-routed; 32.3 mW
+r12-record,txffe_final_eco1,signoff,110.2,0,5.4,0,0,,,recorded beside the lock; SIGNOFF OPEN: frozen refused (start equals the final layout); 263.0 mW with the lanes
+r12-record-11,all,signoff,44.1,0,5.4,0,0,,,release 1.1's four configurations recorded again on a rebuild of 01b0e80: same figures; lane_final's first run stopped by a transient bench start error and run again

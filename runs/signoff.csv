@@ -13,6 +13,20 @@ lane,setup_slack_ns,0.044089
 lane,synth_cells,18789
 lane,timed_endpoints,19022
 lane,wire_length_um,152176
+lane_eco1,bench_codes_per_cycle,50
+lane_eco1,bench_latency_cycles,6
+lane_eco1,cell_area_um2,3688.8
+lane_eco1,core_area_um2,7704.54
+lane_eco1,die_area_um2,7729.97
+lane_eco1,excepted_endpoints,0
+lane_eco1,exceptions,3
+lane_eco1,hold_slack_ns,0.008322
+lane_eco1,period_ns,0.941
+lane_eco1,power_mw,31.164
+lane_eco1,setup_slack_ns,0.034148
+lane_eco1,synth_cells,18884
+lane_eco1,timed_endpoints,19024
+lane_eco1,wire_length_um,152615
 lane_final,bench_codes_per_cycle,50
 lane_final,bench_latency_cycles,6
 lane_final,cell_area_um2,3978.34
@@ -28,6 +42,20 @@ lane_final,setup_slack_ns,0.049989
 lane_final,synth_cells,20867
 lane_final,timed_endpoints,19514
 lane_final,wire_length_um,167517
+lane_final_eco1,bench_codes_per_cycle,50
+lane_final_eco1,bench_latency_cycles,6
+lane_final_eco1,cell_area_um2,3978.34
+lane_final_eco1,core_area_um2,7704.54
+lane_final_eco1,die_area_um2,7729.97
+lane_final_eco1,excepted_endpoints,0
+lane_final_eco1,exceptions,3
+lane_final_eco1,hold_slack_ns,0.008567
+lane_final_eco1,period_ns,0.941
+lane_final_eco1,power_mw,32.2865
+lane_final_eco1,setup_slack_ns,0.038295
+lane_final_eco1,synth_cells,21259
+lane_final_eco1,timed_endpoints,19516
+lane_final_eco1,wire_length_um,168100
 txffe,bench_codes_per_cycle,400
 txffe,bench_cycles,3799
 txffe,bench_latency_cycles,6
@@ -45,6 +73,23 @@ txffe,setup_slack_ns,0.116624
 txffe,synth_cells,7340
 txffe,timed_endpoints,18967
 txffe,wire_length_um,131959
+txffe_eco1,bench_codes_per_cycle,400
+txffe_eco1,bench_cycles,3799
+txffe_eco1,bench_latency_cycles,6
+txffe_eco1,bench_latency_spread_cycles,0
+txffe_eco1,cell_area_um2,1911.61
+txffe_eco1,core_area_um2,89291.5
+txffe_eco1,die_area_um2,89782.8
+txffe_eco1,excepted_endpoints,860
+txffe_eco1,exceptions,17
+txffe_eco1,hold_slack_ns,0.009183
+txffe_eco1,max_delays_ns,18.141
+txffe_eco1,period_ns,0.941
+txffe_eco1,power_mw,254.048
+txffe_eco1,setup_slack_ns,0.117032
+txffe_eco1,synth_cells,7340
+txffe_eco1,timed_endpoints,18967
+txffe_eco1,wire_length_um,131959
 txffe_final,bench_codes_per_cycle,400
 txffe_final,bench_cycles,3858
 txffe_final,bench_latency_cycles,6
@@ -62,3 +107,20 @@ txffe_final,setup_slack_ns,0.110198
 txffe_final,synth_cells,7333
 txffe_final,timed_endpoints,18983
 txffe_final,wire_length_um,131642
+txffe_final_eco1,bench_codes_per_cycle,400
+txffe_final_eco1,bench_cycles,3858
+txffe_final_eco1,bench_latency_cycles,6
+txffe_final_eco1,bench_latency_spread_cycles,0
+txffe_final_eco1,cell_area_um2,1864.45
+txffe_final_eco1,core_area_um2,89291.5
+txffe_final_eco1,die_area_um2,89782.8
+txffe_final_eco1,excepted_endpoints,860
+txffe_final_eco1,exceptions,17
+txffe_final_eco1,hold_slack_ns,0.005397
+txffe_final_eco1,max_delays_ns,18.141
+txffe_final_eco1,period_ns,0.941
+txffe_final_eco1,power_mw,263.007
+txffe_final_eco1,setup_slack_ns,0.110198
+txffe_final_eco1,synth_cells,7333
+txffe_final_eco1,timed_endpoints,18983
+txffe_final_eco1,wire_length_um,131642
