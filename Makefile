@@ -462,10 +462,12 @@ $(2)/synth.v: $(STAMPS)/$(1).synth
 	$$(synthesize)
 endef
 
+# The file lists are read from the patched copies when synthesis runs, so their calls are passed
+# unexpanded: the copies do not exist yet when make reads this file in a clean checkout.
 $(eval $(call eco1_lane,lane_eco1,$(ECO1_LANE),$(LANE),lane,$(STAMPS)/eco1_base.sources $(ECO1_BASE_SOURCES)/patched,\
-  $(call eco1_base_files,designs/lane.json,files),$(call eco1_base_files,designs/lane.json,inc)))
+  $$(call eco1_base_files,designs/lane.json,files),$$(call eco1_base_files,designs/lane.json,inc)))
 $(eval $(call eco1_lane,lane_final_eco1,$(ECO1_FINAL_LANE),$(FINAL_LANE),lane_final,$(STAMPS)/eco1_final.sources $(ECO1_FINAL_SOURCES)/patched,\
-  $(call eco1_final_files,designs/lane.json,files),$(call eco1_final_files,designs/lane.json,inc)))
+  $$(call eco1_final_files,designs/lane.json,files),$$(call eco1_final_files,designs/lane.json,inc)))
 $(eval $(call views,lane_eco1,$(ECO1_LANE),txffe_lane,$(LANE_SDC)))
 $(eval $(call views,lane_final_eco1,$(ECO1_FINAL_LANE),txffe_lane,$(LANE_SDC)))
 $(eval $(call mode_constraints,lane_eco1,$(ECO1_LANE),txffe_lane,lane))
@@ -512,9 +514,9 @@ $(2)/synth.v: $(STAMPS)/$(1).synth
 endef
 
 $(eval $(call eco1_top,txffe_eco1,$(ECO1_TOP),$(TOP),txffe,$(ECO1_LANE),$(ECO1_LANE_VIEWS),\
-  $(STAMPS)/eco1_base.sources $(ECO1_BASE_SOURCES)/patched,$(call eco1_base_files,design.json,files),$(call eco1_base_files,design.json,inc)))
+  $(STAMPS)/eco1_base.sources $(ECO1_BASE_SOURCES)/patched,$$(call eco1_base_files,design.json,files),$$(call eco1_base_files,design.json,inc)))
 $(eval $(call eco1_top,txffe_final_eco1,$(ECO1_FINAL_TOP),$(FINAL_TOP),txffe_final,$(ECO1_FINAL_LANE),$(ECO1_FINAL_LANE_VIEWS),\
-  $(STAMPS)/eco1_final.sources $(ECO1_FINAL_SOURCES)/patched,$(call eco1_final_files,design.json,files),$(call eco1_final_files,design.json,inc)))
+  $(STAMPS)/eco1_final.sources $(ECO1_FINAL_SOURCES)/patched,$$(call eco1_final_files,design.json,files),$$(call eco1_final_files,design.json,inc)))
 $(eval $(call views,txffe_eco1,$(ECO1_TOP),txffe,$(TOP_SDC) $(ECO1_LANE_VIEWS)))
 $(eval $(call views,txffe_final_eco1,$(ECO1_FINAL_TOP),txffe,$(TOP_SDC) $(ECO1_FINAL_LANE_VIEWS)))
 $(eval $(call mode_constraints,txffe_eco1,$(ECO1_TOP),txffe,txffe))
