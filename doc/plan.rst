@@ -579,7 +579,11 @@ committed as a generated file (R23). The change is the flow stage
 revision). It writes the routed database, its views and the GDS. The top's
 layout, netlist, parasitics and constraints are release 1.1's; its timing
 views are written again with the changed lane's, and its GDS is merged with
-the changed lane's.
+the changed lane's. Because the top's layout equals release 1.1's byte for
+byte, sign-off's frozen check, which refuses a start equal to the final
+layout, cannot run at the top; ``make frozen-tops-eco1`` checks the top's
+base layers against the release digest and compares its DEF and netlist with
+release 1.1's instead.
 
 Floorplan
 ---------
