@@ -422,7 +422,7 @@ ECO1_SLOT := --slot 'u_coef\.g_shadow\[1\]\.g_present\.value\[' --step 'u_lms.st
 define eco1_lane
 $(2)/cut_points.tcl: $(3)/outputs/txffe_lane.v scripts/eco_cut_points.py
 	@mkdir -p $$(@D)
-	@python3 scripts/eco_cut_points.py --netlist $$< --liberty $(PLATFORM)/lib/NLDM $(ECO1_SLOT) --out $$@ \
+	@python3 scripts/eco_cut_points.py --netlist $$< --liberty $(PLATFORM)/lib/NLDM $$(ECO1_SLOT) --out $$@ \
 	  > $(2)/cut_points.log 2>&1 || { cat $(2)/cut_points.log; exit 1; }
 	@tail -1 $(2)/cut_points.log
 
