@@ -47,6 +47,15 @@ failed with exit 1::
      cells in the rows at y 151470 to 153900 (DEF units): 600 cells, 600 in the release, and some
      differ in master, place or orientation
 
+The change's stage was then run by make on a build whose lane DEF had that
+one cell moved (``make build/lane_eco1/6_final.odb``). It stopped at the
+check, before the change was applied::
+
+   digest: lane b171b2120d1ebd42bf78d653d537abc97697e17fa42fc0ad862bca5ff6b815ce (53434 cells)
+   FAIL: build/lane/6_final.def differs from lane in release 1.1 (commit 01b0e80)
+   ...
+   make: *** [Makefile:467: build/lane_eco1/6_final.odb] Error 1
+
 =============================================  ====  ==========================================
 input                                          exit  result
 =============================================  ====  ==========================================
