@@ -55,3 +55,5 @@ r12-record,txffe_eco1,signoff,117.0,0,9.2,0,0,,,recorded beside the lock; SIGNOF
 r12-record,lane_final_eco1,signoff,38.3,0,8.6,0,0,,24965,recorded beside the lock; SIGNOFF PASS; cells_added 0; 42 nets re-routed; 32.3 mW
 r12-record,txffe_final_eco1,signoff,110.2,0,5.4,0,0,,,recorded beside the lock; SIGNOFF OPEN: frozen refused (start equals the final layout); 263.0 mW with the lanes
 r12-record-11,all,signoff,44.1,0,5.4,0,0,,,release 1.1's four configurations recorded again on a rebuild of 01b0e80: same figures; lane_final's first run stopped by a transient bench start error and run again
+r12-make-signoff,all,signoff,34.1,0,5.4,0,0,,196685,make signoff on a clean checkout of d723250 beside the lock: six SIGNOFF PASS and txffe_eco1 and txffe_final_eco1 OPEN on frozen alone; lock and record passed in all eight; every own check and make proof pass; 88 min
+r12-make-signoff-stopped,all,signoff,,,,,,,,two clean runs stopped before d723250: the changed lane's source list read while make parsed the file (no source files); the cut-point rule's dollar sign taken for a variable
