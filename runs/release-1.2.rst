@@ -61,7 +61,21 @@ signoff`` run, with no step re-run by hand. It took 88 minutes and ended with
 Release bars
 ------------
 
-RELEASE_BARS
+``make release`` then ran ``signoff run --release`` on all eight
+configurations in the same checkout, in two streams, in 63 minutes: SIGNOFF
+PASS at ``lane`` (30 passed), ``txffe`` (31), ``lane_final`` (30),
+``txffe_final`` (31), ``lane_eco1`` (30) and ``lane_final_eco1`` (30), with
+``lock`` passed in each. ``txffe_eco1`` and ``txffe_final_eco1`` failed: at
+a release nothing may be open, and their frozen item is (30 passed, failed:
+frozen)::
+
+   ERROR frozen       0 of 1 items passed, 3 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   SIGNOFF FAIL txffe_eco1 (not signed off): 30 passed; failed: frozen
+
+CI (``.ci/run``) on a fresh clone of ``5a0de8a`` with an empty HOME: 16
+passed, 0 failed, in about 57 minutes with the machine loaded by the release
+runs.
 
 What is open
 ------------

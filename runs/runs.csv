@@ -57,3 +57,5 @@ r12-record,txffe_final_eco1,signoff,110.2,0,5.4,0,0,,,recorded beside the lock; 
 r12-record-11,all,signoff,44.1,0,5.4,0,0,,,release 1.1's four configurations recorded again on a rebuild of 01b0e80: same figures; lane_final's first run stopped by a transient bench start error and run again
 r12-make-signoff,all,signoff,34.1,0,5.4,0,0,,196685,make signoff on a clean checkout of d723250 beside the lock: six SIGNOFF PASS and txffe_eco1 and txffe_final_eco1 OPEN on frozen alone; lock and record passed in all eight; every own check and make proof pass; 88 min
 r12-make-signoff-stopped,all,signoff,,,,,,,,two clean runs stopped before d723250: the changed lane's source list read while make parsed the file (no source files); the cut-point rule's dollar sign taken for a variable
+r12-release,all,release,,,,,,,,make release on the clean checkout of d723250: six SIGNOFF PASS with lock passed; txffe_eco1 and txffe_final_eco1 FAIL on the open frozen item (tool: row)
+r12-ci,all,ci,,,,,,,,.ci/run on a fresh clone of 5a0de8a with an empty HOME: 16 passed, 0 failed
