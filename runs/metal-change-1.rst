@@ -117,9 +117,9 @@ cell               master    function
 
 No cell was added, moved, resized or swapped: sign-off's frozen check gives
 ``cells_added`` 0, and the rebuilt release lanes and the changed lanes have
-the same layout digest. The stage routed 38 (base) and 42 (final) nets
-again; sign-off counts 39 and 43 re-routed nets, since it also counts the
-tie nets whose pins were released.
+the same layout digest. The stage destroyed and routed again the wires of 38
+(base) and 42 (final) nets; sign-off's frozen check counts 39 and 42 nets
+re-routed against release 1.1's layout, its own comparison of the wiring.
 
 How the timing was closed
 -------------------------
