@@ -58,6 +58,27 @@ signoff`` run, with no step re-run by hand. It took 88 minutes and ended with
   preparation and 572 s in the solvers, the three new proofs in about 70 s
   and 60 s each.
 
+Two clean runs that stopped
+---------------------------
+
+Two earlier clean-checkout runs, of ``5043cee`` and of ``ebf77ef``,
+stopped before any sign-off, on faults of the Makefile that a build with the
+patched copies already in place had hidden:
+
+- the changed lane's synthesis failed with ``[FLOW-005] no source files``:
+  its file list was read from ``build/eco1/base/src`` while make parsed the
+  Makefile, before that copy existed. The calls are now passed unexpanded and
+  read when synthesis runs (``ebf77ef``); a clean clone then synthesized the
+  changed lane in one make call;
+- the cut-point rule stopped in the shell (``unexpected EOF while looking for
+  matching `'``): the step register's name ends in a dollar sign, which the
+  recipe's second expansion took for a variable. The reference is deferred
+  (``d723250``); the rule, first run by make on the lane with one cell moved,
+  gave the same cut points as the stage had used.
+
+Neither fault changed a layout: the stage's database and cut points are
+those of the recorded runs, which the clean run's ``record`` check matched.
+
 Release bars
 ------------
 
