@@ -59,3 +59,7 @@ r12-make-signoff,all,signoff,34.1,0,5.4,0,0,,196685,make signoff on a clean chec
 r12-make-signoff-stopped,all,signoff,,,,,,,,two clean runs stopped before d723250: the changed lane's source list read while make parsed the file (no source files); the cut-point rule's dollar sign taken for a variable
 r12-release,all,release,,,,,,,,make release on the clean checkout of d723250: six SIGNOFF PASS with lock passed; txffe_eco1 and txffe_final_eco1 FAIL on the open frozen item (tool: row)
 r12-ci,all,ci,,,,,,,,.ci/run on a fresh clone of 5a0de8a with an empty HOME: 16 passed, 0 failed
+r12-record-goals,txffe_eco1,signoff,117.0,0,9.2,0,0,,,first recorded runs of txffe_eco1 and txffe_final_eco1: FAIL on the cells_added goal that only the refused frozen check gives; goal taken out of the tops and both run again (record release-1.2)
+r12-retime-def,txffe,retime,102.0,0,8.2,,,,,top of the change read from release 1.1's DEF: netlist lost the kept synchronizer modules and differed from line 8966 (frozen-tops-eco1 failed); read from the database since (record metal-change-1)
+r12-digest-fail,lane,eco1,,,,,,,,the change's stage on a lane DEF with one cell moved: stopped at the release digest check (record digest-check)
+r12-offchain-fail,lane,check,,,,,,,,floorplan check on a copy of the changed lane with the new flop off its chain: 2 failures (record metal-change-1)
