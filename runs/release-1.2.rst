@@ -96,7 +96,8 @@ frozen)::
 
 CI (``.ci/run``) on a fresh clone of ``5a0de8a`` with an empty HOME: 16
 passed, 0 failed, in about 57 minutes with the machine loaded by the release
-runs.
+runs; on a fresh clone of ``b868722`` with the machine otherwise idle: 16
+passed, 0 failed, in 6 minutes 2 seconds.
 
 What is open
 ------------

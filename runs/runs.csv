@@ -63,3 +63,4 @@ r12-record-goals,txffe_eco1,signoff,117.0,0,9.2,0,0,,,first recorded runs of txf
 r12-retime-def,txffe,retime,102.0,0,8.2,,,,,top of the change read from release 1.1's DEF: netlist lost the kept synchronizer modules and differed from line 8966 (frozen-tops-eco1 failed); read from the database since (record metal-change-1)
 r12-digest-fail,lane,eco1,,,,,,,,the change's stage on a lane DEF with one cell moved: stopped at the release digest check (record digest-check)
 r12-offchain-fail,lane,check,,,,,,,,floorplan check on a copy of the changed lane with the new flop off its chain: 2 failures (record metal-change-1)
+r12-ci-idle,all,ci,,,,,,,,.ci/run on a fresh clone of b868722 with an empty HOME and the machine idle: 16 passed, 0 failed, 6 min 2 s
