@@ -365,174 +365,6 @@ $(eval $(call mode_constraints,txffe_final,$(FINAL_TOP),txffe,txffe))
 $(FINAL_TOP)/6_final.gds: $(FINAL_TOP)/6_final.def $(FINAL_LANE)/txffe_lane.gds $(FINAL_LANE)/txffe_lane.lef scripts/stream_gds.py
 	$(call stream,$(FINAL_TOP)/6_final.def,$@,$(FINAL_LANE)/txffe_lane.lef,$(FINAL_LANE)/txffe_lane.gds,fake.*,0)
 
-# Metal change 1 (main-tap hold): a patch for each revision, applied to a copy of that revision's
-# sources, the final revision's after its own patches
-ECO1 := build/eco1
-ECO1_BASE_SOURCES := $(ECO1)/base/src
-ECO1_FINAL_SOURCES := $(ECO1)/final/src
-ECO1_BASE_PATCHES := $(sort $(wildcard eco/eco1/base-*.patch))
-ECO1_FINAL_PATCHES := $(sort $(wildcard eco/eco1/final-*.patch))
-eco1_base_files = $(addprefix $(ECO1_BASE_SOURCES)/,$(call json_list,$(ECO1_BASE_SOURCES)/$(1),$(2)))
-eco1_final_files = $(addprefix $(ECO1_FINAL_SOURCES)/,$(call json_list,$(ECO1_FINAL_SOURCES)/$(1),$(2)))
-
-# $(call patched_copy,FOLDER,PATCHES)
-define patched_copy
-	@rm -rf $(1) && mkdir -p $(1)
-	@cp -r rtl model tb designs design.json $(1)/
-	@for patch in $(2); do \
-	  echo "patch: $$patch"; patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
-	done
-	@touch $(1)/patched
-endef
-
-$(STAMPS)/eco1_base.sources: $(COPIED) $(ECO1_BASE_PATCHES)
-	$(content_stamp)
-$(ECO1_BASE_SOURCES)/patched: $(STAMPS)/eco1_base.sources
-	$(call patched_copy,$(ECO1_BASE_SOURCES),$(ECO1_BASE_PATCHES))
-
-$(STAMPS)/eco1_final.sources: $(COPIED) $(ECO_PATCHES) $(ECO1_FINAL_PATCHES)
-	$(content_stamp)
-$(ECO1_FINAL_SOURCES)/patched: $(STAMPS)/eco1_final.sources
-	$(call patched_copy,$(ECO1_FINAL_SOURCES),$(ECO_PATCHES) $(ECO1_FINAL_PATCHES))
-
-$(ECO1)/lane.json: $(ECO1_BASE_SOURCES)/patched flow/final/design.py
-	python3 flow/final/design.py $(ECO1_BASE_SOURCES)/designs/lane.json $(ECO1_BASE_SOURCES) $@
-$(ECO1)/txffe.json: $(ECO1_BASE_SOURCES)/patched flow/final/design.py
-	python3 flow/final/design.py $(ECO1_BASE_SOURCES)/design.json $(ECO1_BASE_SOURCES) $@
-$(ECO1)/lane_final.json: $(ECO1_FINAL_SOURCES)/patched flow/final/design.py
-	python3 flow/final/design.py $(ECO1_FINAL_SOURCES)/designs/lane.json $(ECO1_FINAL_SOURCES) $@
-$(ECO1)/txffe_final.json: $(ECO1_FINAL_SOURCES)/patched flow/final/design.py
-	python3 flow/final/design.py $(ECO1_FINAL_SOURCES)/design.json $(ECO1_FINAL_SOURCES) $@
-
-.PHONY: eco1-sources
-eco1-sources: $(ECO1)/lane.json $(ECO1)/txffe.json $(ECO1)/lane_final.json $(ECO1)/txffe_final.json
-
-# Metal change 1 on the routed lanes of release 1.1. The rebuild of each release layout is held to
-# the committed digest of release 1.1 before the change is made; the change connects spare cells,
-# moves pins and routes the touched nets again, and adds, moves, resizes or swaps no cell.
-RELEASE_DIGEST := signoff/frozen/release-1.1.digest
-ECO1_LANE := build/lane_eco1
-ECO1_FINAL_LANE := build/lane_final_eco1
-ECO1_TOP := build/txffe_eco1
-ECO1_FINAL_TOP := build/txffe_final_eco1
-ECO1_SLOT := --slot 'u_coef\.g_shadow\[1\]\.g_present\.value\[' --step 'u_lms.step$$' \
-  --source 'u_lms.g_slot[1].g_present.' --source 'u_lms.shift['
-
-# $(call eco1_lane,LEVEL,FOLDER,RELEASED_FOLDER,RELEASED_LEVEL,SOURCES_STAMP,SYNTH_FILES,SYNTH_INCLUDES)
-define eco1_lane
-$(2)/cut_points.tcl: $(3)/outputs/txffe_lane.v scripts/eco_cut_points.py
-	@mkdir -p $$(@D)
-	@python3 scripts/eco_cut_points.py --netlist $$< --liberty $(PLATFORM)/lib/NLDM $$(ECO1_SLOT) --out $$@ \
-	  > $(2)/cut_points.log 2>&1 || { cat $(2)/cut_points.log; exit 1; }
-	@tail -1 $(2)/cut_points.log
-
-$(STAMPS)/$(1).eco1: $(3)/6_final.def $(2)/cut_points.tcl flow/common/metal_eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco1.tcl \
-  flow/lane_eco1/eco1.tcl $(COMMON_FLOW) $(LANE_SDC) $(RELEASE_DIGEST) scripts/layout_digest.py
-	$$(content_stamp)
-$(2)/6_final.odb: private FLOW_EXTRA = FLOW_CLOCK_TREE_BUILT=1 ECO_CUT_POINTS=$(2)/cut_points.tcl ECO_CHAIN_LOG=$(3)/logs/place.log
-$(2)/6_final.odb: $(STAMPS)/$(1).eco1
-	@python3 scripts/layout_digest.py check --digest $(RELEASE_DIGEST) --level $(4) $(3)/6_final.def
-	$$(call layout_stage,$(1),eco1,$(3)/6_final.odb)
-$(2)/6_final.def: $(2)/6_final.odb ;
-
-$(STAMPS)/$(1).outputs: $(2)/6_final.def flow/common/outputs.tcl $(COMMON_FLOW) flow/$(1)/setup.tcl $(LANE_SDC)
-	$$(content_stamp)
-$(2)/outputs/txffe_lane.v: private FLOW_EXTRA = FLOW_OUTPUT=$(2)/outputs
-$(2)/outputs/txffe_lane.v: $(STAMPS)/$(1).outputs
-	$$(call layout_script,$(1),flow/common/outputs.tcl,$(2)/6_final.odb,$(2)/logs/outputs.log)
-
-$(2)/6_final.gds: $(2)/6_final.def scripts/stream_gds.py
-	$$(call stream,$(2)/6_final.def,$$@,$(MEMORY_LEFS),,fake.*,1)
-$(2)/txffe_lane.gds: $(2)/6_final.gds
-	cp $$< $$@
-
-# the changed RTL synthesized again, for equivalence and the simulations
-$(STAMPS)/$(1).synth: $(5) tools/synth.tcl $(LANE_SDC)
-	$$(content_stamp)
-$(2)/synth.v: export SYNTH_TOP = txffe_lane
-$(2)/synth.v: export SYNTH_FILES = $(6)
-$(2)/synth.v: export SYNTH_INCLUDES = $(7)
-$(2)/synth.v: export SYNTH_SDC = constraints/lane_func.sdc
-$(2)/synth.v: export SYNTH_MACRO_LIBS = $(MEMORY_LIBS)
-$(2)/synth.v: export SYNTH_MACRO_LEFS = $(MEMORY_LEFS)
-$(2)/synth.v: export SYNTH_BLACKBOXES = fakeregfile_128x64 fakeram_32x46
-$(2)/synth.v: export SYNTH_KEEP_MODULES =
-$(2)/synth.v: export SYNTH_RESETS = rst_n
-$(2)/synth.v: $(STAMPS)/$(1).synth
-	$$(synthesize)
-endef
-
-# The file lists are read from the patched copies when synthesis runs, so their calls are passed
-# unexpanded: the copies do not exist yet when make reads this file in a clean checkout.
-$(eval $(call eco1_lane,lane_eco1,$(ECO1_LANE),$(LANE),lane,$(STAMPS)/eco1_base.sources $(ECO1_BASE_SOURCES)/patched,\
-  $$(call eco1_base_files,designs/lane.json,files),$$(call eco1_base_files,designs/lane.json,inc)))
-$(eval $(call eco1_lane,lane_final_eco1,$(ECO1_FINAL_LANE),$(FINAL_LANE),lane_final,$(STAMPS)/eco1_final.sources $(ECO1_FINAL_SOURCES)/patched,\
-  $$(call eco1_final_files,designs/lane.json,files),$$(call eco1_final_files,designs/lane.json,inc)))
-$(eval $(call views,lane_eco1,$(ECO1_LANE),txffe_lane,$(LANE_SDC)))
-$(eval $(call views,lane_final_eco1,$(ECO1_FINAL_LANE),txffe_lane,$(LANE_SDC)))
-$(eval $(call mode_constraints,lane_eco1,$(ECO1_LANE),txffe_lane,lane))
-$(eval $(call mode_constraints,lane_final_eco1,$(ECO1_FINAL_LANE),txffe_lane,lane))
-ECO1_LANE_VIEWS := $(foreach corner,$(CORNERS),$(ECO1_LANE)/txffe_lane_$(corner).lib) $(ECO1_LANE)/txffe_lane.lef
-ECO1_FINAL_LANE_VIEWS := $(foreach corner,$(CORNERS),$(ECO1_FINAL_LANE)/txffe_lane_$(corner).lib) $(ECO1_FINAL_LANE)/txffe_lane.lef
-
-# The tops keep release 1.1's layout: each is read from release 1.1's DEF against the changed lane's
-# views and timed, its outputs and views are written again, and its layout is merged with the lane's.
-# $(call eco1_top,LEVEL,FOLDER,RELEASED_FOLDER,RELEASED_LEVEL,LANE_FOLDER,LANE_VIEWS,SOURCES_STAMP,SYNTH_FILES,SYNTH_INCLUDES)
-define eco1_top
-$(STAMPS)/$(1).retime: $(3)/6_final.def $(6) flow/txffe_eco1/retime.tcl flow/$(1)/retime.tcl flow/$(1)/setup.tcl \
-  flow/common/platform.tcl flow/common/procs.tcl $(TOP_SDC) $(RELEASE_DIGEST) scripts/layout_digest.py
-	$$(content_stamp)
-$(2)/6_final.odb: private FLOW_EXTRA = FLOW_OUTPUT=$(2)/6_final
-$(2)/6_final.odb: $(STAMPS)/$(1).retime
-	@python3 scripts/layout_digest.py check --digest $(RELEASE_DIGEST) --level $(4) $(3)/6_final.def
-	$$(call layout_script,$(1),flow/$(1)/retime.tcl,$(3)/6_final.odb,$(2)/logs/retime.log)
-	@grep -E "^retime: (slow|fast)" $(2)/logs/retime.log
-$(2)/6_final.def: $(2)/6_final.odb ;
-
-$(STAMPS)/$(1).outputs: $(2)/6_final.def flow/common/outputs.tcl $(COMMON_FLOW) flow/$(1)/setup.tcl $(TOP_SDC) $(6)
-	$$(content_stamp)
-$(2)/outputs/txffe.v: private FLOW_EXTRA = FLOW_OUTPUT=$(2)/outputs
-$(2)/outputs/txffe.v: $(STAMPS)/$(1).outputs
-	$$(call layout_script,$(1),flow/common/outputs.tcl,$(2)/6_final.odb,$(2)/logs/outputs.log)
-
-$(2)/6_final.gds: $(2)/6_final.def $(5)/txffe_lane.gds $(5)/txffe_lane.lef scripts/stream_gds.py
-	$$(call stream,$(2)/6_final.def,$$@,$(5)/txffe_lane.lef,$(5)/txffe_lane.gds,fake.*,0)
-
-$(STAMPS)/$(1).synth: $(7) tools/synth.tcl $(TOP_SDC) $(5)/txffe_lane_slow.lib
-	$$(content_stamp)
-$(2)/synth.v: export SYNTH_TOP = txffe
-$(2)/synth.v: export SYNTH_FILES = $(8)
-$(2)/synth.v: export SYNTH_INCLUDES = $(9)
-$(2)/synth.v: export SYNTH_SDC = constraints/txffe_func.sdc
-$(2)/synth.v: export SYNTH_MACRO_LIBS = $(5)/txffe_lane_slow.lib
-$(2)/synth.v: export SYNTH_MACRO_LEFS = $(5)/txffe_lane.lef
-$(2)/synth.v: export SYNTH_BLACKBOXES = txffe_lane
-$(2)/synth.v: export SYNTH_KEEP_MODULES = reset_sync sync_2ff
-$(2)/synth.v: export SYNTH_RESETS =
-$(2)/synth.v: $(STAMPS)/$(1).synth
-	$$(synthesize)
-endef
-
-$(eval $(call eco1_top,txffe_eco1,$(ECO1_TOP),$(TOP),txffe,$(ECO1_LANE),$(ECO1_LANE_VIEWS),\
-  $(STAMPS)/eco1_base.sources $(ECO1_BASE_SOURCES)/patched,$$(call eco1_base_files,design.json,files),$$(call eco1_base_files,design.json,inc)))
-$(eval $(call eco1_top,txffe_final_eco1,$(ECO1_FINAL_TOP),$(FINAL_TOP),txffe_final,$(ECO1_FINAL_LANE),$(ECO1_FINAL_LANE_VIEWS),\
-  $(STAMPS)/eco1_final.sources $(ECO1_FINAL_SOURCES)/patched,$$(call eco1_final_files,design.json,files),$$(call eco1_final_files,design.json,inc)))
-$(eval $(call views,txffe_eco1,$(ECO1_TOP),txffe,$(TOP_SDC) $(ECO1_LANE_VIEWS)))
-$(eval $(call views,txffe_final_eco1,$(ECO1_FINAL_TOP),txffe,$(TOP_SDC) $(ECO1_FINAL_LANE_VIEWS)))
-$(eval $(call mode_constraints,txffe_eco1,$(ECO1_TOP),txffe,txffe))
-$(eval $(call mode_constraints,txffe_final_eco1,$(ECO1_FINAL_TOP),txffe,txffe))
-
-.PHONY: lane-eco1 lane-final-eco1 txffe-eco1 txffe-final-eco1 eco1
-lane-eco1: $(ECO1_LANE)/6_final.gds $(ECO1_LANE)/txffe_lane.gds $(ECO1_LANE_VIEWS) $(ECO1_LANE)/synth.v $(ECO1_LANE)/outputs/txffe_lane.v $(ECO1)/lane.json
-lane-final-eco1: $(ECO1_FINAL_LANE)/6_final.gds $(ECO1_FINAL_LANE)/txffe_lane.gds $(ECO1_FINAL_LANE_VIEWS) $(ECO1_FINAL_LANE)/synth.v \
-  $(ECO1_FINAL_LANE)/outputs/txffe_lane.v $(ECO1)/lane_final.json
-txffe-eco1: lane-eco1 $(ECO1_TOP)/6_final.gds $(ECO1_TOP)/synth.v $(ECO1_TOP)/outputs/txffe.v $(ECO1)/txffe.json \
-  $(foreach corner,$(CORNERS),$(ECO1_TOP)/txffe_$(corner).lib) $(foreach mode,$(MODES),$(ECO1_TOP)/outputs/txffe.$(mode).sdc)
-txffe-final-eco1: lane-final-eco1 $(ECO1_FINAL_TOP)/6_final.gds $(ECO1_FINAL_TOP)/synth.v $(ECO1_FINAL_TOP)/outputs/txffe.v \
-  $(ECO1)/txffe_final.json $(foreach corner,$(CORNERS),$(ECO1_FINAL_TOP)/txffe_$(corner).lib) \
-  $(foreach mode,$(MODES),$(ECO1_FINAL_TOP)/outputs/txffe.$(mode).sdc)
-eco1: txffe-eco1 txffe-final-eco1
-
 # targets
 lane-synth: $(LANE)/synth.v
 txffe-synth: $(TOP)/synth.v
@@ -581,18 +413,12 @@ endef
 handoff_inputs = $(1)/6_final.gds $(foreach corner,$(CORNERS),$(1)/$(2)_$(corner).lib) $(1)/$(2).lef $(1)/outputs/$(2).v \
   $(foreach mode,$(MODES),$(1)/outputs/$(2).$(mode).sdc)
 handoff: $(call handoff_inputs,$(LANE),txffe_lane) $(call handoff_inputs,$(TOP),txffe) \
-         $(call handoff_inputs,$(FINAL_LANE),txffe_lane) $(call handoff_inputs,$(FINAL_TOP),txffe) \
-         $(call handoff_inputs,$(ECO1_LANE),txffe_lane) $(call handoff_inputs,$(ECO1_TOP),txffe) \
-         $(call handoff_inputs,$(ECO1_FINAL_LANE),txffe_lane) $(call handoff_inputs,$(ECO1_FINAL_TOP),txffe)
+         $(call handoff_inputs,$(FINAL_LANE),txffe_lane) $(call handoff_inputs,$(FINAL_TOP),txffe)
 	@rm -rf $(HANDOFF)
 	$(call handoff_level,$(LANE),txffe_lane,lane)
 	$(call handoff_level,$(TOP),txffe,txffe)
 	$(call handoff_level,$(FINAL_LANE),txffe_lane,lane_final)
 	$(call handoff_level,$(FINAL_TOP),txffe,txffe_final)
-	$(call handoff_level,$(ECO1_LANE),txffe_lane,lane_eco1)
-	$(call handoff_level,$(ECO1_TOP),txffe,txffe_eco1)
-	$(call handoff_level,$(ECO1_FINAL_LANE),txffe_lane,lane_final_eco1)
-	$(call handoff_level,$(ECO1_FINAL_TOP),txffe,txffe_final_eco1)
 	@ls $(HANDOFF)/*
 
 # pictures of both routed layouts: $(call picture,DEF,LEFS)
@@ -603,19 +429,11 @@ define picture
 	@grep -E "^(picture|units):" $(basename $@)/logs/picture.log
 endef
 
-.PHONY: pictures-eco1
 pictures: build/lane.png build/txffe.png
 build/lane.png: $(LANE)/6_final.def scripts/render_layout.py
 	$(call picture,$<,$(CELL_LEFS) $(MEMORY_LEFS))
 build/txffe.png: $(TOP)/6_final.def $(LANE)/txffe_lane.lef scripts/render_layout.py
 	$(call picture,$<,$(CELL_LEFS) $(LANE)/txffe_lane.lef)
-
-# the lane of metal change 1, with the spare cells in use in their own colour
-pictures-eco1: build/lane_eco1.png build/lane_final_eco1.png
-build/lane_eco1.png: $(ECO1_LANE)/6_final.def scripts/render_layout.py
-	$(call picture,$<,$(CELL_LEFS) $(MEMORY_LEFS))
-build/lane_final_eco1.png: $(ECO1_FINAL_LANE)/6_final.def scripts/render_layout.py
-	$(call picture,$<,$(CELL_LEFS) $(MEMORY_LEFS))
 
 # The base configurations' [frozen] start: die, rows and pins of release 1.0's routed layouts, from
 # a build of commit 07a6394 in RELEASE_BUILD. The files are committed.
@@ -623,12 +441,6 @@ build/lane_final_eco1.png: $(ECO1_FINAL_LANE)/6_final.def scripts/render_layout.
 frozen-starts:
 	python3 scripts/frozen_start.py --release 1.0 --commit 07a6394 $(RELEASE_BUILD)/lane/6_final.def signoff/frozen/lane-1.0.def
 	python3 scripts/frozen_start.py --release 1.0 --commit 07a6394 $(RELEASE_BUILD)/txffe/6_final.def signoff/frozen/txffe-1.0.def
-
-# Digest of release 1.1's base layers, from a build of commit 01b0e80 in RELEASE_BUILD. The file is committed.
-.PHONY: release-digest
-release-digest:
-	python3 scripts/layout_digest.py write --release 1.1 --commit 01b0e80 --out $(RELEASE_DIGEST) \
-	  $(foreach level,lane txffe lane_final txffe_final,$(level)=$(RELEASE_BUILD)/$(level)/6_final.def)
 
 # the placed levels for signoff's early checks
 lane-early-def: $(LANE)/placed.def
@@ -741,8 +553,7 @@ xreset-txffe: $(TOP_SYNTH) $(LANE_SYNTH)
 	$(call simulate,txffe_xreset_tb,$(KIT_MODELS) $(MEMORY_MODELS) $(XRESET_TOP)/txffe_lane.v $(XRESET_TOP)/txffe.v tests/xreset/txffe_xreset_tb.sv,,$(SIM_CELLS),$(XRESET_TOP)/synth_cfg_first.log,+order=cfg_first $(XRESET_PLUSARGS))
 
 clean:
-	rm -rf build/lane build/txffe build/lane_final build/txffe_final build/final build/stamps build/handoff build/lane.png build/txffe.png \
-	  build/eco1 build/lane_eco1 build/txffe_eco1 build/lane_final_eco1 build/txffe_final_eco1 build/signoff-logs
+	rm -rf build/lane build/txffe build/lane_final build/txffe_final build/final build/stamps build/handoff build/lane.png build/txffe.png build/signoff-logs
 
 # FIFO reset protocol: unbounded proof, then reachability of resume after reset
 .PHONY: formal-fifo
@@ -810,117 +621,16 @@ xreset-final: $(FINAL_SOURCES)/patched
 	  LANE_SYNTH=$(FINAL_LANE)/synth.v TOP_SYNTH=$(FINAL_TOP)/synth.v \
 	  XRESET_LANE_RTL="$(call final_files,designs/lane.json,files)" XRESET_TOP_RTL="$(call final_files,design.json,files)"
 
-# the same checks of both revisions with metal change 1; the tops keep release 1.1's layout
-.PHONY: flat-timing-eco1 flat-timing-final-eco1 dac-timing-eco1 dac-timing-final-eco1 target-checks-eco1 \
-        target-checks-final-eco1 band-ir-eco1 band-ir-final-eco1 scan-sim-eco1 scan-sim-final-eco1 xreset-eco1 xreset-final-eco1 \
-        check-floorplan-eco1 check-floorplan-final-eco1 frozen-tops-eco1
-flat-timing-eco1:
-	python3 scripts/flat_timing.py --folder build/flat_timing_eco1 --sta $(STA) --lane $(ECO1_LANE) --top $(ECO1_TOP) \
-	  --through 'u_lane_*/main_hold*'
-
-flat-timing-final-eco1:
-	python3 scripts/flat_timing.py --folder build/flat_timing_final_eco1 --sta $(STA) --lane $(ECO1_FINAL_LANE) --top $(ECO1_FINAL_TOP) \
-	  --through 'u_lane_*/main_hold*'
-
-dac-timing-eco1:
-	python3 scripts/dac_timing.py --folder build/dac_timing_eco1 --sta $(STA) --lane $(ECO1_LANE) --top $(ECO1_TOP) $(DAC_WINDOW)
-
-dac-timing-final-eco1:
-	python3 scripts/dac_timing.py --folder build/dac_timing_final_eco1 --sta $(STA) --lane $(ECO1_FINAL_LANE) --top $(ECO1_FINAL_TOP) $(DAC_WINDOW)
-
-# The utilization is that of the released lane's synthesis, whose cells the change keeps; the changed
-# RTL's synthesis serves only equivalence and simulation.
-# $(call eco1_target_checks,REVISION,LANE_FOLDER,TOP_FOLDER,LANE_FLOORPLAN,TOP_FLOORPLAN,RELEASED_LANE_FOLDER)
-define eco1_target_checks
-	@status=0; \
-	  python3 scripts/target_checks.py --revision $(1) --lane-netlist $(2)/outputs/txffe_lane.v \
-	    --top-netlist $(3)/outputs/txffe.v --lane-synth $(6)/synth.v --lane-floorplan $(4) \
-	    --lane-def $(2)/6_final.def --top-def $(3)/6_final.def --lane-lef $(2)/txffe_lane.lef \
-	    --lane-clock-log $(2)/logs/outputs.log || status=1; \
-	  echo "bands: $(2)"; $(KLAYOUT) -zz -r scripts/check_bands.py -rd gds=$(2)/6_final.gds -rd floorplan=$(4) -rd layer=M6 || status=1; \
-	  echo "bands: $(3)"; $(KLAYOUT) -zz -r scripts/check_bands.py -rd gds=$(3)/6_final.gds -rd floorplan=$(5) -rd layer=M6 || status=1; \
-	  exit $$status
-endef
-target-checks-eco1:
-	$(call eco1_target_checks,base,$(ECO1_LANE),$(ECO1_TOP),$(LANE)/2_1_floorplan.def,$(TOP)/2_1_floorplan.def,$(LANE))
-
-target-checks-final-eco1:
-	$(call eco1_target_checks,final,$(ECO1_FINAL_LANE),$(ECO1_FINAL_TOP),$(FINAL_LANE)/2_2_pdn.def,$(FINAL_TOP)/2_2_pdn.def,$(FINAL_LANE))
-
-band-ir-eco1:
-	python3 scripts/band_ir.py build/signoff/lane_eco1
-
-band-ir-final-eco1:
-	python3 scripts/band_ir.py build/signoff/lane_final_eco1
-
-# scan shift through every chain of the changed netlists; the lane's chain lengths come from the change's log
-scan-sim-eco1:
-	$(MAKE) scan-sim-lane scan-sim-txffe SIMCHECKS=$(SIMCHECKS)/eco1 LANE_LEVEL=lane_eco1 TOP_LEVEL=txffe \
-	  LANE_NETLIST=$(ECO1_LANE)/outputs/txffe_lane.v TOP_NETLIST=$(ECO1_TOP)/outputs/txffe.v \
-	  LANE_PLACE_LOG=$(ECO1_LANE)/logs/eco1.log TOP_PLACE_LOG=$(TOP)/logs/place.log
-
-scan-sim-final-eco1:
-	$(MAKE) scan-sim-lane scan-sim-txffe SIMCHECKS=$(SIMCHECKS)/final_eco1 LANE_LEVEL=lane_final_eco1 TOP_LEVEL=txffe_final \
-	  LANE_NETLIST=$(ECO1_FINAL_LANE)/outputs/txffe_lane.v TOP_NETLIST=$(ECO1_FINAL_TOP)/outputs/txffe.v \
-	  LANE_PLACE_LOG=$(ECO1_FINAL_LANE)/logs/eco1.log TOP_PLACE_LOG=$(FINAL_TOP)/logs/place.log
-
-# the floorplan and scan rules on the changed lanes, with the chain lengths of the change's log
-check-floorplan-eco1: private FLOW_EXTRA = FLOW_SCAN_RECORD=$(ECO1_LANE)/logs/eco1.log
-check-floorplan-eco1: $(ECO1_LANE)/6_final.odb
-	$(call layout_script,lane_eco1,scripts/check_floorplan.tcl,$(ECO1_LANE)/6_final.odb,$(ECO1_LANE)/logs/check_floorplan.log)
-check-floorplan-final-eco1: private FLOW_EXTRA = FLOW_SCAN_RECORD=$(ECO1_FINAL_LANE)/logs/eco1.log
-check-floorplan-final-eco1: $(ECO1_FINAL_LANE)/6_final.odb
-	$(call layout_script,lane_final_eco1,scripts/check_floorplan.tcl,$(ECO1_FINAL_LANE)/6_final.odb,$(ECO1_FINAL_LANE)/logs/check_floorplan.log)
-
-# The tops of metal change 1 against release 1.1's: the same base layers by the committed digest,
-# and the same DEF and netlist, byte for byte. Sign-off's frozen check refuses a start equal to the
-# final layout, so this stands in for it at the tops.
-# $(call same_top,LEVEL,FOLDER,RELEASED_FOLDER)
-define same_top
-	@python3 scripts/layout_digest.py check --digest $(RELEASE_DIGEST) --level $(1) $(2)/6_final.def
-	@cmp $(3)/6_final.def $(2)/6_final.def && echo "pass: $(2)/6_final.def is $(3)/6_final.def, byte for byte"
-	@cmp $(3)/outputs/txffe.v $(2)/outputs/txffe.v && echo "pass: $(2)/outputs/txffe.v is $(3)/outputs/txffe.v, byte for byte"
-endef
-.PHONY: frozen-tops-eco1
-frozen-tops-eco1:
-	$(call same_top,txffe,$(ECO1_TOP),$(TOP))
-	$(call same_top,txffe_final,$(ECO1_FINAL_TOP),$(FINAL_TOP))
-
-xreset-eco1: $(ECO1_BASE_SOURCES)/patched
-	$(MAKE) xreset-lane xreset-txffe SIMCHECKS=$(SIMCHECKS)/eco1 \
-	  LANE_SYNTH=$(ECO1_LANE)/synth.v TOP_SYNTH=$(ECO1_TOP)/synth.v \
-	  XRESET_LANE_RTL="$(call eco1_base_files,designs/lane.json,files)" XRESET_TOP_RTL="$(call eco1_base_files,design.json,files)"
-
-xreset-final-eco1: $(ECO1_FINAL_SOURCES)/patched
-	$(MAKE) xreset-lane xreset-txffe SIMCHECKS=$(SIMCHECKS)/final_eco1 \
-	  LANE_SYNTH=$(ECO1_FINAL_LANE)/synth.v TOP_SYNTH=$(ECO1_FINAL_TOP)/synth.v \
-	  XRESET_LANE_RTL="$(call eco1_final_files,designs/lane.json,files)" XRESET_TOP_RTL="$(call eco1_final_files,design.json,files)"
-
-# hand mutants of the change's new lines, each through the lane bench's hold runs; an argued one must survive every run
-.PHONY: mutants-eco1
-MUTANTS_ECO1 := build/mutants-eco1
-MUTANTS_ECO1_LIST ?= tests/mutants/eco1.txt
-MUTANTS_ECO1_ARGUED ?= tests/mutants/eco1-argued.txt
-MUTANTS_ECO1_JOBS ?= 4
-mutants-eco1: $(ECO1)/lane.json $(ECO1)/lane_final.json
-	python3 tests/mutants/run_mutants.py --name mutants-eco1 --list $(MUTANTS_ECO1_LIST) \
-	  --argued $(MUTANTS_ECO1_ARGUED) --runs hold,hold_timing --cells $(SIM_CELLS) \
-	  --revision base $(ECO1)/lane.json $(ECO1_BASE_SOURCES) eco/eco1/base-rtl.patch \
-	  --revision final $(ECO1)/lane_final.json $(ECO1_FINAL_SOURCES) eco/eco1/final-rtl.patch \
-	  --work $(MUTANTS_ECO1) --jobs $(MUTANTS_ECO1_JOBS)
-
-# Both revisions at every level from nothing to GDS, release 1.1's layouts and metal change 1 on
-# them, then the eight sign-off runs in two streams (a lane before its top), then the project's
+# Both revisions at every level from nothing to GDS, then the four sign-off runs in two streams
+# (a lane before its top), then the project's
 # own checks and simulations in three streams. A failed build stops it, and every later step runs
 # even when one before it failed. Each step's output is in build/signoff-logs.
-SIGNOFF_STREAMS := "lane txffe lane_eco1 txffe_eco1" "lane_final txffe_final lane_final_eco1 txffe_final_eco1"
-SIGNOFF_CONFIGURATIONS := lane txffe lane_final txffe_final lane_eco1 txffe_eco1 lane_final_eco1 txffe_final_eco1
-CHECK_STREAMS := "flat-timing dac-timing flat-timing-final dac-timing-final flat-timing-eco1 dac-timing-eco1 \
-    flat-timing-final-eco1 dac-timing-final-eco1 target-checks target-checks-final target-checks-eco1 target-checks-final-eco1" \
-  "band-ir band-ir-final band-ir-eco1 band-ir-final-eco1 scan-sim-lane scan-sim-txffe scan-sim-final scan-sim-eco1 \
-    scan-sim-final-eco1 check-floorplan-eco1 check-floorplan-final-eco1 xreset-lane xreset-txffe xreset-final xreset-eco1 \
-    xreset-final-eco1 frozen-tops-eco1" \
-  "formal-fifo proof mutants-eco1"
+SIGNOFF_STREAMS := "lane txffe" "lane_final txffe_final"
+SIGNOFF_CONFIGURATIONS := lane txffe lane_final txffe_final
+CHECK_STREAMS := "flat-timing dac-timing flat-timing-final dac-timing-final target-checks target-checks-final" \
+  "band-ir band-ir-final scan-sim-lane scan-sim-txffe scan-sim-final xreset-lane xreset-txffe xreset-final \
+    check-floorplan check-floorplan-final" \
+  "formal-fifo proof"
 SIGNOFF_LOGS := build/signoff-logs
 
 # $(call in_streams,STREAMS,COMMAND): each stream's items one after another, the streams side by side;
@@ -943,7 +653,7 @@ endef
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) -j2 lane txffe final eco1 handoff
+	$(MAKE) -j2 lane txffe final handoff
 	@failed=""; \
 	  $(call in_streams,$(SIGNOFF_STREAMS),$(SIGNOFF) run signoff/$$item.toml $(SIGNOFF_FLAGS)); \
 	  $(call in_streams,$(CHECK_STREAMS),$(MAKE) $$item); \

@@ -51,7 +51,9 @@
       "+test=written +seed=7",
       "+test=regs +seed=8",
       "+test=resets +seed=9",
-      "+test=edges +seed=10"
+      "+test=edges +seed=10",
+      "+test=hold +seed=11",
+      "+test=hold_timing +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,3 +1,4 @@
+
 --- a/rtl/coef_replica.v
 +++ b/rtl/coef_replica.v
 @@ -9,10 +9,12 @@
@@ -31,6 +32,7 @@
    end
  
    // {minus, zero, plus} for the slices' offset select
+
 --- a/rtl/lane_bank.v
 +++ b/rtl/lane_bank.v
 @@ -10,6 +10,7 @@
@@ -56,6 +58,7 @@
              held <= read_data[FIELD+10:FIELD];
            else
              held <= RESET_STORED;
+
 --- a/rtl/lane_coef.v
 +++ b/rtl/lane_coef.v
 @@ -14,6 +14,8 @@
@@ -65,9 +68,9 @@
 +  input  wire        post3_enable,
 +  input  wire        post3_next,
    input  wire        step,
+   input  wire        main_hold,
    input  wire [7:0]  step_negative,
-   input  wire [71:0] step_magnitude,
-@@ -25,12 +27,14 @@
+@@ -26,12 +28,14 @@
    output reg         replica_load,
    output wire [47:0] snapshot_coefficient,
    output wire [55:0] snapshot_triple,
@@ -84,7 +87,7 @@
  
    clock_gate u_shadow_gate (
      .clk       (clk),
-@@ -57,7 +61,7 @@
+@@ -59,7 +63,7 @@
          wire [12:0] stepped = {base[11], base} + ({4'b0, magnitude} ^ {13{negative}}) + {12'b0, negative};
          wire [11:0] limited = (stepped[12] == stepped[11]) ? stepped[11:0] : {stepped[12], {11{~stepped[12]}}};
          wire written = coef_write && coef_slot == SLOT;
@@ -93,7 +96,7 @@
          wire [11:0] next = held ? 12'd0 : written ? coef_value : limited;
  
          always @(posedge shadow_clk) begin
-@@ -84,17 +88,20 @@
+@@ -86,17 +90,20 @@
        shadow_offset <= load_offset;
    end
  
@@ -116,7 +119,7 @@
        replica_load <= commit;
      end
    end
-@@ -138,6 +145,7 @@
+@@ -140,6 +147,7 @@
  
    always @(posedge snapshot_clk) begin
      snapshot_offset <= {shadow_offset[3] & shadow_offset[2], ~shadow_offset[3] & shadow_offset[2], shadow_offset[1] & shadow_offset[0], ~shadow_offset[1] & shadow_offset[0]};
@@ -124,18 +127,19 @@
    end
  
  endmodule
+
 --- a/rtl/lane_regs.v
 +++ b/rtl/lane_regs.v
-@@ -9,6 +9,8 @@
-   output reg         lms_enable,
+@@ -10,6 +10,8 @@
    output reg         auto_commit,
    output reg  [2:0]  lms_shift,
+   output reg         main_hold,
 +  output reg         post3_enable,
 +  output wire        post3_next,
    output wire        coef_write,
    output wire [2:0]  coef_slot,
    output wire [11:0] coef_value,
-@@ -52,7 +54,7 @@
+@@ -53,7 +55,7 @@
  
    // only the data bits that some field uses are kept
    wire data_clk;
@@ -144,7 +148,7 @@
    reg [5:0] data_integer;
    reg [5:0] data_fraction;
  
-@@ -66,7 +68,7 @@
+@@ -67,7 +69,7 @@
    );
  
    always @(posedge data_clk) begin
@@ -153,7 +157,7 @@
      data_integer <= reg_data[13:8];
      data_fraction <= reg_data[21:16];
    end
-@@ -88,14 +90,19 @@
+@@ -89,14 +91,19 @@
        lms_enable <= 1'b0;
        auto_commit <= 1'b0;
        lms_shift <= 3'b0;
@@ -170,9 +174,10 @@
 +  // the enable as it will stand after the coming edge
 +  assign post3_next = write_ctrl ? data_low[5] : post3_enable;
 +
-   assign coef_write = write_coef;
-   assign coef_slot = data_low[2:0];
-   assign coef_value = {data_integer, data_fraction};
+   // CTRL bit 8, on the free-running clock
+   always @(posedge clk) begin
+     if (!rst_n)
+
 --- a/rtl/txffe_lane.v
 +++ b/rtl/txffe_lane.v
 @@ -24,11 +24,11 @@
@@ -190,25 +195,25 @@
    localparam AHEAD = (OWN_TAPS >= 5) ? 2 : 1;
    localparam GROUPS = 5;
  
-@@ -84,6 +84,8 @@
-   wire lms_enable;
+@@ -85,6 +85,8 @@
    wire auto_commit;
    wire [2:0] lms_shift;
+   wire main_hold;
 +  wire post3_enable;
 +  wire post3_next;
    wire coef_write;
    wire [2:0] coef_slot;
    wire [11:0] coef_value;
-@@ -105,6 +107,8 @@
-     .lms_enable   (lms_enable),
+@@ -107,6 +109,8 @@
      .auto_commit  (auto_commit),
      .lms_shift    (lms_shift),
+     .main_hold    (main_hold),
 +    .post3_enable (post3_enable),
 +    .post3_next   (post3_next),
      .coef_write   (coef_write),
      .coef_slot    (coef_slot),
      .coef_value   (coef_value),
-@@ -129,6 +133,7 @@
+@@ -131,6 +135,7 @@
    wire [47:0] snapshot_coefficient;
    wire [55:0] snapshot_triple;
    wire [3:0] snapshot_offset;
@@ -216,16 +221,16 @@
  
    lane_coef #(
      .SLOTS (SLOTS)
-@@ -146,6 +151,8 @@
+@@ -148,6 +153,8 @@
      .offset_value         (offset_value),
      .commit_write         (commit_write),
      .auto_commit          (auto_commit),
 +    .post3_enable         (post3_enable),
 +    .post3_next           (post3_next),
      .step                 (step),
+     .main_hold            (main_hold),
      .step_negative        (step_negative),
-     .step_magnitude       (step_magnitude),
-@@ -157,7 +164,8 @@
+@@ -160,7 +167,8 @@
      .replica_load         (replica_load),
      .snapshot_coefficient (snapshot_coefficient),
      .snapshot_triple      (snapshot_triple),
@@ -235,7 +240,7 @@
    );
  
    // coefficient bank
-@@ -173,6 +181,7 @@
+@@ -176,6 +184,7 @@
      .bank_load          (bank_load),
      .shadow_coefficient (shadow_coefficient),
      .shadow_offset      (shadow_offset),
@@ -243,7 +248,7 @@
      .load_apply         (load_apply),
      .load_coefficient   (load_coefficient),
      .load_offset        (load_offset)
-@@ -230,6 +239,7 @@
+@@ -233,6 +242,7 @@
    wire [GROUPS*56-1:0] replica_triple;
    wire [GROUPS*3-1:0] replica_west_offset;
    wire [GROUPS*3-1:0] replica_east_offset;
@@ -251,7 +256,7 @@
  
    genvar g;
    generate
-@@ -245,10 +255,12 @@
+@@ -248,10 +258,12 @@
          .snapshot_coefficient (snapshot_coefficient),
          .snapshot_triple      (snapshot_triple),
          .snapshot_offset      (snapshot_offset),
@@ -265,7 +270,7 @@
        );
      end
    endgenerate
-@@ -304,7 +316,7 @@
+@@ -307,7 +319,7 @@
          .own_after     (own_window[OWN+5:OWN+4]),
          .own_next      (own_window[OWN+3:OWN+2]),
          .own_previous  (own_previous),

@@ -31,10 +31,10 @@
 -  logic [4:0]   ctrl;
 +  bit           enable_commit;
 +  logic [5:0]   ctrl;
+   bit           main_hold;
  
    // register write presented in the previous cycle
-   bit           write_valid;
-@@ -140,7 +144,9 @@
+@@ -141,7 +145,9 @@
        commit_valid[i] = 1'b0;
        report_valid[i] = 1'b0;
      end
@@ -42,9 +42,9 @@
      lms_commit = 1'b0;
 +    enable_commit = 1'b0;
      ctrl = '0;
+     main_hold = 1'b0;
      write_valid = 1'b0;
-     for (int i = 0; i < 16; i++)
-@@ -244,6 +250,8 @@
+@@ -247,6 +253,8 @@
            sum += integer_part(active, slot) * own_symbol(n + 1 - slot);
        if (slot_present(7))
          sum += integer_part(active, 7) * own_symbol(n + 2);
@@ -53,31 +53,29 @@
        sum += integer_part(active, 5) * neighbour_symbol(west_hist[5], west_hist[4], west_hist[3], n + west_offset);
        sum += integer_part(active, 6) * neighbour_symbol(east_hist[5], east_hist[4], east_hist[3], n + east_offset);
        code = 64 + (sum >>> 1);
-@@ -260,7 +268,12 @@
-     int slot;
+@@ -264,7 +272,10 @@
      int set_index;
      case (write_addr)
--      8'h00: ctrl = write_data[4:0];
-+      8'h00: begin
+       8'h00: begin
+-        ctrl = write_data[4:0];
 +        // a change of post3_enable requests a commit in the next cycle
 +        if (write_data[5] != ctrl[5])
 +          enable_commit = 1'b1;
 +        ctrl = write_data[5:0];
-+      end
+         main_hold = write_data[8];
+       end
        8'h01: begin
-         slot = int'(write_data[2:0]);
-         if (slot_present(slot))
-@@ -293,7 +306,7 @@
+@@ -299,7 +310,7 @@
    task automatic advance();
      coef_set_t current;
      coef_set_t updated;
 -    logic [4:0] ctrl_now;
 +    logic [5:0] ctrl_now;
+     bit hold_now;
      bit commit_now;
      bit report_now;
-     int stamp_written;
-@@ -329,18 +342,23 @@
-       ctrl_now = ctrl;
+@@ -337,18 +348,23 @@
+       hold_now = main_hold;
  
        // commit requested in this cycle, snapshot of this cycle's shadow
 -      commit_now = lms_commit;
@@ -102,7 +100,7 @@
  
        // reports
        for (int i = 4; i > 0; i--) begin
-@@ -368,6 +386,10 @@
+@@ -376,6 +392,10 @@
          report_east_offset[3] = current.east_offset;
        end
  
@@ -113,7 +111,7 @@
        // shadow at this edge: load, then step, then register write
        if (load_cycle == cycle)
          updated = load_hold;
-@@ -381,6 +403,8 @@
+@@ -389,6 +409,8 @@
          updated.fixed[5] = '0;
        if (edge_east)
          updated.fixed[6] = '0;
@@ -129,19 +127,22 @@
    localparam logic [31:0] LMS_ENABLE = 32'h1;
    localparam logic [31:0] AUTO_COMMIT = 32'h2;
 +  localparam logic [31:0] POST3_ENABLE = 32'h20;
+   localparam logic [31:0] MAIN_HOLD = 32'h100;
  
    // ports
-   // set at declaration, so that four-state simulators see no falling edge at time zero
-@@ -105,6 +106,8 @@
-   bit          host_random;
+@@ -107,8 +108,11 @@
    logic [99:0] host_fixed;
    bit          pin_samples;
+   logic [1:0]  pin_level;
++  logic [1:0]  pin_third;
+   int          hold_force;
+   bit          main_untouched;
 +  bit          post3_hold;
 +  longint      post3_cycles;
    bit          quiet;
    bit          west_tied;
    bit          east_tied;
-@@ -244,6 +247,8 @@
+@@ -248,6 +252,8 @@
      east_log[cycle & 1023] = east_word;
      if (!rst_n)
        codes_known = 1'b1;
@@ -150,18 +151,18 @@
      cycle++;
      check_outputs();
  
-@@ -270,8 +275,8 @@
+@@ -274,8 +280,8 @@
      east_word = east_tied ? '0 : random_word();
      if (pin_samples) begin
        for (int i = 9; i <= 14; i++) begin
--        host_sym[2*i +: 2] = 2'b10;
--        host_sym[2*(i + 25) +: 2] = 2'b10;
-+        host_sym[2*i +: 2] = (i == 9) ? 2'b11 : 2'b10;
-+        host_sym[2*(i + 25) +: 2] = (i == 9) ? 2'b11 : 2'b10;
+-        host_sym[2*i +: 2] = pin_level;
+-        host_sym[2*(i + 25) +: 2] = pin_level;
++        host_sym[2*i +: 2] = (i == 9) ? pin_third : pin_level;
++        host_sym[2*(i + 25) +: 2] = (i == 9) ? pin_third : pin_level;
        end
        for (int i = 11; i <= 13; i++) begin
-         west_word[2*i +: 2] = 2'b10;
-@@ -344,6 +349,10 @@
+         west_word[2*i +: 2] = pin_level;
+@@ -348,6 +354,10 @@
      golden_east = east;
    endtask
  
@@ -172,7 +173,7 @@
    // directed expectation, computed from the logged words and not from the model
    function automatic int own_at(int word_cycle, int i);
      if (i < 0)
-@@ -377,6 +386,7 @@
+@@ -381,6 +391,7 @@
          + golden[1] * own_at(word_cycle, n)
          + golden[2] * own_at(word_cycle, n - 1)
          + golden[3] * own_at(word_cycle, n - 2)
@@ -180,7 +181,7 @@
          + golden[5] * west_at(word_cycle, n + golden_west)
          + golden[6] * east_at(word_cycle, n + golden_east);
      code = 64 + (sum >>> 1);
-@@ -408,8 +418,8 @@
+@@ -412,8 +423,8 @@
          first = n;
      end
      if (first >= 0)
@@ -191,16 +192,16 @@
                       golden[7], golden_west, golden_east, first, golden_code(cycle - 6, first), dac_code[7*first +: 7]));
    end
  
-@@ -451,6 +461,8 @@
+@@ -457,6 +468,8 @@
        data = junk;
        data[0] = (below(8) != 0);
        data[4:2] = (below(4) == 0) ? below(8) : below(3);
 +      if (post3_hold)
 +        data[5] = 1'b1;
+       if (hold_force >= 0)
+         data[8] = hold_force[0];
        write_reg(CTRL, data);
-     end else if (pick < 63) begin
-       write_reg(COMMIT, junk);
-@@ -528,15 +540,21 @@
+@@ -539,15 +552,21 @@
      wait_cycles(12);
      set_golden(0, 16, 0, 0, 0, 0, 0, 0, 0);
      check_golden_for(2, "reset set before the impulse");
@@ -225,7 +226,7 @@
        end
        check_golden("impulse response");
      end
-@@ -544,18 +562,25 @@
+@@ -555,18 +574,25 @@
        fail($sformatf("impulse: latency expected 6 cycles seen %0d", latency));
      $display("FIGURE latency_cycles %0d", latency);
  
@@ -254,7 +255,7 @@
  
    logic [99:0]  r1_host [64];
    logic [99:0]  r1_west [64];
-@@ -586,23 +611,28 @@
+@@ -597,23 +623,28 @@
        6: begin
          word_t[49:48] = 2'b11;
          other = R1_CODES + 1;
@@ -287,7 +288,7 @@
        default: ;
      endcase
    endtask
-@@ -614,9 +644,12 @@
+@@ -625,9 +656,12 @@
      offset = r1_offset(pass);
      saved = rng;
      do_reset(8);
@@ -300,7 +301,7 @@
      while (cycle < e0 + 24)
        next_cycle();
      start = cycle;
-@@ -626,7 +659,7 @@
+@@ -637,7 +671,7 @@
          west_word = r1_west[i];
          east_word = r1_east[i];
        end
@@ -309,7 +310,7 @@
        if (pass == 1 && i == R1_WORD + 1)
          east_word[1:0] = ~r1_east[i][1:0];
        if (pass == 2 && i == R1_WORD + 1)
-@@ -643,6 +676,8 @@
+@@ -654,6 +688,8 @@
          host_sym[99:98] = ~r1_host[i][99:98];
        if (pass == 9 && i == R1_WORD - 1)
          host_sym[97:96] = ~r1_host[i][97:96];
@@ -318,7 +319,7 @@
        r1_trace[pass][i] = dac_code;
        if (i >= 7 && i <= 64) begin
          check_golden($sformatf("R1 pass %0d", pass));
-@@ -844,11 +879,13 @@
+@@ -855,11 +891,13 @@
    endtask
  
    // R5: store and load at every offset from a report, one step below an integer boundary
@@ -333,7 +334,7 @@
      write_next(COEF, coef_data(5, k5 * 64 - 1));
      write_next(COEF, coef_data(6, k6 * 64 - 1));
      write_next(COEF, coef_data(7, k7 * 64 - 1));
-@@ -869,7 +906,39 @@
+@@ -880,7 +918,39 @@
      end
    endtask
  
@@ -374,7 +375,7 @@
    task automatic run_r5();
      int set_index;
      bit stepped;
-@@ -881,8 +950,8 @@
+@@ -892,8 +962,8 @@
      // stores: the stored set holds the step when the store comes 4 or more cycles after the report
      for (int offset = -6; offset <= 8 + unrolled; offset++) begin
        set_index = offset + 6;
@@ -385,7 +386,7 @@
        write_next(COMMIT, 0);
        wait_cycles(2);
        r5_schedule(offset, 32'(set_index));
-@@ -890,16 +959,20 @@
+@@ -901,16 +971,20 @@
        write_next(COMMIT, 0);
        wait_cycles(5);
        set_golden(2, 10, -3, 1, 4, -2, -1, 1, 1);
@@ -408,7 +409,7 @@
        check_golden_for(3, $sformatf("R5 store at report%s: stored set", signed_text(offset)));
      end
  
-@@ -907,8 +980,8 @@
+@@ -918,8 +992,8 @@
      // so the stored k*64-1 comes back as k*64-2
      for (int offset = -8; offset <= 8 + unrolled; offset++) begin
        set_index = (offset + 8) & 15;
@@ -419,7 +420,7 @@
        write_next(BANK, 32'(set_index));
        wait_cycles(4);
        write_integers(-1, 12, 2, -2, 1, 1, 3, 1, 1);
-@@ -918,10 +991,13 @@
+@@ -929,10 +1003,13 @@
        wait_cycles(10);
        write_next(COMMIT, 0);
        wait_cycles(5);
@@ -435,7 +436,7 @@
        check_golden_for(3, $sformatf("R5 load at report%s", signed_text(offset)));
      end
  
-@@ -929,11 +1005,11 @@
+@@ -940,11 +1017,11 @@
      // or rounded load would reach it; the second set holds the ends of the range
      for (int offset = -8; offset <= 8 + unrolled; offset++) begin
        set_index = (offset + 3) & 15;
@@ -450,7 +451,7 @@
        write_next(BANK, 32'(set_index));
        wait_cycles(4);
        write_integers(-1, 12, 2, -2, 1, 1, 3, 1, 1);
-@@ -943,12 +1019,51 @@
+@@ -954,12 +1031,51 @@
        wait_cycles(10);
        write_next(COMMIT, 0);
        wait_cycles(5);
@@ -504,7 +505,7 @@
    endtask
  
    // stale reports: words sent before a reset are never used
-@@ -1024,6 +1139,69 @@
+@@ -1035,6 +1151,69 @@
      end
    endtask
  
@@ -574,7 +575,7 @@
    // register writes around commits, bank operations and resets
    task automatic run_regs();
      int commit_cycle;
-@@ -1156,6 +1334,36 @@
+@@ -1167,6 +1346,36 @@
      set_golden(0, 16, 0, 0, 0, 0, 0, 0, 0);
      check_golden_for(6, "regs: writes at the reset boundaries");
  
@@ -611,15 +612,330 @@
      // sustained traffic with dense writes
      write_next(CTRL, LMS_ENABLE | AUTO_COMMIT | (32'd1 << 2));
      random_traffic(2500, 60, 2, 0);
-@@ -1272,6 +1480,8 @@
+@@ -1247,7 +1456,19 @@
+   endtask
+ 
+   // main_hold: slot 1 keeps its value through a step while CTRL bit 8 is set
+-  int          hold_integers [8] = '{2, 9, -3, 1, 0, 3, -2, -1};
++  int          hold_integers [8] = '{2, 9, -3, 1, 4, 3, -2, -1};
++
++  // slot 4 is present while post3_set, which every CTRL write of these cases carries
++  bit          post3_set;
++
++  function automatic logic [31:0] post3_field();
++    return post3_set ? POST3_ENABLE : 32'h0;
++  endfunction
++
++  task automatic pin_all(logic [1:0] level);
++    pin_level = level;
++    pin_third = level;
++  endtask
+ 
+   function automatic int limited(int fixed);
+     if (fixed > 2047)
+@@ -1265,23 +1486,24 @@
+   // every present slot one unit of S short of its next integer part in the step's direction
+   task automatic edge_set(output int fixed [8], input int delta);
+     for (int slot = 0; slot < 8; slot++)
+-      fixed[slot] = (slot == 4) ? 0 : hold_integers[slot] * 64 + ((delta > 0) ? 63 : 0);
++      fixed[slot] = (slot == 4 && !post3_set) ? 0 : hold_integers[slot] * 64 + ((delta > 0) ? 63 : 0);
+   endtask
+ 
+   task automatic stepped_set(input int start [8], input int delta, input bit hold, output int fixed [8]);
+     for (int slot = 0; slot < 8; slot++)
+-      fixed[slot] = (slot == 4 || (hold && slot == 1)) ? start[slot] : limited(start[slot] + delta);
++      fixed[slot] = ((slot == 4 && !post3_set) || (hold && slot == 1)) ? start[slot] : limited(start[slot] + delta);
+   endtask
+ 
++  // slot 4 is written while absent too, which must leave it at zero
+   task automatic write_set(int fixed [8]);
+     for (int slot = 0; slot < 8 + unrolled; slot++)
+-      if (slot != 4)
+-        write_next(COEF, coef_data(slot, fixed[slot]));
++      write_next(COEF, coef_data(slot, (slot == 4 && !post3_set) ? 21 * 64 : fixed[slot]));
+   endtask
+ 
+   task automatic golden_set(int fixed [8]);
+     set_golden(fixed[0] >>> 6, fixed[1] >>> 6, fixed[2] >>> 6, fixed[3] >>> 6, fixed[5] >>> 6, fixed[6] >>> 6,
+                fixed[7] >>> 6, 1, -1);
++    set_post3(post3_set ? fixed[4] >>> 6 : 0);
+   endtask
+ 
+   // a bank load gives back S with its lowest bit cleared
+@@ -1306,6 +1528,7 @@
+     data[0] = 1'b1;
+     data[1] = automatic_commit;
+     data[4:2] = shift[2:0];
++    data[5] = post3_set;
+     data[8] = hold;
+     return data;
+   endfunction
+@@ -1335,7 +1558,7 @@
+     if (automatic_commit)
+       what = {what, ", auto-commit"};
+     delta = step_delta(shift, level, sign);
+-    pin_level = level;
++    pin_all(level);
+     write_next(CTRL, ctrl_data(shift, hold, automatic_commit, junk));
+     edge_set(start, delta);
+     stepped_set(start, delta, hold, after);
+@@ -1379,7 +1602,7 @@
+     int model_set [8];
+     hold_force = hold;
+     main_untouched = 1'b1;
+-    write_next(CTRL, LMS_ENABLE | AUTO_COMMIT | (32'd2 << 2) | (hold ? MAIN_HOLD : 0));
++    write_next(CTRL, LMS_ENABLE | AUTO_COMMIT | (32'd2 << 2) | (hold ? MAIN_HOLD : 0) | post3_field());
+     wait_cycles(8);
+     main_before = int'($signed(reference.shadow.fixed[1]));
+     changes = main_changes;
+@@ -1400,6 +1623,7 @@
+     set_golden(model_set[0] >>> 6, model_set[1] >>> 6, model_set[2] >>> 6, model_set[3] >>> 6, model_set[5] >>> 6,
+                model_set[6] >>> 6, model_set[7] >>> 6, offset_value(int'(reference.shadow.west_offset)),
+                offset_value(int'(reference.shadow.east_offset)));
++    set_post3(model_set[4] >>> 6);
+     check_golden_for(3, $sformatf("traffic with main_hold %0d: committed set", hold));
+     hold_force = -1;
+     main_untouched = 1'b0;
+@@ -1422,15 +1646,18 @@
+       for (int level = 0; level < 4 + unrolled; level++)
+         for (int sign = 0; sign < 2 + unrolled; sign++)
+           for (int hold = 1; hold >= 0 - unrolled; hold--) begin
+-            hold_step_case(shift, 2'(level), sign[0], hold[0], (case_index % 3) == 1, (case_index % 4) >= 2);
++            post3_set = (case_index % 4) < 2;
++            hold_step_case(shift, 2'(level), sign[0], hold[0], (case_index % 3) == 1, (case_index % 8) >= 4);
+             case_index++;
+           end
+ 
+-    // bit 8 written alone clears lms_enable, so nothing steps; with lms_enable slot 1 is held, and without bit 8 it steps again
++    // bit 8 without lms_enable steps nothing; with lms_enable slot 1 is held, and without bit 8 it steps again
++    post3_set = 1'b1;
++    write_next(CTRL, POST3_ENABLE);
+     edge_set(start, 4);
+-    pin_level = 2'b10;
++    pin_all(2'b10);
+     commit_set(start, "bit 8 alone: before");
+-    write_next(CTRL, MAIN_HOLD);
++    write_next(CTRL, MAIN_HOLD | POST3_ENABLE);
+     for (int i = 0; i < 12 + unrolled; i++) begin
+       send_report(stamp_of(cycle - 3), below(2), 1'b0);
+       next_cycle();
+@@ -1438,14 +1665,14 @@
+     write_next(COMMIT, 0);
+     wait_cycles(5);
+     check_golden_for(3, "bit 8 alone: no step");
+-    write_next(CTRL, MAIN_HOLD | LMS_ENABLE | (32'd2 << 2));
++    write_next(CTRL, MAIN_HOLD | LMS_ENABLE | POST3_ENABLE | (32'd2 << 2));
+     wait_cycles(2);
+     report_and_write(5, 1'b0, COMMIT, 0);
+     wait_cycles(5);
+     stepped_set(start, 4, 1'b1, after);
+     golden_set(after);
+     check_golden_for(3, "bit 8 with lms_enable: slot 1 held");
+-    write_next(CTRL, LMS_ENABLE | (32'd2 << 2));
++    write_next(CTRL, LMS_ENABLE | POST3_ENABLE | (32'd2 << 2));
+     wait_cycles(2);
+     report_and_write(5, 1'b0, COMMIT, 0);
+     wait_cycles(5);
+@@ -1457,7 +1684,7 @@
+     // only a CTRL write moves main_hold: the reserved bits do not, nor bit 8 of a COEF write (the integer's
+     // lowest bit) that lands between the CTRL write and the step
+     edge_set(start, 4);
+-    write_next(CTRL, 32'hffff_fe01 | (32'd2 << 2));
++    write_next(CTRL, 32'hffff_fe21 | (32'd2 << 2));
+     commit_set(start, "reserved bits: before");
+     report_and_write(2, 1'b0, COEF, coef_data(0, -5 * 64 + 63));
+     wait_cycles(4);
+@@ -1480,7 +1707,7 @@
+     check_golden_for(3, "bit 8 with reserved bits, even integer written: slot 1 held");
+ 
+     // a COEF write at the edge of a held step, to slot 1 and to slot 2, presented 2 to 4 cycles after the report
+-    write_next(CTRL, LMS_ENABLE | MAIN_HOLD | (32'd2 << 2));
++    write_next(CTRL, LMS_ENABLE | MAIN_HOLD | post3_field() | (32'd2 << 2));
+     for (int offset = 2; offset <= 4 + unrolled; offset++) begin
+       for (int slot = 1; slot <= 2 + unrolled; slot++) begin
+         edge_set(start, 4);
+@@ -1499,8 +1726,8 @@
+     // a bank load at the edge of a held step: the loaded set steps, all but its slot 1
+     for (int offset = -2; offset <= 2 + unrolled; offset++) begin
+       for (int slot = 0; slot < 8; slot++)
+-        stored[slot] = (slot == 4) ? 0 : (hold_integers[slot] + 2) * 64 + 62;
+-      write_next(CTRL, LMS_ENABLE | MAIN_HOLD | (32'd2 << 2));
++        stored[slot] = (hold_integers[slot] + 2) * 64 + 62;
++      write_next(CTRL, LMS_ENABLE | MAIN_HOLD | post3_field() | (32'd2 << 2));
+       write_set(stored);
+       write_next(OFFSET, offset_data(1, -1));
+       write_next(BANK, 32'h009);
+@@ -1522,7 +1749,7 @@
+ 
+     // a store and a commit around the edge of a held step: the held slot 1 reaches the bank and the codes
+     for (int offset = 2; offset <= 5 + unrolled; offset++) begin
+-      write_next(CTRL, LMS_ENABLE | MAIN_HOLD | (32'd2 << 2));
++      write_next(CTRL, LMS_ENABLE | MAIN_HOLD | post3_field() | (32'd2 << 2));
+       edge_set(start, 4);
+       commit_set(start, $sformatf("store at report+%0d: before", offset));
+       report_and_write(offset, 1'b0, BANK, 32'h00a);
+@@ -1533,7 +1760,7 @@
+       golden_set(after);
+       check_golden_for(3, $sformatf("store at report+%0d: shadow", offset));
+       for (int slot = 0; slot < 8; slot++)
+-        stored[slot] = (slot == 4) ? 0 : -5 * 64;
++        stored[slot] = -5 * 64;
+       commit_set(stored, $sformatf("store at report+%0d: other set", offset));
+       write_next(BANK, 32'h10a);
+       wait_cycles(5);
+@@ -1556,6 +1783,57 @@
+       check_golden_for(3, $sformatf("commit at report+%0d while held: next commit", offset));
+     end
+ 
++    // post3_enable cleared and set while held: slot 4 steps whenever it is present, slot 1 never
++    write_next(CTRL, LMS_ENABLE | MAIN_HOLD | POST3_ENABLE | (32'd2 << 2));
++    edge_set(start, 4);
++    commit_set(start, "third post-cursor while held: before");
++    report_and_write(5, 1'b0, COMMIT, 0);
++    wait_cycles(5);
++    stepped_set(start, 4, 1'b1, after);
++    golden_set(after);
++    check_golden_for(3, "third post-cursor while held: slot 4 steps");
++    post3_set = 1'b0;
++    write_next(CTRL, LMS_ENABLE | MAIN_HOLD | (32'd2 << 2));
++    wait_cycles(6);
++    after[4] = 0;
++    golden_set(after);
++    check_golden_for(3, "third post-cursor cleared while held: the enable's commit");
++    start = after;
++    report_and_write(5, 1'b0, COMMIT, 0);
++    wait_cycles(5);
++    stepped_set(start, 4, 1'b1, after);
++    golden_set(after);
++    check_golden_for(3, "third post-cursor cleared while held: a step leaves slot 4 at zero");
++    post3_set = 1'b1;
++    write_next(CTRL, LMS_ENABLE | MAIN_HOLD | POST3_ENABLE | (32'd2 << 2));
++    edge_set(start, 4);
++    commit_set(start, "third post-cursor set again while held: before");
++    report_and_write(5, 1'b0, COMMIT, 0);
++    wait_cycles(5);
++    stepped_set(start, 4, 1'b1, after);
++    golden_set(after);
++    check_golden_for(3, "third post-cursor set again while held: slot 4 steps");
++
++    // both bits changed by one write: cleared together, then set together
++    post3_set = 1'b0;
++    write_next(CTRL, LMS_ENABLE | (32'd2 << 2));
++    edge_set(start, 4);
++    commit_set(start, "post3_enable and main_hold cleared together: before");
++    report_and_write(5, 1'b0, COMMIT, 0);
++    wait_cycles(5);
++    stepped_set(start, 4, 1'b0, after);
++    golden_set(after);
++    check_golden_for(3, "post3_enable and main_hold cleared together: slot 1 steps, slot 4 absent");
++    post3_set = 1'b1;
++    write_next(CTRL, LMS_ENABLE | MAIN_HOLD | POST3_ENABLE | (32'd2 << 2));
++    edge_set(start, 4);
++    commit_set(start, "post3_enable and main_hold set together: before");
++    report_and_write(5, 1'b0, COMMIT, 0);
++    wait_cycles(5);
++    stepped_set(start, 4, 1'b1, after);
++    golden_set(after);
++    check_golden_for(3, "post3_enable and main_hold set together: slot 4 steps, slot 1 held");
++
+     // sustained traffic: main_hold toggled by the random CTRL writes, then whole phases held and released
+     pin_samples = 1'b0;
+     random_traffic(1500, 80, 4, 0);
+@@ -1564,16 +1842,17 @@
+ 
+     // reset clears CTRL and ignores the write in its last cycle, so reports after the fill step nothing until
+     // lms_enable is written again. That write also sets main_hold, so the reset value of main_hold is never seen.
+-    write_next(CTRL, LMS_ENABLE | MAIN_HOLD | (32'd2 << 2));
++    write_next(CTRL, LMS_ENABLE | MAIN_HOLD | post3_field() | (32'd2 << 2));
+     wait_cycles(4);
+     rst_n = 1'b0;
+     wait_cycles(7);
+-    write_reg(CTRL, LMS_ENABLE | MAIN_HOLD | (32'd2 << 2));
++    write_reg(CTRL, LMS_ENABLE | MAIN_HOLD | post3_field() | (32'd2 << 2));
+     next_cycle();
+     rst_n = 1'b1;
+     e0 = cycle;
++    post3_set = 1'b0;
+     pin_samples = 1'b1;
+-    pin_level = 2'b10;
++    pin_all(2'b10);
+     while (cycle < e0 + 130)
+       next_cycle();
+     edge_set(start, 4);
+@@ -1585,7 +1864,7 @@
+     write_next(COMMIT, 0);
+     wait_cycles(5);
+     check_golden_for(3, "after reset, before a CTRL write: no step");
+-    write_next(CTRL, LMS_ENABLE | (32'd2 << 2));
++    write_next(CTRL, LMS_ENABLE | post3_field() | (32'd2 << 2));
+     wait_cycles(2);
+     report_and_write(5, 1'b0, COMMIT, 0);
+     wait_cycles(5);
+@@ -1609,20 +1888,21 @@
+     int shift;
+     do_reset(8);
+     pin_samples = 1'b1;
++    post3_set = 1'b1;
+     wait_cycles(140);
+     for (int pass = 0; pass < 4 + unrolled; pass++) begin
+       new_hold = (pass % 2 == 0);
+       old_shift = 1;
+       new_shift = (pass >= 2) ? 3 : 1;
+       for (int offset = -3; offset <= 6 + unrolled; offset++) begin
+-        pin_level = (offset & 1) ? 2'b00 : 2'b10;
+-        write_next(CTRL, LMS_ENABLE | (32'(old_shift) << 2) | (new_hold ? 0 : MAIN_HOLD));
++        pin_all((offset & 1) ? 2'b00 : 2'b10);
++        write_next(CTRL, LMS_ENABLE | POST3_ENABLE | (32'(old_shift) << 2) | (new_hold ? 0 : MAIN_HOLD));
+         held = (offset <= 2) ? new_hold : !new_hold;
+         shift = (offset <= 1) ? new_shift : old_shift;
+         edge_set(start, step_delta(shift, pin_level, offset >= 2));
+         stepped_set(start, step_delta(shift, pin_level, offset >= 2), held, after);
+         commit_set(start, $sformatf("hold %0d at report%s: before", new_hold, signed_text(offset)));
+-        report_and_write(offset, offset >= 2, CTRL, LMS_ENABLE | (32'(new_shift) << 2) | (new_hold ? MAIN_HOLD : 0));
++        report_and_write(offset, offset >= 2, CTRL, LMS_ENABLE | POST3_ENABLE | (32'(new_shift) << 2) | (new_hold ? MAIN_HOLD : 0));
+         wait_cycles(6);
+         write_next(COMMIT, 0);
+         wait_cycles(5);
+@@ -1630,6 +1910,25 @@
+         check_golden_for(3, $sformatf("hold %0d, shift %0d, written at report%s", new_hold, new_shift, signed_text(offset)));
+       end
+     end
++
++    // post3_enable set around a held step: slot 4, zero while absent, takes a step whose edge is at or after
++    // the enable's, and x[p-3] at +3 with shift 6 makes that step three units
++    pin_all(2'b11);
++    for (int offset = -2; offset <= 6 + unrolled; offset++) begin
++      post3_set = 1'b0;
++      write_next(CTRL, LMS_ENABLE | MAIN_HOLD | (32'd6 << 2));
++      edge_set(start, 192);
++      stepped_set(start, 192, 1'b1, after);
++      commit_set(start, $sformatf("post3_enable at report%s while held: before", signed_text(offset)));
++      report_and_write(offset, 1'b0, CTRL, LMS_ENABLE | MAIN_HOLD | POST3_ENABLE | (32'd6 << 2));
++      wait_cycles(6);
++      write_next(COMMIT, 0);
++      wait_cycles(5);
++      post3_set = 1'b1;
++      after[4] = (offset <= 3) ? 192 : 0;
++      golden_set(after);
++      check_golden_for(3, $sformatf("post3_enable set at report%s while held", signed_text(offset)));
++    end
+   endtask
+ 
+   // clock
+@@ -1669,9 +1968,13 @@
      host_random = 1'b1;
      host_fixed = '0;
      pin_samples = 1'b0;
 +    post3_hold = 1'b0;
 +    post3_cycles = 0;
-     quiet = 1'b0;
-     west_tied = 1'b0;
-     east_tied = 1'b0;
+     pin_level = 2'b10;
++    pin_third = 2'b11;
+     hold_force = -1;
+     main_untouched = 1'b0;
++    post3_set = 1'b0;
+     model_hold = 1'b0;
+     model_steps = 0;
+     held_steps = 0;
 --- a/tb/txffe_tb.sv
 +++ b/tb/txffe_tb.sv
 @@ -422,7 +422,8 @@
@@ -684,7 +1000,7 @@
        write1(8'hFF, 8'h01, coef_word(2, -320));
        write1(8'hFF, 8'h01, coef_word(3, 192));
        write1(8'hFF, 8'h01, coef_word(5, 384));
-@@ -1694,6 +1701,34 @@
+@@ -1739,6 +1746,34 @@
    task automatic run_broadcast();
      power_up();
      wait_history();

@@ -108,6 +108,7 @@ module txffe_lane_model #(
   bit           commit_valid [5];
   bit           lms_commit;
   logic [4:0]   ctrl;
+  bit           main_hold;
 
   // register write presented in the previous cycle
   bit           write_valid;
@@ -142,6 +143,7 @@ module txffe_lane_model #(
     end
     lms_commit = 1'b0;
     ctrl = '0;
+    main_hold = 1'b0;
     write_valid = 1'b0;
     for (int i = 0; i < 16; i++)
       bank_valid[i] = 1'b0;
@@ -181,7 +183,8 @@ module txffe_lane_model #(
     return window;
   endfunction
 
-  function automatic coef_set_t apply_step(coef_set_t set, int stage);
+  // main_hold keeps slot 1 out of the step
+  function automatic coef_set_t apply_step(coef_set_t set, int stage, bit hold);
     int error;
     int step;
     int value;
@@ -191,7 +194,7 @@ module txffe_lane_model #(
     error = report_sign[stage] ? 1 : -1;
     step = 1 << report_shift[stage];
     for (int slot = 0; slot < 8; slot++) begin
-      if (slot_present(slot)) begin
+      if (slot_present(slot) && !(hold && slot == 1)) begin
         if (slot < 5)
           sample = symbol(window[2*(4 - slot) +: 2]);
         else if (slot == 5)
@@ -260,7 +263,10 @@ module txffe_lane_model #(
     int slot;
     int set_index;
     case (write_addr)
-      8'h00: ctrl = write_data[4:0];
+      8'h00: begin
+        ctrl = write_data[4:0];
+        main_hold = write_data[8];
+      end
       8'h01: begin
         slot = int'(write_data[2:0]);
         if (slot_present(slot))
@@ -294,6 +300,7 @@ module txffe_lane_model #(
     coef_set_t current;
     coef_set_t updated;
     logic [4:0] ctrl_now;
+    bit hold_now;
     bit commit_now;
     bit report_now;
     int stamp_written;
@@ -327,6 +334,7 @@ module txffe_lane_model #(
       current = shadow;
       updated = shadow;
       ctrl_now = ctrl;
+      hold_now = main_hold;
 
       // commit requested in this cycle, snapshot of this cycle's shadow
       commit_now = lms_commit;
@@ -372,7 +380,7 @@ module txffe_lane_model #(
       if (load_cycle == cycle)
         updated = load_hold;
       if (report_valid[4]) begin
-        updated = apply_step(updated, 4);
+        updated = apply_step(updated, 4, hold_now);
         lms_commit = ctrl_now[1];
       end
       if (write_valid)

@@ -15,6 +15,7 @@ module lane_coef #(
   input  wire        commit_write,
   input  wire        auto_commit,
   input  wire        step,
+  input  wire        main_hold,
   input  wire [7:0]  step_negative,
   input  wire [71:0] step_magnitude,
   input  wire [8:0]  load,
@@ -52,8 +53,9 @@ module lane_coef #(
 
         // load, then step, then register write
         wire [11:0] base = load[k] ? load_coefficient[12*k+11:12*k] : value;
-        wire negative = step & step_negative[k];
-        wire [8:0] magnitude = step_magnitude[9*k+8:9*k] & {9{step}};
+        wire stepped_here = step & ~(k == 1 && main_hold);
+        wire negative = stepped_here & step_negative[k];
+        wire [8:0] magnitude = step_magnitude[9*k+8:9*k] & {9{stepped_here}};
         wire [12:0] stepped = {base[11], base} + ({4'b0, magnitude} ^ {13{negative}}) + {12'b0, negative};
         wire [11:0] limited = (stepped[12] == stepped[11]) ? stepped[11:0] : {stepped[12], {11{~stepped[12]}}};
         wire written = coef_write && coef_slot == SLOT;

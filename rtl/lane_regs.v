@@ -9,6 +9,7 @@ module lane_regs (
   output reg         lms_enable,
   output reg         auto_commit,
   output reg  [2:0]  lms_shift,
+  output reg         main_hold,
   output wire        coef_write,
   output wire [2:0]  coef_slot,
   output wire [11:0] coef_value,
@@ -94,6 +95,14 @@ module lane_regs (
       auto_commit <= data_low[1];
       lms_shift <= data_low[4:2];
     end
+  end
+
+  // CTRL bit 8, on the free-running clock
+  always @(posedge clk) begin
+    if (!rst_n)
+      main_hold <= 1'b0;
+    else if (write_ctrl)
+      main_hold <= data_integer[0];
   end
 
   assign coef_write = write_coef;

@@ -84,6 +84,7 @@ module txffe_lane #(
   wire lms_enable;
   wire auto_commit;
   wire [2:0] lms_shift;
+  wire main_hold;
   wire coef_write;
   wire [2:0] coef_slot;
   wire [11:0] coef_value;
@@ -105,6 +106,7 @@ module txffe_lane #(
     .lms_enable   (lms_enable),
     .auto_commit  (auto_commit),
     .lms_shift    (lms_shift),
+    .main_hold    (main_hold),
     .coef_write   (coef_write),
     .coef_slot    (coef_slot),
     .coef_value   (coef_value),
@@ -147,6 +149,7 @@ module txffe_lane #(
     .commit_write         (commit_write),
     .auto_commit          (auto_commit),
     .step                 (step),
+    .main_hold            (main_hold),
     .step_negative        (step_negative),
     .step_magnitude       (step_magnitude),
     .load                 (load_apply),

@@ -33,15 +33,13 @@ signoff_step() {
   step lane-mutants signoff_step "$out/lane-mutants" signoff/lane.toml --only coverage,mutants --out "$out/signoff-lane-mutants" -j 4
 } &
 step txffe-function signoff_step "$out/txffe-function" signoff/txffe.toml --only lock,design,bench --out "$out/signoff-txffe" &
-# metal change 1: the changed lanes' benches, coverage and mutants, and the mutants of the new logic
+# the final revision's lane: bench, coverage and mutants on its patched sources
 {
-  step eco1-sources make eco1-sources
-  step eco1-mutants make mutants-eco1
-  step lane-eco1-function signoff_step "$out/lane-eco1-function" signoff/lane_eco1.toml --only design,bench --out "$out/signoff-lane-eco1"
-  step lane-final-eco1-function signoff_step "$out/lane-final-eco1-function" signoff/lane_final_eco1.toml --only design,bench \
-    --out "$out/signoff-lane-final-eco1"
-  step lane-eco1-mutants signoff_step "$out/lane-eco1-mutants" signoff/lane_eco1.toml --only coverage,mutants \
-    --out "$out/signoff-lane-eco1-mutants" -j 4
+  step final-sources make build/final/lane.json build/final/txffe.json
+  step lane-final-function signoff_step "$out/lane-final-function" signoff/lane_final.toml --only design,bench \
+    --out "$out/signoff-lane-final"
+  step lane-final-mutants signoff_step "$out/lane-final-mutants" signoff/lane_final.toml --only coverage,mutants \
+    --out "$out/signoff-lane-final-mutants" -j 4
 } &
 step txffe-mutants signoff_step "$out/txffe-mutants" signoff/txffe.toml --only coverage,mutants --out "$out/signoff-txffe-mutants" -j 8 &
 {
@@ -57,8 +55,7 @@ wait
 
 # a step that left no result failed
 steps="lane-function lane-mutants txffe-function txffe-mutants lane-flow lane-equivalence lane-early floorplan
-  txffe-synthesis txffe-early final-flow eco1-sources eco1-mutants lane-eco1-function lane-final-eco1-function
-  lane-eco1-mutants"
+  txffe-synthesis txffe-early final-flow final-sources lane-final-function lane-final-mutants"
 passed=0
 failed=0
 failures=""
