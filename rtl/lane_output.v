@@ -1,7 +1,7 @@
 module lane_output (
   input  wire         clk,
   input  wire         rst_n,
-  input  wire [499:0] sums,
+  input  wire [349:0] codes,
   output wire [349:0] dac_code
 );
 
@@ -22,13 +22,11 @@ module lane_output (
   genvar n;
   generate
     for (n = 0; n < 50; n = n + 1) begin : g_code
-      wire [9:0] half = sums[10*n+9:10*n];
-      wire [6:0] limited = half[9] ? 7'd0 : (half[8] | half[7]) ? 7'd127 : half[6:0];
       reg [6:0] code;
 
       always @(posedge clk) begin
         if (live)
-          code <= limited;
+          code <= codes[7*n+6:7*n];
         else
           code <= IDLE;
       end

@@ -21,7 +21,7 @@ module lane_slice #(
   input  wire [55:0] triple,
   input  wire [2:0]  west_offset,
   input  wire [2:0]  east_offset,
-  output reg  [9:0]  sum
+  output reg  [6:0]  code
 );
 
   // own taps, both crosstalk taps and the third post-cursor input
@@ -124,37 +124,33 @@ module lane_slice #(
   wire [10:0] second_b_sum = first_b_sum ^ b_shifted ^ c_shifted;
   wire [10:0] second_b_carry = majority(first_b_sum, b_shifted, c_shifted);
 
-  // stage 4 keeps only the bits that can be non-zero; bit 10 of the bias passes both levels alone,
-  // so stage 5 adds it back instead of a register holding it
-  reg [8:0] stage4_sum_a;
-  reg [8:0] stage4_carry_a;
-  reg [8:0] stage4_sum_b;
-  reg [9:0] stage4_carry_b;
-  reg [1:0] stage4_ones;
-
-  always @(posedge clk) begin
-    stage4_sum_a <= second_a_sum[8:0];
-    stage4_carry_a <= {second_a_carry[7:0], negate[1]};
-    stage4_sum_b <= second_b_sum[8:0];
-    stage4_carry_b <= {second_b_carry[8:0], negate[2]};
-    stage4_ones <= {negate[6], negate[5]};
-  end
-
-  // final compression and carry-propagate add
-  wire [10:0] heap_a = {BIAS[10], 1'b0, stage4_sum_a};
-  wire [10:0] heap_b = {2'b0, stage4_carry_a};
-  wire [10:0] heap_c = {2'b0, stage4_sum_b};
-  wire [10:0] heap_d = {1'b0, stage4_carry_b};
+  // third and fourth levels, ahead of the stage 4 register so that it holds two rows; bit 10 of the
+  // bias passes every level alone and is added back in stage 5
+  wire [10:0] heap_a = {BIAS[10], 1'b0, second_a_sum[8:0]};
+  wire [10:0] heap_b = {2'b0, second_a_carry[7:0], negate[1]};
+  wire [10:0] heap_c = {2'b0, second_b_sum[8:0]};
+  wire [10:0] heap_d = {1'b0, second_b_carry[8:0], negate[2]};
   wire [10:0] third_sum = heap_a ^ heap_b ^ heap_c;
   wire [10:0] third_carry = majority(heap_a, heap_b, heap_c);
-  wire [10:0] third_shifted = {third_carry[9:0], stage4_ones[0]};
+  wire [10:0] third_shifted = {third_carry[9:0], negate[5]};
   wire [10:0] fourth_sum = third_sum ^ third_shifted ^ heap_d;
   wire [10:0] fourth_carry = majority(third_sum, third_shifted, heap_d);
-  wire [10:0] total = fourth_sum + {fourth_carry[9:0], stage4_ones[1]};
 
-  // the code drops the sum's least significant bit
+  reg [9:0]  stage4_sum;
+  reg [10:0] stage4_carry;
+
   always @(posedge clk) begin
-    sum <= total[10:1];
+    stage4_sum <= fourth_sum[9:0];
+    stage4_carry <= {fourth_carry[9:0], negate[6]};
+  end
+
+  // carry-propagate add and the code's limits; the code drops the sum's least significant bit
+  wire [10:0] total = {BIAS[10], stage4_sum} + stage4_carry;
+  wire [9:0] half = total[10:1];
+  wire [6:0] limited = half[9] ? 7'd0 : (half[8] | half[7]) ? 7'd127 : half[6:0];
+
+  always @(posedge clk) begin
+    code <= limited;
   end
 
 endmodule

@@ -271,7 +271,7 @@ module txffe_lane #(
   endgenerate
 
   // output slices, slice 0 northmost
-  wire [499:0] sums;
+  wire [349:0] codes;
 
   genvar n;
   genvar j;
@@ -316,7 +316,7 @@ module txffe_lane #(
         .triple        (replica_triple[56*GROUP+55:56*GROUP]),
         .west_offset   (replica_west_offset[3*GROUP+2:3*GROUP]),
         .east_offset   (replica_east_offset[3*GROUP+2:3*GROUP]),
-        .sum           (sums[10*n+9:10*n])
+        .code          (codes[7*n+6:7*n])
       );
     end
   endgenerate
@@ -325,7 +325,7 @@ module txffe_lane #(
   lane_output u_output (
     .clk      (clk_tx),
     .rst_n    (rst_n),
-    .sums     (sums),
+    .codes    (codes),
     .dac_code (dac_code)
   );
 
