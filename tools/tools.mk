@@ -22,7 +22,7 @@ define layout_stage
 	@THREADS=$(THREADS) FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_INPUT=$(3) FLOW_OUTPUT=$(basename $@) \
 	  FLOW_REPORTS=$(@D)/reports $(FLOW_EXTRA) $(LAYPNR) -exit flow/common/run.tcl > $(@D)/logs/$(2).log 2>&1 \
 	  || { grep -E "ERROR|Error" $(@D)/logs/$(2).log | tail -20; tail -5 $(@D)/logs/$(2).log; exit 1; }
-	@grep -E "^(base|floorplan|global_place|place|cts|grt|route|eco|final|scan|check)[a-z_]*:" $(@D)/logs/$(2).log || true
+	@grep -E "^(base|floorplan|global_place|place|cts|grt|recover|route|eco|final|scan|check)[a-z_]*:" $(@D)/logs/$(2).log || true
 endef
 
 # A script that reads a stage's database: $(call layout_script,LEVEL,SCRIPT,INPUT,LOG)
