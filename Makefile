@@ -39,7 +39,8 @@ CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$
 CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 # Stages after placement: $(call routed_stages,LEVEL,FOLDER,INPUTS). Each reads the database of the
-# stage before; every stage from the tree on times the ports from the mean clock arrival.
+# stage before; every stage from the tree on times the ports from the mean clock arrival. Power
+# recovery runs on the globally routed design, ahead of detailed routing.
 define routed_stages
 $(STAMPS)/$(1).cts: $(2)/3_place.def $(COMMON_FLOW) flow/$(1)/setup.tcl flow/$(1)/cts.tcl $(3)
 	$$(content_stamp)
@@ -52,11 +53,17 @@ $(2)/5_1_grt.odb: private FLOW_EXTRA = FLOW_CLOCK_TREE_BUILT=1
 $(2)/5_1_grt.odb: $(STAMPS)/$(1).grt
 	$$(call layout_stage,$(1),grt,$(2)/4_cts.odb)
 
-$(STAMPS)/$(1).route: $(2)/5_1_grt.def $(COMMON_FLOW) flow/$(1)/setup.tcl flow/common/route.tcl $(3)
+$(STAMPS)/$(1).recover: $(2)/5_1_grt.def $(COMMON_FLOW) flow/$(1)/setup.tcl flow/common/recover.tcl $(3)
+	$$(content_stamp)
+$(2)/5_1_recover.odb: private FLOW_EXTRA = FLOW_CLOCK_TREE_BUILT=1
+$(2)/5_1_recover.odb: $(STAMPS)/$(1).recover
+	$$(call layout_stage,$(1),recover,$(2)/5_1_grt.odb)
+
+$(STAMPS)/$(1).route: $(2)/5_1_recover.def $(COMMON_FLOW) flow/$(1)/setup.tcl flow/common/route.tcl $(3)
 	$$(content_stamp)
 $(2)/5_2_route.odb: private FLOW_EXTRA = FLOW_CLOCK_TREE_BUILT=1
 $(2)/5_2_route.odb: $(STAMPS)/$(1).route
-	$$(call layout_stage,$(1),route,$(2)/5_1_grt.odb)
+	$$(call layout_stage,$(1),route,$(2)/5_1_recover.odb)
 
 $(STAMPS)/$(1).eco: $(2)/5_2_route.def $(COMMON_FLOW) flow/$(1)/setup.tcl flow/common/eco.tcl $(3)
 	$$(content_stamp)

@@ -1,8 +1,9 @@
 set memory_clocks [detach_macro_clocks]
 
 # The clock enters at the centre of the north edge and the tree grows from there; its skew bound
-# keeps the port registers well inside the specification's window around the mean arrival.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+# keeps the port registers well inside the specification's window around the mean arrival. The
+# buffers stop at BUFx6f: the larger ones cost more of the tree's power than their drive saves.
+clock_tree_synthesis -root_buf BUFx8_ASAP7_75t_R -buf_list {BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R} \
   -max_skew $clock_skew -max_slew $clock_slew -apply_ndr none
 set_propagated_clock [all_clocks]
 

@@ -46,6 +46,8 @@ set clock_skew 20
 set clock_slew 45
 set setup_margin 10
 set hold_margin 10
+# power recovery keeps this much setup slack beyond the margin on every path it touches
+set recover_band 10
 set eco_hold_floor 5
 
 # routing; M1 carries the cells' pins only
