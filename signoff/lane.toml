@@ -126,6 +126,13 @@ reason = "reserved bits of the register data bus; only the defined fields of the
 start = "signoff/frozen/lane-1.0.def"
 keep = ["pins", "pin_order", "outline"]
 
+# Revision B: the standard cells' power at the locked workload at most 90% of release 1.2's,
+# 18.83 mW by the recorded run of lane_eco1 (power less its macro part)
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 16.94
+
 [files]
 synth = "build/lane/synth.v"
 def = "build/lane/6_final.def"

@@ -121,9 +121,9 @@ what = "unread_input"
 names = ["reg_data*"]
 reason = "reserved bits of the register data bus; only the defined fields of the lane registers are decoded"
 
-# The final revision is laid out on the base lane's floorplan, so its pins and outline are the base's.
+# the integrator's view as released in 1.0; the final revision is laid out on the base lane's floorplan
 [frozen]
-start = "build/lane/6_final.def"
+start = "signoff/frozen/lane-1.0.def"
 keep = ["pins", "pin_order", "outline"]
 
 # the final revision's own targets
@@ -139,6 +139,13 @@ max = 6
 [[goal]]
 figure = "placed_cells_of_estimate"
 value = "placed_cells / 27000"
+
+# Revision B: the standard cells' power at the locked workload at most 90% of release 1.2's,
+# 19.95 mW by the recorded run of lane_final_eco1 (power less its macro part)
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 17.95
 
 [files]
 synth = "build/lane_final/synth.v"

@@ -133,9 +133,9 @@ scheme = "qualified"
 from = ["u_bc_fifo.u_core.storage", "u_cfg_fifo.u_core.storage"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written"
 
-# The final top is the base top's flow on the final lane's views, whose outline and pins are the base's.
+# the integrator's view as released in 1.0; the final top is the base top's flow on the final lane's views
 [frozen]
-start = "build/txffe/6_final.def"
+start = "signoff/frozen/txffe-1.0.def"
 keep = ["pins", "pin_order", "outline"]
 
 # the final revision's own targets

@@ -1,5 +1,5 @@
-# Spare groups in three columns: seven rows of them over the slice rows, one in the south band and
-# two between the memories. The south band's groups join its fence.
+# Spare groups in three columns, seven rows of them over the slice rows and one in the south band, and
+# four between the memories, two by two. The south band's groups join its fence.
 source flow/common/spares.tcl
 
 lassign $outline width height
