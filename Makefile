@@ -92,6 +92,7 @@ endef
         txffe-final-rev-synth txffe-final-rev-place check-floorplan-final \
         txffe-cts txffe-grt txffe-route txffe-eco txffe-final lane-gds txffe-gds lane-abstract txffe-abstract lane-bands \
         handoff pictures lane-early-def txffe-early-def lane-equivalence ci ci-flow check-floorplan txffe-checks clean \
+        check-floorplan-routed check-floorplan-routed-final \
         scan-sim-lane scan-sim-txffe xreset-lane xreset-txffe
 
 all: handoff pictures
@@ -479,6 +480,12 @@ check-floorplan: $(LANE)/3_place.def
 check-floorplan-final: $(FINAL_LANE)/3_place.def
 	$(call layout_script,lane_final,scripts/check_floorplan.tcl,$(FINAL_LANE)/3_place.odb,$(FINAL_LANE)/logs/check_floorplan.log)
 
+# the same rules on the routed lanes, with the memory clocks on the built tree
+check-floorplan-routed: $(LANE)/6_final.def
+	$(call layout_script,lane,scripts/check_floorplan.tcl,$(LANE)/6_final.odb,$(LANE)/logs/check_floorplan_routed.log)
+check-floorplan-routed-final: $(FINAL_LANE)/6_final.def
+	$(call layout_script,lane_final,scripts/check_floorplan.tcl,$(FINAL_LANE)/6_final.odb,$(FINAL_LANE)/logs/check_floorplan_routed.log)
+
 ci:
 	bash scripts/ci.sh
 
@@ -583,6 +590,17 @@ flat-timing:
 flat-timing-final:
 	python3 scripts/flat_timing.py --folder build/flat_timing_final --sta $(STA) --lane $(FINAL_LANE) --top $(FINAL_TOP)
 
+# The exchange and DAC budgets summed with the measured top paths and clock terms of flat timing at SS
+# (Port budgets); fails when a sum leaves less than 10 ps or anything could not be measured
+BUDGET_LANE ?= $(LANE)
+BUDGET_TOP ?= $(TOP)
+.PHONY: budget-check budget-check-final
+budget-check:
+	python3 scripts/budget_check.py --folder build/budget_check --sta $(STA) --lane $(BUDGET_LANE) --top $(BUDGET_TOP)
+
+budget-check-final:
+	python3 scripts/budget_check.py --folder build/budget_check_final --sta $(STA) --lane $(FINAL_LANE) --top $(FINAL_TOP)
+
 # Clock-pin-to-DAC-pin delay of every code bit at SS and FF, at the lane and flat at the top, and
 # the window in which the codes change, held to the specification's (DAC timing at the analog row)
 DAC_WINDOW := --window-limit slow=190 --window-limit fast=90
@@ -634,9 +652,10 @@ xreset-final: $(FINAL_SOURCES)/patched
 # even when one before it failed. Each step's output is in build/signoff-logs.
 SIGNOFF_STREAMS := "lane txffe" "lane_final txffe_final"
 SIGNOFF_CONFIGURATIONS := lane txffe lane_final txffe_final
-CHECK_STREAMS := "flat-timing dac-timing flat-timing-final dac-timing-final target-checks target-checks-final" \
+CHECK_STREAMS := "flat-timing dac-timing flat-timing-final dac-timing-final budget-check budget-check-final target-checks \
+    target-checks-final" \
   "band-ir band-ir-final scan-sim-lane scan-sim-txffe scan-sim-final xreset-lane xreset-txffe xreset-final \
-    check-floorplan check-floorplan-final" \
+    check-floorplan check-floorplan-final check-floorplan-routed check-floorplan-routed-final" \
   "formal-fifo proof"
 SIGNOFF_LOGS := build/signoff-logs
 

@@ -120,6 +120,72 @@ if {$intruders} {
   pass "memory keep-outs of $macro_halo um are clear"
 }
 
+# Memory clocks, once the tree is built. A pin that the RTL leaves ungated hangs on a buffer of its own
+# from an ungated leaf; a pin in gated_memory_clocks must keep a clock gate of its own between it and the
+# root, since the tree step would otherwise hang it on an ungated leaf unnoticed.
+proc clock_gates_to_root {net} {
+  set gates {}
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return [list broken $gates] }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend gates [$driver getName]
+      set input [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set input [[$driver findITerm A] getNet]
+    } else {
+      return [list broken $gates]
+    }
+    if {$input eq "NULL"} { return [list broken $gates] }
+    set net $input
+  }
+  return [list root $gates]
+}
+
+set memory_clock_pins {clk rclk wclk}
+set tree_built [expr {[$block findInst clkbuf_0_clk_tx] ne "NULL"}]
+if {$tree_built} {
+  set memory_clock_failures 0
+  foreach macro [block_macros] {
+    foreach iterm [$macro getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin ni $memory_clock_pins} continue
+      set where "[$macro getName]/$pin"
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        fail "memory clock $where is unconnected"
+        incr memory_clock_failures
+        continue
+      }
+      lassign [clock_gates_to_root $net] reached gates
+      set gated [expr {$where in $gated_memory_clocks}]
+      set others [lmap load [$net getITerms] {
+        expr {[$load isInputSignal] && [$load getInst] ne $macro ? [$load getInst] : [continue]}
+      }]
+      if {$reached ne "root"} {
+        fail "memory clock $where reaches the clock port through a cell that is no buffer, inverter or clock gate"
+        incr memory_clock_failures
+      } elseif {$gated && ![llength $gates]} {
+        fail "memory clock $where is gated in the RTL but sits on an ungated net ([$net getName])"
+        incr memory_clock_failures
+      } elseif {!$gated && [llength $gates]} {
+        fail "memory clock $where is ungated in the RTL but sits behind [join $gates]"
+        incr memory_clock_failures
+      } elseif {[llength $others]} {
+        fail "memory clock $where shares its net [$net getName] with [llength $others] other loads"
+        incr memory_clock_failures
+      }
+    }
+  }
+  if {!$memory_clock_failures} {
+    pass "memory clocks: each on a buffer of its own, gated exactly where the RTL gates them ([llength $gated_memory_clocks] gated)"
+  }
+}
+
 # M6 bands: blockages through the whole width, at most 18 um each, a third of the height, nothing of the lane in them
 set m6 [[ord::get_db_tech] findLayer M6]
 set bands {}

@@ -41,6 +41,9 @@ set scan_chain_count 4
 set scan_enable scan_en
 set synchronizer_first_stages {}
 
+# memory clock pins that the RTL gates, as macro/pin; the floorplan check holds the tree to it
+set gated_memory_clocks {}
+
 # clock tree and repair, in ps
 set clock_skew 20
 set clock_slew 45
