@@ -14,14 +14,14 @@ set clk_tx_mean [at_mean_arrival clk_tx]
 set_input_delay {*}$clk_tx_mean -max 440 [get_ports {host_sym[*]}]
 set_input_delay {*}$clk_tx_mean -min 0 [get_ports {host_sym[*]}]
 
-# DAC codes
-set_output_delay {*}$clk_tx_mean -max 350 [get_ports {dac_code[*]}]
+# DAC codes; the top's buffers, wire and clock offset to its pins come out of this (Port budgets)
+set_output_delay {*}$clk_tx_mean -max 440 [get_ports {dac_code[*]}]
 set_output_delay {*}$clk_tx_mean -min 0 [get_ports {dac_code[*]}]
 
-# neighbour exchange
-set_input_delay {*}$clk_tx_mean -max 450 [get_ports {west_sym_in[*] east_sym_in[*]}]
+# neighbour exchange; both lanes' parts, the channel and the clock between the lanes share one period
+set_input_delay {*}$clk_tx_mean -max 490 [get_ports {west_sym_in[*] east_sym_in[*]}]
 set_input_delay {*}$clk_tx_mean -min 0 [get_ports {west_sym_in[*] east_sym_in[*]}]
-set_output_delay {*}$clk_tx_mean -max 450 [get_ports {west_sym_out[*] east_sym_out[*]}]
+set_output_delay {*}$clk_tx_mean -max 490 [get_ports {west_sym_out[*] east_sym_out[*]}]
 set_output_delay {*}$clk_tx_mean -min 0 [get_ports {west_sym_out[*] east_sym_out[*]}]
 
 # register write, reports and reset, registered at the top's strip

@@ -33,12 +33,12 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "west_sym_in*"
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.49]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "east_sym_in*"
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.49]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -85,17 +85,17 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "dac_code*"
-output_ns = [0.0, 0.35]
+output_ns = [0.0, 0.44]
 load_ff = 4
 
 [[timing.port]]
 name = "west_sym_out*"
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.49]
 load_ff = 4
 
 [[timing.port]]
 name = "east_sym_out*"
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.49]
 load_ff = 4
 
 [[timing.port]]
