@@ -33,6 +33,13 @@ define layout_script
 	@grep -E "^(check|abstract|outputs|pass|FAIL)" $(4) || true
 endef
 
+# The same for a script that must fail on a faulty input: its exit status is left in LOG.status.
+define layout_script_status
+	@mkdir -p $(dir $(4))
+	@THREADS=$(THREADS) FLOW_LEVEL=$(1) FLOW_INPUT=$(3) FLOW_REPORTS=$(dir $(4)) $(FLOW_EXTRA) \
+	  $(LAYPNR) -exit $(2) > $(4) 2>&1; echo $$? > $(4).status
+endef
+
 # Equivalence of a level's placed netlist with its RTL; scan outputs are taken off both sides and scan_en held at 0.
 # The checker refuses paths through symbolic links and inputs in its working folder, so it runs in the real
 # folder with its inputs one folder below.
