@@ -92,7 +92,7 @@ endef
         txffe-final-rev-synth txffe-final-rev-place check-floorplan-final \
         txffe-cts txffe-grt txffe-route txffe-eco txffe-final lane-gds txffe-gds lane-abstract txffe-abstract lane-bands \
         handoff pictures lane-early-def txffe-early-def lane-equivalence ci ci-flow check-floorplan txffe-checks clean \
-        check-floorplan-routed check-floorplan-routed-final \
+        check-floorplan-routed check-floorplan-routed-final check-floorplan-fault \
         scan-sim-lane scan-sim-txffe xreset-lane xreset-txffe
 
 all: handoff pictures
@@ -480,6 +480,21 @@ check-floorplan: $(LANE)/3_place.def
 check-floorplan-final: $(FINAL_LANE)/3_place.def
 	$(call layout_script,lane_final,scripts/check_floorplan.tcl,$(FINAL_LANE)/3_place.odb,$(FINAL_LANE)/logs/check_floorplan.log)
 
+# The memory clock rule seen failing: a copy of the routed lane with the bank's clock pin behind a
+# clock gate must fail the check, and on that rule.
+FLOORPLAN_FAULT := build/floorplan_fault
+check-floorplan-fault: private FLOW_EXTRA = FLOW_OUTPUT=$(FLOORPLAN_FAULT)/gated_memory_clock.odb
+check-floorplan-fault: $(LANE)/6_final.def
+	@rm -rf $(FLOORPLAN_FAULT) && mkdir -p $(FLOORPLAN_FAULT)
+	$(call layout_script,lane,tests/floorplan/gated_memory_clock.tcl,$(LANE)/6_final.odb,$(FLOORPLAN_FAULT)/fault.log)
+	@grep "^fault:" $(FLOORPLAN_FAULT)/fault.log
+	$(call layout_script_status,lane,scripts/check_floorplan.tcl,$(FLOORPLAN_FAULT)/gated_memory_clock.odb,$(FLOORPLAN_FAULT)/check.log)
+	@[ "$$(cat $(FLOORPLAN_FAULT)/check.log.status)" != 0 ] || { echo "check-floorplan-fault: the check passed a lane with a gated memory clock"; exit 1; }
+	@grep -q "^FAIL: memory clock .* is ungated in the RTL but sits behind" $(FLOORPLAN_FAULT)/check.log \
+	  || { echo "check-floorplan-fault: the check failed, but not on the memory clock"; tail -5 $(FLOORPLAN_FAULT)/check.log; exit 1; }
+	@grep "^FAIL" $(FLOORPLAN_FAULT)/check.log
+	@echo "check-floorplan-fault: the floorplan check fails on the faulty copy, as it must"
+
 # the same rules on the routed lanes, with the memory clocks on the built tree
 check-floorplan-routed: $(LANE)/6_final.def
 	$(call layout_script,lane,scripts/check_floorplan.tcl,$(LANE)/6_final.odb,$(LANE)/logs/check_floorplan_routed.log)
@@ -655,7 +670,8 @@ SIGNOFF_CONFIGURATIONS := lane txffe lane_final txffe_final
 CHECK_STREAMS := "flat-timing dac-timing flat-timing-final dac-timing-final budget-check budget-check-final target-checks \
     target-checks-final" \
   "band-ir band-ir-final scan-sim-lane scan-sim-txffe scan-sim-final xreset-lane xreset-txffe xreset-final \
-    check-floorplan check-floorplan-final check-floorplan-routed check-floorplan-routed-final" \
+    check-floorplan check-floorplan-final check-floorplan-routed check-floorplan-routed-final \
+    check-floorplan-fault" \
   "formal-fifo proof"
 SIGNOFF_LOGS := build/signoff-logs
 
