@@ -610,10 +610,10 @@ flat-timing-final:
 BUDGET_LANE ?= $(LANE)
 BUDGET_TOP ?= $(TOP)
 .PHONY: budget-check budget-check-final
-budget-check:
+budget-check: $(BUDGET_LANE)/outputs/txffe_lane.v $(BUDGET_TOP)/outputs/txffe.v
 	python3 scripts/budget_check.py --folder build/budget_check --sta $(STA) --lane $(BUDGET_LANE) --top $(BUDGET_TOP)
 
-budget-check-final:
+budget-check-final: $(FINAL_LANE)/outputs/txffe_lane.v $(FINAL_TOP)/outputs/txffe.v
 	python3 scripts/budget_check.py --folder build/budget_check_final --sta $(STA) --lane $(FINAL_LANE) --top $(FINAL_TOP)
 
 # Clock-pin-to-DAC-pin delay of every code bit at SS and FF, at the lane and flat at the top, and
@@ -642,7 +642,8 @@ target-checks-final:
 	  python3 scripts/target_checks.py --revision final --lane-netlist $(FINAL_LANE)/outputs/txffe_lane.v \
 	    --top-netlist $(FINAL_TOP)/outputs/txffe.v --lane-synth $(FINAL_LANE)/synth.v --lane-floorplan $(FINAL_LANE)/2_2_pdn.def \
 	    --lane-def $(FINAL_LANE)/6_final.def --top-def $(FINAL_TOP)/6_final.def --lane-lef $(FINAL_LANE)/txffe_lane.lef \
-	    --lane-clock-log $(FINAL_LANE)/logs/outputs.log || status=1; \
+	    --lane-clock-log $(FINAL_LANE)/logs/outputs.log --lane-signoff build/signoff/lane_final/report.json \
+	    --top-signoff build/signoff/txffe_final/report.json || status=1; \
 	  for level in $(FINAL_LANE) $(FINAL_TOP); do \
 	    echo "bands: $$level"; $(KLAYOUT) -zz -r scripts/check_bands.py -rd gds=$$level/6_final.gds -rd floorplan=$$level/2_2_pdn.def -rd layer=M6 || status=1; \
 	  done; \

@@ -11,6 +11,9 @@ PLACED_ESTIMATES = {"base": {"block": 214000}, "final": {"lane": 27000, "block":
 CHANNEL_LIMIT_UM = 12.0
 PORT_SKEW_LIMIT_PS = 30.0
 LANE_COUNT = 8
+# Revision B: the block's standard cells at the locked workload at most 90% of release 1.2's, which
+# were 4.736 + 8 x 18.828 mW (base) and 4.715 + 8 x 19.949 mW (final) by its recorded sign-off runs
+BLOCK_POWER_LIMIT_MW = {"base": 139.82, "final": 147.87}
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 CELL = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(R|L|SL))\s+\S+\s*\(", re.M)
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+\s|[A-Za-z_][\w$.\[\]]*)\s*\(", re.M)
@@ -185,6 +188,24 @@ def port_registers(log):
     return worst <= PORT_SKEW_LIMIT_PS, f"lane port registers off their mean clock arrival by at most {listed} ps, limit {PORT_SKEW_LIMIT_PS} ps"
 
 
+def standard_cell_power(report):
+    import json
+    figures = json.load(open(report))["checks"]["power"]["figures"]
+    total = figures["power_mw"]["value"]
+    macros = figures["macro_power_mw"]["value"]
+    return total - macros, total, macros
+
+
+def block_power(revision, lane_report, top_report):
+    lane, lane_total, lane_macros = standard_cell_power(lane_report)
+    top, top_total, _ = standard_cell_power(top_report)
+    block = top + LANE_COUNT * lane
+    limit = BLOCK_POWER_LIMIT_MW[revision]
+    message = (f"block standard-cell power {block:.2f} mW at the locked workload (top {top:.2f} + {LANE_COUNT} x lane "
+               f"{lane:.2f}; lane {lane_total:.2f} less macros {lane_macros:.2f}; top {top_total:.2f} with its lanes), limit {limit} mW")
+    return block <= limit, message
+
+
 def main():
     platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
     cell_lefs = [os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("R", "L", "SL")]
@@ -199,6 +220,8 @@ def main():
     parser.add_argument("--top-def", default="build/txffe/6_final.def")
     parser.add_argument("--lane-lef", default="build/lane/txffe_lane.lef")
     parser.add_argument("--lane-clock-log", default="build/lane/logs/outputs.log")
+    parser.add_argument("--lane-signoff", default="build/signoff/lane/report.json")
+    parser.add_argument("--top-signoff", default="build/signoff/txffe/report.json")
     arguments = parser.parse_args()
 
     utilization = lane_utilization if arguments.revision == "base" else final_lane_utilization
@@ -210,6 +233,7 @@ def main():
         ("channels", lambda: lane_channels(arguments.top_def, arguments.lane_lef)),
         ("DAC pins", lambda: dac_pins(arguments.top_def, arguments.lane_lef)),
         ("port registers", lambda: port_registers(arguments.lane_clock_log)),
+        ("block power", lambda: block_power(arguments.revision, arguments.lane_signoff, arguments.top_signoff)),
     ]
     failed = 0
     for name, check in checks:
