@@ -6,9 +6,12 @@ requirements and the plan, and who looked for faults they could show with a
 concrete case. A second set of cases (C1, C2) was raised later against the
 plan and the requirements, and the change to five own taps and the final
 revision was reviewed in the same way (R7 to R11), as were the output band,
-the spare cells and the port buffers of release 1.1 (R12 to R18) and metal change 1 of release 1.2 (R19 to R23). Each finding below has changed the specification, and each has
+the spare cells and the port buffers of release 1.1 (R12 to R18) metal change 1 of release 1.2 (R19 to R23) and revision B of release 2.0 (R24 to R28). Each finding below has changed the specification, and each has
 the test or run that covers it. Tests are named as ``BENCH:RUN`` (the lane
-bench is ``lane_tb``, the top bench ``txffe_tb``).
+bench is ``lane_tb``, the top bench ``txffe_tb``). The tests of R19 to R23 name release 1.2's
+configurations and make targets, which are built from its release commit; in
+revision B the main-tap hold is ordinary RTL, covered by ``lane_tb:hold`` and
+``lane_tb:hold_timing``, the proofs and the hand mutants.
 
 .. list-table::
    :header-rows: 1
@@ -92,13 +95,13 @@ bench is ``lane_tb``, the top bench ``txffe_tb``).
    * - R13
      - medium
      - The exchange budgets add to 900 ps, but a flat path needs 913 ps plus the channel: a lane that uses 462 ps on each side meets both budgets, and the flat path misses by about 12 ps.
-     - None in this release: the budgets are the lane's since release 1.0, and changing them moves every lane path. The assembled block is timed flat, which holds the real paths.
-     - ``make flat-timing`` and ``make flat-timing-final`` (func and shift, SS and FF)
+     - Releases 1.0 to 1.2 kept the budgets and relied on flat timing. Revision B derives the exchange budgets from measured paths (490 ps each way) with the clock term of R28 (specification, Port budgets).
+     - ``make budget-check`` and ``make budget-check-final``, which fail on release 1.2's budgets; ``make flat-timing`` and ``make flat-timing-final``
    * - R14
      - medium
      - The lane's DAC budget leaves the top 20 ps, but the top's port buffer and wire take at least 30 ps at SS on the measured figures, so a lane that uses all of its 350 ps misses at the top by about 10 ps.
-     - None in this release, for the reason of R13; the top's sign-off and the flat timing hold the real paths.
-     - Top sign-off (DAC output budget at SS); ``make flat-timing``
+     - Revision B derives the DAC budget from the top's measured buffers and wire and the clock offset of R28 (440 ps).
+     - ``make budget-check`` and ``make budget-check-final``; top sign-off (DAC output budget at SS); ``make dac-timing``
    * - R15
      - medium
      - A metal change that takes a spare flip-flop into use adds a register without scan or reset, and the floorplan check, which exempted spares by name, still passes.
@@ -144,3 +147,28 @@ bench is ``lane_tb``, the top bench ``txffe_tb``).
      - A tool or thread-count change makes the rebuild of release 1.1 move one cell or rename a filler. The change's ``base_layers`` check passes against that rebuild, and the new metal no longer fits the masks already made.
      - A digest of release 1.1's cells, places, orientations, fill and rows, computed from a build of the release commit, is committed as a generated file, and the change's stage checks the rebuild against it before it runs.
      - The change's stage in every build; the check failed on a lane with one cell moved by one site (run record digest-check)
+   * - R24
+     - high
+     - The bank's clock is gated with ``busy``, which is 0 in the cycle of ``start_load``. A load presented in cycle ``w`` gets no bank edge at ``w+2``, word 0 is never read, and the holding register takes the previous access's output. A proof that gives both copies one free read-data input without proving their memory operations equal still closes.
+     - Revision B gates no memory clock. The proofs compare every memory input as an effective operation: at every edge the access enable (with any gate enable) is equal in both copies and, where it is 1, so are address, write enable and data, so that shared read data stays sound.
+     - ``make proof``: revision B against release 1.2 in both revisions, and a negative run that adds a bank clock gate missing the first read of a load, which gives a counterexample
+   * - R25
+     - high
+     - The memory views charge their clock-pin energy at every edge whatever the enable, about 2.9 mW a pin, so gating the bank's clock and the history's read clock would meet a 10% block target on the views alone at a stress workload, while real deselected memories draw less. The engine's operating point, about 2.5% of cycles with a report, is not measured.
+     - The target falls on the standard cells: sign-off's power less its macro part, at most 90% of release 1.2's in each revision. Both releases are measured at the locked workload and at the operating point by the project's own power run, and the operating point's power may not rise. No memory clock is gated, so no memory estimate enters any figure.
+     - Sign-off power with the standard-cell goal in ``lane`` and ``lane_final``; the block's figure in ``make target-checks`` and ``target-checks-final``; the operating-point power run; the breakdowns of both releases (run record revision-b-power)
+   * - R26
+     - medium
+     - ``main_hold`` is written behind the ``CTRL`` clock gate. With ``scan_en`` at 1 for one cycle the gate opens and ``main_hold`` loads a data bit, while release 1.2's register, on the free-running clock, stays 0, and the next used report holds slot 1 in one copy only.
+     - The proofs leave every functional input free, ``reg_data`` bits 5 and 8 included, and hold ``scan_en`` and ``test_mode`` at 0, the lane reset at its minimum length from the first step and the edge straps constant. Scan and test modes rest on the scan-shift runs and sign-off's equivalence. ``main_hold`` stays on the free-running clock.
+     - The proofs' stated assumptions (verification document, Lane revision proofs); ``make scan-sim-lane``, ``scan-sim-final``; sign-off equivalence of both lanes
+   * - R27
+     - medium
+     - The lane's tree step detaches every memory clock pin and hangs it on a buffer of its own from an ungated leaf. An RTL gate on a memory clock would be left without a load, equivalence still passes because the wrapper's enable covers the macro's own, and the only symptom is a power figure that does not move.
+     - The floorplan check, on the routed lane, holds every memory clock pin to a buffer of its own and to the RTL's gating: behind a clock gate exactly where the RTL gates it (nowhere in revision B). A gated pin would need a separate read and write clock, a gate and buffer of its own hung from an ungated leaf, and its inputs' hold timed at FF against the later clock.
+     - ``make check-floorplan-routed`` and ``check-floorplan-routed-final``; ``make check-floorplan-fault`` (a copy with the bank's clock pin behind a clock gate fails); hold at FF on the memory inputs in sign-off
+   * - R28
+     - medium
+     - Each lane's budgets count from its own mean register arrival. A flat exchange path also carries the difference between the two lanes' clock pins and the derate on the clock paths each lane credited, 10 to 25 ps together, so two lanes that use corrected budgets exactly pass the planned sum and miss flat by up to 20 ps. The DAC sum has a like gap of about 13 ps between the code registers' mean arrival and the top's reference.
+     - Both sums carry a clock term measured flat at SS, the worst over the seven lane pairs for the exchange and over the eight lanes for the DAC (specification, Port budgets). Measured on release 1.2 the exchange term reached 29.5 ps (final) and the DAC offset 19.0 ps.
+     - ``make budget-check`` and ``make budget-check-final`` in ``make signoff``; they fail on release 1.2's budgets

@@ -10,20 +10,17 @@ the enable at 0, its reset value, the final revision behaves exactly as the
 base at every lane output, which a proof at lane RTL shows
 (doc/verification.rst).
 
-Release 1.2 adds metal change 1 to both revisions: ``CTRL`` bit 8,
-``main_hold``, holds the main tap while the other taps adapt. It is made in
-the metal layers alone on release 1.1's layouts, whose cells, places and fill
-are unchanged, and it changes only the lane. Both revisions are delivered with
-and without it.
+``CTRL`` bit 8, ``main_hold``, holds the main tap while the other taps
+adapt, in both revisions. Release 2.0 is revision B of both revisions: new
+base layers that draw less power, with release 1.2's function and the same
+footprint (section Revision B).
 
 Views
 -----
 
 ``make handoff`` writes each level of each revision to
 ``build/handoff/LEVEL/``, with ``LEVEL`` one of ``lane``, ``txffe``,
-``lane_final`` and ``txffe_final`` (release 1.1) and ``lane_eco1``,
-``txffe_eco1``, ``lane_final_eco1`` and ``txffe_final_eco1`` (metal change 1,
-release 1.2):
+``lane_final`` and ``txffe_final``:
 
 =========================  =================================================
 file                       content
@@ -61,26 +58,30 @@ A ``CTRL`` write that changes ``post3_enable`` commits the shadow set, so the
 tap enters or leaves all 50 outputs of a lane on one word (specification,
 section Final revision).
 
-Metal change 1
---------------
+Revision B
+----------
 
 ==========================  ===========================================================
-item                        with metal change 1 (release 1.2)
+item                        revision B (release 2.0) against release 1.2
 ==========================  ===========================================================
+function                    release 1.2's, cycle for cycle at every output from reset
 ``CTRL`` bit 8              ``main_hold``, resets 0; while 1, LMS steps leave slot 1 alone
-configurations              ``lane_eco1``, ``txffe_eco1``, ``lane_final_eco1``,
-                            ``txffe_final_eco1``
-lane layout                 release 1.1's cells, places and fill; 19 (base) or 21
-                            (final) spare cells connected, the touched nets re-routed
-top layout                  release 1.1's, with the changed lane's GDS and views
-pins, outline, timing       unchanged; the lane's views are written again from the
-budgets                     changed layout
+pins, pin order, outline    unchanged (release 1.0's)
+memories, M6 bands,         unchanged places
+output band, spare groups
 latency                     6 cycles
+layout                      new: every cell placed, the trees and chains built again
+lane budgets                exchange 490 ps each way and DAC codes 440 ps (were 450 and
+                            350), derived from measured paths (specification, Port
+                            budgets)
+scan chains                 lengths changed (below)
 ==========================  ===========================================================
 
-A host that never writes bit 8 sees release 1.1's behaviour. The lane's
-register map and the outcomes where a ``CTRL`` write meets an LMS step are in
-the interface document.
+The lane holds 1,050 fewer registers, because each slice registers two
+carry-save rows and a 7-bit code where release 1.2 registered four rows and a
+10-bit sum. Nothing of this is seen at the pins. A host that never writes bit
+8 sees release 1.1's behaviour. The lane's register map and the outcomes
+where a ``CTRL`` write meets an LMS step are in the interface document.
 
 Clocks
 ------
@@ -95,10 +96,13 @@ clock pin to its registers, is given in its Liberty views:
 ==========  ==================  ==================
 corner      base                final
 ==========  ==================  ==================
-SS          178 to 218 ps       182 to 213 ps
-TT          131 to 158 ps       132 to 157 ps
-FF          103 to 125 ps       103 to 127 ps
+SS          225 to 252 ps       245 to 279 ps
+TT          153 to 172 ps       169 to 193 ps
+FF          112 to 128 ps       125 to 146 ps
 ==========  ==================  ==================
+
+Revision B's lane trees use smaller buffers than release 1.2's, which saves
+power and adds about 40 ps of insertion delay.
 
 The top's tree reaches the eight lane clock pins early by that delay, so that
 the lanes' registers and the top's strip registers see one clock.
@@ -106,7 +110,9 @@ the lanes' registers and the top's strip registers see one clock.
 Port budgets and modes
 ----------------------
 
-In ``func`` the host symbols have 376 ps of input delay, the DAC codes 330 ps
+The lane's own budgets are in the specification (Port budgets). They only
+matter to a top that is built again from the lane's views. In ``func`` the
+top's host symbols have 376 ps of input delay, the DAC codes 330 ps
 of output delay, the back channel 1.6 ns against the ``clk_bc`` edge at its
 pin, and the configuration port 2.2 ns each way. Every budget but the back
 channel's counts from the mean clock arrival at the registers. The scan ports
@@ -127,21 +133,19 @@ inverted output, so a chain inverts. ``test_mode`` bypasses the reset
 synchronizers and holds every clock gate open. The scan simulations report
 each chain's length and parity for both revisions.
 
-Metal change 1 puts ``main_hold``'s flip-flop, a plain spare flip-flop behind
-an AO22 scan multiplexer on ``scan_en``, into one lane chain. That chain
-grows by one flip-flop, and its parity changes, because the new flip-flop also
-has only an inverted output:
+Revision B builds the chains again, with lengths that differ by at most one:
 
-==============  ========================  ========================
-chain           base (release 1.1 / 1.2)  final (release 1.1 / 1.2)
-==============  ========================  ========================
-lane chain 0    1102 / 1103               1133 / 1133
-lane chain 1    1103 / 1103               1133 / 1134
-lane chain 2    1102 / 1102               1133 / 1133
-lane chain 3    1103 / 1103               1134 / 1134
-==============  ========================  ========================
-
-The top's chains are unchanged.
+==============  ==========================  ==========================
+chain           base (release 1.2 / 2.0)    final (release 1.2 / 2.0)
+==============  ==========================  ==========================
+lane chain 0    1103 / 840                  1133 / 871
+lane chain 1    1103 / 840                  1134 / 871
+lane chain 2    1102 / 840                  1133 / 871
+lane chain 3    1103 / 841                  1134 / 871
+top ``clk_tx``  1332                        1332
+top ``clk_bc``  241                         241
+top ``clk_cfg`` 431                         431
+==============  ==========================  ==========================
 
 Resets
 ------
@@ -185,10 +189,8 @@ open. Each spare flip-flop is clocked (``clk_tx`` in the lanes; ``clk_tx``,
 ``clk_cfg`` and ``clk_bc`` in turn at the top) and lies outside the scan
 chains. The specification (section Spare cells) gives their places.
 
-Metal change 1 uses 19 (base) or 21 (final) cells of the four lane groups
-between the memories, including one flip-flop, which joins a scan chain. The
-specification (section Metal change 1) lists them by instance and says what
-a second change would have left.
+Revision B has the same groups in the same places, and every spare cell is
+unused: the cells that metal change 1 took in release 1.2 are spares again.
 
 Estimates
 ---------

@@ -95,7 +95,7 @@ reserved field, is ignored.
 =======  ======  ==============================================================================================
 address  name    fields
 =======  ======  ==============================================================================================
-0x00     CTRL    0: ``lms_enable``; 1: ``auto_commit``; 4:2: ``lms_shift``; 5: reserved (final: ``post3_enable``); 8: reserved (metal change 1: ``main_hold``)
+0x00     CTRL    0: ``lms_enable``; 1: ``auto_commit``; 4:2: ``lms_shift``; 5: reserved (final: ``post3_enable``); 8: ``main_hold``
 0x01     COEF    2:0: slot; 13:8: integer part; 21:16: fraction
 0x02     OFFSET  1:0: west offset; 3:2: east offset
 0x03     COMMIT  any value: commit the shadow set
@@ -111,8 +111,8 @@ Slots 0 to 3 (first pre-cursor, main, first and second post-cursor), 5
 (the final revision's third post-cursor) is ignored, as is one to slot 5
 while ``edge_west`` is 1 and one to slot 6 while ``edge_east`` is 1.
 
-Metal change 1 (release 1.2) gives both revisions ``CTRL`` bit 8,
-``main_hold``, which release 1.1 ignores as reserved. It resets to 0 and is
+``CTRL`` bit 8 is ``main_hold`` in both revisions (release 1.1 ignored it
+as reserved; release 1.2 added it as metal change 1). It resets to 0 and is
 written with the other ``CTRL`` fields, so a write presented in cycle ``w``
 sets it at edge ``w+2``. While it is 1, a used report steps every present
 coefficient except slot 1, the main tap, which keeps its value. A report
@@ -268,7 +268,7 @@ entries in a FIFO when either side is reset        discarded; only a pop at the 
 reports released by the deframer but not yet in    discarded by a transmit or back-channel reset
 the FIFO
 ``CTRL`` write that changes ``main_hold`` and an    a step at edge ``q+5`` uses ``main_hold`` of cycle ``q+4``:
-LMS step (metal change 1)                          the new value from a write presented in cycle ``q+2`` or
+LMS step                                           the new value from a write presented in cycle ``q+2`` or
                                                    earlier, the old one from a write in cycle ``q+3``
 ``main_hold`` 1 and a ``COEF`` write to slot 1 or  the write or load sets slot 1; the step leaves it alone
 a bank load at the edge of a step

@@ -98,9 +98,10 @@ stage  edge        registers                                        placed
                    end) and of symbols 47 to 49 (north end)
 2      ``c+2``     own word, west and east words from the exchange  slice rows
 3      ``c+3``     window: words ``t`` with the tails of ``t-1``    slice rows
-4      ``c+4``     offset select, term select, first compression    slice rows
-5      ``c+5``     final compression and carry-propagate add        slice rows
-6      ``c+6``     saturated codes                                  south band
+4      ``c+4``     offset select, term select, compression to two   slice rows
+                   rows
+5      ``c+5``     carry-propagate add and the code's limits        slice rows
+6      ``c+6``     codes, or the idle code after reset              south band
 =====  ==========  ===============================================  =============
 
 Each output is one slice (``lane_slice``). The 50 slices are stacked north to
@@ -129,7 +130,12 @@ word after reset takes the word presented in the last reset cycle as its word
 
 Every slice has one adder tree of eight term inputs, one for each slot, in
 four carry-save levels: stage 4 selects the terms and reduces the eight to
-four vectors, and stage 5 reduces the four to two and adds them. A term is
+two rows, and stage 5 adds the two and limits the code to 0 to 127. The
+stage-4 register holds the two rows (21 bits) and the stage-5 register the
+7-bit code. Release 1.2 registered four rows at stage 4 and the 10-bit sum at
+stage 5 (49 bits a slice); revision B moved two carry-save levels ahead of
+the stage-4 register and the limits ahead of stage 5, which takes 1,050
+registers out of the lane (section Revision B). A term is
 its coefficient or three times it, inverted for a negative symbol, and the
 input of an absent slot is the value of a zero term, which synthesis removes.
 Both revisions use this shape, so the final revision adds no level, and its
@@ -453,20 +459,13 @@ committed third post-cursor on the outputs.
 The final revision with the enable held at zero is proved equal to the base,
 cycle for cycle at every output from reset (doc/verification.rst).
 
-Metal change 1: main-tap hold
------------------------------
-
-Release 1.1's base layers are the masks of both revisions. Release 1.2
-changes both revisions in the metal layers alone, on the lane's spare cells.
-The top is not changed.
+Main-tap hold
+-------------
 
 The first engine's laser driver regulates its swing from the main cursor's
 amplitude with a loop of its own. With the main tap adapting at the same
 time the two loops fight, so the engine needs a register bit that holds the
 main tap while the other taps adapt.
-
-Function
-~~~~~~~~
 
 ``CTRL`` bit 8 is ``main_hold``. It resets to 0 and is written with the
 other ``CTRL`` fields, so a write presented in cycle ``w`` sets it at edge
@@ -475,115 +474,20 @@ slot 1, which keeps its value. A report presented in cycle ``q`` reads
 ``main_hold`` in cycle ``q+4`` for its step at edge ``q+5``. Slot 1's
 ``COEF`` writes, bank loads and stores, commits and auto-commits are not
 changed, also at the edge of a step. In the final revision slot 4 steps
-under ``main_hold`` like the other slots. Release 1.1 ignored bit 8 as
-reserved, so with bit 8 written 0 the lane is release 1.1's, cycle for
-cycle. The interface document gives the field and its outcomes.
+under ``main_hold`` like the other slots. The interface document gives the
+field and its outcomes.
 
-Bit 8 is used because the lane registers it already, behind a buffered pin,
-in both revisions: it is the low bit of the integer part of ``COEF`` and the
-operation bit of ``BANK``. Bits 5 to 7 of ``reg_data`` reach no logic in the
-base, so their pins have no port buffer, and a metal change cannot add one
-(review finding R19).
+The register sits in ``lane_regs`` on the free-running ``clk_tx``. The step
+is stopped at slot 1's adder, not by holding slot 1's register, so that a
+``COEF`` write or a bank load at the edge of a step still lands (review
+finding R20).
 
-Gates
-~~~~~
-
-``main_hold`` is a spare flip-flop on the free-running ``clk_tx``, with its
-write multiplexer and synchronous reset ahead of it. Holding slot 1's
-register would also block a ``COEF`` write or a bank load at the edge of a
-step, and gating the shared ``step`` would stop every slot. Slot 1's
-magnitude also carries the constant unit bit shifted by the shared
-``lms_shift``, so zeroing its own sign and magnitude registers would still
-move it (R20). The step is therefore stopped at slot 1's adder: every net
-that carries a step term into the adder is forced to the value it has when
-no step is taken. Synthesis folds the sign into the terms, so some of them
-are 1 at no step. A term at 0 gets an AND with the inverted ``main_hold``, a
-term at 1 an OR with ``main_hold``.
-
-The cut points are found in each revision's routed netlist by
-``scripts/eco_cut_points.py``. It traces slot 1's next-state cone back to
-registers, takes each net that depends only on the step's own registers
-(``step``, slot 1's sign and magnitude registers and ``shift``) and feeds
-the rest of the cone, checks that it loads nothing outside the cone, and
-evaluates it from the cells' Liberty functions with ``step`` at 0. The base
-has 10 such nets (6 at 0 and 4 at 1) and the final revision 12 (7 and 5).
-
-The four spare groups between the memories, next to the coefficient logic,
-hold the change. The terms with the least setup slack take AND2 and OR2
-cells, and the rest OA21 and AO21 cells with their third input left on the
-tie net. The register's own output drives only an inverter and the scan
-chain, and a second inverter gives the AND gates their copy, so that the
-path from a ``CTRL`` write to a step at the next edge stays short.
-
-===================  ========  =====================================  ========  ========
-cell                 master    function                               base      final
-===================  ========  =====================================  ========  ========
-spare_26_flop        DFFHQNx1  ``main_hold``                          used      used
-spare_26_inv1        INVx2     ``main_hold`` from the register's QN   used      used
-spare_26_inv0        INVx2     inverted copy for the AND terms        used      used
-spare_27_inv0        INVx2     ``write_ctrl`` from its register's QN  used      used
-spare_27_inv1        INVx2     ``reg_data`` bit 8 from its register   used      used
-spare_26_ao22        AO22x1    write multiplexer                      used      used
-spare_27_oa21        OA21x2    synchronous reset (base)               used
-spare_25_oa21        OA21x2    synchronous reset (final)                        used
-spare_24_inv1        INVx2     ``scan_en`` inverted                   used      used
-spare_27_ao22        AO22x1    scan multiplexer                       used      used
-spare_24_and2 to 27  AND2x2    step terms at 0                        4         4
-spare_24, 26 _oa21   OA21x2    step terms at 0                        2         2
-spare_27_oa21        OA21x2    step term at 0 (final)                           1
-spare_24_or2 to 27   OR2x2     step terms at 1                        4         4
-spare_26_ao21        AO21x1    step term at 1 (final)                           1
-===================  ========  =====================================  ========  ========
-total                                                                 19 cells  21 cells
-===================  ========  =====================================  ========  ========
-
-The change adds, moves, resizes and swaps no cell. It connects the spares,
-takes their used inputs off the tie nets and routes the touched nets again
-(38 in the base and 42 in the final revision). The run record of metal
-change 1 gives each cell's nets and the timing of the new paths.
-
-Scan
-~~~~
-
-The block is full scan, so ``main_hold`` joins a ``clk_tx`` chain. An AO22
-ahead of its D input selects the chain's data while ``scan_en`` is 1 and the
-register's next state otherwise, with ``scan_en`` inverted by a spare
-inverter. The flip-flop is stitched in front of the nearest scan flip-flop
-of a shortest chain, which then takes its scan data from the new
-flip-flop's output. That chain grows by one, and chain lengths still differ
-by at most one: 1103, 1103, 1102 and 1103 in the base (chain 0 grew) and
-1133, 1134, 1133 and 1134 in the final revision (chain 1 grew). The change's
-log records the lengths, and the scan tracer, the scan-shift runs and the
-floorplan check take them from it.
-
-What a second change has left
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-In the four groups between the memories the base keeps 3 flip-flops, 3
-inverters, 2 AO22, 4 AO21, 1 OA21 and every NAND2, NOR2 and XOR2, but no
-AND2 or OR2. The final revision keeps the same less one AO21 and the OA21.
-The other 24 groups of the lane and all 16 of the top are untouched. A
-second change near the coefficient logic would build its AND and OR terms
-from NAND2, NOR2 and the inverters that are left, or reach the top row of
-slice-row groups, about 22 um further south.
-
-Layout
-~~~~~~
-
-Each revision's change starts from its release 1.1 routed database, rebuilt
-by make from the committed files. Before the change is applied, a digest of
-the rebuilt layout's cells, places, orientations, fill and rows is checked
-against the digest of release 1.1, computed from a build of that commit and
-committed as a generated file (R23). The change is the flow stage
-``flow/lane_eco1/eco1.tcl`` (``flow/lane_final_eco1/eco1.tcl`` for the final
-revision). It writes the routed database, its views and the GDS. The top's
-layout, netlist, parasitics and constraints are release 1.1's; its timing
-views are written again with the changed lane's, and its GDS is merged with
-the changed lane's. Because the top's layout equals release 1.1's byte for
-byte, sign-off's frozen check, which refuses a start equal to the final
-layout, cannot run at the top; ``make frozen-tops-eco1`` checks the top's
-base layers against the release digest and compares its DEF and netlist with
-release 1.1's instead.
+Release 1.2 added the bit to the taped-out base layers of release 1.1 as a
+metal change on the lane's spare cells (metal change 1), with its own
+patches, flow stage and sign-off configurations. Revision B has new base
+layers, so the bit is ordinary RTL in both revisions and the spare cells
+are spares again. Release 1.2 is rebuilt and signed off from its release
+commit (README), and the run records of metal change 1 stay in runs/.
 
 Floorplan
 ---------
@@ -794,23 +698,111 @@ the lane 31.2 mW at the workload (32.3 mW in the final revision).
 Port budgets
 ~~~~~~~~~~~~
 
-The top's budgets are the specification's. The lane's are derived from them
-by the path that the top adds between its pins and the lane's.
+The top's budgets are the specification's. Every lane budget counts from the
+lane's own clock reference, the register nearest the mean clock arrival at the
+lane's registers, and the timer takes that register's late arrival at both
+ends of a port path. The exchange and DAC budgets are derived from paths
+measured flat on the routed layouts, so that two lanes, or a lane and the top,
+that each use exactly their budgets still close the period with at least
+10 ps to spare.
 
 =====================  ================  =====================================
 lane port              budget            derived from
 =====================  ================  =====================================
 host_sym (in)          440 ps            376 ps at the top plus 64 ps for the
                                          training multiplexer and strip wire
-dac_code (out)         350 ps            330 ps at the top plus 20 ps of wire
-                                         to the south edge
-west/east_sym_in       450 ps            the neighbour's launch and the
-                                         channel
-west/east_sym_out      450 ps            the neighbour's capture and the
-                                         channel
+dac_code (out)         440 ps            the DAC sum below
+west/east_sym_in       490 ps            the exchange sum below
+west/east_sym_out      490 ps            the exchange sum below
 reg_*, rpt_*, rst_n    500 ps            a register of the top's strip
 edge_*, test_mode      500 ps            static
 =====================  ================  =====================================
+
+The exchange hop runs from a stage-1 register of one lane to a stage-2
+register of its neighbour. With the period T of 941 ps and the setup
+uncertainty u of 28 ps, a lane that meets an output budget O exactly takes
+T - u - O from its register's clock to its pin, and a lane that meets an input
+budget I exactly takes T - u - I from its pin to its register. Flat timing
+adds a channel term C and a clock term K, and the sum must leave 10 ps:
+
+.. code-block:: text
+
+   (T - u - O) + (T - u - I) + C + K <= T - u - 10 ps
+   O + I >= T - u + 10 ps + C + K
+
+C is the delay that flat timing gives from the input of the lane's output
+buffer to the output of the neighbour's input buffer, less what the two lanes
+give there with their own 4 fF load and BUFx4_ASAP7_75t_R driver. It holds the
+channel's wire and any top buffer. K is how much later flat timing clocks the
+launching register (late) than its lane does, less how much later it clocks
+the capturing register (early) than the neighbour does, less the pessimism
+that flat timing removes on the top's common clock path. Both lanes count
+from the same reference register, so the reference drops out of K, and K
+holds the difference between the two lanes' clock pins and the derate on the
+top's clock paths to them that are not common.
+
+The top's DAC budget is 330 ps from the top's own reference. A lane that
+meets its DAC budget D exactly leaves its code at T - u - D, and the top adds
+its buffers and wire W and the offset F between the two references:
+
+.. code-block:: text
+
+   (T - u - D) + W + F + 10 ps <= T - u - 330 ps
+   D >= 330 ps + 10 ps + W + F
+
+W is the delay that flat timing gives from the input of the lane's code
+buffer to the top's pin, less what the lane gives to its own pin with 4 fF.
+F is the late arrival of the lane's reference as flat timing clocks it, less
+the late arrival of the top's reference.
+
+Each term is measured at SS on the routed layouts of release 1.2 by
+``make budget-check`` (base) and ``make budget-check-final`` (final), over
+every bit, the seven neighbour pairs both ways and all eight lanes. The sums
+take the worst pair or lane.
+
+===============================  ===========  ===========
+term                             base         final
+===============================  ===========  ===========
+C, worst pair                    2.4 ps       5.0 ps
+channel wire alone, worst        2.2 ps       3.5 ps
+K, worst pair                    20.1 ps      29.5 ps
+K, all pairs                     -8.8 to      -11.2 to
+                                 20.1 ps      29.5 ps
+C + K, worst pair                20.0 ps      33.3 ps
+O + I needed                     943.0 ps     956.3 ps
+W, worst lane                    91.1 ps      60.5 ps
+top buffers on a code bit        1 to 3       1 or 2
+F, all lanes                     -7.1 to      1.6 to
+                                 9.8 ps       19.0 ps
+W + F, worst lane                84.0 ps      77.2 ps
+D needed                         424.0 ps     417.2 ps
+===============================  ===========  ===========
+
+The budgets add 15 ps to the worst need of the two revisions for the next
+layout. O and I take half of 971.3 ps each, rounded up to 490 ps, and D is
+439.0 ps rounded up to 440 ps. On release 1.2's layouts they leave
+47.0 ps (base) and 33.7 ps (final) in the exchange sum and 26.0 ps and
+32.7 ps in the DAC sum. Release 1.2's budgets of 450 ps each way and 350 ps
+left -33.0 ps and -46.3 ps in the exchange sum and -64.0 ps and -57.3 ps in
+the DAC sum (review findings R13, R14 and R28).
+
+The lane's own paths meet the new budgets at SS on release 1.2's layouts
+with the following worst slacks.
+
+=================  ===========  ===========
+port group         base         final
+=================  ===========  ===========
+west_sym_out       94.4 ps      114.9 ps
+east_sym_out       95.5 ps      105.6 ps
+west_sym_in        200.2 ps     137.0 ps
+east_sym_in        134.6 ps     196.9 ps
+dac_code           236.9 ps     248.8 ps
+=================  ===========  ===========
+
+``make budget-check`` reads the budgets from the constraints as the timer
+holds them, measures every term flat, and fails when either sum leaves less
+than 10 ps or when a term, a budget or a reference cannot be read. It fails on
+release 1.2's budgets. Hold and the FF corner are not part of these sums.
 
 Every input is driven by BUFx4_ASAP7_75t_R, clocks included. Outputs are
 loaded with 4 fF (the analog row's input and the neighbour lane's pin),
