@@ -673,7 +673,7 @@ CHECK_STREAMS := "flat-timing dac-timing flat-timing-final dac-timing-final budg
   "band-ir band-ir-final scan-sim-lane scan-sim-txffe scan-sim-final xreset-lane xreset-txffe xreset-final \
     check-floorplan check-floorplan-final check-floorplan-routed check-floorplan-routed-final \
     check-floorplan-fault" \
-  "formal-fifo proof"
+  "formal-fifo proof power-operating-point power-locked-breakdown"
 SIGNOFF_LOGS := build/signoff-logs
 
 # $(call in_streams,STREAMS,COMMAND): each stream's items one after another, the streams side by side;
@@ -720,5 +720,24 @@ record:
 	  if [ -n "$$failed" ]; then echo "record: failed:$$failed"; exit 1; fi; \
 	  echo "record: every configuration passed"
 
+# The project's own power run at the engine's operating point, both revisions at both levels, held to
+# release 1.2's figures from the same run (run record revision-b-power); then the breakdown of
+# sign-off's locked-workload tables. Figures of release 1.2 in mW: lane, block, final lane, final block.
+POWER_RELEASE_1_2 := 30.403 248.474 31.472 256.880
+.PHONY: power-operating-point power-locked-breakdown
+power-operating-point:
+	$(MAKE) --no-print-directory power-op-top POWER_LANE=lane POWER_TOP=txffe POWER_REVISION=base
+	$(MAKE) --no-print-directory power-op-top POWER_LANE=lane_final POWER_TOP=txffe_final POWER_REVISION=final
+	python3 scripts/power_compare.py \
+	  --level lane build/power/lane/breakdown.json $(word 1,$(POWER_RELEASE_1_2)) \
+	  --level txffe build/power/txffe/breakdown.json $(word 2,$(POWER_RELEASE_1_2)) \
+	  --level lane_final build/power/lane_final/breakdown.json $(word 3,$(POWER_RELEASE_1_2)) \
+	  --level txffe_final build/power/txffe_final/breakdown.json $(word 4,$(POWER_RELEASE_1_2))
+
+power-locked-breakdown:
+	$(MAKE) --no-print-directory power-locked POWER_LANE=lane POWER_TOP=txffe
+	$(MAKE) --no-print-directory power-locked POWER_LANE=lane_final POWER_TOP=txffe_final
+
 # base-versus-final proof at lane RTL
 include tests/proof/proof.mk
+include tests/power/power.mk

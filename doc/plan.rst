@@ -489,6 +489,118 @@ layers, so the bit is ordinary RTL in both revisions and the spare cells
 are spares again. Release 1.2 is rebuilt and signed off from its release
 commit (README), and the run records of metal change 1 stay in runs/.
 
+Revision B
+----------
+
+A switch carries 64 engines, so the block's power is multiplied by 64 in
+every switch. Revision B is the next mask set of both revisions: new base
+layers that draw less power, with release 1.2's function (the main-tap hold
+included) cycle for cycle at every output from reset, and the block's
+footprint in the switch kept: outline, pins and pin order (release 1.0's),
+the memories and their places, the reserved M6 bands, the output band, the
+spare-cell groups, the pipeline and the latency.
+
+Workloads
+~~~~~~~~~
+
+Power is measured at two points. The locked workload is the lane bench's
+sustained run that sign-off's power check simulates on the routed netlist:
+reports on 70% to 90% of cycles and a register write every few cycles. It is
+a stress case, and its figure is the signed-off one. The engine's operating
+point is far quieter: the back channel carries at most four reports in six
+``clk_bc`` cycles for all eight lanes (about 2.5% of ``clk_tx`` cycles a
+lane), and the bridge issues at most one write in eight cycles. The
+project's own power run (tests/power) drives the lane at one report in 40
+cycles and one write in 8, and the block at the back channel's and the
+bridge's maxima, checks every code against the reference model, and gives
+the activity of the routed netlist, whose power is computed with its
+parasitics at TT as sign-off does.
+
+Targets
+~~~~~~~
+
+A level's standard-cell power is sign-off's power less its macro part, which
+holds the memories' views and the specification's 3 mW and 0.5 mW for them.
+The block's is the top's own part plus eight lanes'. At the locked workload
+it must be at most 90% of release 1.2's in each revision:
+
+==================  ===========  ===========  ===========
+figure              release 1.2  limit        checked by
+==================  ===========  ===========  ===========
+base lane           18.83 mW     16.94 mW     sign-off goal of ``lane``
+final lane          19.95 mW     17.95 mW     sign-off goal of ``lane_final``
+base block          155.36 mW    139.82 mW    ``make target-checks``
+final block         164.31 mW    147.87 mW    ``make target-checks-final``
+==================  ===========  ===========  ===========
+
+The plan's first figures (183.4 mW and 192.3 mW) left the specification's
+3.5 mW of memory power a lane in the standard cells; the limits above take
+sign-off's macro part out whole. At the operating point no level's power may
+rise above release 1.2's (``make power-operating-point``). Every level and
+the flat timing keep at least 10 ps of setup slack at SS and 5 ps of hold
+slack at FF, and every other target of the requirements holds.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 the slices take 71% to 76% of the lane's standard-cell power
+at both workloads, about half of it in their registers, and the operating
+point is only about 4% below the locked workload, because random host
+symbols move the slices in every cycle whatever the reports do. A register
+costs about 2.2 uW at 1.0625 GHz whether or not its data changes, most of it
+in its clock pin, while a register behind a closed clock gate costs about
+0.4 uW. The LMS, the registers and the replicas, which hold their values on
+most cycles and are already gated, take under 4%. The run record
+revision-b-power gives the breakdown by class and unit.
+
+Levers
+~~~~~~
+
+==========================  ====================================================
+lever                       change
+==========================  ====================================================
+slice registers             two carry-save levels moved ahead of the stage-4
+                            register, so it holds two rows (21 bits) instead of
+                            four (39), and the code's limits ahead of the
+                            stage-5 register, so it holds 7 bits instead of 10:
+                            1,050 registers fewer a lane
+recovery stage              after global routing, every logic cell whose paths
+                            keep 10 ps beyond the setup margin is returned to
+                            RVT and then given the smallest drive that keeps
+                            that band and the slew limits (flow/common/recover.tcl)
+lane clock tree             buffers from BUFx3 to BUFx6f under a BUFx8 root,
+                            in place of BUFx4 to BUFx12f
+==========================  ====================================================
+
+The slice registers are the only RTL change. They keep every stage of the
+pipeline and every output in its cycle, and the stage-4 paths, which had
+over 160 ps of slack at SS, take the two levels. Finer clock gating found
+nothing to gate: the registers that hold their value on most cycles are
+gated already, and the slices' registers change in every cycle. No operand
+is isolated, since no unit toggles without need at either workload.
+
+The recovery stage takes cells from the most slack down, one at a time, and
+undoes a change at once if a path through the cell or through the drivers of
+its inputs falls under the band. A last pass undoes every change on, or
+loading, a path that ends under the band. Hold is repaired after it. Its
+measured gain is small (run record revision-b-power), because synthesis and
+repair leave few cells larger than their paths need.
+
+Memory clocks
+~~~~~~~~~~~~~
+
+The memory views charge their clock-pin energy at every edge whatever the
+enable, so gating the bank's clock and the history's read clock would remove
+most of their figure, while real deselected memories draw less. That gain
+could only be an estimate, and the target falls on the standard cells
+(review finding R25), so revision B gates no memory clock. The tree step
+hangs each memory's clock pins on a buffer of their own from an ungated
+leaf, and the floorplan check holds the routed lane to that, failing on a
+memory clock pin behind a clock gate that the RTL does not have (R27). A
+later memory gate needs separate read and write clocks for the history,
+each gated pin behind its own gate and buffer hung from an ungated leaf, and
+its inputs' hold timed at FF against the gated clock.
+
 Floorplan
 ---------
 
