@@ -741,3 +741,4 @@ power-locked-breakdown:
 # base-versus-final proof at lane RTL
 include tests/proof/proof.mk
 include tests/power/power.mk
+include tests/mutants/mutants.mk

@@ -33,13 +33,15 @@ signoff_step() {
   step lane-mutants signoff_step "$out/lane-mutants" signoff/lane.toml --only coverage,mutants --out "$out/signoff-lane-mutants" -j 4
 } &
 step txffe-function signoff_step "$out/txffe-function" signoff/txffe.toml --only lock,design,bench --out "$out/signoff-txffe" &
-# the final revision's lane: bench, coverage and mutants on its patched sources
+# the final revision's lane: bench, coverage and mutants on its patched sources; then hand mutants of
+# every RTL line that revision B adds to release 1.1, in both revisions
 {
   step final-sources make build/final/lane.json build/final/txffe.json
   step lane-final-function signoff_step "$out/lane-final-function" signoff/lane_final.toml --only design,bench \
     --out "$out/signoff-lane-final"
   step lane-final-mutants signoff_step "$out/lane-final-mutants" signoff/lane_final.toml --only coverage,mutants \
     --out "$out/signoff-lane-final-mutants" -j 4
+  step new-line-mutants make new-line-mutants
 } &
 step txffe-mutants signoff_step "$out/txffe-mutants" signoff/txffe.toml --only coverage,mutants --out "$out/signoff-txffe-mutants" -j 8 &
 {
@@ -55,7 +57,8 @@ wait
 
 # a step that left no result failed
 steps="lane-function lane-mutants txffe-function txffe-mutants lane-flow lane-equivalence lane-early floorplan
-  txffe-synthesis txffe-early final-flow final-sources lane-final-function lane-final-mutants"
+  txffe-synthesis txffe-early final-flow final-sources lane-final-function lane-final-mutants
+  new-line-mutants"
 passed=0
 failed=0
 failures=""
