@@ -84,8 +84,9 @@ target                 check
 =====================  ========================================================
 ``scan-sim-lane``      every chain traced from its scan output, held to the
 ``scan-sim-txffe``     flow's lengths, clocks and parities, and shifted with a
-                       pattern of its own (lane: four chains of 964 flops;
-                       top: 32 lane chains and chains of 1,328, 239 and 429)
+                       pattern of its own (lane: chains of 840 and 841
+                       flops; top: 32 lane chains and chains of 1,332, 241
+                       and 431)
 ``xreset-lane``        four-state runs from all unknown: each reset alone at its
 ``xreset-txffe``       minimum length, with no traffic, then every DAC code,
                        ``cfg_ready`` and scan output known, on RTL and on the
@@ -102,13 +103,32 @@ target                 check
 ``check-floorplan``    the placed lane against the floorplan and scan targets,
                        the code registers in the south band and the spare
                        cells fixed among them (also in CI)
+``check-floorplan-     the same on the routed lanes, with every memory clock
+routed``               pin on a buffer of its own and behind a clock gate
+                       exactly where the RTL gates it (R27)
+``budget-check``       the exchange and DAC budget sums with the measured
+                       channel, top buffers and wire and clock terms of flat
+                       timing at SS (specification, Port budgets)
+``power-operating-     the project's power run at the engine's operating point
+point``                on the routed netlists of both revisions and levels,
+                       held to release 1.2's figures; tests/power
+``new-line-mutants``   hand mutants of every RTL line that revision B adds
+                       to release 1.1, in both revisions (also in CI)
 =====================  ========================================================
 
 Each was seen failing on a bad input: a broken or shortened chain, a clock
 gate without its reset term, FIFO copies with the resume condition removed or
 the reset made synchronous, an SDC with a shorter period, a netlist with its
 cells renamed to SLVT, a lane moved to widen a channel, shifted bands and a
-lowered voltage near a band. ``dac-timing`` fails on a missing SPEF, on a
+lowered voltage near a band. ``check-floorplan-fault`` puts the bank's
+clock pin behind a clock gate in a copy of the routed lane, and
+``check-floorplan`` must fail on it with the memory-clock rule.
+``budget-check`` failed on release 1.2's budgets in both revisions (run record
+port-budgets). ``target-checks`` failed on release 1.2's block power, and
+``power-operating-point`` fails when a breakdown is missing. The power run's
+benches failed on a wrong expected code and on a netlist with one cell
+changed, and its power step on activity that misses an eighth of the nets
+(tests/power). ``dac-timing`` fails on a missing SPEF, on a
 report cut short and on a session that times out. ``check-floorplan`` gives
 six findings on release 1.0's placed lane, whose code registers lie among the
 slices and which has no spare cells.
@@ -163,15 +183,13 @@ and the proof without the invariant on the slot 4 shadow does not close by
 induction at the same depth. The proof does not cover scan or test mode, and
 it models each clock gate as an enable.
 
-Metal change 1
---------------
+Main-tap hold
+-------------
 
-Both changed revisions have their own copies of the models and benches, made
-by the patches in eco/eco1/, and the locked files stay as they are and still
-pass on release 1.1's RTL. The changed lane model leaves slot 1 out of a step
-while ``main_hold`` is set, so the existing runs, whose random ``CTRL``
-writes carry a random bit 8, compare exactly with the changed RTL. Two runs
-are added to the lane bench of both revisions:
+The lane bench and model are release 1.2's, in which metal change 1 added
+``main_hold``. The lane model leaves slot 1 out of a step while
+``main_hold`` is set, so the runs whose random ``CTRL`` writes carry a
+random bit 8 compare exactly with the RTL. Two runs cover the field:
 
 =================  ===========================================================
 run                content
@@ -204,18 +222,24 @@ runs fail on release 1.1's RTL. The top's bench is unchanged: its runs never
 write bit 8, and the lane runs cover the field. The lane bench now has twelve
 runs, which is as many as the sign-off command takes.
 
-Coverage stays at 100% of lines and branches (200 and 74 in the changed
-base, 210 and 78 in the changed final). The drawn mutants are caught as in
-release 1.1 (lane 30 of 30; control 18 of 20 in the base and 19 of 20 in the
-final), but none of them falls on the change, so ``make mutants-eco1`` (also
-in CI) applies mutants of the changed lines themselves (tests/mutants/eco1.txt),
-one at a time, and runs ``hold`` and ``hold_timing`` on each. It fails when a
-mutant's text no longer fits the lines that the RTL patch adds, when the
-unmutated bench fails, when a mutant survives that is not argued, and when an
-argued one is caught; the argued ones go through all twelve runs. In its last
-run 17 of 20 mutants of the changed base and 19 of 22 of the changed final
-were caught, each by both runs. The three others cannot be seen at the ports,
-in either revision:
+Coverage stays at 100% of lines and branches in both revisions (sign-off's
+coverage check). The drawn mutants seldom fall on the lines that revision B
+adds, so ``make new-line-mutants`` (also in CI) applies hand mutants of
+every such line, one at a time, in both revisions. Release 1.1's RTL is read
+from the repository's history at run time, so the check needs a clone with
+the full history. Lines that moved count as new, which takes in the slices'
+third and fourth carry-save levels. The list names the bench runs that must
+catch each group: ``hold`` and ``hold_timing`` for ``main_hold``, and
+``workload`` and ``r2`` for the slices and the code path, where the bench
+compares every code with the model. The run fails when a mutant changes a
+line that release 1.1 already has or its text is not found exactly once, when
+a new line that holds logic has no mutant, when the unmutated bench fails,
+when a mutant survives without an argument or an argued one is caught, and
+when a build or run gives no verdict. Argued mutants go through all twelve
+runs. In one run of all 140 mutants (393 s on four jobs, the machine busy), 64
+of 69 mutants of the base and 66 of 71 of the final were caught, each by both
+of its runs. Five survived every run in each revision, as argued in
+tests/mutants/revision-b-argued.txt:
 
 - ``negative`` left ungated by the hold (``negative_ungated``). With the hold
   at 1, slot 1's magnitude is gated to zero, and an ungated sign adds the
@@ -224,27 +248,19 @@ in either revision:
 - ``main_hold``'s reset lost, or its reset value 1 (``reset_lost``,
   ``reset_to_1``). Only a step reads ``main_hold``, and a step needs a report
   used while ``lms_enable`` is 1. Reset clears ``lms_enable``, and only a
-  ``CTRL`` write sets it again, which loads ``main_hold`` at the same edge. A
-  report reads ``lms_enable`` in cycle ``q+1`` and ``main_hold`` in cycle
+  ``CTRL`` write sets it again, which loads ``main_hold`` at the same edge.
+  A report reads ``lms_enable`` in cycle ``q+1`` and ``main_hold`` in cycle
   ``q+4``, and a reset between the two empties the step pipeline, so no step
-  reads the value held through a reset. These arguments are not proved; the
-  mutants survive all twelve runs, in which the lost reset does hold
-  ``main_hold`` at 1 through every reset.
+  reads the value held through a reset. These three arguments are not proved.
+- Bit 10 of ``heap_a`` dropped (``heap_a_bias_bit_dropped``). It reaches no
+  register, because stage 5 adds ``BIAS[10]`` itself.
+- ``heap_c`` and ``heap_d`` exchanged (``rows_c_d_swapped``). They have equal
+  weight, and bit 10 of ``fourth_sum``, the only bit where they differ, is not
+  registered.
 
-The own checks run on the changed revisions as on the released ones
-(``flat-timing-eco1``, ``dac-timing-eco1``, ``target-checks-eco1``,
-``band-ir-eco1``, ``scan-sim-eco1``, ``xreset-eco1`` and their ``-final-``
-forms), with two more. ``check-floorplan-eco1`` holds the changed lanes to the
-floorplan and scan rules with the chain lengths of the change's log, and
-failed on a copy whose new flip-flop is left off its chain.
-``frozen-tops-eco1`` stands in for sign-off's frozen check at the tops (see
-signoff/pending): the release digest of the top's base layers, and a byte
-comparison of its DEF and netlist with release 1.1's. It failed once on a top
-whose netlist had been written from the DEF, and fails on a copy of the DEF
-with one pin moved by one track. ``flat-timing-eco1`` also reports the worst
-functional paths through the change's nets in all eight lanes. The change's
-stage itself fails when the rebuilt release layout differs from the
-committed digest of release 1.1 (run record digest-check).
+The two slice arguments were checked by a bounded equivalence run of the
+slice alone (eight cycles from a zero state, longer than its four-register
+pipeline, for ``OWN_TAPS`` 4 and 5), which is not part of any make target.
 
 ``make proof`` runs three more proofs with the same method, each with a
 faulty change that must give a counterexample from reset:
