@@ -19,7 +19,7 @@ MEMORY_LIBS := $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM)/lib/NLDM/
 MEMORY_LEFS := $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeram_32x46.lef
 CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
-COMMON_FLOW := flow/common/run.tcl flow/common/platform.tcl flow/common/procs.tcl flow/common/spares.tcl
+COMMON_FLOW := flow/common/run.tcl flow/common/platform.tcl flow/common/procs.tcl flow/common/spares.tcl tools/hooks.tcl
 LANE_SDC := constraints/lane_func.sdc constraints/lane_common.sdc
 TOP_SDC := constraints/txffe_func.sdc constraints/txffe_common.sdc
 

@@ -22,7 +22,7 @@ if {[timing_missed 0 $eco_hold_floor] || $slew_misses > 0} {
   repair_design
   set_case_analysis 0 [get_ports $scan_enable]
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
   detailed_placement
   filler_placement $filler_cells
   global_connect

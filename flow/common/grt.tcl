@@ -4,7 +4,7 @@ report_corners grt_routed
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 global_route -start_incremental
 detailed_placement

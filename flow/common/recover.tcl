@@ -162,7 +162,7 @@ for {set round 0} {$round < 20} {incr round} {
 puts "recover: $restored changed cells restored on paths under the band, [dict size $recovered] changes kept"
 
 # hold can only have gained, but smaller loads speed up some drivers
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # the changed widths are legalized and the touched nets routed again globally
 global_route -start_incremental

@@ -9,6 +9,7 @@ set_thread_count $::env(THREADS)
 source flow/$level/setup.tcl
 source flow/common/platform.tcl
 source flow/common/procs.tcl
+source tools/hooks.tcl
 
 if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
   read_db $::env(FLOW_INPUT)

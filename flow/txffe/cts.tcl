@@ -12,7 +12,7 @@ load_parasitics placement
 report_corners cts_built
 
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 
