@@ -738,7 +738,7 @@ power-locked-breakdown:
 	$(MAKE) --no-print-directory power-locked POWER_LANE=lane POWER_TOP=txffe
 	$(MAKE) --no-print-directory power-locked POWER_LANE=lane_final POWER_TOP=txffe_final
 
-# base-versus-final proof at lane RTL
+# lane RTL proofs: revision B against release 1.2 in both revisions, and base against final
 include tests/proof/proof.mk
 include tests/power/power.mk
 include tests/mutants/mutants.mk

@@ -150,7 +150,7 @@ revision B the main-tap hold is ordinary RTL, covered by ``lane_tb:hold`` and
    * - R24
      - high
      - The bank's clock is gated with ``busy``, which is 0 in the cycle of ``start_load``. A load presented in cycle ``w`` gets no bank edge at ``w+2``, word 0 is never read, and the holding register takes the previous access's output. A proof that gives both copies one free read-data input without proving their memory operations equal still closes.
-     - Revision B gates no memory clock. The proofs compare every memory input as an effective operation: at every edge the access enable (with any gate enable) is equal in both copies and, where it is 1, so are address, write enable and data, so that shared read data stays sound.
+     - Revision B gates no memory clock. The proofs compare every memory input as an effective operation (access enable with any gate enable): both copies write alike, the revision reads only where release 1.2 reads, and where both act the address and write data are equal; after a read that only release 1.2 makes, the revision's read data is free, so it passes only if that data is unused.
      - ``make proof``: revision B against release 1.2 in both revisions, and a negative run that adds a bank clock gate missing the first read of a load, which gives a counterexample
    * - R25
      - high

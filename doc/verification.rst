@@ -157,31 +157,74 @@ released its reset since the reset started, could not be proved: the
 synchronizer model lets a change made long before an edge resolve late, which
 real flip-flops do not, and the data properties hold regardless.
 
-The base-versus-final proof
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Lane revision proofs
+~~~~~~~~~~~~~~~~~~~~
 
-``make proof`` proves at lane RTL that the final revision, with its enable
-never written 1, drives the same outputs as the base in every cycle from
-reset and gives both memories the same inputs, by k-induction (smtbmc with
-z3) over a sequential miter (The First Taste of Formal Verification, sections
-"Sequential Miter" and "Inductive Invariant"). Both macros are cut out, their
-input pins compared, and their read data is one free input shared by the two
-copies, so the memories' contents need no invariant. The assumptions, all on
-the lane's inputs, are a lane reset of the four-cycle minimum from the first
-step, no ``CTRL`` write with bit 5 set, and ``scan_en`` and ``test_mode`` at 0
-(in scan or test mode every clock gate opens and a register may load any
-value, the enable included). The invariants, proved in the same run, are that
-each of the 4,410 register bits of the base equals its match in the final (891
-assertions) and that the final's own 109 bits of slot 4 and its enable hold
-their disabled value; tests/proof/README.rst gives the method. Depth 1 does
-not close; depth 2 does.
+``make proof`` proves at lane RTL, by k-induction over a sequential miter
+(The First Taste of Formal Verification, sections "Sequential Miter" and
+"Inductive Invariant"), that two trees of the lane drive the same
+``dac_code``, ``west_sym_out``, ``east_sym_out`` and ``scan_out`` in every
+cycle from reset and give their memories the same operations. Revision B's
+base and final are each proved against the same revision of release 1.2,
+which is made from its release commit in the repository's history, and
+revision B's final is proved against its base.
 
-In the release run the proof closed (72 s of preparation, 778 s in the
-solvers). A final revision whose slot 4 takes ``COEF`` writes while disabled
-gives a counterexample from reset (the bank's write data differs at step 8),
-and the proof without the invariant on the slot 4 shadow does not close by
-induction at the same depth. The proof does not cover scan or test mode, and
-it models each clock gate as an enable.
+=================================  ===========================  =============  =====================================
+proof                              trees                        ``CTRL`` bits  faulty change, counterexample
+                                                                held at 0
+=================================  ===========================  =============  =====================================
+base                               release 1.2's base, B's      none           ``COEF`` slots 1 and 2 swapped
+                                   base                                        (cycle 7); the bank's clock gated by
+                                                                               ``busy``, which loses the first read
+                                                                               of a load (cycle 10)
+final                              release 1.2's final, B's     none           slot 4 cleared one cycle late
+                                   final                                       (cycle 10)
+pair                               B's base, B's final          5              slot 4 written while disabled
+                                                                               (cycle 8); without its slot 4 shadow
+                                                                               invariant the step stays open
+=================================  ===========================  =============  =====================================
+
+The assumptions, all on the lane's inputs, are a lane reset of the
+four-cycle minimum from the first step, ``scan_en`` and ``test_mode`` at 0,
+and edge straps that take any value and keep it. Every other input is free
+in every cycle, ``reg_data`` bits 5 and 8 included, except that the pair
+proof has no ``CTRL`` write with bit 5 set, which is the requirement's
+disabled third post-cursor (finding R26). In scan or test mode every clock
+gate opens, so the proofs say nothing about those modes; they rest on the
+scan-shift runs and sign-off's equivalence.
+
+Both macros are cut out (finding R24). A macro port acts at an edge where its
+clock enable (1 on ``clk_tx``, or the enable of a clock gate on its clock
+pin) and its ``ce_in``, ``ren_in`` or ``wen_in`` are both 1. At every edge
+both copies must write alike and the revision may read only where the
+reference reads. Where both act, the address must be equal, and on a write
+the data too. The contents are not modelled. The revision takes the
+reference's read data after every edge at which both acted on the port, and
+its own free data after a read that only the reference made, so a dropped
+read passes only if its data reaches no output, memory pin or compared
+register. The same operation is taken to return the same data in both
+copies, including the power-up contents and the data after a write.
+
+The invariants, proved in the same runs, are that each matched register bit
+is equal in both trees, that the final's own slot 4 and enable bits hold
+their disabled value, and that the copies' read data stay together. Revision
+B holds the slices' stages 4 and 5 in 28 bits a slice against release 1.2's
+49, so those registers have no match, and the induction step reaches back to
+stage 3 at depth 3; depth 2 does not close. In one run on the RTL of commit
+04f2cb6 (4 min 44 s, six runs at a time) the three proofs closed, with base
+cases on ABC's ``bmc3`` in 35 to 60 s and induction steps on smtbmc with
+Yices in 16 to 59 s; no sum in the lane is wider than 13 bits. The faulty
+changes gave their counterexamples, and the pair proof without its slot 4
+shadow invariant did not close. A bank clock gated by its own access enable
+was accepted, a bank with one extra read and a slot 6 no longer cleared by
+``edge_east`` failed, and a run with a 20 s limit ended ``0 passed, 8
+failed``. No LMS step can happen within 131 cycles of a reset, so the step
+path and every effect of ``main_hold`` are covered by the induction steps
+alone, and each faulty change acts on a register write. The final proof
+covers ``main_hold`` and ``post3_enable`` at 1 together. Clock gates are
+modelled as enables, so a glitch or a gate latch's first cycle is not
+covered, and invariants are found from random runs, so a wrong one fails the
+proof rather than passing it.
 
 Main-tap hold
 -------------
@@ -262,26 +305,3 @@ The two slice arguments were checked by a bounded equivalence run of the
 slice alone (eight cycles from a zero state, longer than its four-register
 pipeline, for ``OWN_TAPS`` 4 and 5), which is not part of any make target.
 
-``make proof`` runs three more proofs with the same method, each with a
-faulty change that must give a counterexample from reset:
-
-==================================  =======================  ===================================
-proof                               ``CTRL`` bits held at 0  faulty change
-==================================  =======================  ===================================
-changed base = release 1.1's base   8                        the step term ORed instead of
-                                                             ANDed with the hold
-changed final = release 1.1's       8 (``post3_enable``      ``post3_next`` follows
-final                               free)                    ``main_hold`` between writes
-changed base = changed final        5 (``main_hold`` free)   a ``COEF`` write to slot 1 ignored
-                                                             while held
-==================================  =======================  ===================================
-
-In one run of all nine (775 s with the machine busy), the four proofs closed
-by k-induction at depth 2 and the five negative runs behaved as expected. The
-new proofs' base cases ran on ABC's ``bmc3`` (about 60 s each); on z3 they
-also passed, in 508 to 696 s. No LMS step can happen in the 131 cycles after
-a reset, far beyond the base case's depth, so each faulty change acts on a
-register write; a fault that only touches a step leaves the base case
-passing and the induction step open, as two such faults did in trial runs.
-Nothing compares a lane with ``main_hold`` and ``post3_enable`` both at 1,
-since no reference revision has both; the benches cover that case.

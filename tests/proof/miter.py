@@ -9,10 +9,22 @@ CLOCK = "clk_tx"
 RESET_CYCLES = 4
 CTRL_ADDRESS = 0x00
 HELD_LOW = ("scan_en", "test_mode")
+STRAPS = ("edge_west", "edge_east")
 GATE_PORTS = {"CLK", "ENA", "SE", "GCLK"}
 SETTLE_LIMIT = 64
 POWER_UP_WINDOW = 16
-ACCESS_PINS = {"fakeram_32x46": ["ce_in"], "fakeregfile_128x64": ["ren_in", "wen_in"]}
+
+# each port of a macro: clock and access enable, write select (None on a read port, "1" on a write port),
+# address, data and mask, and read data
+MEMORY_PORTS = {
+    "fakeram_32x46": [
+        dict(clock="clk", enable="ce_in", write="we_in", address="addr_in", data="wd_in", mask=None, read="rd_out"),
+    ],
+    "fakeregfile_128x64": [
+        dict(clock="rclk", enable="ren_in", write=None, address="raddr_in", data=None, mask=None, read="rdata_out"),
+        dict(clock="wclk", enable="wen_in", write="1", address="waddr_in", data="wdata_in", mask="wmask_in", read=None),
+    ],
+}
 
 
 def fail(message):
@@ -121,9 +133,10 @@ def register_name(labels, cell_name, index):
     return (best[2], best[3])
 
 
-def ungate(netlist, clock_bit):
+def ungate(netlist, clock_bit, macros):
     gates = [(name, cell) for name, cell in netlist.cells.items() if set(cell["connections"]) == GATE_PORTS]
     converted = 0
+    macro_clocks = {}
     for name, cell in gates:
         connections = cell["connections"]
         if connections["CLK"] != [clock_bit]:
@@ -132,6 +145,10 @@ def ungate(netlist, clock_bit):
         enable = netlist.gate("$or", connections["ENA"], connections["SE"])
         for reader, port in netlist.readers(gated):
             flop = netlist.cells[reader]
+            clocks = [spec["clock"] for spec in MEMORY_PORTS.get(flop["type"], [])]
+            if flop["type"] in macros and port in clocks:
+                macro_clocks[(reader, port)] = enable
+                continue
             if port != "CLK" or flop["type"] not in ("$dff", "$dffe"):
                 fail("gated clock of %s reaches %s.%s (%s)" % (name, reader, port, flop["type"]))
             if int(flop["parameters"]["CLK_POLARITY"], 2) != 1:
@@ -151,25 +168,40 @@ def ungate(netlist, clock_bit):
         if any(gated in port["bits"] for port in netlist.ports.values()):
             fail("gated clock of %s leaves the module" % name)
         del netlist.cells[name]
-    return len(gates), converted
+    return len(gates), converted, macro_clocks
 
 
 def slug(name):
     return re.sub(r"[^A-Za-z0-9]+", "_", name).strip("_")
 
 
-def cut_macros(netlist, macros, clock_bit):
+def cut_macros(netlist, macros, clock_bit, macro_clocks):
     pins = []
     for name in sorted(netlist.cells):
         cell = netlist.cells[name]
         if cell["type"] not in macros:
             continue
+        if cell["type"] not in MEMORY_PORTS:
+            fail("no ports known for macro %s" % cell["type"])
+        clocks = {spec["clock"] for spec in MEMORY_PORTS[cell["type"]]}
         for port in sorted(cell["connections"]):
             signal = cell["connections"][port]
-            if signal == [clock_bit]:
-                continue
             direction = cell["port_directions"][port]
             port_name = "memory_%s_%s" % (slug(name), port)
+            if port in clocks:
+                # a macro clock becomes its enable: 1 on the free-running clock, else the gate's enable
+                if signal == [clock_bit]:
+                    enable = ["1"]
+                elif (name, port) in macro_clocks:
+                    enable = macro_clocks[(name, port)]
+                else:
+                    fail("clock %s.%s is neither %s nor a clock gate's output" % (name, port, CLOCK))
+                netlist.add_port(port_name, "output", netlist.driven(enable))
+                pins.append({"macro": cell["type"], "instance": name, "pin": port, "port": port_name,
+                             "direction": "input", "width": 1, "clock": True})
+                continue
+            if signal == [clock_bit]:
+                fail("macro pin %s.%s is on %s but is no clock" % (name, port, CLOCK))
             if direction == "input":
                 netlist.add_port(port_name, "output", netlist.driven(signal))
             elif direction == "output":
@@ -194,8 +226,8 @@ def command_cut(args):
     for name in [name for name, cell in netlist.cells.items() if cell["type"] == "$scopeinfo"]:
         del netlist.cells[name]
 
-    gates, converted = ungate(netlist, clock_bit)
-    pins = cut_macros(netlist, set(args.macro), clock_bit)
+    gates, converted, macro_clocks = ungate(netlist, clock_bit, set(args.macro))
+    pins = cut_macros(netlist, set(args.macro), clock_bit, macro_clocks)
 
     # every register on the one clock, none left behind a gate or a latch
     names = bit_names(netlist)
@@ -224,8 +256,8 @@ def command_cut(args):
                "registers": registers, "ports": {name: {"direction": port["direction"], "width": len(port["bits"])}
                                                  for name, port in netlist.ports.items()}},
               open(args.list, "w"), indent=1)
-    print("%s: %d register bits, %d clock gates turned into enables on %d registers, %d macro pins cut" %
-          (args.module, len(state), gates, converted, len(pins)))
+    print("%s: %d register bits, %d clock gates turned into enables on %d registers and %d macro clocks, "
+          "%d macro pins cut" % (args.module, len(state), gates, converted, len(macro_clocks), len(pins)))
 
 
 def lane_ports(base, final):
@@ -301,11 +333,13 @@ def command_pair_module(args):
 def command_bench(args):
     base = json.load(open(args.base))
     final = json.load(open(args.final))
+    flags = flag_count(memory_pins(base, final))
     lines = [
         "module bench;",
         "  reg clk_tx = 1'b0;",
         "  wire %sbase_state;" % declaration(len(base["registers"])),
         "  wire %sfinal_state;" % declaration(len(final["registers"])),
+        "  wire %ssame;" % declaration(flags),
         "  integer file;",
         "  integer cycle;",
         "  reg [1023:0] name;",
@@ -318,7 +352,8 @@ def command_bench(args):
         "    .seed        (seed),",
         "    .quiet       (quiet),",
         "    .base_state  (base_state),",
-        "    .final_state (final_state)",
+        "    .final_state (final_state),",
+        "    .same        (same)",
         "  );",
         "",
         "  initial begin",
@@ -333,7 +368,7 @@ def command_bench(args):
         "    file = $fopen(name, \"w\");",
         "    for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin",
         "      #5 clk_tx = 1'b1;",
-        "      #1 $fdisplay(file, \"%b %b\", base_state, final_state);",
+        "      #1 $fdisplay(file, \"%b %b %b\", base_state, final_state, same);",
         "      #4 clk_tx = 1'b0;",
         "    end",
         "    $fclose(file);",
@@ -350,19 +385,21 @@ def command_stimulus(args):
     final = json.load(open(args.final))
     ports = lane_ports(base, final)
     pins = memory_pins(base, final)
-    special = {CLOCK, "rst_n", "reg_valid", "reg_addr", "reg_data", "edge_west", "edge_east", "scan_en", "test_mode"}
+    special = {CLOCK, "rst_n", "reg_valid", "reg_addr", "reg_data"} | set(STRAPS) | set(HELD_LOW)
     free = [(name, ports[name]["width"]) for name in ports if ports[name]["direction"] == "input" and name not in special]
     free += [(pin["port"], pin["width"]) for pin in pins if pin["direction"] == "output"]
     width = sum(w for _, w in free) + 96
     words = (width + 31) // 32
     lines = ["module stimulus (", "  input wire clk_tx,", "  input wire [31:0] seed,", "  input wire [15:0] quiet,",
              "  output wire %sbase_state," % declaration(len(base["registers"])),
-             "  output wire %sfinal_state" % declaration(len(final["registers"])), ");", ""]
+             "  output wire %sfinal_state," % declaration(len(final["registers"])),
+             "  output wire %ssame" % declaration(flag_count(pins)), ");", ""]
     lines.append("  // xorshift sources, one word each")
     lines.append("  reg [%d:0] random;" % (32 * words - 1))
     lines.append("  reg [15:0] cycle = 16'd0;")
-    lines.append("  reg edge_west = 1'b0;")
-    lines.append("  reg edge_east = 1'b0;")
+    lines.append("  // the straps are tie-offs, so each run takes its own from the seed")
+    for index, name in enumerate(STRAPS):
+        lines.append("  wire %s = seed[%d];" % (name, index))
     for word in range(words):
         seed = (0x9E3779B9 * (word + 1)) & 0xFFFFFFFF or 1
         lines.append("  reg [31:0] source%d = 32'h%08x;" % (word, seed))
@@ -380,8 +417,6 @@ def command_stimulus(args):
         lines.append("    source%d <= cycle == 16'd0 ? (mixed%d ^ (seed * 32'h%08x)) | 32'd1 : mixed%d;" %
                      (word, word, (0x2545F491 * (2 * word + 1)) & 0xFFFFFFFF | 1, word))
     lines.append("    cycle <= cycle + 16'd1;")
-    lines.append("    if (random[7:2] == 6'd0) edge_west <= ~edge_west;")
-    lines.append("    if (random[13:8] == 6'd0) edge_east <= ~edge_east;")
     lines.append("  end")
     lines.append("")
     position = 96
@@ -416,6 +451,11 @@ def command_stimulus(args):
     lines.append("  lane_pair lanes (")
     lines.append(",\n".join(connections))
     lines.append("  );")
+    lines.append("")
+    operations = memory_operations(pins)
+    lines += memory_wires(operations)
+    flags = ["%s_same" % operation["name"] for operation in reversed(read_operations(operations))] or ["1'b1"]
+    lines.append("  assign same = {%s};" % ", ".join(flags))
     lines.append("")
     lines.append("endmodule")
     open(args.out, "w").write("\n".join(lines) + "\n")
@@ -837,7 +877,7 @@ def command_invariants(args):
     final = json.load(open(args.final))
     ports = lane_ports(base, final)
     pins = memory_pins(base, final)
-    widths = [len(base["registers"]), len(final["registers"])]
+    widths = [len(base["registers"]), len(final["registers"]), flag_count(pins)]
     runs = [read_trace(path, widths) for path in args.trace]
     if len(args.power_up) < 2 or len(args.power_up) % 2:
         fail("power-up traces come in pairs, zero start then random start")
@@ -851,6 +891,11 @@ def command_invariants(args):
     if cycles < args.min_cycles:
         fail("traces hold %d cycles, fewer than %d" % (cycles, args.min_cycles))
     pairs, compared, power_up, base_only, held, free = classify(base, final, runs)
+
+    # a port whose copies never parted in the runs keeps them together as an invariant
+    reading = read_operations(memory_operations(pins))
+    together = [operation["name"] for index, operation in enumerate(reading)
+                if all(row[widths[2] - 1 - index] == "1" for run in runs for row in run[2])]
     last = max([start for _, _, start in compared] + [start for _, _, start in held] + [RESET_CYCLES])
     if last > 30:
         fail("a register settles only at step %d" % last)
@@ -868,12 +913,10 @@ def command_invariants(args):
         "base_only": [registers(base, b) for b in base_only],
         "final_held": [dict(registers(final, f), value=value, start=start) for f, value, start in held],
         "final_free": [registers(final, f) for f in free],
+        "read_data_together": together,
+        "read_data_apart": [operation["name"] for operation in reading if operation["name"] not in together],
     }
     json.dump(report, open(args.report, "w"), indent=1)
-
-    missing = sorted({pin["macro"] for pin in pins} - set(ACCESS_PINS))
-    if missing:
-        fail("no access pins known for %s" % missing)
 
     groups = group_bits(base["registers"], [(b, start) for b, f, start in compared])
     partner = {b: f for b, f, _ in compared}
@@ -897,13 +940,14 @@ def command_invariants(args):
 
     common = dict(base=base, final=final, ports=ports, pins=pins, groups=groups, partner=partner,
                   held_groups=held_groups, held_value=held_value, dropped=dropped, last=last,
-                  held_bits=args.held_bits)
-    write_miter(args.out, reduced=None, **common)
+                  held_bits=args.held_bits, together=together)
+    write_miter(args.out, reduced=reduced, **common)
     write_miter(args.settled_out, reduced=reduced, settled=True, **common)
     print("%d runs of %d cycles traced; %d pairs, %d renamed, %d compared in %d invariants, %d left at their power-up "
-          "value; base only %d, final held %d in %d invariants, final free %d; settled from step %d%s" %
+          "value; base only %d, final held %d in %d invariants, final free %d; read data kept together on %d of %d "
+          "ports; settled from step %d%s" %
           (len(runs), cycles, len(pairs), len(report["renamed_pairs"]), len(compared), len(groups), len(power_up),
-           len(base_only), len(held), len(held_groups), len(free), last,
+           len(base_only), len(held), len(held_groups), len(free), len(together), len(reading), last,
            "; dropped %s" % dropped[0] if dropped else ""))
     open(args.settled_step, "w").write("%d\n" % last)
 
@@ -930,21 +974,120 @@ def reduce_final(path, indices, out):
     json.dump(design, open(out, "w"))
 
 
+def memory_operations(pins):
+    # the ports of each macro, every input pin of it in exactly one port
+    operations = []
+    for instance in sorted({pin["instance"] for pin in pins}):
+        own = {pin["pin"]: pin for pin in pins if pin["instance"] == instance}
+        macro = next(iter(own.values()))["macro"]
+        if macro not in MEMORY_PORTS:
+            fail("no ports known for macro %s" % macro)
+        used = set()
+        found = []
+        for spec in MEMORY_PORTS[macro]:
+            operation = {"name": "%s_%s" % (slug(instance), spec["clock"]), "write": spec["write"]}
+            for role in ("clock", "enable", "write", "address", "data", "mask", "read"):
+                if spec[role] in (None, "1"):
+                    operation.setdefault(role, spec[role])
+                    continue
+                if spec[role] not in own:
+                    fail("pin %s of %s not found" % (spec[role], instance))
+                used.add(spec[role])
+                operation[role] = own[spec[role]]["port"]
+            found.append(operation)
+        left = sorted(pin for pin, info in own.items() if pin not in used)
+        if left:
+            fail("pins %s of %s belong to no port" % (left, instance))
+        operations += found
+    return operations
+
+
+def memory_wires(operations):
+    lines = ["  // memory operations: a port acts at an edge where its clock enable and access enable are 1"]
+    for side in ("base", "final"):
+        for operation in operations:
+            name = "%s_%s" % (side, operation["name"])
+            lines.append("  wire %s_access = %s_%s & %s_%s;" % (name, side, operation["clock"], side, operation["enable"]))
+            if operation["write"] is None:
+                write, read = "1'b0", "%s_access" % name
+            elif operation["write"] == "1":
+                write, read = "%s_access" % name, "1'b0"
+            else:
+                write = "%s_access & %s_%s" % (name, side, operation["write"])
+                read = "%s_access & ~%s_%s" % (name, side, operation["write"])
+            lines.append("  wire %s_write = %s;" % (name, write))
+            lines.append("  wire %s_read = %s;" % (name, read))
+        lines.append("")
+
+    # the same operation on the same contents gives the same data, whatever the macro returns after a write
+    # or a collision; a read that only the first copy makes leaves the copies apart until they next act together
+    lines.append("  // read data alike in both copies")
+    for operation in read_operations(operations):
+        name = operation["name"]
+        lines.append("  reg %s_same = 1'b1;" % name)
+        lines.append("")
+        lines.append("  always @(posedge clk_tx)")
+        lines.append("    if (base_%s_access || final_%s_access)" % (name, name))
+        lines.append("      %s_same <= base_%s_access && final_%s_access;" % (name, name, name))
+        lines.append("")
+    return lines
+
+
+def read_operations(operations):
+    return [operation for operation in operations if operation["read"]]
+
+
+def flag_count(pins):
+    return max(len(read_operations(memory_operations(pins))), 1)
+
+
+def memory_checks(operations):
+    lines = ["  // the same writes in both copies, and reads of the second copy only where the first reads",
+             "  always @* begin"]
+    for operation in operations:
+        name = operation["name"]
+        if operation["write"] is not None:
+            lines.append("    %s_write: assert (base_%s_write == final_%s_write);" % (name, name, name))
+        if operation["read"]:
+            lines.append("    %s_read: assert (base_%s_read || !final_%s_read);" % (name, name, name))
+        lines.append("    if (base_%s_access && final_%s_access)" % (name, name))
+        lines.append("      %s_address: assert (base_%s == final_%s);" %
+                     (name, operation["address"], operation["address"]))
+        if operation["data"]:
+            data = operation["data"]
+            mask = operation["mask"]
+            lines.append("    if (base_%s_write && final_%s_write) begin" % (name, name))
+            if mask:
+                lines.append("      %s_mask: assert (base_%s == final_%s);" % (name, mask, mask))
+                lines.append("      %s_data: assert ((base_%s & base_%s) == (final_%s & final_%s));" %
+                             (name, data, mask, data, mask))
+            else:
+                lines.append("      %s_data: assert (base_%s == final_%s);" % (name, data, data))
+            lines.append("    end")
+    lines += ["  end", ""]
+    return lines
+
+
 def write_miter(path, base, final, ports, pins, groups, partner, held_groups, held_value, dropped, last, reduced,
-                held_bits, settled=False):
+                held_bits, together, settled=False):
     widths = [len(base["registers"]), len(final["registers"])]
     lines = ["module miter (", "  input wire clk_tx"]
     inputs = [name for name in ports if ports[name]["direction"] == "input" and name != CLOCK]
     reads = [pin for pin in pins if pin["direction"] == "output"]
     for name in inputs:
+        if name in STRAPS:
+            continue
         lines[-1] += ","
         lines.append("  input wire %s%s" % (declaration(ports[name]["width"]), name))
-    for pin in reads:
-        lines[-1] += ","
-        lines.append("  input wire %s%s" % (declaration(pin["width"]), pin["port"]))
+    for side in ("base", "final"):
+        for pin in reads:
+            lines[-1] += ","
+            lines.append("  input wire %s%s_%s" % (declaration(pin["width"]), side, pin["port"]))
     lines += [");", ""]
     outputs = [name for name in ports if ports[name]["direction"] == "output"]
     drives = [pin for pin in pins if pin["direction"] == "input"]
+    operations = memory_operations(pins)
+    shared = {operation["read"]: operation["name"] for operation in read_operations(operations)}
 
     if not settled:
         lines.append("  // step count, saturating")
@@ -957,6 +1100,10 @@ def write_miter(path, base, final, ports, pins, groups, partner, held_groups, he
         lines.append("  // the step count has saturated: every invariant holds and the first reset is over")
         lines.append("  wire [4:0] cycle = 5'd%d;" % last)
     lines.append("")
+    lines.append("  // tie-offs at the top, so any value but the same in every cycle")
+    for name in STRAPS:
+        lines.append("  (* anyconst *) reg %s;" % name)
+    lines.append("")
 
     for side, width in (("base", widths[0]), ("final", widths[1])):
         for name in outputs:
@@ -967,14 +1114,23 @@ def write_miter(path, base, final, ports, pins, groups, partner, held_groups, he
     lines.append("")
     for side, info in (("base", base), ("final", final)):
         connections = ["    .%s (%s)" % (name, name) for name in [CLOCK] + inputs]
-        connections += ["    .%s (%s)" % (pin["port"], pin["port"]) for pin in reads]
+        if side == "base":
+            connections += ["    .%s (base_%s)" % (pin["port"], pin["port"]) for pin in reads]
+        else:
+            connections += ["    .%s (%s_same ? base_%s : final_%s)" % (pin["port"], shared[pin["port"]], pin["port"],
+                                                                       pin["port"]) for pin in reads]
         connections += ["    .%s (%s_%s)" % (name, side, name) for name in outputs]
         connections += ["    .%s (%s_%s)" % (pin["port"], side, pin["port"]) for pin in drives]
         connections.append("    .proof_state (%s_state)" % side)
-        if side == "final" and reduced is not None:
-            values = [value for _, value, _ in reduced]
+        if side == "final":
+            if settled:
+                values = [value for _, value, _ in reduced]
+            else:
+                values = ["cycle >= 5'd%d ? %s : final_state[%d]" % (start, value, index) for index, value, start in reduced]
             connections.append("    .proof_reduced ({\n      %s})" % ",\n      ".join(reversed(values)))
         lines += ["  %s u_%s (" % (info["module"], side), ",\n".join(connections), "  );", ""]
+
+    lines += memory_wires(operations)
 
     lines.append("  // environment")
     lines.append("  always @* begin")
@@ -987,28 +1143,15 @@ def write_miter(path, base, final, ports, pins, groups, partner, held_groups, he
     lines.append("  end")
     lines.append("")
 
-    # a memory may differ between the copies only where neither copy accesses it
-    lines.append("  // ports and memory pins")
+    lines.append("  // ports")
     lines.append("  always @* begin")
     lines.append("    if (cycle >= 5'd1) begin")
     for name in outputs:
         lines.append("      port_%s: assert (base_%s == final_%s);" % (name, name, name))
     lines.append("    end")
-    for instance in sorted({pin["instance"] for pin in drives}):
-        own = [pin for pin in drives if pin["instance"] == instance]
-        access = [pin for pin in own if pin["pin"] in ACCESS_PINS[pin["macro"]]]
-        if len(access) != len(ACCESS_PINS[own[0]["macro"]]):
-            fail("access pins of %s not found" % instance)
-        used = " || ".join("base_%s" % pin["port"] for pin in access)
-        for pin in access:
-            lines.append("    %s: assert (base_%s == final_%s);" % (pin["port"], pin["port"], pin["port"]))
-        lines.append("    if (cycle >= 5'd%d || %s) begin" % (RESET_CYCLES, used))
-        for pin in own:
-            if pin not in access:
-                lines.append("      %s: assert (base_%s == final_%s);" % (pin["port"], pin["port"], pin["port"]))
-        lines.append("    end")
     lines.append("  end")
     lines.append("")
+    lines += memory_checks(operations)
 
     lines.append("  // matched registers equal, registers of the second copy alone at their disabled value")
     lines.append("  always @* begin")
@@ -1024,6 +1167,8 @@ def write_miter(path, base, final, ports, pins, groups, partner, held_groups, he
                 check = "%s == %d'b%s" % (vector("final", group["indices"]), len(value), value)
             text = "if (cycle >= 5'd%d) %s_%d: assert (%s); // %s" % (group["start"], kind, serial, check, label(group))
             lines.append(("    // dropped: " if label(group) in dropped else "    ") + text)
+    for name in together:
+        lines.append("    %s_together: assert (%s_same);" % (name, name))
     lines.append("  end")
     lines.append("")
     lines.append("endmodule")
@@ -1054,8 +1199,8 @@ def command_elaborate(args):
 
 
 def command_sby(args):
-    # the base case runs from reset on the plain miter, the induction step on the settled one
-    files = [args.base, args.final, args.reduced, args.miter, args.settled]
+    # the base case runs from reset, the induction step on the settled miter; both read the reduced second copy
+    files = [args.base, args.reduced, args.miter, args.settled]
     names = [name.rsplit("/", 1)[-1] for name in files]
     bounded = not args.basecase_engine.startswith("smtbmc")
     basecase_engine = args.basecase_engine if bounded else args.basecase_engine.replace("smtbmc", "smtbmc --basecase", 1)
@@ -1067,7 +1212,7 @@ def command_sby(args):
         "[options]",
         "basecase: mode %s" % ("bmc" if bounded else "prove"),
         "induction: mode prove",
-        "basecase: depth %d" % (args.settled_step + args.depth + args.extra),
+        "basecase: depth %d" % max(args.settled_step + args.depth, args.basecase_steps),
         "induction: depth %d" % args.depth,
         "",
         "[engines]",
@@ -1076,10 +1221,9 @@ def command_sby(args):
         "",
         "[script]",
         "read_json %s" % names[0],
-        "basecase: read_json %s" % names[1],
-        "induction: read_json %s" % names[2],
-        "basecase: read_verilog -formal -sv %s" % names[3],
-        "induction: read_verilog -formal -sv %s" % names[4],
+        "read_json %s" % names[1],
+        "basecase: read_verilog -formal -sv %s" % names[2],
+        "induction: read_verilog -formal -sv %s" % names[3],
         "prep -flatten -top miter",
         "",
         "[files]",
@@ -1088,9 +1232,14 @@ def command_sby(args):
 
 
 def ctrl_bits(text):
-    bits = sorted({int(word) for word in text.split(",") if word.strip()})
+    if text == "none":
+        return []
+    try:
+        bits = sorted({int(word) for word in text.split(",")})
+    except ValueError:
+        bits = []
     if not bits or any(bit < 0 or bit > 31 for bit in bits):
-        raise argparse.ArgumentTypeError("expected CTRL bit numbers 0 to 31, comma separated: %r" % text)
+        raise argparse.ArgumentTypeError("expected none or CTRL bit numbers 0 to 31, comma separated: %r" % text)
     return bits
 
 
@@ -1151,15 +1300,14 @@ def main():
 
     sby = commands.add_parser("sby")
     sby.add_argument("--base", required=True)
-    sby.add_argument("--final", required=True)
     sby.add_argument("--reduced", required=True)
     sby.add_argument("--miter", required=True)
     sby.add_argument("--settled", required=True)
     sby.add_argument("--settled-step", type=int, required=True)
     sby.add_argument("--depth", type=int, required=True)
-    sby.add_argument("--extra", type=int, default=0)
-    sby.add_argument("--engine", default="smtbmc z3")
-    sby.add_argument("--basecase-engine", default="smtbmc z3")
+    sby.add_argument("--basecase-steps", type=int, default=0)
+    sby.add_argument("--engine", default="smtbmc yices")
+    sby.add_argument("--basecase-engine", default="abc bmc3")
     sby.add_argument("--out", required=True)
     sby.set_defaults(run=command_sby)
 

@@ -1,59 +1,78 @@
-# lane RTL proofs: release 1.1's base against final, and the three of metal change 1, each with its negative runs
+# lane RTL proofs against release 1.2 and between the revisions, with their negative runs
 PROOF_DIR ?= build/proof
 PROOF_TREES = $(PROOF_DIR)/trees
-PROOF_DEPTH ?= 2
+PROOF_RELEASE ?= d723250
 PROOF_PATCH ?= eco/rtl.patch
-PROOF_ECO1_BASE_PATCH ?= eco/eco1/base-rtl.patch
-PROOF_ECO1_FINAL_PATCH ?= eco/eco1/final-rtl.patch
+PROOF_DEPTH ?= 3
+PROOF_FAULT_STEPS ?= 12
+PROOF_JOBS ?= 6
+PROOF_BASECASE_ENGINE ?= abc bmc3
+PROOF_INDUCTION_ENGINE ?= smtbmc yices
+PROOF_TIMEOUT ?= 900
 PROOF_DROP ?= u_coef\.g_shadow\[4\]\.g_present\.value\[.*\]
-PROOF_BASECASE_ENGINE ?= smtbmc z3
-PROOF_ECO1_BASECASE_ENGINE ?= abc bmc3
-PROOF_ECO1_EXTRA_STEPS ?= 4
-PROOF_RUNS = main faulty dropped eco1-base eco1-base-faulty eco1-final eco1-final-faulty eco1-pair eco1-pair-faulty
+PROOF_FAULTS = faulty-bank-gate faulty-base faulty-final faulty-pair
 
-# $(call proof_run,NAME,TREE A,TREE B,CTRL BITS HELD AT 0,EXPECTATION,EXTRA BASE CASE STEPS,BASE CASE ENGINE[,DROPPED])
-proof_run = PROOF_EXTRA_STEPS=$(6) PROOF_BASECASE_ENGINE='$(7)' tests/proof/prove.sh $(PROOF_DIR)/$(1) $(2) $(3) $(4) \
-  $(PROOF_DEPTH) $(5) $(if $(8),'$(8)') > $(PROOF_DIR)/$(1).log 2>&1 &
+# NAME FIRST-TREE SECOND-TREE HELD-CTRL-BITS EXPECTATION BASE-CASE-STEPS (0: settling plus depth)
+PROOF_RUNS = \
+  base-bank-gate release-base base-bank-gate none counterexample $(PROOF_FAULT_STEPS) \
+  final-faulty release-final final-faulty none counterexample $(PROOF_FAULT_STEPS) \
+  base-faulty release-base base-faulty none counterexample $(PROOF_FAULT_STEPS) \
+  pair-faulty base pair-faulty 5 counterexample $(PROOF_FAULT_STEPS) \
+  base release-base base none pass 0 \
+  final release-final final none pass 0 \
+  pair base final 5 pass 0 \
+  pair-dropped base final 5 open 0
 
 .PHONY: proof
 proof:
-	@for patch in $(PROOF_PATCH) $(PROOF_ECO1_BASE_PATCH) $(PROOF_ECO1_FINAL_PATCH); do \
+	@for patch in $(PROOF_PATCH) $(PROOF_FAULTS:%=tests/proof/%.patch); do \
 	  test -f $$patch || { echo "proof: $$patch missing"; exit 1; }; \
 	done
+	@git -C "$$(git rev-parse --show-toplevel 2>/dev/null || echo .)" cat-file -e '$(PROOF_RELEASE)^{commit}' 2>/dev/null || \
+	  { echo "proof: release 1.2 (commit $(PROOF_RELEASE)) is not in this checkout's history, so there is nothing to prove against; a clone with the full history is needed"; exit 1; }
 	rm -rf $(PROOF_DIR)
-	mkdir -p $(PROOF_TREES)
+	mkdir -p $(PROOF_TREES)/release-base
 
-# trees
-	rsync -a --exclude /.git --exclude /build ./ $(PROOF_TREES)/final/
+# release 1.2, each revision with its own metal change 1 patch
+	git -C "$$(git rev-parse --show-toplevel)" archive $(PROOF_RELEASE) | tar -x -C $(PROOF_TREES)/release-base
+	rsync -a $(PROOF_TREES)/release-base/ $(PROOF_TREES)/release-final/
+	patch -p1 -s -d $(PROOF_TREES)/release-base < $(PROOF_TREES)/release-base/eco/eco1/base-rtl.patch
+	patch -p1 -s -d $(PROOF_TREES)/release-final < $(PROOF_TREES)/release-final/eco/rtl.patch
+	patch -p1 -s -d $(PROOF_TREES)/release-final < $(PROOF_TREES)/release-final/eco/eco1/final-rtl.patch
+
+# revision B from the working tree, and the faulty copies
+	rsync -a --exclude /.git --exclude /build ./ $(PROOF_TREES)/base/
+	rsync -a $(PROOF_TREES)/base/ $(PROOF_TREES)/final/
 	patch -p1 -s -d $(PROOF_TREES)/final < $(PROOF_PATCH)
-	rsync -a $(PROOF_TREES)/final/ $(PROOF_TREES)/faulty/
-	patch -p1 -s -d $(PROOF_TREES)/faulty < tests/proof/faulty.patch
-	rsync -a --exclude /.git --exclude /build ./ $(PROOF_TREES)/eco1-base/
-	patch -p1 -s -d $(PROOF_TREES)/eco1-base < $(PROOF_ECO1_BASE_PATCH)
-	rsync -a $(PROOF_TREES)/eco1-base/ $(PROOF_TREES)/eco1-base-faulty/
-	patch -p1 -s -d $(PROOF_TREES)/eco1-base-faulty < tests/proof/faulty-eco1-base.patch
-	rsync -a $(PROOF_TREES)/final/ $(PROOF_TREES)/eco1-final/
-	patch -p1 -s -d $(PROOF_TREES)/eco1-final < $(PROOF_ECO1_FINAL_PATCH)
-	rsync -a $(PROOF_TREES)/eco1-final/ $(PROOF_TREES)/eco1-final-faulty/
-	patch -p1 -s -d $(PROOF_TREES)/eco1-final-faulty < tests/proof/faulty-eco1-final.patch
-	rsync -a $(PROOF_TREES)/eco1-final/ $(PROOF_TREES)/eco1-pair-faulty/
-	patch -p1 -s -d $(PROOF_TREES)/eco1-pair-faulty < tests/proof/faulty-eco1-pair.patch
+	rsync -a $(PROOF_TREES)/base/ $(PROOF_TREES)/base-bank-gate/
+	patch -p1 -s -d $(PROOF_TREES)/base-bank-gate < tests/proof/faulty-bank-gate.patch
+	rsync -a $(PROOF_TREES)/base/ $(PROOF_TREES)/base-faulty/
+	patch -p1 -s -d $(PROOF_TREES)/base-faulty < tests/proof/faulty-base.patch
+	rsync -a $(PROOF_TREES)/final/ $(PROOF_TREES)/final-faulty/
+	patch -p1 -s -d $(PROOF_TREES)/final-faulty < tests/proof/faulty-final.patch
+	rsync -a $(PROOF_TREES)/final/ $(PROOF_TREES)/pair-faulty/
+	patch -p1 -s -d $(PROOF_TREES)/pair-faulty < tests/proof/faulty-pair.patch
 
-# runs, side by side
-	$(call proof_run,main,.,$(PROOF_TREES)/final,5,pass,0,$(PROOF_BASECASE_ENGINE)) \
-	$(call proof_run,faulty,.,$(PROOF_TREES)/faulty,5,counterexample,1,$(PROOF_BASECASE_ENGINE)) \
-	$(call proof_run,dropped,.,$(PROOF_TREES)/final,5,open,0,$(PROOF_BASECASE_ENGINE),$(PROOF_DROP)) \
-	$(call proof_run,eco1-base,.,$(PROOF_TREES)/eco1-base,8,pass,0,$(PROOF_ECO1_BASECASE_ENGINE)) \
-	$(call proof_run,eco1-base-faulty,.,$(PROOF_TREES)/eco1-base-faulty,8,counterexample,$(PROOF_ECO1_EXTRA_STEPS),$(PROOF_ECO1_BASECASE_ENGINE)) \
-	$(call proof_run,eco1-final,$(PROOF_TREES)/final,$(PROOF_TREES)/eco1-final,8,pass,0,$(PROOF_ECO1_BASECASE_ENGINE)) \
-	$(call proof_run,eco1-final-faulty,$(PROOF_TREES)/final,$(PROOF_TREES)/eco1-final-faulty,8,counterexample,$(PROOF_ECO1_EXTRA_STEPS),$(PROOF_ECO1_BASECASE_ENGINE)) \
-	$(call proof_run,eco1-pair,$(PROOF_TREES)/eco1-base,$(PROOF_TREES)/eco1-final,5,pass,0,$(PROOF_ECO1_BASECASE_ENGINE)) \
-	$(call proof_run,eco1-pair-faulty,$(PROOF_TREES)/eco1-base,$(PROOF_TREES)/eco1-pair-faulty,5,counterexample,$(PROOF_ECO1_EXTRA_STEPS),$(PROOF_ECO1_BASECASE_ENGINE)) \
-	wait
+# runs, at most PROOF_JOBS at once
+	@running=0; set -- $(PROOF_RUNS); \
+	  while [ $$# -gt 0 ]; do \
+	    if [ $$running -ge $(PROOF_JOBS) ]; then wait -n || true; running=$$((running - 1)); fi; \
+	    name=$$1 first=$$2 second=$$3 held=$$4 expect=$$5 steps=$$6; shift 6; \
+	    drop=; [ $$expect = open ] && drop='$(PROOF_DROP)'; \
+	    echo "proof: $$name started"; \
+	    PROOF_BASECASE_STEPS=$$steps PROOF_BASECASE_ENGINE='$(PROOF_BASECASE_ENGINE)' PROOF_TIMEOUT=$(PROOF_TIMEOUT) \
+	      PROOF_INDUCTION_ENGINE='$(PROOF_INDUCTION_ENGINE)' tests/proof/prove.sh $(PROOF_DIR)/$$name $(PROOF_TREES)/$$first \
+	      $(PROOF_TREES)/$$second $$held $(PROOF_DEPTH) $$expect $${drop:+"$$drop"} > $(PROOF_DIR)/$$name.log 2>&1 & \
+	    running=$$((running + 1)); \
+	  done; \
+	  wait
 
 # summary
-	@failed=0; for run in $(PROOF_RUNS); do \
-	  if [ -f $(PROOF_DIR)/$$run/verdict.txt ]; then cat $(PROOF_DIR)/$$run/verdict.txt; \
-	  else echo "$$run: no verdict, see $(PROOF_DIR)/$$run.log"; tail -5 $(PROOF_DIR)/$$run.log; fi; \
-	  grep -q "(expected for" $(PROOF_DIR)/$$run/verdict.txt 2>/dev/null || failed=$$((failed + 1)); \
-	done; echo "proof: $$(($(words $(PROOF_RUNS)) - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+	@failed=0; set -- $(PROOF_RUNS); \
+	  while [ $$# -gt 0 ]; do \
+	    run=$$1; shift 6; \
+	    if [ -f $(PROOF_DIR)/$$run/verdict.txt ]; then cat $(PROOF_DIR)/$$run/verdict.txt; \
+	    else echo "$$run: no verdict, see $(PROOF_DIR)/$$run.log"; tail -5 $(PROOF_DIR)/$$run.log; fi; \
+	    grep -q "(expected for" $(PROOF_DIR)/$$run/verdict.txt 2>/dev/null || failed=$$((failed + 1)); \
+	  done; \
+	  echo "proof: $$(($(words $(PROOF_RUNS)) / 6 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]

@@ -12,6 +12,13 @@ drop=${7:-}
 limit=${PROOF_TIMEOUT:-1800}
 miter="python3 $here/miter.py"
 
+# the induction engine names its solver last, and Yices's binary has its own name
+solver=${PROOF_INDUCTION_ENGINE:-smtbmc yices}
+solver=${solver##* }
+for tool in yosys yosys-abc sby verilator ${solver/#yices/yices-smt2}; do
+  command -v $tool > /dev/null || { echo "prove: $tool not found"; exit 1; }
+done
+
 rm -rf "$work"
 mkdir -p "$work"
 cd "$work"
@@ -42,11 +49,12 @@ opt_clean
 write_verilog -noattr netlist.v
 EOF
 yosys -q -l netlist.log netlist.ys > /dev/null
-verilator --binary --timing -j 2 -O1 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+verilator --binary --timing -j 1 -O1 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
   --top-module bench bench.v netlist.v -Mdir simulation > simulation.log 2>&1 || { tail -20 simulation.log; exit 1; }
 
+# seed bits 0 and 1 are the straps, so the four runs cover every pair of them
 traces=""
-for seed in 1 2 3; do
+for seed in 1 2 3 4; do
   simulation/Vbench +verilator+rand+reset+0 +seed=$seed +cycles=2000 +trace=pair$seed.txt > /dev/null
   traces="$traces --trace pair$seed.txt"
 done
@@ -63,9 +71,10 @@ $miter invariants --base base.list.json --final final.list.json --base-netlist b
   | tee invariants.log
 rm -f pair*.txt zero*.txt random*.txt
 
-$miter sby --base "$PWD/base.cut.json" --final "$PWD/final.cut.json" --reduced "$PWD/final.reduced.json" \
+$miter sby --base "$PWD/base.cut.json" --reduced "$PWD/final.reduced.json" \
   --miter "$PWD/miter.sv" --settled "$PWD/settled.sv" --settled-step "$(cat settled.step)" --depth "$depth" \
-  --extra "${PROOF_EXTRA_STEPS:-0}" --basecase-engine "${PROOF_BASECASE_ENGINE:-smtbmc z3}" --out lane.sby
+  --basecase-steps "${PROOF_BASECASE_STEPS:-0}" --engine "${PROOF_INDUCTION_ENGINE:-smtbmc yices}" \
+  --basecase-engine "${PROOF_BASECASE_ENGINE:-abc bmc3}" --out lane.sby
 prepared=$(date +%s)
 
 # pass: both halves hold; counterexample: the base case fails from reset; open: the induction step fails
@@ -108,5 +117,15 @@ case $expect in
   open) [ "${induction% (*}" = FAIL ] ;;
 esac && verdict=expected || verdict=UNEXPECTED
 echo "$(basename "$work"): $summary ($verdict for '$expect')" | tee verdict.txt
-grep -h "failed assertion" basecase.log induction.log 2>/dev/null | head -5 || true
+
+# the failed assertions with the registers they compare
+for task in basecase induction; do
+  failed=$(grep -o "failed assertion miter\.[A-Za-z0-9_]*.*" $task.log 2>/dev/null | head -4 || true)
+  while read -r _ _ name _ _ step; do
+    [ -n "$name" ] || continue
+    name=${name#miter.}
+    register=$(grep -h " $name: .*// " miter.sv | sed 's#.*// ##' || true)
+    echo "  $task: $name${step:+ at $step}${register:+ ($register)}" | tee -a verdict.txt
+  done <<< "$failed"
+done
 [ $verdict = expected ]
