@@ -21,7 +21,16 @@ set clk_cfg_mean [at_mean_arrival clk_cfg]
 set_input_delay {*}$clk_tx_mean -max 376 [get_ports {host_sym_*}]
 set_input_delay {*}$clk_tx_mean -min 0 [get_ports {host_sym_*}]
 set_output_delay {*}$clk_tx_mean -max 330 [get_ports {dac_code_*}]
-set_output_delay {*}$clk_tx_mean -min 0 [get_ports {dac_code_*}]
+# The layout stages hold the fastest codes back by dac_window_pad ps beyond the specification's minimum
+# (a negative minimum output delay asks a code to stay that long after the edge), so that at FF every
+# code bit changes and settles within the window at the analog row (specification, DAC timing at the
+# analog row). Outside a layout stage, sign-off and the delivered constraints included, the minimum is
+# the specification's 0.
+set dac_minimum 0
+if {[info exists ::dac_window_pad] && [info exists ::stage]} {
+  set dac_minimum [expr {-$::dac_window_pad}]
+}
+set_output_delay {*}$clk_tx_mean -min $dac_minimum [get_ports {dac_code_*}]
 
 # back channel, source-synchronous: counted from the clk_bc edge at its pin
 set_input_delay -clock clk_bc -max 1600 [get_ports {bc_valid bc_data[*]}]

@@ -64,3 +64,11 @@ r12-retime-def,txffe,retime,102.0,0,8.2,,,,,top of the change read from release 
 r12-digest-fail,lane,eco1,,,,,,,,the change's stage on a lane DEF with one cell moved: stopped at the release digest check (record digest-check)
 r12-offchain-fail,lane,check,,,,,,,,floorplan check on a copy of the changed lane with the new flop off its chain: 2 failures (record metal-change-1)
 r12-ci-idle,all,ci,,,,,,,,.ci/run on a fresh clone of b868722 with an empty HOME and the machine idle: 16 passed, 0 failed, 6 min 2 s
+r20-slices,lane,final,34.8,0,10.6,0,,3078.3,17993,slice stage 4 holds two carry-save rows and stage 5 the limited code: 1050 fewer registers a lane; standard cells at the workload 18.83 to 16.37 mW (record revision-b-power)
+r20-slices,lane_final,final,34.8,0,10.6,0,,3345.0,20057,same change in the final revision: standard cells 19.95 to 17.16 mW
+r20-recover,lane,final,24.4,0,12.6,0,,,,power recovery stage after global routing: 318 cells to RVT and 3542 smaller; standard cells 16.37 to 16.34 mW; first version left -27.4 ps (cells' input loads on other paths) and was rewritten to check drivers and undo changes on paths under the band
+r20-tree,lane,final,21.6,0,11.8,0,,,,lane clock tree from BUFx3 to BUFx6f under a BUFx8 root: tree 2.31 to 1.77 mW in the base; final lane's tree 1.85 to 2.27 mW in that layout
+r20-budgets,lane,final,26.5,0,12.1,0,,,,exchange budgets 490 ps and DAC 440 ps (record port-budgets); sign-off sdc check failed in shift until lane_shift.sdc followed
+r20-hold-cts,txffe_final,final,49.0,0,11.5,0,,,,top hold repair moved from the tree stage to global routing: hold buffers 4016 to 3520 (base 1097 to 1254); taken back
+r20-hold-hook,txffe_final,final,34.8,0,6.4,0,,,,hold repair pads only ends under the margin: top hold buffers 3520 to 137 (base 1254 to 144), lane 1020 to 755; final top's own power 6.01 to 4.37 mW at the workload
+r20-dac-window,txffe_final,check,,,,,,,,make dac-timing-final after the hold hook: window at FF 91.3 ps against 90 (FAIL); the fastest codes had lost the hold buffers that had narrowed it; fixed by holding the fastest codes back in the layout stages (dac_window_pad 16 ps)

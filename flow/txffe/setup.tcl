@@ -39,6 +39,8 @@ set clock_slew 45
 # sign-off's derate reads the scan wire from the west edge to lane 7 about 14 ps worse than the flow
 set setup_margin 30
 set hold_margin 10
+# the fastest DAC codes are held back by this much in the layout stages (constraints/txffe_func.sdc)
+set dac_window_pad 40
 # power recovery keeps this much setup slack beyond the margin on every path it touches
 set recover_band 10
 set eco_hold_floor 5
