@@ -719,11 +719,12 @@ most 18 um tall, because the M5 straps must bridge it: at about 18 mW a lane
 the drop across a band of height ``B`` um is about ``7.6e-6 * B**2`` V, so one
 band of a third of the lane (55 um) would drop 23 mV against the lane's 7 mV share.
 The grid was sized for the plan's 25 mW a lane, with the history memory
-counted at 3 mW and the bank at 0.5 mW. Sign-off gives the lane 31.2 mW at
-the workload (32.3 mW in the final revision), and a static drop of 0.67% in
-both revisions against the lane's 1.0% share (run record release-1.1). The
-drop grows in proportion to the current, so the grid carries about 46 mW a
-lane within its share, half again the workload.
+counted at 3 mW and the bank at 0.5 mW. Sign-off gives revision B's lane
+28.0 mW at the workload (29.2 mW in the final revision) and a static drop of
+0.79% (0.95%) against the lane's 1.0% share; release 1.2's lane drew 31.2 and
+32.3 mW with 0.67% in both. The drop rose although the power fell; its
+cause has not been traced, and the final lane keeps 0.05 points of its
+share.
 
 At most 32% of each level's cells are SLVT.
 
@@ -974,21 +975,29 @@ pin, and the same from its register's clock pin.
 =============  ======  ====================  ====================  ========
 revision       corner  first change (ps)     last settle (ps)      window
 =============  ======  ====================  ====================  ========
-base           SS      493.3                 674.3                 181.0
-base           FF      264.5                 350.0                 85.5
-final          SS      480.8                 649.8                 169.0
-final          FF      256.2                 342.9                 86.7
+base           SS      498.6                 671.7                 173.1
+base           FF      263.4                 344.5                 81.1
+final          SS      529.1                 697.3                 168.1
+final          FF      278.6                 351.8                 73.2
 =============  ======  ====================  ====================  ========
 
 The analog row can count on a window of at most 190 ps at SS and 90 ps at FF
 in both revisions, which leaves at least 751 ps of every 941 ps cycle in which
-no code bit changes. ``make dac-timing`` fails above those figures. Within the
-window, the delay from a register's clock pin to its DAC pin spreads over
-81.4 ps (late) at SS and 34.4 ps at FF in the base revision, and 70.3 ps and
-29.5 ps in the final; the rest of the window is the spread of the clock over
-the 2,800 registers and the difference between early and late timing. With
-the code registers spread over the slices (release 1.0), the register-to-pin
-spread was 245.2 ps at SS and 103.9 ps at FF.
+no code bit changes. ``make dac-timing`` fails above those figures. The
+figures are revision B's; release 1.2 gave 181.0 and 85.5 ps (base) and 169.0
+and 86.7 ps (final). Within the window, most of the spread is the delay from
+a register's clock pin to its DAC pin and the spread of the clock over the
+2,800 registers; the rest is the difference between early and late timing.
+With the code registers spread over the slices (release 1.0), the
+register-to-pin spread was 245.2 ps at SS and 103.9 ps at FF.
+
+The early edge of the window is held by the top's layout stages, which ask
+every code to stay 40 ps longer after the reference edge than the
+specification's minimum output delay of 0 (``dac_window_pad``), so that hold
+repair pads the fastest codes. Without it the final top gave 91.3 ps at FF:
+release 1.2 owed its window to hold buffers that its repair had put on every
+code path, which revision B's hold repair no longer does. The delivered
+constraints keep the specification's minimum.
 
 Top outline and IR split
 ~~~~~~~~~~~~~~~~~~~~~~~~
