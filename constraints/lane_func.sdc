@@ -15,7 +15,7 @@ set_input_delay {*}$clk_tx_mean -max 440 [get_ports {host_sym[*]}]
 set_input_delay {*}$clk_tx_mean -min 0 [get_ports {host_sym[*]}]
 
 # DAC codes; the top's buffers, wire and clock offset to its pins come out of this (Port budgets)
-set_output_delay {*}$clk_tx_mean -max 440 [get_ports {dac_code[*]}]
+set_output_delay {*}$clk_tx_mean -max 470 [get_ports {dac_code[*]}]
 set_output_delay {*}$clk_tx_mean -min 0 [get_ports {dac_code[*]}]
 
 # neighbour exchange; both lanes' parts, the channel and the clock between the lanes share one period

@@ -17,7 +17,7 @@ set_output_delay {*}$clk_tx_mean -min 0 [get_ports {scan_out[*]}]
 # functional ports keep their functional budgets
 set_input_delay {*}$clk_tx_mean -max 440 [get_ports {host_sym[*]}]
 set_input_delay {*}$clk_tx_mean -min 0 [get_ports {host_sym[*]}]
-set_output_delay {*}$clk_tx_mean -max 440 [get_ports {dac_code[*]}]
+set_output_delay {*}$clk_tx_mean -max 470 [get_ports {dac_code[*]}]
 set_output_delay {*}$clk_tx_mean -min 0 [get_ports {dac_code[*]}]
 set_input_delay {*}$clk_tx_mean -max 490 [get_ports {west_sym_in[*] east_sym_in[*]}]
 set_input_delay {*}$clk_tx_mean -min 0 [get_ports {west_sym_in[*] east_sym_in[*]}]

@@ -100,7 +100,7 @@ revision B the main-tap hold is ordinary RTL, covered by ``lane_tb:hold`` and
    * - R14
      - medium
      - The lane's DAC budget leaves the top 20 ps, but the top's port buffer and wire take at least 30 ps at SS on the measured figures, so a lane that uses all of its 350 ps misses at the top by about 10 ps.
-     - Revision B derives the DAC budget from the top's measured buffers and wire and the clock offset of R28 (440 ps).
+     - Revision B derives the DAC budget from the top's measured buffers and wire and the clock offset of R28 (470 ps, which also covers the hold buffers that keep the DAC window).
      - ``make budget-check`` and ``make budget-check-final``; top sign-off (DAC output budget at SS); ``make dac-timing``
    * - R15
      - medium

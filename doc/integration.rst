@@ -71,7 +71,7 @@ memories, M6 bands,         unchanged places
 output band, spare groups
 latency                     6 cycles
 layout                      new: every cell placed, the trees and chains built again
-lane budgets                exchange 490 ps each way and DAC codes 440 ps (were 450 and
+lane budgets                exchange 490 ps each way and DAC codes 470 ps (were 450 and
                             350), derived from measured paths (specification, Port
                             budgets)
 scan chains                 lengths changed (below)

@@ -824,7 +824,7 @@ lane port              budget            derived from
 =====================  ================  =====================================
 host_sym (in)          440 ps            376 ps at the top plus 64 ps for the
                                          training multiplexer and strip wire
-dac_code (out)         440 ps            the DAC sum below
+dac_code (out)         470 ps            the DAC sum below
 west/east_sym_in       490 ps            the exchange sum below
 west/east_sym_out      490 ps            the exchange sum below
 reg_*, rpt_*, rst_n    500 ps            a register of the top's strip
@@ -892,10 +892,14 @@ D needed                         424.0 ps     417.2 ps
 ===============================  ===========  ===========
 
 The budgets add 15 ps to the worst need of the two revisions for the next
-layout. O and I take half of 971.3 ps each, rounded up to 490 ps, and D is
-439.0 ps rounded up to 440 ps. On release 1.2's layouts they leave
-47.0 ps (base) and 33.7 ps (final) in the exchange sum and 26.0 ps and
-32.7 ps in the DAC sum. Release 1.2's budgets of 450 ps each way and 350 ps
+layout. O and I take half of 971.3 ps each, rounded up to 490 ps. D was
+first set the same way to 440 ps, but revision B's tops hold the fastest
+codes back with hold buffers to keep the DAC window (section DAC timing at
+the analog row), and those buffers are part of W: the final top's first
+layout gave a W of 119.6 ps and an F of -3.5 ps, which needs 456.1 ps, and
+the check failed at 440 ps by 6.1 ps. D is therefore 470 ps. On release
+1.2's layouts the budgets leave 47.0 ps (base) and 33.7 ps (final) in the
+exchange sum. Release 1.2's budgets of 450 ps each way and 350 ps
 left -33.0 ps and -46.3 ps in the exchange sum and -64.0 ps and -57.3 ps in
 the DAC sum (review findings R13, R14 and R28).
 

@@ -41,7 +41,7 @@ Fix
 
 The budgets take the worst need of the two revisions plus 15 ps for the new
 layout: 490 ps for ``west_sym_in``, ``east_sym_in``, ``west_sym_out`` and
-``east_sym_out``, and 440 ps for ``dac_code``, in both modes. On release
+``east_sym_out``, and first 440 ps for ``dac_code``, in both modes. On release
 1.2's layouts they leave 47.0 and 33.7 ps in the exchange sum and 26.0 and
 32.7 ps in the DAC sum, and the lane's own paths there met them with at
 least 90.9 ps (``east_sym_out``) to spare.
@@ -58,6 +58,21 @@ The lane's own worst slack against the new budgets was 90.9 ps
 (``east_sym_out``), 101.7 ps (``west_sym_out``), 155.2 and 161.4 ps (inputs)
 and 240.5 ps (``dac_code``). The figures of the released layouts are in the
 sign-off logs of ``make signoff`` (``budget-check``, ``budget-check-final``).
+
+DAC budget raised to 470 ps
+---------------------------
+
+Once the tops' layout stages held the fastest codes back to keep the DAC
+window (specification, DAC timing at the analog row), the hold buffers on
+those codes joined the top's part of the DAC sum. The final top then gave::
+
+   dac sum: 473.0 + top part 119.6 + offset -3.5 + 10 = 599.1 of 583.0, margin -6.1 (at least 10) lane 5: MISS
+   FAIL: port budgets
+
+while the base passed with 13.5 ps (top part 87.8, offset 8.7). The DAC
+budget is now 470 ps, which needs the lane to reach its pin 30 ps sooner;
+its DAC paths had 240 ps to spare at 440 ps. The released layouts' sums are
+in the sign-off logs of ``make signoff``.
 
 Hold and the FF corner are not part of these sums; flat timing at FF holds
 the real hold paths.

@@ -85,7 +85,7 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "dac_code*"
-output_ns = [0.0, 0.44]
+output_ns = [0.0, 0.47]
 load_ff = 4
 
 [[timing.port]]
