@@ -721,10 +721,10 @@ band of a third of the lane (55 um) would drop 23 mV against the lane's 7 mV sha
 The grid was sized for the plan's 25 mW a lane, with the history memory
 counted at 3 mW and the bank at 0.5 mW. Sign-off gives revision B's lane
 28.0 mW at the workload (29.2 mW in the final revision) and a static drop of
-0.79% (0.95%) against the lane's 1.0% share; release 1.2's lane drew 31.2 and
-32.3 mW with 0.67% in both. The drop rose although the power fell; its
-cause has not been traced, and the final lane keeps 0.05 points of its
-share.
+0.78% (0.65%) against the lane's 1.0% share; release 1.2's lane drew 31.2 and
+32.3 mW with 0.67% in both. The drop does not follow the total power closely:
+layouts of revision B gave 0.79% and 0.95% on the way, so the grid keeps at
+least 0.05 points of the share, not the half again of release 1.2.
 
 At most 32% of each level's cells are SLVT.
 

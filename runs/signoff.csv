@@ -1,18 +1,19 @@
 name,figure,value
 lane,bench_codes_per_cycle,50
 lane,bench_latency_cycles,6
-lane,cell_area_um2,3688.8
+lane,cell_area_um2,3308.36
 lane,core_area_um2,7704.54
 lane,die_area_um2,7729.97
 lane,excepted_endpoints,0
 lane,exceptions,3
-lane,hold_slack_ns,0.010047
+lane,hold_slack_ns,0.009079
 lane,period_ns,0.941
-lane,power_mw,31.1697
-lane,setup_slack_ns,0.044089
-lane,synth_cells,18789
-lane,timed_endpoints,19022
-lane,wire_length_um,152176
+lane,power_mw,28.0029
+lane,setup_slack_ns,0.028938
+lane,standard_cell_power_mw,15.6663
+lane,synth_cells,17958
+lane,timed_endpoints,14826
+lane,wire_length_um,145925
 lane_eco1,bench_codes_per_cycle,50
 lane_eco1,bench_latency_cycles,6
 lane_eco1,cell_area_um2,3688.8
@@ -29,19 +30,20 @@ lane_eco1,timed_endpoints,19024
 lane_eco1,wire_length_um,152615
 lane_final,bench_codes_per_cycle,50
 lane_final,bench_latency_cycles,6
-lane_final,cell_area_um2,3978.34
+lane_final,cell_area_um2,3613.1
 lane_final,core_area_um2,7704.54
 lane_final,die_area_um2,7729.97
 lane_final,excepted_endpoints,0
 lane_final,exceptions,3
-lane_final,hold_slack_ns,0.008567
+lane_final,hold_slack_ns,0.008622
 lane_final,period_ns,0.941
-lane_final,placed_cells_of_estimate,0.92463
-lane_final,power_mw,32.29
-lane_final,setup_slack_ns,0.049989
-lane_final,synth_cells,20867
-lane_final,timed_endpoints,19514
-lane_final,wire_length_um,167517
+lane_final,placed_cells_of_estimate,0.884
+lane_final,power_mw,29.1991
+lane_final,setup_slack_ns,0.033371
+lane_final,standard_cell_power_mw,16.8619
+lane_final,synth_cells,19942
+lane_final,timed_endpoints,15318
+lane_final,wire_length_um,161343
 lane_final_eco1,bench_codes_per_cycle,50
 lane_final_eco1,bench_latency_cycles,6
 lane_final_eco1,cell_area_um2,3978.34
@@ -60,19 +62,19 @@ txffe,bench_codes_per_cycle,400
 txffe,bench_cycles,3799
 txffe,bench_latency_cycles,6
 txffe,bench_latency_spread_cycles,0
-txffe,cell_area_um2,1911.61
+txffe,cell_area_um2,2004.72
 txffe,core_area_um2,89291.5
 txffe,die_area_um2,89782.8
 txffe,excepted_endpoints,860
 txffe,exceptions,17
-txffe,hold_slack_ns,0.009183
+txffe,hold_slack_ns,0.007876
 txffe,max_delays_ns,18.141
 txffe,period_ns,0.941
-txffe,power_mw,254.093
-txffe,setup_slack_ns,0.116624
-txffe,synth_cells,7340
+txffe,power_mw,229.172
+txffe,setup_slack_ns,0.082639
+txffe,synth_cells,7336
 txffe,timed_endpoints,18967
-txffe,wire_length_um,131959
+txffe,wire_length_um,133148
 txffe_eco1,bench_codes_per_cycle,400
 txffe_eco1,bench_cycles,3799
 txffe_eco1,bench_latency_cycles,6
@@ -94,19 +96,19 @@ txffe_final,bench_codes_per_cycle,400
 txffe_final,bench_cycles,3858
 txffe_final,bench_latency_cycles,6
 txffe_final,bench_latency_spread_cycles,0
-txffe_final,cell_area_um2,1864.45
+txffe_final,cell_area_um2,2046.71
 txffe_final,core_area_um2,89291.5
 txffe_final,die_area_um2,89782.8
 txffe_final,excepted_endpoints,860
 txffe_final,exceptions,17
-txffe_final,hold_slack_ns,0.005397
+txffe_final,hold_slack_ns,0.006003
 txffe_final,max_delays_ns,18.141
 txffe_final,period_ns,0.941
-txffe_final,power_mw,263.035
-txffe_final,setup_slack_ns,0.110198
-txffe_final,synth_cells,7333
+txffe_final,power_mw,239.104
+txffe_final,setup_slack_ns,0.068868
+txffe_final,synth_cells,7336
 txffe_final,timed_endpoints,18983
-txffe_final,wire_length_um,131642
+txffe_final,wire_length_um,135835
 txffe_final_eco1,bench_codes_per_cycle,400
 txffe_final_eco1,bench_cycles,3858
 txffe_final_eco1,bench_latency_cycles,6
