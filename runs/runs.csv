@@ -73,3 +73,7 @@ r20-hold-cts,txffe_final,final,49.0,0,11.5,0,,,,top hold repair moved from the t
 r20-hold-hook,txffe_final,final,34.8,0,6.4,0,,,,hold repair pads only ends under the margin: top hold buffers 3520 to 137 (base 1254 to 144), lane 1020 to 755; final top's own power 6.01 to 4.37 mW at the workload
 r20-dac-window,txffe_final,check,,,,,,,,make dac-timing-final after the hold hook: window at FF 91.3 ps against 90 (FAIL); the fastest codes had lost the hold buffers that had narrowed it; fixed by holding the fastest codes back in the layout stages (dac_window_pad 16 ps)
 r20-dac-budget,txffe_final,check,,,,,,,,make budget-check-final after the DAC window hold: top part 119.6 ps with the hold buffers; DAC sum margin -6.1 ps (FAIL); lane DAC budget raised from 440 to 470 ps (record port-budgets)
+r20-record,lane,signoff,28.9,0,9.1,0,0,3308.4,21693,recorded beside the lock on 57d0b96; SIGNOFF PASS; standard cells 15.67 mW (18.83 in release 1.2)
+r20-record,txffe,signoff,82.6,0,7.9,0,0,,16928,recorded beside the lock; SIGNOFF PASS; block standard cells 130.48 mW (155.36)
+r20-record,lane_final,signoff,33.4,0,8.6,0,0,,23868,recorded beside the lock; SIGNOFF PASS; standard cells 16.86 mW (19.95)
+r20-record,txffe_final,signoff,68.9,0,6.0,0,0,,17514,recorded beside the lock; SIGNOFF PASS; block standard cells 140.41 mW (164.31)
