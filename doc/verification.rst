@@ -51,7 +51,7 @@ configuration             all          control logic
 lane, base                30 of 30     18 of 20
 top, base                 29 of 30     18 of 20
 lane, final               30 of 30     19 of 20
-top, final                29 of 30     17 of 20
+top, final                29 of 30     18 of 20
 ========================  ===========  ================
 
 The survivors, and why no test within the specification can see them:
