@@ -42,8 +42,8 @@ Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
 Every bench reaches 100% of the RTL's lines and branches. The mutants that the
-sign-off command draws were caught as follows, in the runs named in the
-run table.
+sign-off command draws were caught as follows, in revision B's recorded
+runs.
 
 ========================  ===========  ================
 configuration             all          control logic
