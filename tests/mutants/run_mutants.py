@@ -267,6 +267,10 @@ def reuse(objects, reference, output):
     for header in reference.glob("*.gch"):
         (objects / header.name).symlink_to(header)
         held += ["-o", header.name]
+        # the compiler falls back to the text of the header when it cannot use the precompiled one
+        text = objects / header.name[:-len(".gch")]
+        if not text.exists():
+            shutil.copy(objects / text.name.rsplit(".", 1)[0], text)
     output.write(f"{kept} of {len(sources)} objects taken from the unmutated build\n")
     output.flush()
     return held
