@@ -77,3 +77,7 @@ r20-record,lane,signoff,28.9,0,9.1,0,0,3308.4,21693,recorded beside the lock on 
 r20-record,txffe,signoff,82.6,0,7.9,0,0,,16928,recorded beside the lock; SIGNOFF PASS; block standard cells 130.48 mW (155.36)
 r20-record,lane_final,signoff,33.4,0,8.6,0,0,,23868,recorded beside the lock; SIGNOFF PASS; standard cells 16.86 mW (19.95)
 r20-record,txffe_final,signoff,68.9,0,6.0,0,0,,17514,recorded beside the lock; SIGNOFF PASS; block standard cells 140.41 mW (164.31)
+r20-make-signoff,all,signoff,28.9,0,6.0,0,0,,,make signoff on a clean checkout of 57d0b96 beside the lock: four SIGNOFF PASS with lock and record passed; every own check and make proof pass; 84 min
+r20-release,all,release,,,,,,,,make release on the recorded layouts of 57d0b96: four SIGNOFF PASS; every configuration passed
+r20-ci-mutants,all,ci,,,,,,,,.ci/run on a fresh clone of 57d0b96 beside the clean run: 14 passed, new-line-mutants failed on a missing precompiled header text in 89 builds; runner fixed in 8ef0129
+r20-ci,all,ci,,,,,,,,.ci/run on a fresh clone of 8ef0129 with an empty HOME: 15 passed, 0 failed, 9 min 42 s
