@@ -52,4 +52,4 @@ failed, because 89 mutant builds stopped on a precompiled header that the
 compiler would not take and whose text the runner had not copied. The runner
 now copies the text too; ``make new-line-mutants`` on a fresh clone of the
 fixed commit then passed (base 64 caught and 5 argued, final 66 and 5, 140
-mutants in 450 s). ``.ci/run`` on a fresh clone of ``8ef0129`` with an empty HOME, with the machine idle: 15 passed, 0 failed, in 9 min 42 s.
+mutants in 450 s). ``.ci/run`` on a fresh clone of ``8ef0129`` with an empty HOME, with the machine idle: 15 passed, 0 failed, in 9 min 42 s, and on a fresh clone of ``127b4ea``, which adds these records: 15 passed, 0 failed, in 9 min 5 s.

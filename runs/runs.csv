@@ -81,3 +81,4 @@ r20-make-signoff,all,signoff,28.9,0,6.0,0,0,,,make signoff on a clean checkout o
 r20-release,all,release,,,,,,,,make release on the recorded layouts of 57d0b96: four SIGNOFF PASS; every configuration passed
 r20-ci-mutants,all,ci,,,,,,,,.ci/run on a fresh clone of 57d0b96 beside the clean run: 14 passed, new-line-mutants failed on a missing precompiled header text in 89 builds; runner fixed in 8ef0129
 r20-ci,all,ci,,,,,,,,.ci/run on a fresh clone of 8ef0129 with an empty HOME: 15 passed, 0 failed, 9 min 42 s
+r20-ci-head,all,ci,,,,,,,,.ci/run on a fresh clone of 127b4ea with an empty HOME and the machine idle: 15 passed, 0 failed, 9 min 5 s
