@@ -4,9 +4,22 @@ THREADS ?= 8
 include tools/tools.mk
 
 PLATFORM := $(FLOW_HOME)/platforms/asap7
-LANE := build/lane
-TOP := build/txffe
 STAMPS := build/stamps
+
+# Grade: the standard grade (clk_tx 941 ps) by default, GRADE=112g for the 112G grade (892.8 ps).
+# A grade's levels, build folders, views and hand-off files carry its rate in their names, and its
+# settings sit in flow/LEVEL_112g/ and constraints/LEVEL_112g_MODE.sdc, so that the standard grade
+# is built from exactly the files of release 2.0.
+GRADE ?=
+G := $(if $(GRADE),_$(GRADE))
+LANE_NAME := lane$(G)
+TOP_NAME := txffe$(G)
+FINAL_LANE_NAME := lane_final$(G)
+FINAL_TOP_NAME := txffe_final$(G)
+LANE := build/$(LANE_NAME)
+TOP := build/$(TOP_NAME)
+# a graded level's own setup and stage files
+grade_flow = $(if $(G),$(wildcard flow/$(1)$(G)/*.tcl))
 
 json_list = $(shell test -f $(1) && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(1) $(2))
 
@@ -20,8 +33,10 @@ MEMORY_LEFS := $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeram_32
 CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
 COMMON_FLOW := flow/common/run.tcl flow/common/platform.tcl flow/common/procs.tcl flow/common/spares.tcl tools/hooks.tcl
-LANE_SDC := constraints/lane_func.sdc constraints/lane_common.sdc
-TOP_SDC := constraints/txffe_func.sdc constraints/txffe_common.sdc
+LANE_FUNC_SDC := constraints/lane$(G)_func.sdc
+TOP_FUNC_SDC := constraints/txffe$(G)_func.sdc
+LANE_SDC := $(sort $(LANE_FUNC_SDC) constraints/lane_func.sdc constraints/lane_common.sdc)
+TOP_SDC := $(sort $(TOP_FUNC_SDC) constraints/txffe_func.sdc constraints/txffe_common.sdc)
 
 # A stamp holds the hash of its prerequisites' content and is rewritten only when that changes,
 # so a stage is redone for a change of content and never for a date alone.
@@ -98,47 +113,48 @@ endef
 all: handoff pictures
 
 # lane: synthesis
-$(STAMPS)/lane.synth: designs/lane.json $(LANE_RTL) tools/synth.tcl $(LANE_SDC)
+$(STAMPS)/$(LANE_NAME).synth: designs/lane.json $(LANE_RTL) tools/synth.tcl $(LANE_SDC)
 	$(content_stamp)
 
 $(LANE)/synth.v: export SYNTH_TOP = txffe_lane
 $(LANE)/synth.v: export SYNTH_FILES = $(LANE_RTL)
 $(LANE)/synth.v: export SYNTH_INCLUDES = $(LANE_INC)
-$(LANE)/synth.v: export SYNTH_SDC = constraints/lane_func.sdc
+$(LANE)/synth.v: export SYNTH_SDC = $(LANE_FUNC_SDC)
 $(LANE)/synth.v: export SYNTH_MACRO_LIBS = $(MEMORY_LIBS)
 $(LANE)/synth.v: export SYNTH_MACRO_LEFS = $(MEMORY_LEFS)
 $(LANE)/synth.v: export SYNTH_BLACKBOXES = fakeregfile_128x64 fakeram_32x46
 $(LANE)/synth.v: export SYNTH_KEEP_MODULES =
 $(LANE)/synth.v: export SYNTH_RESETS = rst_n
-$(LANE)/synth.v: $(STAMPS)/lane.synth
+$(LANE)/synth.v: $(STAMPS)/$(LANE_NAME).synth
 	$(synthesize)
 
 # lane: layout stages, each restarted from the last one whose inputs changed
-$(STAMPS)/lane.floorplan: $(LANE)/synth.v $(COMMON_FLOW) flow/lane/setup.tcl flow/lane/floorplan.tcl flow/lane/spares.tcl signoff/frozen/lane-1.0.def $(LANE_SDC)
+LANE_FLOW := $(call grade_flow,lane)
+$(STAMPS)/$(LANE_NAME).floorplan: $(LANE)/synth.v $(COMMON_FLOW) flow/lane/setup.tcl flow/lane/floorplan.tcl flow/lane/spares.tcl signoff/frozen/lane-1.0.def $(LANE_SDC) $(LANE_FLOW)
 	$(content_stamp)
-$(LANE)/2_1_floorplan.odb: $(STAMPS)/lane.floorplan
-	$(call layout_stage,lane,floorplan,$(LANE)/synth.v)
+$(LANE)/2_1_floorplan.odb: $(STAMPS)/$(LANE_NAME).floorplan
+	$(call layout_stage,$(LANE_NAME),floorplan,$(LANE)/synth.v)
 
-$(STAMPS)/lane.pdn: $(LANE)/2_1_floorplan.def $(COMMON_FLOW) flow/lane/setup.tcl flow/lane/pdn.tcl $(LANE_SDC)
+$(STAMPS)/$(LANE_NAME).pdn: $(LANE)/2_1_floorplan.def $(COMMON_FLOW) flow/lane/setup.tcl flow/lane/pdn.tcl $(LANE_SDC) $(LANE_FLOW)
 	$(content_stamp)
-$(LANE)/2_2_pdn.odb: $(STAMPS)/lane.pdn
-	$(call layout_stage,lane,pdn,$(LANE)/2_1_floorplan.odb)
+$(LANE)/2_2_pdn.odb: $(STAMPS)/$(LANE_NAME).pdn
+	$(call layout_stage,$(LANE_NAME),pdn,$(LANE)/2_1_floorplan.odb)
 
-$(STAMPS)/lane.place: $(LANE)/2_2_pdn.def $(COMMON_FLOW) flow/lane/setup.tcl flow/lane/place.tcl $(LANE_SDC)
+$(STAMPS)/$(LANE_NAME).place: $(LANE)/2_2_pdn.def $(COMMON_FLOW) flow/lane/setup.tcl flow/lane/place.tcl $(LANE_SDC) $(LANE_FLOW)
 	$(content_stamp)
-$(LANE)/3_place.odb: $(STAMPS)/lane.place
-	$(call layout_stage,lane,place,$(LANE)/2_2_pdn.odb)
+$(LANE)/3_place.odb: $(STAMPS)/$(LANE_NAME).place
+	$(call layout_stage,$(LANE_NAME),place,$(LANE)/2_2_pdn.odb)
 
 # lane: clock tree, global and detailed routing, ECO and final checks, each from the stage before
-$(eval $(call routed_stages,lane,$(LANE),$(LANE_SDC)))
+$(eval $(call routed_stages,$(LANE_NAME),$(LANE),$(LANE_SDC) $(LANE_FLOW)))
 $(LANE)/%.def: $(LANE)/%.odb ;
 
 # lane: parasitics, netlist and constraints of the routed lane
-$(STAMPS)/lane.outputs: $(LANE)/6_final.def flow/common/outputs.tcl $(COMMON_FLOW) flow/lane/setup.tcl $(LANE_SDC)
+$(STAMPS)/$(LANE_NAME).outputs: $(LANE)/6_final.def flow/common/outputs.tcl $(COMMON_FLOW) flow/lane/setup.tcl $(LANE_SDC) $(LANE_FLOW)
 	$(content_stamp)
 $(LANE)/outputs/txffe_lane.v: private FLOW_EXTRA = FLOW_OUTPUT=$(LANE)/outputs
-$(LANE)/outputs/txffe_lane.v: $(STAMPS)/lane.outputs
-	$(call layout_script,lane,flow/common/outputs.tcl,$(LANE)/6_final.odb,$(LANE)/logs/outputs.log)
+$(LANE)/outputs/txffe_lane.v: $(STAMPS)/$(LANE_NAME).outputs
+	$(call layout_script,$(LANE_NAME),flow/common/outputs.tcl,$(LANE)/6_final.odb,$(LANE)/logs/outputs.log)
 
 # Views of a level, one corner a session: $(call views,LEVEL,FOLDER,TOP). The router's own timing
 # model adds a second, far later arc to every output, so OpenROAD writes the views from the routed DEF.
@@ -152,18 +168,18 @@ $(2)/$(3)_%.lib: $(STAMPS)/$(1).abstract
 	@grep -E "^abstract" $(2)/logs/abstract_$$*.log
 $(2)/$(3).lef: $(2)/$(3)_slow.lib ;
 endef
-$(eval $(call views,lane,$(LANE),txffe_lane,$(LANE_SDC)))
+$(eval $(call views,$(LANE_NAME),$(LANE),txffe_lane,$(LANE_SDC) $(LANE_FLOW)))
 LANE_VIEWS := $(foreach corner,$(CORNERS),$(LANE)/txffe_lane_$(corner).lib) $(LANE)/txffe_lane.lef
 
 # Constraints of a routed level by mode, as the timer reads them on the routed wires:
 # $(call mode_constraints,LEVEL,FOLDER,TOP,CONSTRAINTS)
 MODES := func shift
 define mode_constraints
-$(2)/outputs/$(3).%.sdc: $(2)/outputs/$(3).v flow/common/constraints.tcl constraints/$(4)_%.sdc constraints/$(4)_common.sdc
+$(2)/outputs/$(3).%.sdc: $(2)/outputs/$(3).v flow/common/constraints.tcl constraints/$(4)$(G)_%.sdc constraints/$(4)_%.sdc constraints/$(4)_common.sdc
 	$$(call layout_script,$(1),flow/common/constraints.tcl,$(2)/6_final.odb,$(2)/logs/constraints_$$*.log)
-$(2)/outputs/$(3).%.sdc: private FLOW_EXTRA = FLOW_SDC=constraints/$(4)_$$*.sdc FLOW_SPEF=$(2)/outputs/$(3).slow.spef FLOW_OUTPUT=$$@
+$(2)/outputs/$(3).%.sdc: private FLOW_EXTRA = FLOW_SDC=constraints/$(4)$(G)_$$*.sdc FLOW_SPEF=$(2)/outputs/$(3).slow.spef FLOW_OUTPUT=$$@
 endef
-$(eval $(call mode_constraints,lane,$(LANE),txffe_lane,lane))
+$(eval $(call mode_constraints,$(LANE_NAME),$(LANE),txffe_lane,lane))
 
 # lane: layout, with the memories' cells left empty, since the platform has no layout of them
 $(LANE)/6_final.gds: $(LANE)/6_final.def scripts/stream_gds.py
@@ -174,19 +190,19 @@ lane-bands: $(LANE)/6_final.gds scripts/check_bands.py
 	$(KLAYOUT) -zz -r scripts/check_bands.py -rd gds=$(LANE)/6_final.gds -rd floorplan=$(LANE)/2_1_floorplan.def -rd layer=M6
 
 # top
-$(STAMPS)/txffe.synth: design.json $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(LANE)/txffe_lane_slow.lib
+$(STAMPS)/$(TOP_NAME).synth: design.json $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(LANE)/txffe_lane_slow.lib
 	$(content_stamp)
 
 $(TOP)/synth.v: export SYNTH_TOP = txffe
 $(TOP)/synth.v: export SYNTH_FILES = $(TOP_RTL)
 $(TOP)/synth.v: export SYNTH_INCLUDES = $(TOP_INC)
-$(TOP)/synth.v: export SYNTH_SDC = constraints/txffe_func.sdc
+$(TOP)/synth.v: export SYNTH_SDC = $(TOP_FUNC_SDC)
 $(TOP)/synth.v: export SYNTH_MACRO_LIBS = $(LANE)/txffe_lane_slow.lib
 $(TOP)/synth.v: export SYNTH_MACRO_LEFS = $(LANE)/txffe_lane.lef
 $(TOP)/synth.v: export SYNTH_BLACKBOXES = txffe_lane
 $(TOP)/synth.v: export SYNTH_KEEP_MODULES = reset_sync sync_2ff
 $(TOP)/synth.v: export SYNTH_RESETS =
-$(TOP)/synth.v: $(STAMPS)/txffe.synth
+$(TOP)/synth.v: $(STAMPS)/$(TOP_NAME).synth
 	$(synthesize)
 
 # top for CI: the lane as a black box with its RTL's ports and no timing view, so that the top's
@@ -208,33 +224,34 @@ build/txffe_early/synth.v: $(STAMPS)/txffe_early.synth
 
 txffe-early-synth: build/txffe_early/synth.v
 
-$(STAMPS)/txffe.floorplan: $(TOP)/synth.v $(LANE_VIEWS) $(COMMON_FLOW) flow/txffe/setup.tcl flow/txffe/floorplan.tcl flow/txffe/spares.tcl signoff/frozen/txffe-1.0.def $(TOP_SDC)
+TOP_FLOW := $(call grade_flow,txffe)
+$(STAMPS)/$(TOP_NAME).floorplan: $(TOP)/synth.v $(LANE_VIEWS) $(COMMON_FLOW) flow/txffe/setup.tcl flow/txffe/floorplan.tcl flow/txffe/spares.tcl signoff/frozen/txffe-1.0.def $(TOP_SDC) $(TOP_FLOW)
 	$(content_stamp)
-$(TOP)/2_1_floorplan.odb: $(STAMPS)/txffe.floorplan
-	$(call layout_stage,txffe,floorplan,$(TOP)/synth.v)
+$(TOP)/2_1_floorplan.odb: $(STAMPS)/$(TOP_NAME).floorplan
+	$(call layout_stage,$(TOP_NAME),floorplan,$(TOP)/synth.v)
 
-$(STAMPS)/txffe.pdn: $(TOP)/2_1_floorplan.def $(COMMON_FLOW) flow/txffe/setup.tcl flow/txffe/pdn.tcl $(TOP_SDC)
+$(STAMPS)/$(TOP_NAME).pdn: $(TOP)/2_1_floorplan.def $(COMMON_FLOW) flow/txffe/setup.tcl flow/txffe/pdn.tcl $(TOP_SDC) $(TOP_FLOW)
 	$(content_stamp)
-$(TOP)/2_2_pdn.odb: $(STAMPS)/txffe.pdn
-	$(call layout_stage,txffe,pdn,$(TOP)/2_1_floorplan.odb)
+$(TOP)/2_2_pdn.odb: $(STAMPS)/$(TOP_NAME).pdn
+	$(call layout_stage,$(TOP_NAME),pdn,$(TOP)/2_1_floorplan.odb)
 
-$(STAMPS)/txffe.place: $(TOP)/2_2_pdn.def $(COMMON_FLOW) flow/txffe/setup.tcl flow/txffe/place.tcl $(TOP_SDC)
+$(STAMPS)/$(TOP_NAME).place: $(TOP)/2_2_pdn.def $(COMMON_FLOW) flow/txffe/setup.tcl flow/txffe/place.tcl $(TOP_SDC) $(TOP_FLOW)
 	$(content_stamp)
-$(TOP)/3_place.odb: $(STAMPS)/txffe.place
-	$(call layout_stage,txffe,place,$(TOP)/2_2_pdn.odb)
+$(TOP)/3_place.odb: $(STAMPS)/$(TOP_NAME).place
+	$(call layout_stage,$(TOP_NAME),place,$(TOP)/2_2_pdn.odb)
 
-$(eval $(call routed_stages,txffe,$(TOP),$(TOP_SDC) $(LANE_VIEWS)))
+$(eval $(call routed_stages,$(TOP_NAME),$(TOP),$(TOP_SDC) $(LANE_VIEWS) $(TOP_FLOW)))
 
-$(STAMPS)/txffe.outputs: $(TOP)/6_final.def flow/common/outputs.tcl $(COMMON_FLOW) flow/txffe/setup.tcl $(TOP_SDC) $(LANE_VIEWS)
+$(STAMPS)/$(TOP_NAME).outputs: $(TOP)/6_final.def flow/common/outputs.tcl $(COMMON_FLOW) flow/txffe/setup.tcl $(TOP_SDC) $(LANE_VIEWS) $(TOP_FLOW)
 	$(content_stamp)
 $(TOP)/outputs/txffe.v: private FLOW_EXTRA = FLOW_OUTPUT=$(TOP)/outputs
-$(TOP)/outputs/txffe.v: $(STAMPS)/txffe.outputs
-	$(call layout_script,txffe,flow/common/outputs.tcl,$(TOP)/6_final.odb,$(TOP)/logs/outputs.log)
+$(TOP)/outputs/txffe.v: $(STAMPS)/$(TOP_NAME).outputs
+	$(call layout_script,$(TOP_NAME),flow/common/outputs.tcl,$(TOP)/6_final.odb,$(TOP)/logs/outputs.log)
 
 # top: views for the level above
-$(eval $(call views,txffe,$(TOP),txffe,$(TOP_SDC) $(LANE_VIEWS)))
+$(eval $(call views,$(TOP_NAME),$(TOP),txffe,$(TOP_SDC) $(LANE_VIEWS) $(TOP_FLOW)))
 TOP_VIEWS := $(foreach corner,$(CORNERS),$(TOP)/txffe_$(corner).lib) $(TOP)/txffe.lef
-$(eval $(call mode_constraints,txffe,$(TOP),txffe,txffe))
+$(eval $(call mode_constraints,$(TOP_NAME),$(TOP),txffe,txffe))
 
 # top: layout merged with the lane's
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(LANE)/txffe_lane.gds $(LANE)/txffe_lane.lef scripts/stream_gds.py
@@ -246,8 +263,8 @@ $(TOP)/%.def: $(TOP)/%.odb ;
 # descriptions, which make starts afresh whenever a patch or a copied file changes
 FINAL := build/final
 FINAL_SOURCES := $(FINAL)/src
-FINAL_LANE := build/lane_final
-FINAL_TOP := build/txffe_final
+FINAL_LANE := build/$(FINAL_LANE_NAME)
+FINAL_TOP := build/$(FINAL_TOP_NAME)
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 COPIED := $(sort $(wildcard rtl/* model/* tb/* designs/*.json)) design.json
 final_files = $(addprefix $(FINAL_SOURCES)/,$(call json_list,$(FINAL_SOURCES)/$(1),$(2)))
@@ -268,54 +285,71 @@ $(FINAL)/lane.json: $(FINAL_SOURCES)/patched flow/final/design.py
 $(FINAL)/txffe.json: $(FINAL_SOURCES)/patched flow/final/design.py
 	python3 flow/final/design.py $(FINAL_SOURCES)/design.json $(FINAL_SOURCES) $@
 
+# The 112G grade's design descriptions for sign-off: each revision's with clk_tx at the grade's period,
+# which every bench run applies, and the grade's constraints.
+PERIOD_112G_NS := 0.8928
+GRADE_DESIGNS := build/designs
+grade_design = python3 scripts/grade_design.py $(1) $(2) --clock clk_tx=$(PERIOD_112G_NS) --sdc $(3)
+$(GRADE_DESIGNS)/lane_112g.json: designs/lane.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	$(call grade_design,$<,$@,constraints/lane_112g_func.sdc)
+$(GRADE_DESIGNS)/txffe_112g.json: design.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	$(call grade_design,$<,$@,constraints/txffe_112g_func.sdc)
+$(FINAL)/lane_112g.json: $(FINAL)/lane.json scripts/grade_design.py
+	$(call grade_design,$<,$@,constraints/lane_112g_func.sdc)
+$(FINAL)/txffe_112g.json: $(FINAL)/txffe.json scripts/grade_design.py
+	$(call grade_design,$<,$@,constraints/txffe_112g_func.sdc)
+GRADE_DESIGN_FILES := $(if $(G),$(GRADE_DESIGNS)/lane_112g.json $(GRADE_DESIGNS)/txffe_112g.json $(FINAL)/lane_112g.json $(FINAL)/txffe_112g.json)
+
 # final lane: synthesis
-$(STAMPS)/lane_final.synth: $(FINAL_SOURCES)/patched $(STAMPS)/final.sources tools/synth.tcl $(LANE_SDC)
+$(STAMPS)/$(FINAL_LANE_NAME).synth: $(FINAL_SOURCES)/patched $(STAMPS)/final.sources tools/synth.tcl $(LANE_SDC)
 	$(content_stamp)
 
 $(FINAL_LANE)/synth.v: export SYNTH_TOP = txffe_lane
 $(FINAL_LANE)/synth.v: export SYNTH_FILES = $(call final_files,designs/lane.json,files)
 $(FINAL_LANE)/synth.v: export SYNTH_INCLUDES = $(call final_files,designs/lane.json,inc)
-$(FINAL_LANE)/synth.v: export SYNTH_SDC = constraints/lane_func.sdc
+$(FINAL_LANE)/synth.v: export SYNTH_SDC = $(LANE_FUNC_SDC)
 $(FINAL_LANE)/synth.v: export SYNTH_MACRO_LIBS = $(MEMORY_LIBS)
 $(FINAL_LANE)/synth.v: export SYNTH_MACRO_LEFS = $(MEMORY_LEFS)
 $(FINAL_LANE)/synth.v: export SYNTH_BLACKBOXES = fakeregfile_128x64 fakeram_32x46
 $(FINAL_LANE)/synth.v: export SYNTH_KEEP_MODULES =
 $(FINAL_LANE)/synth.v: export SYNTH_RESETS = rst_n
-$(FINAL_LANE)/synth.v: $(STAMPS)/lane_final.synth
+$(FINAL_LANE)/synth.v: $(STAMPS)/$(FINAL_LANE_NAME).synth
 	$(synthesize)
 
 # Final lane: the base lane's database after floorplan and grid without its netlist, then the final
 # netlist on that floorplan, placed, given its clock tree, routed and repaired by the base's stages.
 # Pins, outline, memories, grid and reserved bands are the base's.
-FINAL_LANE_SETUP := flow/lane_final/setup.tcl flow/lane/setup.tcl
-$(STAMPS)/lane_final.base: $(LANE)/2_2_pdn.def $(COMMON_FLOW) $(FINAL_LANE_SETUP) flow/common/base.tcl
+FINAL_LANE_SETUP := flow/lane_final/setup.tcl flow/lane/setup.tcl $(call grade_flow,lane_final) $(LANE_FLOW)
+$(STAMPS)/$(FINAL_LANE_NAME).base: $(LANE)/2_2_pdn.def $(COMMON_FLOW) $(FINAL_LANE_SETUP) flow/common/base.tcl
 	$(content_stamp)
-$(FINAL_LANE)/2_0_base.odb: $(STAMPS)/lane_final.base
-	$(call layout_stage,lane_final,base,$(LANE)/2_2_pdn.odb)
+$(FINAL_LANE)/2_0_base.odb: $(STAMPS)/$(FINAL_LANE_NAME).base
+	$(call layout_stage,$(FINAL_LANE_NAME),base,$(LANE)/2_2_pdn.odb)
 
-$(STAMPS)/lane_final.floorplan: $(FINAL_LANE)/synth.v $(FINAL_LANE)/2_0_base.def $(COMMON_FLOW) $(FINAL_LANE_SETUP) flow/lane_final/floorplan.tcl \
+$(STAMPS)/$(FINAL_LANE_NAME).floorplan: $(FINAL_LANE)/synth.v $(FINAL_LANE)/2_0_base.def $(COMMON_FLOW) $(FINAL_LANE_SETUP) flow/lane_final/floorplan.tcl \
   flow/lane/spares.tcl flow/common/base_floorplan.tcl $(LANE_SDC)
 	$(content_stamp)
-$(FINAL_LANE)/2_2_pdn.odb: $(STAMPS)/lane_final.floorplan
-	$(call layout_stage,lane_final,floorplan,$(FINAL_LANE)/synth.v)
+$(FINAL_LANE)/2_2_pdn.odb: $(STAMPS)/$(FINAL_LANE_NAME).floorplan
+	$(call layout_stage,$(FINAL_LANE_NAME),floorplan,$(FINAL_LANE)/synth.v)
 
-$(STAMPS)/lane_final.place: $(FINAL_LANE)/2_2_pdn.def $(COMMON_FLOW) $(FINAL_LANE_SETUP) flow/lane_final/place.tcl flow/lane/place.tcl $(LANE_SDC)
+$(STAMPS)/$(FINAL_LANE_NAME).place: $(FINAL_LANE)/2_2_pdn.def $(COMMON_FLOW) $(FINAL_LANE_SETUP) flow/lane_final/place.tcl flow/lane/place.tcl $(LANE_SDC)
 	$(content_stamp)
-$(FINAL_LANE)/3_place.odb: $(STAMPS)/lane_final.place
-	$(call layout_stage,lane_final,place,$(FINAL_LANE)/2_2_pdn.odb)
+$(FINAL_LANE)/3_place.odb: $(STAMPS)/$(FINAL_LANE_NAME).place
+	$(call layout_stage,$(FINAL_LANE_NAME),place,$(FINAL_LANE)/2_2_pdn.odb)
 
-$(eval $(call routed_stages,lane_final,$(FINAL_LANE),flow/lane/setup.tcl flow/lane/cts.tcl $(LANE_SDC)))
+$(eval $(call routed_stages,$(FINAL_LANE_NAME),$(FINAL_LANE),flow/lane/setup.tcl flow/lane/cts.tcl $(LANE_SDC) $(FINAL_LANE_SETUP)))
 $(FINAL_LANE)/%.def: $(FINAL_LANE)/%.odb ;
 
-$(STAMPS)/lane_final.outputs: $(FINAL_LANE)/6_final.def flow/common/outputs.tcl $(COMMON_FLOW) $(FINAL_LANE_SETUP) $(LANE_SDC)
+$(STAMPS)/$(FINAL_LANE_NAME).outputs: $(FINAL_LANE)/6_final.def flow/common/outputs.tcl $(COMMON_FLOW) $(FINAL_LANE_SETUP) $(LANE_SDC)
 	$(content_stamp)
 $(FINAL_LANE)/outputs/txffe_lane.v: private FLOW_EXTRA = FLOW_OUTPUT=$(FINAL_LANE)/outputs
-$(FINAL_LANE)/outputs/txffe_lane.v: $(STAMPS)/lane_final.outputs
-	$(call layout_script,lane_final,flow/common/outputs.tcl,$(FINAL_LANE)/6_final.odb,$(FINAL_LANE)/logs/outputs.log)
+$(FINAL_LANE)/outputs/txffe_lane.v: $(STAMPS)/$(FINAL_LANE_NAME).outputs
+	$(call layout_script,$(FINAL_LANE_NAME),flow/common/outputs.tcl,$(FINAL_LANE)/6_final.odb,$(FINAL_LANE)/logs/outputs.log)
 
-$(eval $(call views,lane_final,$(FINAL_LANE),txffe_lane,$(FINAL_LANE_SETUP) $(LANE_SDC)))
+$(eval $(call views,$(FINAL_LANE_NAME),$(FINAL_LANE),txffe_lane,$(FINAL_LANE_SETUP) $(LANE_SDC)))
 FINAL_LANE_VIEWS := $(foreach corner,$(CORNERS),$(FINAL_LANE)/txffe_lane_$(corner).lib) $(FINAL_LANE)/txffe_lane.lef
-$(eval $(call mode_constraints,lane_final,$(FINAL_LANE),txffe_lane,lane))
+$(eval $(call mode_constraints,$(FINAL_LANE_NAME),$(FINAL_LANE),txffe_lane,lane))
 
 $(FINAL_LANE)/6_final.gds: $(FINAL_LANE)/6_final.def scripts/stream_gds.py
 	$(call stream,$(FINAL_LANE)/6_final.def,$@,$(MEMORY_LEFS),,fake.*,1)
@@ -325,50 +359,50 @@ $(FINAL_LANE)/txffe_lane.gds: $(FINAL_LANE)/6_final.gds
 # Final top: the base top's database after floorplan and grid without its netlist, since the pin
 # placer follows the netlist, then the base top's stages on the final lane's views, whose outline
 # and pins are the base lane's.
-FINAL_TOP_SETUP := flow/txffe_final/setup.tcl flow/txffe/setup.tcl
-$(STAMPS)/txffe_final.synth: $(FINAL_SOURCES)/patched $(STAMPS)/final.sources tools/synth.tcl $(TOP_SDC) $(FINAL_LANE)/txffe_lane_slow.lib
+FINAL_TOP_SETUP := flow/txffe_final/setup.tcl flow/txffe/setup.tcl $(call grade_flow,txffe_final) $(TOP_FLOW)
+$(STAMPS)/$(FINAL_TOP_NAME).synth: $(FINAL_SOURCES)/patched $(STAMPS)/final.sources tools/synth.tcl $(TOP_SDC) $(FINAL_LANE)/txffe_lane_slow.lib
 	$(content_stamp)
 
 $(FINAL_TOP)/synth.v: export SYNTH_TOP = txffe
 $(FINAL_TOP)/synth.v: export SYNTH_FILES = $(call final_files,design.json,files)
 $(FINAL_TOP)/synth.v: export SYNTH_INCLUDES = $(call final_files,design.json,inc)
-$(FINAL_TOP)/synth.v: export SYNTH_SDC = constraints/txffe_func.sdc
+$(FINAL_TOP)/synth.v: export SYNTH_SDC = $(TOP_FUNC_SDC)
 $(FINAL_TOP)/synth.v: export SYNTH_MACRO_LIBS = $(FINAL_LANE)/txffe_lane_slow.lib
 $(FINAL_TOP)/synth.v: export SYNTH_MACRO_LEFS = $(FINAL_LANE)/txffe_lane.lef
 $(FINAL_TOP)/synth.v: export SYNTH_BLACKBOXES = txffe_lane
 $(FINAL_TOP)/synth.v: export SYNTH_KEEP_MODULES = reset_sync sync_2ff
 $(FINAL_TOP)/synth.v: export SYNTH_RESETS =
-$(FINAL_TOP)/synth.v: $(STAMPS)/txffe_final.synth
+$(FINAL_TOP)/synth.v: $(STAMPS)/$(FINAL_TOP_NAME).synth
 	$(synthesize)
 
-$(STAMPS)/txffe_final.base: $(TOP)/2_2_pdn.def $(COMMON_FLOW) $(FINAL_TOP_SETUP) flow/common/base.tcl $(FINAL_LANE_VIEWS)
+$(STAMPS)/$(FINAL_TOP_NAME).base: $(TOP)/2_2_pdn.def $(COMMON_FLOW) $(FINAL_TOP_SETUP) flow/common/base.tcl $(FINAL_LANE_VIEWS)
 	$(content_stamp)
-$(FINAL_TOP)/2_0_base.odb: $(STAMPS)/txffe_final.base
-	$(call layout_stage,txffe_final,base,$(TOP)/2_2_pdn.odb)
+$(FINAL_TOP)/2_0_base.odb: $(STAMPS)/$(FINAL_TOP_NAME).base
+	$(call layout_stage,$(FINAL_TOP_NAME),base,$(TOP)/2_2_pdn.odb)
 
-$(STAMPS)/txffe_final.floorplan: $(FINAL_TOP)/synth.v $(FINAL_TOP)/2_0_base.def $(COMMON_FLOW) $(FINAL_TOP_SETUP) flow/txffe_final/floorplan.tcl \
+$(STAMPS)/$(FINAL_TOP_NAME).floorplan: $(FINAL_TOP)/synth.v $(FINAL_TOP)/2_0_base.def $(COMMON_FLOW) $(FINAL_TOP_SETUP) flow/txffe_final/floorplan.tcl \
   flow/txffe/spares.tcl flow/common/base_floorplan.tcl $(TOP_SDC)
 	$(content_stamp)
-$(FINAL_TOP)/2_2_pdn.odb: $(STAMPS)/txffe_final.floorplan
-	$(call layout_stage,txffe_final,floorplan,$(FINAL_TOP)/synth.v)
+$(FINAL_TOP)/2_2_pdn.odb: $(STAMPS)/$(FINAL_TOP_NAME).floorplan
+	$(call layout_stage,$(FINAL_TOP_NAME),floorplan,$(FINAL_TOP)/synth.v)
 
-$(STAMPS)/txffe_final.place: $(FINAL_TOP)/2_2_pdn.def $(COMMON_FLOW) $(FINAL_TOP_SETUP) flow/txffe_final/place.tcl flow/txffe/place.tcl $(TOP_SDC)
+$(STAMPS)/$(FINAL_TOP_NAME).place: $(FINAL_TOP)/2_2_pdn.def $(COMMON_FLOW) $(FINAL_TOP_SETUP) flow/txffe_final/place.tcl flow/txffe/place.tcl $(TOP_SDC)
 	$(content_stamp)
-$(FINAL_TOP)/3_place.odb: $(STAMPS)/txffe_final.place
-	$(call layout_stage,txffe_final,place,$(FINAL_TOP)/2_2_pdn.odb)
+$(FINAL_TOP)/3_place.odb: $(STAMPS)/$(FINAL_TOP_NAME).place
+	$(call layout_stage,$(FINAL_TOP_NAME),place,$(FINAL_TOP)/2_2_pdn.odb)
 
-$(eval $(call routed_stages,txffe_final,$(FINAL_TOP),flow/txffe/setup.tcl flow/txffe/cts.tcl $(TOP_SDC) $(FINAL_LANE_VIEWS)))
+$(eval $(call routed_stages,$(FINAL_TOP_NAME),$(FINAL_TOP),flow/txffe/setup.tcl flow/txffe/cts.tcl $(TOP_SDC) $(FINAL_LANE_VIEWS) $(FINAL_TOP_SETUP)))
 $(FINAL_TOP)/%.def: $(FINAL_TOP)/%.odb ;
 
-$(STAMPS)/txffe_final.outputs: $(FINAL_TOP)/6_final.def flow/common/outputs.tcl $(COMMON_FLOW) $(FINAL_TOP_SETUP) $(TOP_SDC) $(FINAL_LANE_VIEWS)
+$(STAMPS)/$(FINAL_TOP_NAME).outputs: $(FINAL_TOP)/6_final.def flow/common/outputs.tcl $(COMMON_FLOW) $(FINAL_TOP_SETUP) $(TOP_SDC) $(FINAL_LANE_VIEWS)
 	$(content_stamp)
 $(FINAL_TOP)/outputs/txffe.v: private FLOW_EXTRA = FLOW_OUTPUT=$(FINAL_TOP)/outputs
-$(FINAL_TOP)/outputs/txffe.v: $(STAMPS)/txffe_final.outputs
-	$(call layout_script,txffe_final,flow/common/outputs.tcl,$(FINAL_TOP)/6_final.odb,$(FINAL_TOP)/logs/outputs.log)
+$(FINAL_TOP)/outputs/txffe.v: $(STAMPS)/$(FINAL_TOP_NAME).outputs
+	$(call layout_script,$(FINAL_TOP_NAME),flow/common/outputs.tcl,$(FINAL_TOP)/6_final.odb,$(FINAL_TOP)/logs/outputs.log)
 
-$(eval $(call views,txffe_final,$(FINAL_TOP),txffe,$(FINAL_TOP_SETUP) $(TOP_SDC) $(FINAL_LANE_VIEWS)))
+$(eval $(call views,$(FINAL_TOP_NAME),$(FINAL_TOP),txffe,$(FINAL_TOP_SETUP) $(TOP_SDC) $(FINAL_LANE_VIEWS)))
 FINAL_TOP_VIEWS := $(foreach corner,$(CORNERS),$(FINAL_TOP)/txffe_$(corner).lib) $(FINAL_TOP)/txffe.lef
-$(eval $(call mode_constraints,txffe_final,$(FINAL_TOP),txffe,txffe))
+$(eval $(call mode_constraints,$(FINAL_TOP_NAME),$(FINAL_TOP),txffe,txffe))
 
 $(FINAL_TOP)/6_final.gds: $(FINAL_TOP)/6_final.def $(FINAL_LANE)/txffe_lane.gds $(FINAL_LANE)/txffe_lane.lef scripts/stream_gds.py
 	$(call stream,$(FINAL_TOP)/6_final.def,$@,$(FINAL_LANE)/txffe_lane.lef,$(FINAL_LANE)/txffe_lane.gds,fake.*,0)
@@ -392,7 +426,7 @@ txffe-final: $(TOP)/6_final.odb
 txffe-gds: $(TOP)/6_final.gds
 lane-abstract: $(LANE_VIEWS)
 txffe-abstract: $(TOP_VIEWS)
-lane: lane-gds lane-abstract $(LANE)/txffe_lane.gds
+lane: lane-gds lane-abstract $(LANE)/txffe_lane.gds $(GRADE_DESIGN_FILES)
 txffe: txffe-gds
 lane-final-rev-synth: $(FINAL_LANE)/synth.v
 lane-final-rev-place: $(FINAL_LANE)/3_place.odb
@@ -405,29 +439,29 @@ final: lane-final-rev txffe-final-rev
 
 # the outline that the synthesized lane would give at the sizing rule, for a new freeze
 lane-outline: $(LANE)/synth.v
-	$(call layout_script,lane,flow/lane/outline.tcl,$(LANE)/synth.v,$(LANE)/logs/outline.log)
+	$(call layout_script,$(LANE_NAME),flow/lane/outline.tcl,$(LANE)/synth.v,$(LANE)/logs/outline.log)
 	@grep "^outline:" $(LANE)/logs/outline.log
 
-# Hand-off views of both revisions at both levels, each in build/handoff/LEVEL:
-# $(call handoff_level,FOLDER,TOP,LEVEL)
+# Hand-off views of both revisions at both levels of the grade, each in build/handoff/LEVEL, with the
+# grade's rate in every folder and file name of the 112G grade: $(call handoff_level,FOLDER,TOP,LEVEL)
 HANDOFF := build/handoff
 define handoff_level
-	@mkdir -p $(HANDOFF)/$(3)
-	cp $(1)/6_final.gds $(HANDOFF)/$(3)/$(2).gds
-	cp $(foreach corner,$(CORNERS),$(1)/$(2)_$(corner).lib) $(1)/$(2).lef $(HANDOFF)/$(3)/
-	cp $(1)/outputs/$(2).v $(foreach corner,$(CORNERS),$(1)/outputs/$(2).$(corner).spef) $(HANDOFF)/$(3)/
-	cp $(foreach mode,$(MODES),$(1)/outputs/$(2).$(mode).sdc) $(HANDOFF)/$(3)/
+	@rm -rf $(HANDOFF)/$(3) && mkdir -p $(HANDOFF)/$(3)
+	cp $(1)/6_final.gds $(HANDOFF)/$(3)/$(2)$(G).gds
+	$(foreach corner,$(CORNERS),cp $(1)/$(2)_$(corner).lib $(HANDOFF)/$(3)/$(2)$(G)_$(corner).lib;) cp $(1)/$(2).lef $(HANDOFF)/$(3)/$(2)$(G).lef
+	cp $(1)/outputs/$(2).v $(HANDOFF)/$(3)/$(2)$(G).v
+	$(foreach corner,$(CORNERS),cp $(1)/outputs/$(2).$(corner).spef $(HANDOFF)/$(3)/$(2)$(G).$(corner).spef;)
+	$(foreach mode,$(MODES),cp $(1)/outputs/$(2).$(mode).sdc $(HANDOFF)/$(3)/$(2)$(G).$(mode).sdc;)
 endef
 handoff_inputs = $(1)/6_final.gds $(foreach corner,$(CORNERS),$(1)/$(2)_$(corner).lib) $(1)/$(2).lef $(1)/outputs/$(2).v \
   $(foreach mode,$(MODES),$(1)/outputs/$(2).$(mode).sdc)
 handoff: $(call handoff_inputs,$(LANE),txffe_lane) $(call handoff_inputs,$(TOP),txffe) \
          $(call handoff_inputs,$(FINAL_LANE),txffe_lane) $(call handoff_inputs,$(FINAL_TOP),txffe)
-	@rm -rf $(HANDOFF)
-	$(call handoff_level,$(LANE),txffe_lane,lane)
-	$(call handoff_level,$(TOP),txffe,txffe)
-	$(call handoff_level,$(FINAL_LANE),txffe_lane,lane_final)
-	$(call handoff_level,$(FINAL_TOP),txffe,txffe_final)
-	@ls $(HANDOFF)/*
+	$(call handoff_level,$(LANE),txffe_lane,$(LANE_NAME))
+	$(call handoff_level,$(TOP),txffe,$(TOP_NAME))
+	$(call handoff_level,$(FINAL_LANE),txffe_lane,$(FINAL_LANE_NAME))
+	$(call handoff_level,$(FINAL_TOP),txffe,$(FINAL_TOP_NAME))
+	@ls $(foreach level,$(LANE_NAME) $(TOP_NAME) $(FINAL_LANE_NAME) $(FINAL_TOP_NAME),$(HANDOFF)/$(level))
 
 # pictures of both routed layouts: $(call picture,DEF,LEFS)
 define picture
@@ -437,10 +471,10 @@ define picture
 	@grep -E "^(picture|units):" $(basename $@)/logs/picture.log
 endef
 
-pictures: build/lane.png build/txffe.png
-build/lane.png: $(LANE)/6_final.def scripts/render_layout.py
+pictures: build/$(LANE_NAME).png build/$(TOP_NAME).png
+build/$(LANE_NAME).png: $(LANE)/6_final.def scripts/render_layout.py
 	$(call picture,$<,$(CELL_LEFS) $(MEMORY_LEFS))
-build/txffe.png: $(TOP)/6_final.def $(LANE)/txffe_lane.lef scripts/render_layout.py
+build/$(TOP_NAME).png: $(TOP)/6_final.def $(LANE)/txffe_lane.lef scripts/render_layout.py
 	$(call picture,$<,$(CELL_LEFS) $(LANE)/txffe_lane.lef)
 
 # The base configurations' [frozen] start: die, rows and pins of release 1.0's routed layouts, from
@@ -463,32 +497,32 @@ $(LANE)/txffe_lane.gds: $(LANE)/6_final.gds
 	cp $< $@
 
 # constraints, macros and supplies of a placed level, one mode a session
-$(LANE)/checks.%.log: $(LANE)/3_place.def flow/common/checks.tcl $(COMMON_FLOW) flow/lane/setup.tcl constraints/lane_%.sdc constraints/lane_common.sdc
-	$(call layout_script,lane,flow/common/checks.tcl,$(LANE)/3_place.odb,$@.run)
+$(LANE)/checks.%.log: $(LANE)/3_place.def flow/common/checks.tcl $(COMMON_FLOW) flow/lane/setup.tcl constraints/lane$(G)_%.sdc constraints/lane_common.sdc
+	$(call layout_script,$(LANE_NAME),flow/common/checks.tcl,$(LANE)/3_place.odb,$@.run)
 	@mv $@.run $@
-$(LANE)/checks.%.log: private FLOW_EXTRA = FLOW_SDC=constraints/lane_$*.sdc
+$(LANE)/checks.%.log: private FLOW_EXTRA = FLOW_SDC=constraints/lane$(G)_$*.sdc
 
-$(TOP)/checks.%.log: $(TOP)/3_place.def flow/common/checks.tcl $(COMMON_FLOW) flow/txffe/setup.tcl constraints/txffe_%.sdc constraints/txffe_common.sdc
-	$(call layout_script,txffe,flow/common/checks.tcl,$(TOP)/3_place.odb,$@.run)
+$(TOP)/checks.%.log: $(TOP)/3_place.def flow/common/checks.tcl $(COMMON_FLOW) flow/txffe/setup.tcl constraints/txffe$(G)_%.sdc constraints/txffe_common.sdc
+	$(call layout_script,$(TOP_NAME),flow/common/checks.tcl,$(TOP)/3_place.odb,$@.run)
 	@mv $@.run $@
-$(TOP)/checks.%.log: private FLOW_EXTRA = FLOW_SDC=constraints/txffe_$*.sdc
+$(TOP)/checks.%.log: private FLOW_EXTRA = FLOW_SDC=constraints/txffe$(G)_$*.sdc
 
 txffe-checks: $(TOP)/checks.func.log $(TOP)/checks.shift.log
 
 check-floorplan: $(LANE)/3_place.def
-	$(call layout_script,lane,scripts/check_floorplan.tcl,$(LANE)/3_place.odb,$(LANE)/logs/check_floorplan.log)
+	$(call layout_script,$(LANE_NAME),scripts/check_floorplan.tcl,$(LANE)/3_place.odb,$(LANE)/logs/check_floorplan.log)
 check-floorplan-final: $(FINAL_LANE)/3_place.def
-	$(call layout_script,lane_final,scripts/check_floorplan.tcl,$(FINAL_LANE)/3_place.odb,$(FINAL_LANE)/logs/check_floorplan.log)
+	$(call layout_script,$(FINAL_LANE_NAME),scripts/check_floorplan.tcl,$(FINAL_LANE)/3_place.odb,$(FINAL_LANE)/logs/check_floorplan.log)
 
 # The memory clock rule seen failing: a copy of the routed lane with the bank's clock pin behind a
 # clock gate must fail the check, and on that rule.
-FLOORPLAN_FAULT := build/floorplan_fault
+FLOORPLAN_FAULT := build/floorplan_fault$(G)
 check-floorplan-fault: private FLOW_EXTRA = FLOW_OUTPUT=$(FLOORPLAN_FAULT)/gated_memory_clock.odb
 check-floorplan-fault: $(LANE)/6_final.def
 	@rm -rf $(FLOORPLAN_FAULT) && mkdir -p $(FLOORPLAN_FAULT)
-	$(call layout_script,lane,tests/floorplan/gated_memory_clock.tcl,$(LANE)/6_final.odb,$(FLOORPLAN_FAULT)/fault.log)
+	$(call layout_script,$(LANE_NAME),tests/floorplan/gated_memory_clock.tcl,$(LANE)/6_final.odb,$(FLOORPLAN_FAULT)/fault.log)
 	@grep "^fault:" $(FLOORPLAN_FAULT)/fault.log
-	$(call layout_script_status,lane,scripts/check_floorplan.tcl,$(FLOORPLAN_FAULT)/gated_memory_clock.odb,$(FLOORPLAN_FAULT)/check.log)
+	$(call layout_script_status,$(LANE_NAME),scripts/check_floorplan.tcl,$(FLOORPLAN_FAULT)/gated_memory_clock.odb,$(FLOORPLAN_FAULT)/check.log)
 	@[ "$$(cat $(FLOORPLAN_FAULT)/check.log.status)" != 0 ] || { echo "check-floorplan-fault: the check passed a lane with a gated memory clock"; exit 1; }
 	@grep -q "^FAIL: memory clock .* is ungated in the RTL but sits behind" $(FLOORPLAN_FAULT)/check.log \
 	  || { echo "check-floorplan-fault: the check failed, but not on the memory clock"; tail -5 $(FLOORPLAN_FAULT)/check.log; exit 1; }
@@ -497,9 +531,9 @@ check-floorplan-fault: $(LANE)/6_final.def
 
 # the same rules on the routed lanes, with the memory clocks on the built tree
 check-floorplan-routed: $(LANE)/6_final.def
-	$(call layout_script,lane,scripts/check_floorplan.tcl,$(LANE)/6_final.odb,$(LANE)/logs/check_floorplan_routed.log)
+	$(call layout_script,$(LANE_NAME),scripts/check_floorplan.tcl,$(LANE)/6_final.odb,$(LANE)/logs/check_floorplan_routed.log)
 check-floorplan-routed-final: $(FINAL_LANE)/6_final.def
-	$(call layout_script,lane_final,scripts/check_floorplan.tcl,$(FINAL_LANE)/6_final.odb,$(FINAL_LANE)/logs/check_floorplan_routed.log)
+	$(call layout_script,$(FINAL_LANE_NAME),scripts/check_floorplan.tcl,$(FINAL_LANE)/6_final.odb,$(FINAL_LANE)/logs/check_floorplan_routed.log)
 
 ci:
 	bash scripts/ci.sh
@@ -527,20 +561,20 @@ lane-equivalence: $(LANE)/3_place.odb
 
 # Simulation checks read a build folder (CHECKED_BUILD) and write to SIMCHECKS. Netlists are
 # copied with every cell in the R flavour, the only one with models, and without fill cells.
-SIMCHECKS ?= /var/cache/txffe-simchecks
+SIMCHECKS ?= /var/cache/txffe-simchecks$(G)
 CHECKED_BUILD ?= build
 SIM_CELLS := tests/sim/cells
 KIT_MODELS := $(foreach group,AO INVBUF OA SIMPLE,$(PLATFORM)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_201020.v)
 MEMORY_MODELS := models/fakeregfile_128x64.v models/fakeram_32x46.v
-LANE_NETLIST ?= $(CHECKED_BUILD)/lane/outputs/txffe_lane.v
-TOP_NETLIST ?= $(CHECKED_BUILD)/txffe/outputs/txffe.v
-LANE_SYNTH ?= $(CHECKED_BUILD)/lane/synth.v
-TOP_SYNTH ?= $(CHECKED_BUILD)/txffe/synth.v
+LANE_NETLIST ?= $(CHECKED_BUILD)/$(LANE_NAME)/outputs/txffe_lane.v
+TOP_NETLIST ?= $(CHECKED_BUILD)/$(TOP_NAME)/outputs/txffe.v
+LANE_SYNTH ?= $(CHECKED_BUILD)/$(LANE_NAME)/synth.v
+TOP_SYNTH ?= $(CHECKED_BUILD)/$(TOP_NAME)/synth.v
 # flow folders whose placement logs give the chains' lengths
-LANE_LEVEL ?= lane
-TOP_LEVEL ?= txffe
-LANE_PLACE_LOG := $(CHECKED_BUILD)/lane/logs/place.log
-TOP_PLACE_LOG := $(CHECKED_BUILD)/txffe/logs/place.log
+LANE_LEVEL ?= $(LANE_NAME)
+TOP_LEVEL ?= $(TOP_NAME)
+LANE_PLACE_LOG := $(CHECKED_BUILD)/$(LANE_NAME)/logs/place.log
+TOP_PLACE_LOG := $(CHECKED_BUILD)/$(TOP_NAME)/logs/place.log
 
 # scan shift through every chain of the final netlists, the top with eight copies of the lane's
 SCAN_LANE := $(SIMCHECKS)/scan-lane
@@ -582,7 +616,8 @@ xreset-txffe: $(TOP_SYNTH) $(LANE_SYNTH)
 	$(call simulate,txffe_xreset_tb,$(KIT_MODELS) $(MEMORY_MODELS) $(XRESET_TOP)/txffe_lane.v $(XRESET_TOP)/txffe.v tests/xreset/txffe_xreset_tb.sv,,$(SIM_CELLS),$(XRESET_TOP)/synth_cfg_first.log,+order=cfg_first $(XRESET_PLUSARGS))
 
 clean:
-	rm -rf build/lane build/txffe build/lane_final build/txffe_final build/final build/stamps build/handoff build/lane.png build/txffe.png build/signoff-logs
+	rm -rf $(foreach level,lane txffe lane_final txffe_final,build/$(level) build/$(level).png build/$(level)_112g build/$(level)_112g.png) \
+	  build/final build/stamps build/handoff build/signoff-logs
 
 # FIFO reset protocol: unbounded proof, then reachability of resume after reset
 .PHONY: formal-fifo
@@ -597,13 +632,14 @@ formal-fifo:
 .PHONY: flat-timing flat-timing-final dac-timing dac-timing-final proof target-checks band-ir signoff target-checks-final band-ir-final scan-sim-final xreset-final
 STA ?= sta
 SIGNOFF ?= signoff
-LANE_SIGNOFF ?= build/signoff/lane
+LANE_SIGNOFF ?= build/signoff/$(LANE_NAME)
+FLAT_SDC := constraints/txffe$(G)_{mode}.sdc
 
 flat-timing:
-	python3 scripts/flat_timing.py --folder build/flat_timing --sta $(STA)
+	python3 scripts/flat_timing.py --folder build/flat_timing$(G) --sta $(STA) --lane $(LANE) --top $(TOP) --sdc $(FLAT_SDC)
 
 flat-timing-final:
-	python3 scripts/flat_timing.py --folder build/flat_timing_final --sta $(STA) --lane $(FINAL_LANE) --top $(FINAL_TOP)
+	python3 scripts/flat_timing.py --folder build/flat_timing_final$(G) --sta $(STA) --lane $(FINAL_LANE) --top $(FINAL_TOP) --sdc $(FLAT_SDC)
 
 # The exchange and DAC budgets summed with the measured top paths and clock terms of flat timing at SS
 # (Port budgets); fails when a sum leaves less than 10 ps or anything could not be measured
@@ -611,23 +647,32 @@ BUDGET_LANE ?= $(LANE)
 BUDGET_TOP ?= $(TOP)
 .PHONY: budget-check budget-check-final
 budget-check: $(BUDGET_LANE)/outputs/txffe_lane.v $(BUDGET_TOP)/outputs/txffe.v
-	python3 scripts/budget_check.py --folder build/budget_check --sta $(STA) --lane $(BUDGET_LANE) --top $(BUDGET_TOP)
+	python3 scripts/budget_check.py --folder build/budget_check$(G) --sta $(STA) --lane $(BUDGET_LANE) --top $(BUDGET_TOP) \
+	  --lane-sdc $(LANE_FUNC_SDC) --top-sdc $(TOP_FUNC_SDC)
 
 budget-check-final: $(FINAL_LANE)/outputs/txffe_lane.v $(FINAL_TOP)/outputs/txffe.v
-	python3 scripts/budget_check.py --folder build/budget_check_final --sta $(STA) --lane $(FINAL_LANE) --top $(FINAL_TOP)
+	python3 scripts/budget_check.py --folder build/budget_check_final$(G) --sta $(STA) --lane $(FINAL_LANE) --top $(FINAL_TOP) \
+	  --lane-sdc $(LANE_FUNC_SDC) --top-sdc $(TOP_FUNC_SDC)
 
 # Clock-pin-to-DAC-pin delay of every code bit at SS and FF, at the lane and flat at the top, and
 # the window in which the codes change, held to the specification's (DAC timing at the analog row)
 DAC_WINDOW := --window-limit slow=190 --window-limit fast=90
 dac-timing:
-	python3 scripts/dac_timing.py --folder build/dac_timing --sta $(STA) --lane $(LANE) --top $(TOP) $(DAC_WINDOW)
+	python3 scripts/dac_timing.py --folder build/dac_timing$(G) --sta $(STA) --lane $(LANE) --top $(TOP) $(DAC_WINDOW) \
+	  --lane-sdc $(LANE_FUNC_SDC) --top-sdc $(TOP_FUNC_SDC)
 
 dac-timing-final:
-	python3 scripts/dac_timing.py --folder build/dac_timing_final --sta $(STA) --lane $(FINAL_LANE) --top $(FINAL_TOP) $(DAC_WINDOW)
+	python3 scripts/dac_timing.py --folder build/dac_timing_final$(G) --sta $(STA) --lane $(FINAL_LANE) --top $(FINAL_TOP) $(DAC_WINDOW) \
+	  --lane-sdc $(LANE_FUNC_SDC) --top-sdc $(TOP_FUNC_SDC)
 
+TARGET_GRADE := $(if $(GRADE),$(GRADE),standard)
 target-checks:
 	@status=0; \
-	  python3 scripts/target_checks.py || status=1; \
+	  python3 scripts/target_checks.py --grade $(TARGET_GRADE) --lane-netlist $(LANE)/outputs/txffe_lane.v \
+	    --top-netlist $(TOP)/outputs/txffe.v --lane-synth $(LANE)/synth.v --lane-floorplan $(LANE)/2_1_floorplan.def \
+	    --lane-def $(LANE)/6_final.def --top-def $(TOP)/6_final.def --lane-lef $(LANE)/txffe_lane.lef \
+	    --lane-clock-log $(LANE)/logs/outputs.log --lane-signoff build/signoff/$(LANE_NAME)/report.json \
+	    --top-signoff build/signoff/$(TOP_NAME)/report.json || status=1; \
 	  for level in $(LANE) $(TOP); do \
 	    echo "bands: $$level"; $(KLAYOUT) -zz -r scripts/check_bands.py -rd gds=$$level/6_final.gds -rd floorplan=$$level/2_1_floorplan.def -rd layer=M6 || status=1; \
 	  done; \
@@ -639,21 +684,21 @@ band-ir:
 # the same checks of the final revision, whose floorplans come with the base's grid
 target-checks-final:
 	@status=0; \
-	  python3 scripts/target_checks.py --revision final --lane-netlist $(FINAL_LANE)/outputs/txffe_lane.v \
+	  python3 scripts/target_checks.py --grade $(TARGET_GRADE) --revision final --lane-netlist $(FINAL_LANE)/outputs/txffe_lane.v \
 	    --top-netlist $(FINAL_TOP)/outputs/txffe.v --lane-synth $(FINAL_LANE)/synth.v --lane-floorplan $(FINAL_LANE)/2_2_pdn.def \
 	    --lane-def $(FINAL_LANE)/6_final.def --top-def $(FINAL_TOP)/6_final.def --lane-lef $(FINAL_LANE)/txffe_lane.lef \
-	    --lane-clock-log $(FINAL_LANE)/logs/outputs.log --lane-signoff build/signoff/lane_final/report.json \
-	    --top-signoff build/signoff/txffe_final/report.json || status=1; \
+	    --lane-clock-log $(FINAL_LANE)/logs/outputs.log --lane-signoff build/signoff/$(FINAL_LANE_NAME)/report.json \
+	    --top-signoff build/signoff/$(FINAL_TOP_NAME)/report.json || status=1; \
 	  for level in $(FINAL_LANE) $(FINAL_TOP); do \
 	    echo "bands: $$level"; $(KLAYOUT) -zz -r scripts/check_bands.py -rd gds=$$level/6_final.gds -rd floorplan=$$level/2_2_pdn.def -rd layer=M6 || status=1; \
 	  done; \
 	  exit $$status
 
 band-ir-final:
-	python3 scripts/band_ir.py build/signoff/lane_final
+	python3 scripts/band_ir.py build/signoff/$(FINAL_LANE_NAME)
 
 scan-sim-final:
-	$(MAKE) scan-sim-lane scan-sim-txffe SIMCHECKS=$(SIMCHECKS)/final LANE_LEVEL=lane_final TOP_LEVEL=txffe_final \
+	$(MAKE) scan-sim-lane scan-sim-txffe SIMCHECKS=$(SIMCHECKS)/final LANE_LEVEL=$(FINAL_LANE_NAME) TOP_LEVEL=$(FINAL_TOP_NAME) \
 	  LANE_NETLIST=$(FINAL_LANE)/outputs/txffe_lane.v TOP_NETLIST=$(FINAL_TOP)/outputs/txffe.v \
 	  LANE_PLACE_LOG=$(FINAL_LANE)/logs/place.log TOP_PLACE_LOG=$(FINAL_TOP)/logs/place.log
 
@@ -662,17 +707,24 @@ xreset-final: $(FINAL_SOURCES)/patched
 	  LANE_SYNTH=$(FINAL_LANE)/synth.v TOP_SYNTH=$(FINAL_TOP)/synth.v \
 	  XRESET_LANE_RTL="$(call final_files,designs/lane.json,files)" XRESET_TOP_RTL="$(call final_files,design.json,files)"
 
-# Both revisions at every level from nothing to GDS, then the four sign-off runs in two streams
-# (a lane before its top), then the project's
-# own checks and simulations in three streams. A failed build stops it, and every later step runs
-# even when one before it failed. Each step's output is in build/signoff-logs.
-SIGNOFF_STREAMS := "lane txffe" "lane_final txffe_final"
-SIGNOFF_CONFIGURATIONS := lane txffe lane_final txffe_final
-CHECK_STREAMS := "flat-timing dac-timing flat-timing-final dac-timing-final budget-check budget-check-final target-checks \
-    target-checks-final" \
-  "band-ir band-ir-final scan-sim-lane scan-sim-txffe scan-sim-final xreset-lane xreset-txffe xreset-final \
-    check-floorplan check-floorplan-final check-floorplan-routed check-floorplan-routed-final \
-    check-floorplan-fault" \
+# A project check of the 112G grade: NAME-112g is NAME with GRADE=112g.
+%-112g:
+	@$(MAKE) --no-print-directory GRADE=112g $*
+
+# Both revisions at every level of both grades from nothing to GDS (the grades side by side), then
+# the eight sign-off runs in four streams (a lane before its top), then the project's own checks and
+# simulations in five streams. A failed build stops it, and every later step runs even when one
+# before it failed. Each step's output is in build/signoff-logs.
+SIGNOFF_STREAMS := "lane txffe" "lane_final txffe_final" "lane_112g txffe_112g" "lane_final_112g txffe_final_112g"
+SIGNOFF_CONFIGURATIONS := lane txffe lane_final txffe_final lane_112g txffe_112g lane_final_112g txffe_final_112g
+TIMING_CHECKS := flat-timing dac-timing flat-timing-final dac-timing-final budget-check budget-check-final target-checks \
+  target-checks-final
+LAYOUT_CHECKS := band-ir band-ir-final scan-sim-lane scan-sim-txffe scan-sim-final xreset-lane xreset-txffe xreset-final \
+  check-floorplan check-floorplan-final check-floorplan-routed check-floorplan-routed-final check-floorplan-fault
+CHECK_STREAMS := "digest-check digest-fault $(TIMING_CHECKS)" \
+  "$(TIMING_CHECKS:%=%-112g) roundtrip-standard roundtrip-112g roundtrip-fault" \
+  "$(LAYOUT_CHECKS)" \
+  "$(LAYOUT_CHECKS:%=%-112g)" \
   "formal-fifo proof power-operating-point power-locked-breakdown"
 SIGNOFF_LOGS := build/signoff-logs
 
@@ -696,7 +748,13 @@ endef
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) -j2 lane txffe final handoff
+	$(MAKE) $(FINAL)/lane.json $(FINAL)/txffe.json
+	@mkdir -p $(SIGNOFF_LOGS); \
+	  $(MAKE) -j2 lane txffe final handoff pictures > $(SIGNOFF_LOGS)/build.log 2>&1 & standard=$$!; \
+	  $(MAKE) -j2 GRADE=112g lane txffe final handoff pictures > $(SIGNOFF_LOGS)/build-112g.log 2>&1; grade=$$?; \
+	  wait $$standard; standard=$$?; \
+	  echo "build: standard grade exit $$standard, 112G grade exit $$grade"; \
+	  [ $$standard = 0 ] && [ $$grade = 0 ] || { tail -20 $(SIGNOFF_LOGS)/build.log $(SIGNOFF_LOGS)/build-112g.log; exit 1; }
 	@failed=""; \
 	  $(call in_streams,$(SIGNOFF_STREAMS),$(SIGNOFF) run signoff/$$item.toml $(SIGNOFF_FLAGS)); \
 	  $(call in_streams,$(CHECK_STREAMS),$(MAKE) $$item); \
@@ -725,20 +783,32 @@ record:
 # sign-off's locked-workload tables. Figures of release 1.2 in mW: lane, block, final lane, final block.
 POWER_RELEASE_1_2 := 30.403 248.474 31.472 256.880
 .PHONY: power-operating-point power-locked-breakdown
+# The 112G grade's figures at the operating point are reported beside them, at its own period.
 power-operating-point:
 	$(MAKE) --no-print-directory power-op-top POWER_LANE=lane POWER_TOP=txffe POWER_REVISION=base
 	$(MAKE) --no-print-directory power-op-top POWER_LANE=lane_final POWER_TOP=txffe_final POWER_REVISION=final
+	$(MAKE) --no-print-directory power-op-top POWER_LANE=lane_112g POWER_TOP=txffe_112g POWER_REVISION=base POWER_PERIOD_NS=0.8928
+	$(MAKE) --no-print-directory power-op-top POWER_LANE=lane_final_112g POWER_TOP=txffe_final_112g POWER_REVISION=final \
+	  POWER_PERIOD_NS=0.8928
 	python3 scripts/power_compare.py \
 	  --level lane build/power/lane/breakdown.json $(word 1,$(POWER_RELEASE_1_2)) \
 	  --level txffe build/power/txffe/breakdown.json $(word 2,$(POWER_RELEASE_1_2)) \
 	  --level lane_final build/power/lane_final/breakdown.json $(word 3,$(POWER_RELEASE_1_2)) \
-	  --level txffe_final build/power/txffe_final/breakdown.json $(word 4,$(POWER_RELEASE_1_2))
+	  --level txffe_final build/power/txffe_final/breakdown.json $(word 4,$(POWER_RELEASE_1_2)) \
+	  --report lane_112g build/power/lane_112g/breakdown.json \
+	  --report txffe_112g build/power/txffe_112g/breakdown.json \
+	  --report lane_final_112g build/power/lane_final_112g/breakdown.json \
+	  --report txffe_final_112g build/power/txffe_final_112g/breakdown.json
 
 power-locked-breakdown:
 	$(MAKE) --no-print-directory power-locked POWER_LANE=lane POWER_TOP=txffe
 	$(MAKE) --no-print-directory power-locked POWER_LANE=lane_final POWER_TOP=txffe_final
+	$(MAKE) --no-print-directory power-locked POWER_LANE=lane_112g POWER_TOP=txffe_112g POWER_LIMITS=signoff/lane_112g.limits.toml
+	$(MAKE) --no-print-directory power-locked POWER_LANE=lane_final_112g POWER_TOP=txffe_final_112g POWER_LIMITS=signoff/lane_112g.limits.toml
 
 # lane RTL proofs: revision B against release 1.2 in both revisions, and base against final
 include tests/proof/proof.mk
 include tests/power/power.mk
 include tests/mutants/mutants.mk
+include tests/digest/digest.mk
+include tests/roundtrip/roundtrip.mk

@@ -1,4 +1,8 @@
-create_clock -name clk_tx -period 941 [get_ports clk_tx]
+# the 112G grade's constraints set the period before reading this file
+if {![info exists clk_tx_period]} {
+  set clk_tx_period 941
+}
+create_clock -name clk_tx -period $clk_tx_period [get_ports clk_tx]
 
 # scan shifting is off in functional mode
 set_case_analysis 0 [get_ports scan_en]

@@ -1,4 +1,7 @@
-set period_tx 941
+# the 112G grade's constraints set period_tx before reading this file
+if {![info exists period_tx]} {
+  set period_tx 941
+}
 set period_bc 3200
 set period_cfg 4000
 create_clock -name clk_tx -period $period_tx [get_ports clk_tx]

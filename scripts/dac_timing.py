@@ -14,18 +14,18 @@ DONE = re.compile(r"^dac: (slow|fast) done (\d+) ports$")
 PORT = re.compile(r"^dac_code(?:_(\d))?\[(\d+)\]$")
 
 
-def inputs(level, corner, lane, top):
+def inputs(level, corner, lane, top, lane_sdc, top_sdc):
     files = [f"{lane}/outputs/txffe_lane.v", f"{lane}/outputs/txffe_lane.{corner}.spef"]
     if level == "lane":
-        return files + ["constraints/lane_func.sdc"]
-    return files + [f"{top}/outputs/txffe.v", f"{top}/outputs/txffe.{corner}.spef", "constraints/txffe_func.sdc"]
+        return files + [lane_sdc]
+    return files + [f"{top}/outputs/txffe.v", f"{top}/outputs/txffe.{corner}.spef", top_sdc]
 
 
-def start(level, corner, folder, sta, threads, lane, top):
+def start(level, corner, folder, sta, threads, lane, top, lane_sdc, top_sdc):
     reports = os.path.join(folder, f"{level}.{corner}")
     os.makedirs(reports, exist_ok=True)
     environment = dict(os.environ, TIMING_LEVEL=level, TIMING_CORNER=corner, TIMING_REPORTS=reports,
-                       TIMING_LANE=lane, TIMING_TOP=top)
+                       TIMING_LANE=lane, TIMING_TOP=top, TIMING_LANE_SDC=lane_sdc, TIMING_TOP_SDC=top_sdc)
     log = open(os.path.join(folder, f"{level}.{corner}.log"), "w")
     command = [sta, "-no_init", "-no_splash", "-threads", str(threads), "-exit", "scripts/dac_timing.tcl"]
     return subprocess.Popen(command, env=environment, stdout=log, stderr=subprocess.STDOUT), log
@@ -69,6 +69,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--lane", default="build/lane")
     parser.add_argument("--top", default="build/txffe")
+    parser.add_argument("--lane-sdc", default="constraints/lane_func.sdc")
+    parser.add_argument("--top-sdc", default="constraints/txffe_func.sdc")
     parser.add_argument("--window-limit", action="append", default=[], metavar="CORNER=PS",
                         help="the longest window at the top's pins, from the clock port, that the specification allows")
     arguments = parser.parse_args()
@@ -81,7 +83,7 @@ def main():
         limits[corner] = float(value)
 
     missing = sorted({name for level in LEVELS for corner in CORNERS
-                      for name in inputs(level, corner, arguments.lane, arguments.top) if not os.path.isfile(name)})
+                      for name in inputs(level, corner, arguments.lane, arguments.top, arguments.lane_sdc, arguments.top_sdc) if not os.path.isfile(name)})
     for name in missing:
         print(f"FAIL: missing input {name}")
     if missing:
@@ -94,7 +96,7 @@ def main():
     for level in LEVELS:
         for corner in CORNERS:
             runs[level, corner] = start(level, corner, arguments.folder, arguments.sta, arguments.threads,
-                                        arguments.lane, arguments.top)
+                                        arguments.lane, arguments.top, arguments.lane_sdc, arguments.top_sdc)
 
     failed = False
     rows = []

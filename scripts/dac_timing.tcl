@@ -22,7 +22,7 @@ if {$level eq "lane"} {
   link_design txffe_lane
   read_spef $lane_folder/outputs/txffe_lane.$corner.spef
   set clock_tree_built 1
-  read_sdc constraints/lane_func.sdc
+  read_sdc $::env(TIMING_LANE_SDC)
   read_spef $lane_folder/outputs/txffe_lane.$corner.spef
   set ports [get_ports {dac_code[*]}]
 } else {
@@ -43,7 +43,7 @@ if {$level eq "lane"} {
   }
   read_parasitics $corner $lane_count
   set clock_tree_built 1
-  read_sdc constraints/txffe_func.sdc
+  read_sdc $::env(TIMING_TOP_SDC)
 
   # memories' derate for their typical-only view, as the lane's constraints set it
   foreach memory {fakeregfile_128x64 fakeram_32x46} {

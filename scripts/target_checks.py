@@ -11,9 +11,12 @@ PLACED_ESTIMATES = {"base": {"block": 214000}, "final": {"lane": 27000, "block":
 CHANNEL_LIMIT_UM = 12.0
 PORT_SKEW_LIMIT_PS = 30.0
 LANE_COUNT = 8
-# Revision B: the block's standard cells at the locked workload at most 90% of release 1.2's, which
-# were 4.736 + 8 x 18.828 mW (base) and 4.715 + 8 x 19.949 mW (final) by its recorded sign-off runs
-BLOCK_POWER_LIMIT_MW = {"base": 139.82, "final": 147.87}
+# The block's standard cells at the locked workload. Standard grade (revision B): at most 90% of
+# release 1.2's, which were 4.736 + 8 x 18.828 mW (base) and 4.715 + 8 x 19.949 mW (final) by its
+# recorded sign-off runs. 112G grade: at most 110% of release 2.0's, 130.48 mW (base) and 140.41 mW
+# (final) by the recorded runs of lane, txffe, lane_final and txffe_final.
+BLOCK_POWER_LIMIT_MW = {("standard", "base"): 139.82, ("standard", "final"): 147.87,
+                        ("112g", "base"): 143.5, ("112g", "final"): 154.4}
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 CELL = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(R|L|SL))\s+\S+\s*\(", re.M)
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+\s|[A-Za-z_][\w$.\[\]]*)\s*\(", re.M)
@@ -196,11 +199,11 @@ def standard_cell_power(report):
     return total - macros, total, macros
 
 
-def block_power(revision, lane_report, top_report):
+def block_power(grade, revision, lane_report, top_report):
     lane, lane_total, lane_macros = standard_cell_power(lane_report)
     top, top_total, _ = standard_cell_power(top_report)
     block = top + LANE_COUNT * lane
-    limit = BLOCK_POWER_LIMIT_MW[revision]
+    limit = BLOCK_POWER_LIMIT_MW[grade, revision]
     message = (f"block standard-cell power {block:.2f} mW at the locked workload (top {top:.2f} + {LANE_COUNT} x lane "
                f"{lane:.2f}; lane {lane_total:.2f} less macros {lane_macros:.2f}; top {top_total:.2f} with its lanes), limit {limit} mW")
     return block <= limit, message
@@ -211,6 +214,7 @@ def main():
     cell_lefs = [os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("R", "L", "SL")]
     memory_lefs = [os.path.join(platform, "lef", f"{name}.lef") for name in ("fakeregfile_128x64", "fakeram_32x46")]
     parser = argparse.ArgumentParser()
+    parser.add_argument("--grade", choices=("standard", "112g"), default="standard")
     parser.add_argument("--revision", choices=("base", "final"), default="base")
     parser.add_argument("--lane-netlist", default="build/lane/outputs/txffe_lane.v")
     parser.add_argument("--top-netlist", default="build/txffe/outputs/txffe.v")
@@ -233,7 +237,7 @@ def main():
         ("channels", lambda: lane_channels(arguments.top_def, arguments.lane_lef)),
         ("DAC pins", lambda: dac_pins(arguments.top_def, arguments.lane_lef)),
         ("port registers", lambda: port_registers(arguments.lane_clock_log)),
-        ("block power", lambda: block_power(arguments.revision, arguments.lane_signoff, arguments.top_signoff)),
+        ("block power", lambda: block_power(arguments.grade, arguments.revision, arguments.lane_signoff, arguments.top_signoff)),
     ]
     failed = 0
     for name, check in checks:

@@ -15,7 +15,12 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(FLOW_SPEF)
 
-write_timing_model -library_name ${top}_$corner -cell_name $top ${output}_$corner.lib
+# a graded view carries its grade in the library's name
+set library $top
+if {[info exists view_grade]} {
+  append library _$view_grade
+}
+write_timing_model -library_name ${library}_$corner -cell_name $top ${output}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $output.lef
 }

@@ -1,0 +1,1 @@
+source flow/lane/place.tcl

@@ -1,0 +1,1 @@
+source flow/lane_112g/cts.tcl

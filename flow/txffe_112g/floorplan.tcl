@@ -1,0 +1,1 @@
+source flow/txffe/floorplan.tcl

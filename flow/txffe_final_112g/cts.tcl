@@ -1,0 +1,1 @@
+source flow/txffe_112g/cts.tcl

@@ -1,0 +1,1 @@
+source flow/txffe_final/floorplan.tcl
