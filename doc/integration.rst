@@ -122,6 +122,23 @@ ports have 2 ns. Minimum delays are zero, inputs are driven by
 BUFx4_ASAP7_75t_R, and outputs are loaded with 4 fF (10 fF for ``cfg_ready``
 and the scan outputs).
 
+Back-channel round trip
+-----------------------
+
+The engine must put the CRC word of a frame on the back-channel pins no later
+than the allowance below after the code that its reports sample is at the DAC
+pins. The history then still holds the sampled word. A later report is not
+flagged, and it steps the coefficients with the symbols of a newer word. The
+allowance is 117 cycles of ``clk_tx`` less 16.0 ns (interface document,
+section Round trip).
+
+=========  =========  ==========
+grade      clk_tx     allowance
+=========  =========  ==========
+standard   0.941 ns   94.097 ns
+112G       0.8928 ns  88.4576 ns
+=========  =========  ==========
+
 Scan and test mode
 ------------------
 

@@ -239,6 +239,72 @@ stages, one report a cycle over all lanes, in the order of the frames. The
 first report of a frame reaches its lane three or four ``clk_tx`` cycles after
 the first ``clk_tx`` edge that follows the ``clk_bc`` edge after the CRC word.
 
+Round trip
+~~~~~~~~~~
+
+The history keeps each word for 128 cycles of ``clk_tx``, from the edge that
+writes it to the edge that writes the next word of its stamp, and a report
+steps its lane with the window that the engine sampled only if it reads the
+history within that time. The block takes part of it. The rest is the
+engine's allowance, which runs from a code at the DAC pins to the CRC word of
+the frame that reports on it at the back-channel pins. A report that reaches
+its lane one cycle too late is dropped, and any later one reads the newer word
+of its stamp and steps the coefficients with unrelated symbols, which nothing
+at the pins shows.
+
+The block's part is counted for word ``c`` (the word presented in cycle
+``c``) and for the fourth report of a frame, which enters the FIFO last, at
+the worst phase of each crossing.
+
+=======  ======  ===============================================================
+clock    cycles  step
+=======  ======  ===============================================================
+clk_tx   2       history write at edge ``c+4`` to edge ``c+6``, which drives
+                 the code
+clk_tx   1       code register to the DAC pins
+clk_bc   1       CRC word at the pins to the edge that takes it
+clk_bc   4       CRC check to the FIFO write of the fourth report
+clk_tx   1       FIFO pointer to the first synchronizer stage
+clk_tx   1       wait for the edge that captures the pointer
+clk_tx   5       second synchronizer stage, both demultiplexer stages, the
+                 lane's report register and the history read, at edge
+                 ``c+131`` at the latest
+clk_tx   1       edge ``c+132``, which writes word ``c+128`` over word ``c``
+=======  ======  ===============================================================
+
+The CRC word can be at the pins a whole ``clk_bc`` period before the edge that
+takes it, because its minimum input delay is zero. The constraints hold the
+pointer's path to one ``clk_tx`` period, and the first synchronizer stage
+captures the pointer at most one period after it arrives, also when it
+resolves late at the first edge. By its output budget a code reaches its pin
+358 ps (330 ps and the 28 ps uncertainty) before the end of its cycle. That
+remainder must hold what the table does not count: the insertion delay of
+the ``clk_bc`` tree ahead of the deframer and the skew between the strip's
+and the lanes' registers.
+
+The block's part is thus 11 cycles of ``clk_tx`` and five of ``clk_bc``
+(16.0 ns), and the allowance is 117 cycles of ``clk_tx`` less 16.0 ns.
+
+=========  =========  ===========  ============  ==========
+grade      clk_tx     128 cycles   block's part  allowance
+=========  =========  ===========  ============  ==========
+standard   0.941 ns   120.448 ns   26.351 ns     94.097 ns
+112G       0.8928 ns  114.2784 ns  25.8208 ns    88.4576 ns
+=========  =========  ===========  ============  ==========
+
+An engine that just meets the standard grade's allowance is 5.64 ns too slow
+for the 112G grade.
+
+``make roundtrip-112g`` and ``make roundtrip-standard`` run the top's RTL with
+the reports of every frame on the oldest word that the allowance permits,
+counting each code at the pins at the end of its cycle, and check every code
+against the reference model. For a third of the frames ``clk_bc`` is started
+again so that the round trip is exactly the allowance. The simulation has no
+delay on the pointer's path, so those reports reach their lane in cycle
+``c+128``, one cycle before the last that reads their word, and the bench fails
+any report that comes later. ``make roundtrip-fault`` sends every frame three
+cycles later, and the codes must leave the model.
+
 Requests that meet
 ------------------
 
