@@ -943,6 +943,7 @@ def command_invariants(args):
                   held_bits=args.held_bits, together=together)
     write_miter(args.out, reduced=reduced, **common)
     write_miter(args.settled_out, reduced=reduced, settled=True, **common)
+    write_miter(args.step_out, reduced=reduced, settled=True, step=args.depth, **common)
     print("%d runs of %d cycles traced; %d pairs, %d renamed, %d compared in %d invariants, %d left at their power-up "
           "value; base only %d, final held %d in %d invariants, final free %d; read data kept together on %d of %d "
           "ports; settled from step %d%s" %
@@ -1002,7 +1003,7 @@ def memory_operations(pins):
     return operations
 
 
-def memory_wires(operations):
+def memory_wires(operations, free_start=False):
     lines = ["  // memory operations: a port acts at an edge where its clock enable and access enable are 1"]
     for side in ("base", "final"):
         for operation in operations:
@@ -1024,7 +1025,7 @@ def memory_wires(operations):
     lines.append("  // read data alike in both copies")
     for operation in read_operations(operations):
         name = operation["name"]
-        lines.append("  reg %s_same = 1'b1;" % name)
+        lines.append("  reg %s_same%s;" % (name, "" if free_start else " = 1'b1"))
         lines.append("")
         lines.append("  always @(posedge clk_tx)")
         lines.append("    if (base_%s_access || final_%s_access)" % (name, name))
@@ -1041,35 +1042,42 @@ def flag_count(pins):
     return max(len(read_operations(memory_operations(pins))), 1)
 
 
-def memory_checks(operations):
+def assertion(name, expression, step=None):
+    if step is None:
+        return "%s: assert (%s);" % (name, expression)
+    return "begin if (induction_step < 5'd%d) assume (%s); else %s: assert (%s); end" % (step, expression, name,
+                                                                                         expression)
+
+
+def memory_checks(operations, step=None):
     lines = ["  // the same writes in both copies, and reads of the second copy only where the first reads",
              "  always @* begin"]
     for operation in operations:
         name = operation["name"]
         if operation["write"] is not None:
-            lines.append("    %s_write: assert (base_%s_write == final_%s_write);" % (name, name, name))
+            lines.append("    " + assertion("%s_write" % name, "base_%s_write == final_%s_write" % (name, name), step))
         if operation["read"]:
-            lines.append("    %s_read: assert (base_%s_read || !final_%s_read);" % (name, name, name))
+            lines.append("    " + assertion("%s_read" % name, "base_%s_read || !final_%s_read" % (name, name), step))
         lines.append("    if (base_%s_access && final_%s_access)" % (name, name))
-        lines.append("      %s_address: assert (base_%s == final_%s);" %
-                     (name, operation["address"], operation["address"]))
+        lines.append("      " + assertion("%s_address" % name, "base_%s == final_%s" %
+                                          (operation["address"], operation["address"]), step))
         if operation["data"]:
             data = operation["data"]
             mask = operation["mask"]
             lines.append("    if (base_%s_write && final_%s_write) begin" % (name, name))
             if mask:
-                lines.append("      %s_mask: assert (base_%s == final_%s);" % (name, mask, mask))
-                lines.append("      %s_data: assert ((base_%s & base_%s) == (final_%s & final_%s));" %
-                             (name, data, mask, data, mask))
+                lines.append("      " + assertion("%s_mask" % name, "base_%s == final_%s" % (mask, mask), step))
+                lines.append("      " + assertion("%s_data" % name, "(base_%s & base_%s) == (final_%s & final_%s)" %
+                                                  (data, mask, data, mask), step))
             else:
-                lines.append("      %s_data: assert (base_%s == final_%s);" % (name, data, data))
+                lines.append("      " + assertion("%s_data" % name, "base_%s == final_%s" % (data, data), step))
             lines.append("    end")
     lines += ["  end", ""]
     return lines
 
 
 def write_miter(path, base, final, ports, pins, groups, partner, held_groups, held_value, dropped, last, reduced,
-                held_bits, together, settled=False):
+                held_bits, together, settled=False, step=None):
     widths = [len(base["registers"]), len(final["registers"])]
     lines = ["module miter (", "  input wire clk_tx"]
     inputs = [name for name in ports if ports[name]["direction"] == "input" and name != CLOCK]
@@ -1100,6 +1108,15 @@ def write_miter(path, base, final, ports, pins, groups, partner, held_groups, he
         lines.append("  // the step count has saturated: every invariant holds and the first reset is over")
         lines.append("  wire [4:0] cycle = 5'd%d;" % last)
     lines.append("")
+    if step is not None:
+        # the induction step as a bounded run from any state, for engines without an induction mode
+        lines.append("  // steps of the induction: every check is assumed before the last")
+        lines.append("  reg [4:0] induction_step = 5'd0;")
+        lines.append("")
+        lines.append("  always @(posedge clk_tx)")
+        lines.append("    if (induction_step < 5'd%d)" % step)
+        lines.append("      induction_step <= induction_step + 5'd1;")
+        lines.append("")
     lines.append("  // tie-offs at the top, so any value but the same in every cycle")
     for name in STRAPS:
         lines.append("  (* anyconst *) reg %s;" % name)
@@ -1130,7 +1147,7 @@ def write_miter(path, base, final, ports, pins, groups, partner, held_groups, he
             connections.append("    .proof_reduced ({\n      %s})" % ",\n      ".join(reversed(values)))
         lines += ["  %s u_%s (" % (info["module"], side), ",\n".join(connections), "  );", ""]
 
-    lines += memory_wires(operations)
+    lines += memory_wires(operations, free_start=step is not None)
 
     lines.append("  // environment")
     lines.append("  always @* begin")
@@ -1147,11 +1164,11 @@ def write_miter(path, base, final, ports, pins, groups, partner, held_groups, he
     lines.append("  always @* begin")
     lines.append("    if (cycle >= 5'd1) begin")
     for name in outputs:
-        lines.append("      port_%s: assert (base_%s == final_%s);" % (name, name, name))
+        lines.append("      " + assertion("port_%s" % name, "base_%s == final_%s" % (name, name), step))
     lines.append("    end")
     lines.append("  end")
     lines.append("")
-    lines += memory_checks(operations)
+    lines += memory_checks(operations, step)
 
     lines.append("  // matched registers equal, registers of the second copy alone at their disabled value")
     lines.append("  always @* begin")
@@ -1165,10 +1182,11 @@ def write_miter(path, base, final, ports, pins, groups, partner, held_groups, he
             else:
                 value = "".join(held_value[i] for i in reversed(group["indices"]))
                 check = "%s == %d'b%s" % (vector("final", group["indices"]), len(value), value)
-            text = "if (cycle >= 5'd%d) %s_%d: assert (%s); // %s" % (group["start"], kind, serial, check, label(group))
+            text = "if (cycle >= 5'd%d) %s // %s" % (group["start"], assertion("%s_%d" % (kind, serial), check, step),
+                                                      label(group))
             lines.append(("    // dropped: " if label(group) in dropped else "    ") + text)
     for name in together:
-        lines.append("    %s_together: assert (%s_same);" % (name, name))
+        lines.append("    " + assertion("%s_together" % name, "%s_same" % name, step))
     lines.append("  end")
     lines.append("")
     lines.append("endmodule")
@@ -1200,10 +1218,21 @@ def command_elaborate(args):
 
 def command_sby(args):
     # the base case runs from reset, the induction step on the settled miter; both read the reduced second copy
-    files = [args.base, args.reduced, args.miter, args.settled]
+    files = [args.base, args.reduced, args.miter, args.settled, args.step]
     names = [name.rsplit("/", 1)[-1] for name in files]
     bounded = not args.basecase_engine.startswith("smtbmc")
     basecase_engine = args.basecase_engine if bounded else args.basecase_engine.replace("smtbmc", "smtbmc --basecase", 1)
+    if args.engine.startswith("smtbmc"):
+        induction = ["induction: mode prove", "induction: depth %d" % args.depth]
+        induction_engine = args.engine.replace("smtbmc", "smtbmc --induction", 1)
+        induction_miter = names[3]
+    elif args.engine == "abc bmc3":
+        # the last step of the step miter is checked, and its counterexamples are replayed with z3
+        induction = ["induction: mode bmc", "induction: depth %d" % (args.depth + 1), "induction: aigsmt z3"]
+        induction_engine = args.engine
+        induction_miter = names[4]
+    else:
+        fail("no induction step known for engine %s" % args.engine)
     text = [
         "[tasks]",
         "basecase",
@@ -1211,19 +1240,18 @@ def command_sby(args):
         "",
         "[options]",
         "basecase: mode %s" % ("bmc" if bounded else "prove"),
-        "induction: mode prove",
         "basecase: depth %d" % max(args.settled_step + args.depth, args.basecase_steps),
-        "induction: depth %d" % args.depth,
+    ] + induction + [
         "",
         "[engines]",
         "basecase: %s" % basecase_engine,
-        "induction: %s" % args.engine.replace("smtbmc", "smtbmc --induction", 1),
+        "induction: %s" % induction_engine,
         "",
         "[script]",
         "read_json %s" % names[0],
         "read_json %s" % names[1],
         "basecase: read_verilog -formal -sv %s" % names[2],
-        "induction: read_verilog -formal -sv %s" % names[3],
+        "induction: read_verilog -formal -sv %s" % induction_miter,
         "prep -flatten -top miter",
         "",
         "[files]",
@@ -1296,6 +1324,8 @@ def main():
     invariants.add_argument("--out", required=True)
     invariants.add_argument("--settled-out", required=True)
     invariants.add_argument("--settled-step", required=True)
+    invariants.add_argument("--step-out", required=True)
+    invariants.add_argument("--depth", type=int, required=True)
     invariants.set_defaults(run=command_invariants)
 
     sby = commands.add_parser("sby")
@@ -1303,6 +1333,7 @@ def main():
     sby.add_argument("--reduced", required=True)
     sby.add_argument("--miter", required=True)
     sby.add_argument("--settled", required=True)
+    sby.add_argument("--step", required=True)
     sby.add_argument("--settled-step", type=int, required=True)
     sby.add_argument("--depth", type=int, required=True)
     sby.add_argument("--basecase-steps", type=int, default=0)

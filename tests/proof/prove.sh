@@ -12,9 +12,10 @@ drop=${7:-}
 limit=${PROOF_TIMEOUT:-1800}
 miter="python3 $here/miter.py"
 
-# the induction engine names its solver last, and Yices's binary has its own name
-solver=${PROOF_INDUCTION_ENGINE:-smtbmc yices}
-solver=${solver##* }
+# smtbmc names its solver last, and Yices's binary has its own name; ABC's counterexamples are replayed with z3
+engine=${PROOF_INDUCTION_ENGINE:-smtbmc yices}
+solver=z3
+[[ $engine == smtbmc* ]] && solver=${engine##* }
 for tool in yosys yosys-abc sby verilator ${solver/#yices/yices-smt2}; do
   command -v $tool > /dev/null || { echo "prove: $tool not found"; exit 1; }
 done
@@ -68,20 +69,23 @@ done
 $miter invariants --base base.list.json --final final.list.json --base-netlist base.cut.json \
   --final-netlist final.cut.json $traces --held-bits "$held_bits" ${drop:+--drop "$drop"} --report pairs.json \
   --reduced-netlist final.reduced.json --out miter.sv --settled-out settled.sv --settled-step settled.step \
+  --step-out step.sv --depth "$depth" \
   | tee invariants.log
 rm -f pair*.txt zero*.txt random*.txt
 
 $miter sby --base "$PWD/base.cut.json" --reduced "$PWD/final.reduced.json" \
-  --miter "$PWD/miter.sv" --settled "$PWD/settled.sv" --settled-step "$(cat settled.step)" --depth "$depth" \
-  --basecase-steps "${PROOF_BASECASE_STEPS:-0}" --engine "${PROOF_INDUCTION_ENGINE:-smtbmc yices}" \
+  --miter "$PWD/miter.sv" --settled "$PWD/settled.sv" --step "$PWD/step.sv" --settled-step "$(cat settled.step)" \
+  --depth "$depth" --basecase-steps "${PROOF_BASECASE_STEPS:-0}" --engine "$engine" \
   --basecase-engine "${PROOF_BASECASE_ENGINE:-abc bmc3}" --out lane.sby
 prepared=$(date +%s)
 
-# pass: both halves hold; counterexample: the base case fails from reset; open: the induction step fails
+# pass: both halves hold; counterexample: the base case fails from reset; open: the induction step fails;
+# step-counterexample: the base case holds and the induction step fails on an assertion; step-pass: the
+# induction step alone holds, for a second engine
 case $expect in
-  pass) tasks="induction basecase" ;;
+  pass|step-counterexample) tasks="induction basecase" ;;
   counterexample) tasks="basecase" ;;
-  open) tasks="induction" ;;
+  open|step-pass) tasks="induction" ;;
   *) echo "unknown expectation $expect"; exit 2 ;;
 esac
 
@@ -99,7 +103,7 @@ finished=$(date +%s)
 status() {
   local found
   found=$(grep -o "Status returned by engine for $1: [A-Za-z]*" $1.log 2>/dev/null | tail -1 | awk '{print $NF}')
-  if [ -z "$found" ] && grep -q "^basecase: mode bmc" lane.sby && [ $1 = basecase ]; then
+  if [ -z "$found" ] && grep -q "^$1: mode bmc" lane.sby; then
     found=$(grep -o "DONE ([A-Z]*" $1.log 2>/dev/null | tail -1 | cut -c7- | sed 's/^PASS$/pass/')
   fi
   echo "${found:-none}"
@@ -109,12 +113,15 @@ induction=skipped
 for task in $tasks; do
   printf -v $task '%s (%s s)' "$(status $task)" "$(cat $task.seconds)"
 done
+[ "$induction" = skipped ] || induction="${induction%)}, $engine)"
 
 summary="preparation $((prepared - start)) s, solvers $((finished - prepared)) s; base case $basecase, induction $induction"
 case $expect in
   pass) [ "${basecase% (*}" = pass ] && [ "${induction% (*}" = pass ] ;;
   counterexample) [ "${basecase% (*}" = FAIL ] && grep -q "failed assertion" basecase.log ;;
   open) [ "${induction% (*}" = FAIL ] ;;
+  step-counterexample) [ "${basecase% (*}" = pass ] && [ "${induction% (*}" = FAIL ] && grep -q "failed assertion" induction.log ;;
+  step-pass) [ "${induction% (*}" = pass ] ;;
 esac && verdict=expected || verdict=UNEXPECTED
 echo "$(basename "$work"): $summary ($verdict for '$expect')" | tee verdict.txt
 
