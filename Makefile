@@ -435,7 +435,7 @@ lane-final-rev: $(FINAL_LANE)/6_final.gds $(FINAL_LANE_VIEWS) $(FINAL_LANE)/txff
 txffe-final-rev-synth: $(FINAL_TOP)/synth.v
 txffe-final-rev-place: $(FINAL_TOP)/3_place.odb
 txffe-final-rev: $(FINAL_TOP)/6_final.gds $(FINAL)/txffe.json
-final: lane-final-rev txffe-final-rev
+final: lane-final-rev txffe-final-rev $(GRADE_DESIGN_FILES)
 
 # the outline that the synthesized lane would give at the sizing rule, for a new freeze
 lane-outline: $(LANE)/synth.v

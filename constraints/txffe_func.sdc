@@ -24,12 +24,15 @@ set clk_cfg_mean [at_mean_arrival clk_cfg]
 set_input_delay {*}$clk_tx_mean -max 376 [get_ports {host_sym_*}]
 set_input_delay {*}$clk_tx_mean -min 0 [get_ports {host_sym_*}]
 set_output_delay {*}$clk_tx_mean -max 330 [get_ports {dac_code_*}]
-# The layout stages hold the fastest codes back by dac_window_pad ps beyond the specification's minimum
-# (a negative minimum output delay asks a code to stay that long after the edge), so that at FF every
-# code bit changes and settles within the window at the analog row (specification, DAC timing at the
-# analog row). Outside a layout stage, sign-off and the delivered constraints included, the minimum is
-# the specification's 0.
-set dac_minimum 0
+# The early edge of the analog row's window: every code stays dac_edge ps after the reference edge
+# (a negative minimum output delay), so that at FF every code bit changes and settles within the
+# window (specification, DAC timing at the analog row). Release 2.0's layouts meet 65 ps flat at FF
+# with 8.8 ps to spare; the 112G grade's constraints set their own edge. The layout stages hold the
+# codes to theirs, dac_window_pad ps after the reference.
+if {![info exists dac_edge]} {
+  set dac_edge 65
+}
+set dac_minimum [expr {-$dac_edge}]
 if {[info exists ::dac_window_pad] && [info exists ::stage]} {
   set dac_minimum [expr {-$::dac_window_pad}]
 }

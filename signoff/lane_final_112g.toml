@@ -43,17 +43,17 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "reg_*"
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "rpt_*"
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]

@@ -14,14 +14,17 @@ proc scan_enable_slew_misses {} {
 # on the extracted wires; only the nets that changed are routed again. Slew misses open the round too.
 set slew_misses [scan_enable_slew_misses]
 puts "eco: $slew_misses pins over their slew limit"
-if {[timing_missed 0 $eco_hold_floor] || $slew_misses > 0} {
+if {![info exists eco_setup_floor]} {
+  set eco_setup_floor 0
+}
+if {[timing_missed $eco_setup_floor $eco_hold_floor] || $slew_misses > 0} {
   set snapshot [placement_snapshot]
   remove_fillers
   global_route -start_incremental
   unset_case_analysis [get_ports $scan_enable]
   repair_design
   set_case_analysis 0 [get_ports $scan_enable]
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $eco_setup_floor
   repair_hold $hold_margin
   detailed_placement
   filler_placement $filler_cells
