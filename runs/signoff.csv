@@ -14,6 +14,21 @@ lane,standard_cell_power_mw,15.6663
 lane,synth_cells,17958
 lane,timed_endpoints,14826
 lane,wire_length_um,145925
+lane_112g,bench_codes_per_cycle,50
+lane_112g,bench_latency_cycles,6
+lane_112g,cell_area_um2,3281.94
+lane_112g,core_area_um2,7704.54
+lane_112g,die_area_um2,7729.97
+lane_112g,excepted_endpoints,0
+lane_112g,exceptions,3
+lane_112g,hold_slack_ns,0.007574
+lane_112g,period_ns,0.8928
+lane_112g,power_mw,29.448
+lane_112g,setup_slack_ns,0.030499
+lane_112g,standard_cell_power_mw,16.6305
+lane_112g,synth_cells,18023
+lane_112g,timed_endpoints,14826
+lane_112g,wire_length_um,143776
 lane_eco1,bench_codes_per_cycle,50
 lane_eco1,bench_latency_cycles,6
 lane_eco1,cell_area_um2,3688.8
@@ -44,6 +59,22 @@ lane_final,standard_cell_power_mw,16.8619
 lane_final,synth_cells,19942
 lane_final,timed_endpoints,15318
 lane_final,wire_length_um,161343
+lane_final_112g,bench_codes_per_cycle,50
+lane_final_112g,bench_latency_cycles,6
+lane_final_112g,cell_area_um2,3618
+lane_final_112g,core_area_um2,7704.54
+lane_final_112g,die_area_um2,7729.97
+lane_final_112g,excepted_endpoints,0
+lane_final_112g,exceptions,3
+lane_final_112g,hold_slack_ns,0.008694
+lane_final_112g,period_ns,0.8928
+lane_final_112g,placed_cells_of_estimate,0.88137
+lane_final_112g,power_mw,30.9221
+lane_final_112g,setup_slack_ns,0.030376
+lane_final_112g,standard_cell_power_mw,18.1042
+lane_final_112g,synth_cells,19791
+lane_final_112g,timed_endpoints,15318
+lane_final_112g,wire_length_um,160929
 lane_final_eco1,bench_codes_per_cycle,50
 lane_final_eco1,bench_latency_cycles,6
 lane_final_eco1,cell_area_um2,3978.34
@@ -75,6 +106,23 @@ txffe,setup_slack_ns,0.082639
 txffe,synth_cells,7336
 txffe,timed_endpoints,18967
 txffe,wire_length_um,133148
+txffe_112g,bench_codes_per_cycle,400
+txffe_112g,bench_cycles,3887
+txffe_112g,bench_latency_cycles,6
+txffe_112g,bench_latency_spread_cycles,0
+txffe_112g,cell_area_um2,1863.88
+txffe_112g,core_area_um2,89291.5
+txffe_112g,die_area_um2,89782.8
+txffe_112g,excepted_endpoints,860
+txffe_112g,exceptions,17
+txffe_112g,hold_slack_ns,0.014535
+txffe_112g,max_delays_ns,18.0928
+txffe_112g,period_ns,0.8928
+txffe_112g,power_mw,240.376
+txffe_112g,setup_slack_ns,0.035523
+txffe_112g,synth_cells,7334
+txffe_112g,timed_endpoints,18967
+txffe_112g,wire_length_um,131910
 txffe_eco1,bench_codes_per_cycle,400
 txffe_eco1,bench_cycles,3799
 txffe_eco1,bench_latency_cycles,6
@@ -109,6 +157,23 @@ txffe_final,setup_slack_ns,0.068868
 txffe_final,synth_cells,7336
 txffe_final,timed_endpoints,18983
 txffe_final,wire_length_um,135835
+txffe_final_112g,bench_codes_per_cycle,400
+txffe_final_112g,bench_cycles,3956
+txffe_final_112g,bench_latency_cycles,6
+txffe_final_112g,bench_latency_spread_cycles,0
+txffe_final_112g,cell_area_um2,1854.72
+txffe_final_112g,core_area_um2,89291.5
+txffe_final_112g,die_area_um2,89782.8
+txffe_final_112g,excepted_endpoints,860
+txffe_final_112g,exceptions,17
+txffe_final_112g,hold_slack_ns,0.011179
+txffe_final_112g,max_delays_ns,18.0928
+txffe_final_112g,period_ns,0.8928
+txffe_final_112g,power_mw,252.262
+txffe_final_112g,setup_slack_ns,0.068943
+txffe_final_112g,synth_cells,7348
+txffe_final_112g,timed_endpoints,18983
+txffe_final_112g,wire_length_um,134998
 txffe_final_eco1,bench_codes_per_cycle,400
 txffe_final_eco1,bench_cycles,3858
 txffe_final_eco1,bench_latency_cycles,6
