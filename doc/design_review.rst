@@ -6,7 +6,9 @@ requirements and the plan, and who looked for faults they could show with a
 concrete case. A second set of cases (C1, C2) was raised later against the
 plan and the requirements, and the change to five own taps and the final
 revision was reviewed in the same way (R7 to R11), as were the output band,
-the spare cells and the port buffers of release 1.1 (R12 to R18) metal change 1 of release 1.2 (R19 to R23) and revision B of release 2.0 (R24 to R28). Each finding below has changed the specification, and each has
+the spare cells and the port buffers of release 1.1 (R12 to R18), metal change 1 of release 1.2
+(R19 to R23), revision B of release 2.0 (R24 to R28) and the 112G grade of release 3.0 (R29 to
+R33). Each finding below has changed the specification, and each has
 the test or run that covers it. Tests are named as ``BENCH:RUN`` (the lane
 bench is ``lane_tb``, the top bench ``txffe_tb``). The tests of R19 to R23 name release 1.2's
 configurations and make targets, which are built from its release commit; in
@@ -146,7 +148,7 @@ revision B the main-tap hold is ordinary RTL, covered by ``lane_tb:hold`` and
      - medium
      - A tool or thread-count change makes the rebuild of release 1.1 move one cell or rename a filler. The change's ``base_layers`` check passes against that rebuild, and the new metal no longer fits the masks already made.
      - A digest of release 1.1's cells, places, orientations, fill and rows, computed from a build of the release commit, is committed as a generated file, and the change's stage checks the rebuild against it before it runs.
-     - The change's stage in every build; the check failed on a lane with one cell moved by one site (run record digest-check)
+     - The change's stage in every build of release 1.2; the check failed on a lane with one cell moved by one site (run record digest-check in commit ``d723250``)
    * - R24
      - high
      - The bank's clock is gated with ``busy``, which is 0 in the cycle of ``start_load``. A load presented in cycle ``w`` gets no bank edge at ``w+2``, word 0 is never read, and the holding register takes the previous access's output. A proof that gives both copies one free read-data input without proving their memory operations equal still closes.
@@ -172,3 +174,28 @@ revision B the main-tap hold is ordinary RTL, covered by ``lane_tb:hold`` and
      - Each lane's budgets count from its own mean register arrival. A flat exchange path also carries the difference between the two lanes' clock pins and the derate on the clock paths each lane credited, 10 to 25 ps together, so two lanes that use corrected budgets exactly pass the planned sum and miss flat by up to 20 ps. The DAC sum has a like gap of about 13 ps between the code registers' mean arrival and the top's reference.
      - Both sums carry a clock term measured flat at SS, the worst over the seven lane pairs for the exchange and over the eight lanes for the DAC (specification, Port budgets). Measured on release 1.2 the exchange term reached 29.5 ps (final) and the DAC offset 19.0 ps.
      - ``make budget-check`` and ``make budget-check-final`` in ``make signoff``; they fail on release 1.2's budgets
+   * - R29
+     - high
+     - The lane's and top's constraints write the 941 ps period as a number, the slices' placement sits in the lane's placement script, which the final lane also reads, and ``dac_window_pad`` sits in the top's setup file. Every 112G lever would also rebuild the standard grade as a different layout, and a re-record for the DAC constraint would sign that drift off under release 2.0's name.
+     - The standard grade's period is a variable with 941 ps as its default, and the 112G grade has its own constraints (``constraints/*_112g_*.sdc``) and setup and stage files (``flow/*_112g/``), so that each file gives the standard grade exactly what it gave release 2.0. A committed digest of release 2.0's four routed layouts (cells, places, rows, wiring, fill) is checked after every rebuild, and the standard grade is recorded again only once it passes.
+     - ``make digest-check`` and ``make digest-fault`` in ``make signoff`` (a copy of the lane with one cell moved by one site fails on that cell's band; run record digest-check); the standard grade rebuilt from the two-grade files matched the digest at all four levels
+   * - R30
+     - high
+     - Release 2.0's tops pad the codes against -40 ps in the layout stages, while sign-off, flat timing and the delivered constraints hold a minimum output delay of 0, so an ECO or an integrator timing with the delivered constraints would not keep the window's early edge.
+     - The delivered constraints hold the codes after the top's reference by the most negative 5 ps step that the grade's tops meet with at least +5 ps flat at FF and that bounds the window at FF under 90 ps: 65 ps in the standard grade (+8.8 ps flat, final; its layout stages keep their 40 ps, so its layouts stay as released) and 50 ps in the 112G grade, whose layout stages hold the codes to 20 ps in the flow's own timing, about 30 ps pessimistic, and pad by the hold margin beyond it.
+     - Flat timing of both grades at FF with the delivered minimum (``make flat-timing``, ``flat-timing-final`` and their ``-112g`` runs); ``make dac-timing`` on both grades; run record dac-minimum
+   * - R31
+     - medium
+     - The plan's section asked for +5 ps of setup at SS in both grades, while revision B holds every level and flat to +10 ps, so a 112G layout at +6 ps flat would pass one and fail the other.
+     - One band for every level and flat in both grades: +10 ps of setup at SS and +5 ps of hold at FF.
+     - Each level's sign-off figures and flat timing of both grades in the README's table
+   * - R32
+     - medium
+     - The history's 128 words are 120.4 ns at 0.941 ns and 114.3 ns at 0.8928 ns, while the back channel's part of the round trip is fixed in nanoseconds. A report older than 128 cycles reads the newer word of its stamp and steps with unrelated symbols, so a round trip that works in the standard grade can mis-adapt in the 112G grade with no check failing.
+     - The interface document states the round trip for each grade: the block's own part (11 ``clk_tx`` and five ``clk_bc`` cycles) and the engine's allowance (94.1 ns and 88.5 ns), which the integration notes repeat.
+     - ``make roundtrip-112g`` and ``roundtrip-standard`` (the top at each grade's clocks with reports at the longest round trip allowed, codes checked against the model) and ``make roundtrip-fault`` (three cycles late, must fail), in ``make signoff``
+   * - R33
+     - medium
+     - The views are named by corner (``txffe_lane_fast.lib``) and both grades keep the cell names, so a hand-off of eight levels would hold the standard grade's FF view beside a folder of the fast grade's SS view, with nothing inside either file to tell the grade.
+     - The grade is named by its rate: configurations and limits ``*_112g``, build and hand-off folders ``lane_112g`` and so on, hand-off files ``txffe_lane_112g_slow.lib`` and the like, and each 112G Liberty view's library name carries ``112g``. The integration notes list each view's grade and period.
+     - ``make handoff`` of both grades; the integration notes' table of views

@@ -15,12 +15,37 @@ adapt, in both revisions. Release 2.0 is revision B of both revisions: new
 base layers that draw less power, with release 1.2's function and the same
 footprint (section Revision B).
 
+Each revision comes in two grades with the same function, pins, outline,
+memories and latency. The standard grade runs ``clk_tx`` at 1.0625 GHz
+(0.941 ns) and is release 2.0's layouts. The 112G grade, for engines whose
+lanes run at 112 Gb/s (56 GBd), runs it at 1.12 GHz (0.8928 ns) and is laid
+out on its own. ``clk_bc``, ``clk_cfg``, scan shift and every port budget of
+the top are the same in both grades. The back-channel round trip that the
+engine may take differs (section Back-channel round trip).
+
 Views
 -----
 
-``make handoff`` writes each level of each revision to
-``build/handoff/LEVEL/``, with ``LEVEL`` one of ``lane``, ``txffe``,
-``lane_final`` and ``txffe_final``:
+``make handoff`` writes each level of each revision of the standard grade to
+``build/handoff/LEVEL/``, and ``make handoff GRADE=112g`` those of the 112G
+grade to ``build/handoff/LEVEL_112g/``:
+
+====================  =====================  ========  ========  ==========
+folder                files                  grade     revision  ``clk_tx``
+====================  =====================  ========  ========  ==========
+``lane``              ``txffe_lane.*``       standard  base      0.941 ns
+``txffe``             ``txffe.*``            standard  base      0.941 ns
+``lane_final``        ``txffe_lane.*``       standard  final     0.941 ns
+``txffe_final``       ``txffe.*``            standard  final     0.941 ns
+``lane_112g``         ``txffe_lane_112g.*``  112G      base      0.8928 ns
+``txffe_112g``        ``txffe_112g.*``       112G      base      0.8928 ns
+``lane_final_112g``   ``txffe_lane_112g.*``  112G      final     0.8928 ns
+``txffe_final_112g``  ``txffe_112g.*``       112G      final     0.8928 ns
+====================  =====================  ========  ========  ==========
+
+The 112G grade's Liberty views also carry the grade in their library names
+(``txffe_lane_112g_slow`` and so on); the cell names stay ``txffe_lane`` and
+``txffe``. Each folder holds:
 
 =========================  =================================================
 file                       content
@@ -36,7 +61,8 @@ file                       content
 ``NAME.shift.sdc``
 =========================  =================================================
 
-``NAME`` is ``txffe_lane`` or ``txffe``. The views of the two revisions differ
+``NAME`` is ``txffe_lane`` or ``txffe``, followed by ``_112g`` in the 112G
+grade. The views of the two revisions differ
 only in their contents: the final's lane views have the same pins, pin
 shapes, outline (47.088 x 164.16 um) and memory placement as the base's.
 
@@ -102,7 +128,9 @@ FF          112 to 128 ps       125 to 146 ps
 ==========  ==================  ==================
 
 Revision B's lane trees use smaller buffers than release 1.2's, which saves
-power and adds about 40 ps of insertion delay.
+power and adds about 40 ps of insertion delay. The figures are the standard grade's;
+the 112G lanes' trees are built the same way, and their own views give
+their delays.
 
 The top's tree reaches the eight lane clock pins early by that delay, so that
 the lanes' registers and the top's strip registers see one clock.
@@ -114,13 +142,21 @@ The lane's own budgets are in the specification (Port budgets). They only
 matter to a top that is built again from the lane's views. In ``func`` the
 top's host symbols have 376 ps of input delay, the DAC codes 330 ps
 of output delay, the back channel 1.6 ns against the ``clk_bc`` edge at its
-pin, and the configuration port 2.2 ns each way. Every budget but the back
-channel's counts from the mean clock arrival at the registers. The scan ports
-carry nothing in ``func`` and have 100 ps against their chain's clock. In
-``shift`` every clock runs at 100 MHz with ``scan_en`` high, and the scan
-ports have 2 ns. Minimum delays are zero, inputs are driven by
+pin, and the configuration port 2.2 ns each way, in both grades. Every
+budget but the back channel's counts from the mean clock arrival at the
+registers. The scan ports carry nothing in ``func`` and have 100 ps against
+their chain's clock. In ``shift`` every clock runs at 100 MHz with
+``scan_en`` high, and the scan ports have 2 ns. Minimum delays are zero but
+the DAC codes', which hold the early edge of the analog row's window: every
+code stays 65 ps (standard grade) or 50 ps (112G grade) after the reference
+edge, a minimum output delay of -65 ps or -50 ps. An ECO timed with the
+delivered constraints keeps that edge. Inputs are driven by
 BUFx4_ASAP7_75t_R, and outputs are loaded with 4 fF (10 fF for ``cfg_ready``
 and the scan outputs).
+
+The 112G lane counts 450 ps for its reset, register-write and report inputs
+instead of the standard grade's 500 ps; a top built again from its views must
+bring them from registers of its strip, as both tops do.
 
 Back-channel round trip
 -----------------------
@@ -152,17 +188,17 @@ each chain's length and parity for both revisions.
 
 Revision B builds the chains again, with lengths that differ by at most one:
 
-==============  ==========================  ==========================
-chain           base (release 1.2 / 2.0)    final (release 1.2 / 2.0)
-==============  ==========================  ==========================
-lane chain 0    1103 / 840                  1133 / 871
-lane chain 1    1103 / 840                  1134 / 871
-lane chain 2    1102 / 840                  1133 / 871
-lane chain 3    1103 / 841                  1134 / 871
-top ``clk_tx``  1332                        1332
-top ``clk_bc``  241                         241
-top ``clk_cfg`` 431                         431
-==============  ==========================  ==========================
+================  ==========================  ==========================
+chain             base (release 1.2 / 2.0)    final (release 1.2 / 2.0)
+================  ==========================  ==========================
+lane chain 0      1103 / 840                  1133 / 871
+lane chain 1      1103 / 840                  1134 / 871
+lane chain 2      1102 / 840                  1133 / 871
+lane chain 3      1103 / 841                  1134 / 871
+top ``clk_tx``    1332                        1332
+top ``clk_bc``    241                         241
+top ``clk_cfg``   431                         431
+================  ==========================  ==========================
 
 Resets
 ------

@@ -601,6 +601,153 @@ later memory gate needs separate read and write clocks for the history,
 each gated pin behind its own gate and buffer hung from an ungated leaf, and
 its inputs' hold timed at FF against the gated clock.
 
+112G grade
+----------
+
+Engines whose lanes run at 112 Gb/s (56 GBd, for a stronger FEC) need the
+same transmitter at 1.12 GHz, with 50 symbols a cycle as before. The 112G
+grade is a second implementation of revision B's function in both revisions,
+beside the standard grade (release 2.0's layouts at 1.0625 GHz). It keeps
+the footprint of every release: outline, pins and pin order against release
+1.0's, the memories and their places, the reserved M6 bands, the output band
+and the spare groups, the pipeline and the latency of 6 cycles, equal on
+every lane. The RTL is the same.
+
+Clocks and names
+~~~~~~~~~~~~~~~~
+
+``clk_tx`` has a period of 892.8 ps in ``func`` (1.12 GHz, rounded down).
+Scan shift stays at 100 MHz, ``clk_bc`` at 3.2 ns and ``clk_cfg`` at 4.0 ns,
+and the uncertainty at 28 ps for setup and 8 ps for hold. The grade is named
+by its rate wherever it differs, since ``fast`` already names the FF corner's
+views: locked limits ``lane_112g`` and ``txffe_112g``, configurations
+``lane_112g``, ``txffe_112g``, ``lane_final_112g`` and ``txffe_final_112g``,
+and the build and hand-off folders and files of the same names. Clocks,
+modes, ports, units and cell names stay (review finding R33).
+
+One main line
+~~~~~~~~~~~~~
+
+The standard grade is built from files that give it exactly what they gave
+release 2.0 (R29). Its period is a variable whose default is 941 ps; the 112G
+grade's constraints (``constraints/*_112g_*.sdc``) set it, and any other
+value of their own, before they read the standard grade's. Its layout
+settings and stage scripts sit in ``flow/LEVEL_112g/``, and ``make
+GRADE=112g`` builds it. A committed digest of release 2.0's four routed
+layouts (cells, places, rows, wiring and fill) is checked after every rebuild
+of the standard grade, and its rebuild from these files matched it at all
+four levels.
+
+Budgets
+~~~~~~~
+
+The top's budgets are the outside world's and stay in picoseconds (host
+symbols 376 ps, DAC codes 330 ps, back channel 1.6 ns, configuration 2.2 ns),
+so the cycle loses 48.2 ps inside the block. The lane's exchange and DAC
+budgets are derived again at 892.8 ps with the sums of section Port budgets,
+from paths measured flat on the 112G layouts:
+
+===============================  ===========  ===========
+term, 112G layouts               base         final
+===============================  ===========  ===========
+C, worst pair                    4.4 ps       3.3 ps
+K, worst pair                    19.6 ps      19.8 ps
+C + K on one bit, worst          18.1 ps      19.7 ps
+exchange sum, margin             97.1 ps      95.5 ps
+W, worst lane                    58.2 ps      32.9 ps
+F, all lanes                     -7.4 to      6.0 to
+                                 3.9 ps       18.8 ps
+W + F, worst lane                58.1 ps      51.5 ps
+DAC sum, margin                  81.9 ps      88.5 ps
+===============================  ===========  ===========
+
+The margins are those of ``make budget-check-112g`` and
+``budget-check-final-112g`` (at least 10 ps each), on the layouts that were
+signed off.
+
+The lane keeps 490 ps each way and 470 ps for the codes. Reset, register
+writes and reports come from registers of the top's strip, whose path to a
+lane pin ends about 210 ps after the lane's reference at SS, so the 112G lane
+counts 450 ps for them instead of 500 ps and keeps the rest of the period
+for the reset's fan-out to the memories' enables and the coefficient
+registers (run record grade-112g).
+
+DAC window
+~~~~~~~~~~
+
+The analog row keeps its window of 190 ps at SS and 90 ps at FF at the top's
+pins. The grade's delivered edge is 50 ps after the top's reference (a
+minimum output delay of -50 ps): the 112G tops meet it flat at FF with 5 ps
+to spare, and with their last settle it bounds the window at FF to under
+90 ps. The standard grade's edge of 65 ps would have needed a buffer on most
+code bits of these layouts, and padding widens the window at SS, since a
+padded bit is slowest there. The flow reads the codes' hold at FF about 30
+ps worse than sign-off's timing of one corner a session, so the layout stages
+hold the codes to 20 ps in the flow's own timing, which with the repair's
+hold margin keeps them beyond the delivered edge. The codes meet it with no
+hold buffer at either top, where release 2.0's base top had 2,340.
+
+=============  ======  ====================  ====================  ========
+revision       corner  first change (ps)     last settle (ps)      window
+=============  ======  ====================  ====================  ========
+base           SS      486.1                 652.7                 166.6
+base           FF      253.3                 335.6                 82.3
+final          SS      527.3                 702.5                 175.2
+final          FF      270.2                 356.9                 86.7
+=============  ======  ====================  ====================  ========
+
+The figures are those of ``make dac-timing-112g`` and
+``dac-timing-final-112g`` on the 112G layouts that were signed off. No hold
+buffer sits on a DAC path at either top.
+
+Closure
+~~~~~~~
+
+At 892.8 ps release 2.0's layouts miss by about 19 ps in the lane and 24 ps
+flat. The period in synthesis and in every layout stage closed the slices'
+paths, so threshold voltage by slack and sizing had no path left: synthesis
+and repair take LVT and SLVT only where a path needs them, and the recovery
+stage keeps its band of 10 ps beyond the margin. The lane's reset paths
+closed with the budget above, and the paths from the top's ports and strip
+into the lanes with the top's repair margins raised to 45 ps of setup and
+15 ps of hold, since flat timing reads them up to 21 ps worse than the top
+does with the lanes' views. Every level and the flat timing keep at
+least 10 ps of setup at SS and 5 ps of hold at FF in both grades (R31). The
+run record grade-112g gives each lever's run with its worst paths.
+
+Power
+~~~~~
+
+Sign-off's power check runs at the grade's clock: the 112G grade's design
+descriptions give ``clk_tx`` its period and every bench run applies it. The
+standard cells at the locked workload may draw at most 110% of release
+2.0's in each revision (frequency alone gives about 5.4%):
+
+=============  ===========  ===========  ==============================
+figure         release 2.0  limit        checked by
+=============  ===========  ===========  ==============================
+base lane      15.67 mW     17.23 mW     sign-off goal of ``lane_112g``
+final lane     16.86 mW     18.54 mW     goal of ``lane_final_112g``
+base block     130.48 mW    143.5 mW     ``make target-checks-112g``
+final block    140.41 mW    154.4 mW     ``make target-checks-final-112g``
+=============  ===========  ===========  ==============================
+
+The operating-point run (``make power-operating-point``) reports both
+grades. The static drop stays within 1.0% (lane) and 2.0% (top). Revision
+B's higher lane drop at lower power was traced first: the worst node in both
+releases is the history clock buffer on a dead-end stretch of rail, and
+sign-off's solver reads it 0.67% or 0.78% by how the M1 and M2 nodes of that
+rail line up (run record lane-ir-revision-b).
+
+Round trip
+~~~~~~~~~~
+
+The history's 128 words are 120.4 ns at 1.0625 GHz and 114.3 ns at 1.12 GHz,
+while the back channel's part of the round trip is fixed in nanoseconds. The
+interface document gives the block's own part and the engine's allowance for
+each grade (section Round trip), and ``make roundtrip-112g`` runs the top at
+the grade's clocks with reports at the longest round trip allowed (R32).
+
 Floorplan
 ---------
 
@@ -962,8 +1109,9 @@ scan_in, scan_out      both    The top's strip wire to lane 7 is 450 um.
 
 The top places a buffer at each of its 3,726 signal ports other than the
 clocks, as before. Between a lane pin and the top's pin the DAC path holds
-one buffer on 1,984 code bits, two on 802 and three on 14 in the base
-revision, and one on 2,593 and two on 207 in the final (release 1.0's base:
+one buffer on 966 code bits, two on 1,328 and three on 506 in release 2.0's
+base, and one on 858, two on 1,175 and three on 767 in its final; all but the
+port buffer are hold buffers that keep the DAC window (release 1.0's base:
 one on 2,188, two on 371, three or four on 241).
 
 DAC timing at the analog row
@@ -979,29 +1127,40 @@ pin, and the same from its register's clock pin.
 =============  ======  ====================  ====================  ========
 revision       corner  first change (ps)     last settle (ps)      window
 =============  ======  ====================  ====================  ========
-base           SS      498.6                 671.7                 173.1
-base           FF      263.4                 344.5                 81.1
-final          SS      529.1                 697.3                 168.1
-final          FF      278.6                 351.8                 73.2
+base           SS      511.7                 668.0                 156.3
+base           FF      275.1                 349.4                 74.3
+final          SS      526.6                 691.1                 164.6
+final          FF      281.3                 357.8                 76.5
 =============  ======  ====================  ====================  ========
 
 The analog row can count on a window of at most 190 ps at SS and 90 ps at FF
 in both revisions, which leaves at least 751 ps of every 941 ps cycle in which
 no code bit changes. ``make dac-timing`` fails above those figures. The
-figures are revision B's; release 1.2 gave 181.0 and 85.5 ps (base) and 169.0
-and 86.7 ps (final). Within the window, most of the spread is the delay from
-a register's clock pin to its DAC pin and the spread of the clock over the
-2,800 registers; the rest is the difference between early and late timing.
-With the code registers spread over the slices (release 1.0), the
-register-to-pin spread was 245.2 ps at SS and 103.9 ps at FF.
+figures are release 2.0's, from ``make dac-timing`` and ``make
+dac-timing-final`` in its clean run (run record Release 2.0); release 1.2 gave
+181.0 and 85.5 ps (base) and 169.0 and 86.7 ps (final). About two thirds of
+the window is the difference between late and early timing on one bit (47.9
+of 74.3 ps at FF in the base). The rest is the spread of the early arrivals,
+mostly the lane's path from a code register's clock pin to its port buffer
+(30.3 ps at FF) and the clock over the eight lanes (11.2 ps) (run record
+dac-minimum). With the code registers spread over the slices (release 1.0),
+the register-to-pin spread was 245.2 ps at SS and 103.9 ps at FF.
 
-The early edge of the window is held by the top's layout stages, which ask
-every code to stay 40 ps longer after the reference edge than the
-specification's minimum output delay of 0 (``dac_window_pad``), so that hold
-repair pads the fastest codes. Without it the final top gave 91.3 ps at FF:
-release 1.2 owed its window to hold buffers that its repair had put on every
-code path, which revision B's hold repair no longer does. The delivered
-constraints keep the specification's minimum.
+The window's early edge is part of the interface: the delivered constraints
+hold every code 65 ps after the top's reference edge (a minimum output delay
+of -65 ps), so that an ECO or the integrator's timing keeps it. That is the
+most negative 5 ps step that release 2.0's tops meet with at least 5 ps of
+hold at FF, flat and top alone; the final top flat is the closest, at +8.8
+ps. With release 2.0's last settle the edge bounds the FF window to 86.7 ps
+(base) and 85.2 ps (final), while -40 ps would bound it only to 111.7 ps. The
+standard grade's layout stages hold the codes 40 ps after the reference on
+the estimated wires, before routing, where the estimated clock of the top's
+registers runs about 24 ps late at FF, and that lands near 85 ps on the routed
+tops. Hold repair pads the fastest codes with buffers: on release 2.0's tops
+2,340 (base) and 2,709 (final) BUFx2 on the DAC paths, 0.76 mW and 0.93 mW of
+the tops' own power. Without the layout stages' edge the final top gave
+91.3 ps at FF, since revision B's hold repair no longer pads codes that meet
+the minimum.
 
 Top outline and IR split
 ~~~~~~~~~~~~~~~~~~~~~~~~

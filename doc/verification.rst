@@ -114,7 +114,20 @@ point``                on the routed netlists of both revisions and levels,
                        held to release 1.2's figures; tests/power
 ``new-line-mutants``   hand mutants of every RTL line that revision B adds
                        to release 1.1, in both revisions (also in CI)
+``digest-check``       the standard grade's four routed layouts against the
+                       committed digest of release 2.0's (cells, places, rows,
+                       wiring and fill); ``digest-fault`` moves one cell of
+                       the lane by one site and must see the check fail on
+                       that cell's band
+``roundtrip-112g``     the top's RTL at each grade's clocks with the reports of
+and ``-standard``      every frame at the longest round trip allowed, every
+                       code checked against the model; ``roundtrip-fault``
+                       sends each frame three cycles late and must see the
+                       codes leave the model
 =====================  ========================================================
+
+``make signoff`` runs each check on both grades: ``NAME-112g`` is ``NAME`` with
+``GRADE=112g``, on the 112G grade's layouts and constraints.
 
 Each was seen failing on a bad input: a broken or shortened chain, a clock
 gate without its reset term, FIFO copies with the resume condition removed or
@@ -176,7 +189,9 @@ proof                              trees                        ``CTRL`` bits  f
 base                               release 1.2's base, B's      none           ``COEF`` slots 1 and 2 swapped
                                    base                                        (cycle 7); the bank's clock gated by
                                                                                ``busy``, which loses the first read
-                                                                               of a load (cycle 10)
+                                                                               of a load (cycle 10); the history
+                                                                               read three words early (base case
+                                                                               holds, induction step fails)
 final                              release 1.2's final, B's     none           slot 4 cleared one cycle late
                                    final                                       (cycle 10)
 pair                               B's base, B's final          5              slot 4 written while disabled
@@ -210,21 +225,59 @@ is equal in both trees, that the final's own slot 4 and enable bits hold
 their disabled value, and that the copies' read data stay together. Revision
 B holds the slices' stages 4 and 5 in 28 bits a slice against release 1.2's
 49, so those registers have no match, and the induction step reaches back to
-stage 3 at depth 3; depth 2 does not close. In one run on the RTL of commit
-04f2cb6 (4 min 44 s, six runs at a time) the three proofs closed, with base
-cases on ABC's ``bmc3`` in 35 to 60 s and induction steps on smtbmc with
-Yices in 16 to 59 s; no sum in the lane is wider than 13 bits. The faulty
-changes gave their counterexamples, and the pair proof without its slot 4
-shadow invariant did not close. A bank clock gated by its own access enable
-was accepted, a bank with one extra read and a slot 6 no longer cleared by
+stage 3 at depth 3; depth 2 does not close. Clock gates are modelled as
+enables, so a glitch or a gate latch's first cycle is not covered, and
+invariants are found from random runs, so a wrong one fails the proof rather
+than passing it.
+
+No report is used and no LMS step can happen within 131 cycles of a reset,
+so the history read, the step path and every effect of ``main_hold`` are
+covered by the induction steps alone. A lane that reads the history three
+words early matches release 1.2 until its first history read in cycle 135,
+so its 12-cycle base case holds, and its induction step fails on the read
+address with every invariant of the base proof in place. The other faulty
+changes act on a register write and fail from reset. The final proof covers
+``main_hold`` and ``post3_enable`` at 1 together.
+
+The installed Yices is known to have passed a false property on a 64-bit sum,
+although no sum in the lane is wider than 13 bits. Each induction step is
+therefore checked again without it, written as a bounded run of four steps
+from a free state with every check assumed in the first three, on ABC's
+``bmc3``. smtbmc with Z3 closes the pair proof's step as well. A bounded step
+passes trivially if its assumptions cannot be met, so the dropped pair
+invariant is run on it too and must fail.
+
+The runs of one ``make proof`` on the RTL of commit d199831 (14 runs in
+11 min 5 s, three at a time) all gave the expected verdict. The solver times
+are the base case's, then the induction step's; the base case runs 12 cycles
+in the faulty runs:
+
+=================  ===================  ===========================  ==========
+run                expected             verdict                      solvers
+=================  ===================  ===========================  ==========
+base-bank-gate     counterexample       fails in cycle 10            49 s
+final-faulty       counterexample       fails in cycle 10            133 s
+base-faulty        counterexample       fails in cycle 7             38 s
+pair-faulty        counterexample       fails in cycle 8             65 s
+base-history-read  step-counterexample  base case holds, step fails  84 s, 20 s
+base               pass                 both halves hold             27 s, 56 s
+final              pass                 both halves hold             32 s, 51 s
+pair               pass                 both halves hold             55 s, 15 s
+pair-dropped       open                 step fails                   28 s
+base-abc           step-pass            step holds (ABC)             23 s
+final-abc          step-pass            step holds (ABC)             26 s
+pair-abc           step-pass            step holds (ABC)             44 s
+pair-dropped-abc   open                 step fails (ABC)             29 s
+pair-z3            step-pass            step holds (Z3)              16 s
+=================  ===================  ===========================  ==========
+
+Outside ``make proof``, under the same 900 s limit, smtbmc with Z3 gave no
+result on the base and final steps, and ABC's ``pdr`` on each whole proof
+from reset gave none either (50 to 52 properties still open), so none of
+these runs counts as a pass. A bank clock gated by its own access enable was
+accepted, a bank with one extra read and a slot 6 no longer cleared by
 ``edge_east`` failed, and a run with a 20 s limit ended ``0 passed, 8
-failed``. No LMS step can happen within 131 cycles of a reset, so the step
-path and every effect of ``main_hold`` are covered by the induction steps
-alone, and each faulty change acts on a register write. The final proof
-covers ``main_hold`` and ``post3_enable`` at 1 together. Clock gates are
-modelled as enables, so a glitch or a gate latch's first cycle is not
-covered, and invariants are found from random runs, so a wrong one fails the
-proof rather than passing it.
+failed``.
 
 Main-tap hold
 -------------

@@ -13,8 +13,8 @@ constraints can carry on release 2.0's tops.
 Method
 ------
 
-Release 2.0's tops were timed on the clean build of ``57d0b96``
-(``/var/cache/txffe-rel20-build``) with that commit's constraints, in one
+Release 2.0's tops were timed on the clean build of ``57d0b96`` with that
+commit's constraints, in one
 OpenSTA session per revision, corner and level: flat, with the eight lanes and
 their parasitics as ``make flat-timing`` reads them, and the top level alone
 on the lane's Liberty view, as sign-off reads it. After the constraints were

@@ -71,7 +71,7 @@ r20-tree,lane,final,21.6,0,11.8,0,,,,lane clock tree from BUFx3 to BUFx6f under 
 r20-budgets,lane,final,26.5,0,12.1,0,,,,exchange budgets 490 ps and DAC 440 ps (record port-budgets); sign-off sdc check failed in shift until lane_shift.sdc followed
 r20-hold-cts,txffe_final,final,49.0,0,11.5,0,,,,top hold repair moved from the tree stage to global routing: hold buffers 4016 to 3520 (base 1097 to 1254); taken back
 r20-hold-hook,txffe_final,final,34.8,0,6.4,0,,,,hold repair pads only ends under the margin: top hold buffers 3520 to 137 (base 1254 to 144), lane 1020 to 755; final top's own power 6.01 to 4.37 mW at the workload
-r20-dac-window,txffe_final,check,,,,,,,,make dac-timing-final after the hold hook: window at FF 91.3 ps against 90 (FAIL); the fastest codes had lost the hold buffers that had narrowed it; fixed by holding the fastest codes back in the layout stages (dac_window_pad 16 ps)
+r20-dac-window,txffe_final,check,,,,,,,,make dac-timing-final after the hold hook: window at FF 91.3 ps against 90 (FAIL); the fastest codes had lost the hold buffers that had narrowed it; fixed by holding the fastest codes back in the layout stages (dac_window_pad 40 ps)
 r20-dac-budget,txffe_final,check,,,,,,,,make budget-check-final after the DAC window hold: top part 119.6 ps with the hold buffers; DAC sum margin -6.1 ps (FAIL); lane DAC budget raised from 440 to 470 ps (record port-budgets)
 r20-record,lane,signoff,28.9,0,9.1,0,0,3308.4,21693,recorded beside the lock on 57d0b96; SIGNOFF PASS; standard cells 15.67 mW (18.83 in release 1.2)
 r20-record,txffe,signoff,82.6,0,7.9,0,0,,16928,recorded beside the lock; SIGNOFF PASS; block standard cells 130.48 mW (155.36)
@@ -82,3 +82,18 @@ r20-release,all,release,,,,,,,,make release on the recorded layouts of 57d0b96: 
 r20-ci-mutants,all,ci,,,,,,,,.ci/run on a fresh clone of 57d0b96 beside the clean run: 14 passed, new-line-mutants failed on a missing precompiled header text in 89 builds; runner fixed in 8ef0129
 r20-ci,all,ci,,,,,,,,.ci/run on a fresh clone of 8ef0129 with an empty HOME: 15 passed, 0 failed, 9 min 42 s
 r20-ci-head,all,ci,,,,,,,,.ci/run on a fresh clone of 127b4ea with an empty HOME and the machine idle: 15 passed, 0 failed, 9 min 5 s
+r30-before,flat,check,-24.3,-8018.7,8.8,,,,,release 2.0's layouts timed flat with the 112G constraints (892.8 ps): worst u_bank.g_slot[0].apply to u_coef.g_shadow[0].value[4]
+r30-period-lane,lane_112g,signoff,22.9,0,8.0,0,,,18011,lever 1: synthesis and layout at 892.8 ps; sign-off --only slack; standard cells 17.12 mW; worst paths from rst_n (500 ps budget)
+r30-period-top,txffe_112g,check,24.9,0,7.7,0,,,7335,lever 1: flat timing +24.9/+7.7; DAC window 197.4 ps at SS (FAIL) and 85.6 at FF; DAC sum -4.4 ps at lane 5 (751 hold buffers on its codes)
+r30-period-final,lane_final_112g,signoff,19.0,0,8.3,0,,,,lever 1: final flat +13.0/+9.0 (slice stage-3 to stage-4 path); DAC window 158.1/70.4; budgets pass
+r30-eco-pad,txffe_112g,eco,,,,1555,8099,,,codes padded only in the ECO stage to 75 ps: 5411 hold buffers; incremental route left 8099 violations; RCX-0577; dropped
+r30-align-lane,lane_112g,signoff,18.5,0,4.3,0,,,,lever 2: code registers placed at their pins; lane DAC spread 73.4 -> 31.1 ps at SS; hold +4.3 (rst_n to history) under the band
+r30-align-top,txffe_112g,cts,,,,,,,,lever 2 with the 40 ps layout edge: hold repair ran out at the tree (-78.7 ps) and global routing congested (GRT-0116)
+r30-skew10,txffe_112g,eco,,,,,,,,top clock skew bound 10 ps: same tree; ECO padding to 75 ps congested global routing (GRT-0232); dropped
+r30-lane-pad,txffe_112g,check,,,,,,,,lane pads its own codes to 55 ps (1345 hold buffers a lane): top DAC window 214.6/95.9 (FAIL); lane flow setup 3.9 ps; dropped
+r30-align-budget,txffe_112g,check,,,,,,,,levers 2 and 3 and no DAC padding: window 122.3/66.1; flat meets -50 ps with +8.4; base top scan_in[31] into lane 7 -0.4 ps at sign-off; lever 2 dropped
+r30-budget-lane,lane_112g,signoff,30.5,0,7.6,0,,,18023,lever 3: strip-register budget 450 ps, standard placement; 16.63 mW; static drop 0.77%
+r30-edge20,txffe_112g,check,0.3,0,5.1,0,,,,lever 4: delivered edge 50 ps, flow edge 20 ps: no DAC hold buffer; window 171.5/84.1; flat setup +0.3 (host_sym_6[91])
+r30-margins,txffe_112g,signoff,35.5,0,14.5,0,,,7334,lever 5: top repair margins 45/15: flat +22.8/+9.7; window 166.6/82.3; budgets 97.1/81.9; top's own cells 4.79 mW
+r30-final,txffe_final_112g,signoff,68.9,0,11.2,0,,,7348,final with the same settings: flat +23.9/+8.7; window 175.2/86.7; budgets 95.5/88.5; block 149.72 mW
+r30-record,all,signoff,,,,,,,,--record beside the lock on the 112G layouts of 58a21e6: four SIGNOFF PASS (lane_112g +30.5/+7.6, txffe_112g +35.5/+14.5, lane_final_112g +30.4/+8.7, txffe_final_112g +68.9/+11.2)
