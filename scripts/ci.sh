@@ -43,6 +43,14 @@ step txffe-function signoff_step "$out/txffe-function" signoff/txffe.toml --only
     --out "$out/signoff-lane-final-mutants" -j 4
   step new-line-mutants make new-line-mutants
 } &
+# the 112G grade's design descriptions, with every bench run at its period
+{
+  step grade-designs make GRADE=112g build/designs/lane_112g.json build/designs/txffe_112g.json
+  step lane-112g-function signoff_step "$out/lane-112g-function" signoff/lane_112g.toml --only lock,design,bench \
+    --out "$out/signoff-lane-112g"
+  step txffe-112g-function signoff_step "$out/txffe-112g-function" signoff/txffe_112g.toml --only lock,design,bench \
+    --out "$out/signoff-txffe-112g"
+} &
 step txffe-mutants signoff_step "$out/txffe-mutants" signoff/txffe.toml --only coverage,mutants --out "$out/signoff-txffe-mutants" -j 8 &
 {
   step lane-flow make ci-flow lane-early-def
@@ -58,7 +66,7 @@ wait
 # a step that left no result failed
 steps="lane-function lane-mutants txffe-function txffe-mutants lane-flow lane-equivalence lane-early floorplan
   txffe-synthesis txffe-early final-flow final-sources lane-final-function lane-final-mutants
-  new-line-mutants"
+  new-line-mutants grade-designs lane-112g-function txffe-112g-function"
 passed=0
 failed=0
 failures=""
