@@ -712,10 +712,11 @@ xreset-final: $(FINAL_SOURCES)/patched
 	@$(MAKE) --no-print-directory GRADE=112g $*
 
 # Both revisions at every level of both grades from nothing to GDS (the grades side by side), then
-# the eight sign-off runs in four streams (a lane before its top), then the project's own checks and
+# the eight sign-off runs in two streams (a lane before its top), then the project's own checks and
 # simulations in five streams. A failed build stops it, and every later step runs even when one
-# before it failed. Each step's output is in build/signoff-logs.
-SIGNOFF_STREAMS := "lane txffe" "lane_final txffe_final" "lane_112g txffe_112g" "lane_final_112g txffe_final_112g"
+# before it failed. Each step's output is in build/signoff-logs. With four sign-off streams the
+# machine ran out of memory: the routing check's openroad was killed (-9).
+SIGNOFF_STREAMS := "lane txffe lane_112g txffe_112g" "lane_final txffe_final lane_final_112g txffe_final_112g"
 SIGNOFF_CONFIGURATIONS := lane txffe lane_final txffe_final lane_112g txffe_112g lane_final_112g txffe_final_112g
 TIMING_CHECKS := flat-timing dac-timing flat-timing-final dac-timing-final budget-check budget-check-final target-checks \
   target-checks-final
