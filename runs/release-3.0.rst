@@ -1,0 +1,56 @@
+Release 3.0
+===========
+
+Release 3.0 adds the 112G grade of both revisions (``clk_tx`` at 1.12 GHz)
+beside the standard grade, which is release 2.0's layouts. The 112G grade's
+four configurations were recorded with ``--record`` beside the lock on its
+layouts (run record grade-112g, ``runs/excerpts/*_112g-signoff.txt``). The
+standard grade's four were not recorded again: timed with the delivered DAC
+edge of 65 ps, its tops gave release 2.0's recorded figures unchanged.
+
+Clean run
+---------
+
+A clean checkout of ``06f55aa`` beside the lock, with ``build/`` linked to an
+empty folder, ran ``make signoff`` three times.
+
+The first run, from ``dadf621`` with four sign-off streams, was stopped after
+the lane's routing check failed: its openroad was killed (-9) when the
+machine ran out of memory. ``make signoff`` now runs two streams.
+
+The second run (``06f55aa``) built both grades in about 7 minutes. Six
+configurations gave SIGNOFF PASS with ``lock`` and ``record`` passed:
+``lane``, ``txffe``, ``lane_final``, ``txffe_final``, ``lane_112g`` and
+``lane_final_112g``. The runs of ``txffe_112g`` and ``txffe_final_112g``
+stopped with ``OSError: [Errno 28] No space left on device``: the disk had
+filled with the machine's older build folders, which were then removed. Of
+the own checks, every one that had ended passed but ``formal-fifo``, whose
+PDR on the data task hit its 600 s limit with two runs loading the machine
+(load average near 40); the proof, power and target checks had not ended
+when the run was stopped to give the third the machine. Its figures equal
+the recorded ones:
+
+=======================  ==============  ==============
+check (second run)       base            final
+=======================  ==============  ==============
+flat, standard           +23.9, +8.8     +28.5, +8.6
+flat, 112G               +22.8, +9.7     +23.9, +8.7
+DAC window, standard     156.3, 74.3     164.6, 76.5
+DAC window, 112G         166.6, 82.3     175.2, 86.7
+=======================  ==============  ==============
+
+``digest-check`` passed (``pass: 4 of 4 levels match release 2.0 (commit
+57d0b96)``), and ``digest-fault`` failed the check on the band that holds the
+moved cell, as it must.
+
+THIRD_RUN
+
+Release bars
+------------
+
+RELEASE_RUN
+
+Continuous integration
+----------------------
+
+CI_RUN
