@@ -53,4 +53,7 @@ RELEASE_RUN
 Continuous integration
 ----------------------
 
-CI_RUN
+``.ci/run`` on a fresh clone of ``06f55aa`` with an empty HOME, beside the
+second clean run: 18 passed, 0 failed (the three new steps are the 112G
+grade's design descriptions and its lane and top lock, design and bench
+checks), in 42 min 9 s on the loaded machine.
