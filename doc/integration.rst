@@ -200,6 +200,8 @@ top ``clk_bc``    241                         241
 top ``clk_cfg``   431                         431
 ================  ==========================  ==========================
 
+The 112G grade's chains have the lengths of release 2.0's in both revisions.
+
 Resets
 ------
 
