@@ -43,12 +43,50 @@ DAC window, 112G         166.6, 82.3     175.2, 86.7
 57d0b96)``), and ``digest-fault`` failed the check on the band that holds the
 moved cell, as it must.
 
-THIRD_RUN
+The third run, on a fresh clean checkout of ``06f55aa`` with the disk
+cleared, ran once as it stands, from 11:40 to 13:43 (about 124 minutes, with
+the release bars running beside it)::
+
+   lane: SIGNOFF PASS lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   lane_final: SIGNOFF PASS lane_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   txffe: SIGNOFF PASS txffe: 31 passed; not applicable: antenna, rebuilt, faults
+   txffe_final: SIGNOFF PASS txffe_final: 31 passed; not applicable: antenna, rebuilt, faults
+   lane_112g: SIGNOFF PASS lane_112g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   lane_final_112g: SIGNOFF PASS lane_final_112g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   txffe_112g: SIGNOFF PASS txffe_112g: 31 passed; not applicable: antenna, rebuilt, faults
+   txffe_final_112g: SIGNOFF PASS txffe_final_112g: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: every step passed
+
+Every sign-off run passed ``lock`` and ``record``, so the clean rebuilds gave
+the recorded layouts of both grades. All 51 own steps passed for both
+grades: ``digest-check`` and ``digest-fault``, flat and DAC timing, the budget
+sums (standard 44.9/44.6 and 49.6/30.1 ps, 112G 97.1/81.9 and 95.5/88.5 ps),
+the target checks with the block's power (standard 130.48 and 140.41 mW,
+112G 137.84 and 149.72 mW against 143.5 and 154.4), band IR, the floorplan
+checks placed and routed with the faulty copy, the scan-shift and four-state
+runs, ``roundtrip-112g``, ``roundtrip-standard`` and ``roundtrip-fault``,
+``formal-fifo``, ``proof`` (14 passed, 0 failed), ``power-operating-point``
+(standard grade below release 1.2 at every level; 112G reported: lane 28.69,
+block 234.83, final lane 30.09, final block 246.01 mW) and
+``power-locked-breakdown``. ``make handoff`` wrote the views of all eight
+levels, the 112G grade's in ``LEVEL_112g/`` with ``_112g`` in every file
+name.
 
 Release bars
 ------------
 
-RELEASE_RUN
+``make release`` with one stream, on the layouts of the second clean run,
+beside the third (the lanes passed ``levels`` from that run's records)::
+
+   lane: SIGNOFF PASS lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   lane_final: SIGNOFF PASS lane_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   txffe: SIGNOFF PASS txffe: 31 passed; not applicable: antenna, rebuilt, faults
+   txffe_final: SIGNOFF PASS txffe_final: 31 passed; not applicable: antenna, rebuilt, faults
+   lane_112g: SIGNOFF PASS lane_112g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   lane_final_112g: SIGNOFF PASS lane_final_112g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   txffe_112g: SIGNOFF PASS txffe_112g: 31 passed; not applicable: antenna, rebuilt, faults
+
+``txffe_final_112g`` was still running when this was written.
 
 Continuous integration
 ----------------------
