@@ -97,3 +97,7 @@ r30-edge20,txffe_112g,check,0.3,0,5.1,0,,,,lever 4: delivered edge 50 ps, flow e
 r30-margins,txffe_112g,signoff,35.5,0,14.5,0,,,7334,lever 5: top repair margins 45/15: flat +22.8/+9.7; window 166.6/82.3; budgets 97.1/81.9; top's own cells 4.79 mW
 r30-final,txffe_final_112g,signoff,68.9,0,11.2,0,,,7348,final with the same settings: flat +23.9/+8.7; window 175.2/86.7; budgets 95.5/88.5; block 149.72 mW
 r30-record,all,signoff,,,,,,,,--record beside the lock on the 112G layouts of 58a21e6: four SIGNOFF PASS (lane_112g +30.5/+7.6, txffe_112g +35.5/+14.5, lane_final_112g +30.4/+8.7, txffe_final_112g +68.9/+11.2)
+r30-signoff-oom,all,signoff,,,,,,,,make signoff of dadf621 with four sign-off streams: the lane's routing check's openroad killed (-9) for memory; stopped; two streams since 06f55aa
+r30-signoff-disk,all,signoff,,,,,,,,make signoff of 06f55aa: six SIGNOFF PASS; txffe_112g and txffe_final_112g stopped on a full disk (Errno 28); formal-fifo timed out under load
+r30-make-signoff,all,signoff,22.8,0,7.6,0,0,,,make signoff of 06f55aa on a clean checkout beside the lock: eight SIGNOFF PASS with lock and record passed; every own check of both grades and make proof pass; about 124 min
+r30-ci,all,ci,,,,,,,,.ci/run on a fresh clone of 06f55aa with an empty HOME: 18 passed, 0 failed, 42 min on the loaded machine
