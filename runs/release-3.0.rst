@@ -85,8 +85,10 @@ beside the third (the lanes passed ``levels`` from that run's records)::
    lane_112g: SIGNOFF PASS lane_112g: 30 passed; not applicable: antenna, rebuilt, levels, faults
    lane_final_112g: SIGNOFF PASS lane_final_112g: 30 passed; not applicable: antenna, rebuilt, levels, faults
    txffe_112g: SIGNOFF PASS txffe_112g: 31 passed; not applicable: antenna, rebuilt, faults
+   txffe_final_112g: SIGNOFF PASS txffe_final_112g: 31 passed; not applicable: antenna, rebuilt, faults
+   release: every configuration passed
 
-``txffe_final_112g`` was still running when this was written.
+It ran from 11:58 to 13:59.
 
 Continuous integration
 ----------------------

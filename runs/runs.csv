@@ -101,3 +101,4 @@ r30-signoff-oom,all,signoff,,,,,,,,make signoff of dadf621 with four sign-off st
 r30-signoff-disk,all,signoff,,,,,,,,make signoff of 06f55aa: six SIGNOFF PASS; txffe_112g and txffe_final_112g stopped on a full disk (Errno 28); formal-fifo timed out under load
 r30-make-signoff,all,signoff,22.8,0,7.6,0,0,,,make signoff of 06f55aa on a clean checkout beside the lock: eight SIGNOFF PASS with lock and record passed; every own check of both grades and make proof pass; about 124 min
 r30-ci,all,ci,,,,,,,,.ci/run on a fresh clone of 06f55aa with an empty HOME: 18 passed, 0 failed, 42 min on the loaded machine
+r30-release,all,release,,,,,,,,make release (one stream) on the layouts of 06f55aa: eight SIGNOFF PASS; every configuration passed
