@@ -96,4 +96,6 @@ Continuous integration
 ``.ci/run`` on a fresh clone of ``06f55aa`` with an empty HOME, beside the
 second clean run: 18 passed, 0 failed (the three new steps are the 112G
 grade's design descriptions and its lane and top lock, design and bench
-checks), in 42 min 9 s on the loaded machine.
+checks), in 42 min 9 s on the loaded machine. On a fresh clone of
+``c4f256a`` (records and documents since) with an empty HOME and the machine
+idle: 18 passed, 0 failed, in 9 min 8 s.

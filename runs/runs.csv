@@ -102,3 +102,4 @@ r30-signoff-disk,all,signoff,,,,,,,,make signoff of 06f55aa: six SIGNOFF PASS; t
 r30-make-signoff,all,signoff,22.8,0,7.6,0,0,,,make signoff of 06f55aa on a clean checkout beside the lock: eight SIGNOFF PASS with lock and record passed; every own check of both grades and make proof pass; about 124 min
 r30-ci,all,ci,,,,,,,,.ci/run on a fresh clone of 06f55aa with an empty HOME: 18 passed, 0 failed, 42 min on the loaded machine
 r30-release,all,release,,,,,,,,make release (one stream) on the layouts of 06f55aa: eight SIGNOFF PASS; every configuration passed
+r30-ci-idle,all,ci,,,,,,,,.ci/run on a fresh clone of c4f256a with an empty HOME and the machine idle: 18 passed, 0 failed, 9 min 8 s
