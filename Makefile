@@ -725,7 +725,7 @@ LAYOUT_CHECKS := band-ir band-ir-final scan-sim-lane scan-sim-txffe scan-sim-fin
 CHECK_STREAMS := "digest-check digest-fault $(TIMING_CHECKS)" \
   "$(TIMING_CHECKS:%=%-112g) roundtrip-standard roundtrip-112g roundtrip-fault" \
   "$(LAYOUT_CHECKS)" \
-  "$(LAYOUT_CHECKS:%=%-112g)" \
+  "$(LAYOUT_CHECKS:%=%-112g) scan-exception-112g scan-exception-final-112g scan-exception-fault" \
   "formal-fifo proof power-operating-point power-locked-breakdown"
 SIGNOFF_LOGS := build/signoff-logs
 
@@ -813,3 +813,4 @@ include tests/power/power.mk
 include tests/mutants/mutants.mk
 include tests/digest/digest.mk
 include tests/roundtrip/roundtrip.mk
+include tests/scanfunc/scanfunc.mk
