@@ -160,16 +160,28 @@ $(LANE)/outputs/txffe_lane.v: $(STAMPS)/$(LANE_NAME).outputs
 # model adds a second, far later arc to every output, so OpenROAD writes the views from the routed DEF.
 OPENROAD ?= openroad
 define views
-$(STAMPS)/$(1).abstract: $(2)/outputs/$(3).v flow/common/abstract.tcl flow/common/platform.tcl flow/$(1)/setup.tcl $(4)
+$(STAMPS)/$(1).abstract: $(2)/outputs/$(3).v flow/common/abstract.tcl flow/common/view_arcs.tcl scripts/view_model.py \
+  flow/common/platform.tcl flow/$(1)/setup.tcl $(4)
 	$$(content_stamp)
 $(2)/$(3)_%.lib: $(STAMPS)/$(1).abstract
 	@FLOW_LEVEL=$(1) FLOW_CORNERS=$$* FLOW_INPUT=$(2)/6_final.def FLOW_OUTPUT=$(2)/$(3) FLOW_SPEF=$(2)/outputs/$(3).$$*.spef \
 	  $$(OPENROAD) -exit flow/common/abstract.tcl > $(2)/logs/abstract_$$*.log 2>&1 || { tail -20 $(2)/logs/abstract_$$*.log; exit 1; }
-	@grep -E "^abstract" $(2)/logs/abstract_$$*.log
+	@FLOW_VIEW_MODE=shift FLOW_LEVEL=$(1) FLOW_CORNERS=$$* FLOW_INPUT=$(2)/6_final.def FLOW_OUTPUT=$(2)/$(3) \
+	  FLOW_SPEF=$(2)/outputs/$(3).$$*.spef $$(OPENROAD) -exit flow/common/abstract.tcl > $(2)/logs/abstract_shift_$$*.log 2>&1 \
+	  || { tail -20 $(2)/logs/abstract_shift_$$*.log; exit 1; }
+	@grep -E "^(abstract|view_model)" $(2)/logs/abstract_$$*.log $(2)/logs/abstract_shift_$$*.log
 $(2)/$(3).lef: $(2)/$(3)_slow.lib ;
+$(2)/$(3)_built_%.lib: $(2)/$(3)_%.lib ;
+$(2)/$(3)_shift_%.lib: $(2)/$(3)_%.lib ;
 endef
 $(eval $(call views,$(LANE_NAME),$(LANE),txffe_lane,$(LANE_SDC) $(LANE_FLOW)))
 LANE_VIEWS := $(foreach corner,$(CORNERS),$(LANE)/txffe_lane_$(corner).lib) $(LANE)/txffe_lane.lef
+
+# The standard grade's tops were laid out on the lane's models as the timer writes them, without the
+# lane's derates, and keep reading them (the built views), so that their layouts stay release 2.0's.
+# The 112G grade's tops are laid out on the views. Sign-off, flat timing and the hand-off read the views.
+LANE_BUILT_VIEWS := $(foreach corner,$(CORNERS),$(LANE)/txffe_lane_built_$(corner).lib) $(LANE)/txffe_lane.lef
+TOP_LANE_VIEWS := $(if $(G),$(LANE_VIEWS),$(LANE_BUILT_VIEWS))
 
 # Constraints of a routed level by mode, as the timer reads them on the routed wires:
 # $(call mode_constraints,LEVEL,FOLDER,TOP,CONSTRAINTS)
@@ -190,14 +202,14 @@ lane-bands: $(LANE)/6_final.gds scripts/check_bands.py
 	$(KLAYOUT) -zz -r scripts/check_bands.py -rd gds=$(LANE)/6_final.gds -rd floorplan=$(LANE)/2_1_floorplan.def -rd layer=M6
 
 # top
-$(STAMPS)/$(TOP_NAME).synth: design.json $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(LANE)/txffe_lane_slow.lib
+$(STAMPS)/$(TOP_NAME).synth: design.json $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(firstword $(TOP_LANE_VIEWS))
 	$(content_stamp)
 
 $(TOP)/synth.v: export SYNTH_TOP = txffe
 $(TOP)/synth.v: export SYNTH_FILES = $(TOP_RTL)
 $(TOP)/synth.v: export SYNTH_INCLUDES = $(TOP_INC)
 $(TOP)/synth.v: export SYNTH_SDC = $(TOP_FUNC_SDC)
-$(TOP)/synth.v: export SYNTH_MACRO_LIBS = $(LANE)/txffe_lane_slow.lib
+$(TOP)/synth.v: export SYNTH_MACRO_LIBS = $(firstword $(TOP_LANE_VIEWS))
 $(TOP)/synth.v: export SYNTH_MACRO_LEFS = $(LANE)/txffe_lane.lef
 $(TOP)/synth.v: export SYNTH_BLACKBOXES = txffe_lane
 $(TOP)/synth.v: export SYNTH_KEEP_MODULES = reset_sync sync_2ff
@@ -225,7 +237,7 @@ build/txffe_early/synth.v: $(STAMPS)/txffe_early.synth
 txffe-early-synth: build/txffe_early/synth.v
 
 TOP_FLOW := $(call grade_flow,txffe)
-$(STAMPS)/$(TOP_NAME).floorplan: $(TOP)/synth.v $(LANE_VIEWS) $(COMMON_FLOW) flow/txffe/setup.tcl flow/txffe/floorplan.tcl flow/txffe/spares.tcl signoff/frozen/txffe-1.0.def $(TOP_SDC) $(TOP_FLOW)
+$(STAMPS)/$(TOP_NAME).floorplan: $(TOP)/synth.v $(TOP_LANE_VIEWS) $(COMMON_FLOW) flow/txffe/setup.tcl flow/txffe/floorplan.tcl flow/txffe/spares.tcl signoff/frozen/txffe-1.0.def $(TOP_SDC) $(TOP_FLOW)
 	$(content_stamp)
 $(TOP)/2_1_floorplan.odb: $(STAMPS)/$(TOP_NAME).floorplan
 	$(call layout_stage,$(TOP_NAME),floorplan,$(TOP)/synth.v)
@@ -240,9 +252,9 @@ $(STAMPS)/$(TOP_NAME).place: $(TOP)/2_2_pdn.def $(COMMON_FLOW) flow/txffe/setup.
 $(TOP)/3_place.odb: $(STAMPS)/$(TOP_NAME).place
 	$(call layout_stage,$(TOP_NAME),place,$(TOP)/2_2_pdn.odb)
 
-$(eval $(call routed_stages,$(TOP_NAME),$(TOP),$(TOP_SDC) $(LANE_VIEWS) $(TOP_FLOW)))
+$(eval $(call routed_stages,$(TOP_NAME),$(TOP),$(TOP_SDC) $(TOP_LANE_VIEWS) $(TOP_FLOW)))
 
-$(STAMPS)/$(TOP_NAME).outputs: $(TOP)/6_final.def flow/common/outputs.tcl $(COMMON_FLOW) flow/txffe/setup.tcl $(TOP_SDC) $(LANE_VIEWS) $(TOP_FLOW)
+$(STAMPS)/$(TOP_NAME).outputs: $(TOP)/6_final.def flow/common/outputs.tcl $(COMMON_FLOW) flow/txffe/setup.tcl $(TOP_SDC) $(TOP_LANE_VIEWS) $(TOP_FLOW)
 	$(content_stamp)
 $(TOP)/outputs/txffe.v: private FLOW_EXTRA = FLOW_OUTPUT=$(TOP)/outputs
 $(TOP)/outputs/txffe.v: $(STAMPS)/$(TOP_NAME).outputs
@@ -349,6 +361,8 @@ $(FINAL_LANE)/outputs/txffe_lane.v: $(STAMPS)/$(FINAL_LANE_NAME).outputs
 
 $(eval $(call views,$(FINAL_LANE_NAME),$(FINAL_LANE),txffe_lane,$(FINAL_LANE_SETUP) $(LANE_SDC)))
 FINAL_LANE_VIEWS := $(foreach corner,$(CORNERS),$(FINAL_LANE)/txffe_lane_$(corner).lib) $(FINAL_LANE)/txffe_lane.lef
+FINAL_LANE_BUILT_VIEWS := $(foreach corner,$(CORNERS),$(FINAL_LANE)/txffe_lane_built_$(corner).lib) $(FINAL_LANE)/txffe_lane.lef
+FINAL_TOP_LANE_VIEWS := $(if $(G),$(FINAL_LANE_VIEWS),$(FINAL_LANE_BUILT_VIEWS))
 $(eval $(call mode_constraints,$(FINAL_LANE_NAME),$(FINAL_LANE),txffe_lane,lane))
 
 $(FINAL_LANE)/6_final.gds: $(FINAL_LANE)/6_final.def scripts/stream_gds.py
@@ -360,14 +374,14 @@ $(FINAL_LANE)/txffe_lane.gds: $(FINAL_LANE)/6_final.gds
 # placer follows the netlist, then the base top's stages on the final lane's views, whose outline
 # and pins are the base lane's.
 FINAL_TOP_SETUP := flow/txffe_final/setup.tcl flow/txffe/setup.tcl $(call grade_flow,txffe_final) $(TOP_FLOW)
-$(STAMPS)/$(FINAL_TOP_NAME).synth: $(FINAL_SOURCES)/patched $(STAMPS)/final.sources tools/synth.tcl $(TOP_SDC) $(FINAL_LANE)/txffe_lane_slow.lib
+$(STAMPS)/$(FINAL_TOP_NAME).synth: $(FINAL_SOURCES)/patched $(STAMPS)/final.sources tools/synth.tcl $(TOP_SDC) $(firstword $(FINAL_TOP_LANE_VIEWS))
 	$(content_stamp)
 
 $(FINAL_TOP)/synth.v: export SYNTH_TOP = txffe
 $(FINAL_TOP)/synth.v: export SYNTH_FILES = $(call final_files,design.json,files)
 $(FINAL_TOP)/synth.v: export SYNTH_INCLUDES = $(call final_files,design.json,inc)
 $(FINAL_TOP)/synth.v: export SYNTH_SDC = $(TOP_FUNC_SDC)
-$(FINAL_TOP)/synth.v: export SYNTH_MACRO_LIBS = $(FINAL_LANE)/txffe_lane_slow.lib
+$(FINAL_TOP)/synth.v: export SYNTH_MACRO_LIBS = $(firstword $(FINAL_TOP_LANE_VIEWS))
 $(FINAL_TOP)/synth.v: export SYNTH_MACRO_LEFS = $(FINAL_LANE)/txffe_lane.lef
 $(FINAL_TOP)/synth.v: export SYNTH_BLACKBOXES = txffe_lane
 $(FINAL_TOP)/synth.v: export SYNTH_KEEP_MODULES = reset_sync sync_2ff
@@ -375,7 +389,7 @@ $(FINAL_TOP)/synth.v: export SYNTH_RESETS =
 $(FINAL_TOP)/synth.v: $(STAMPS)/$(FINAL_TOP_NAME).synth
 	$(synthesize)
 
-$(STAMPS)/$(FINAL_TOP_NAME).base: $(TOP)/2_2_pdn.def $(COMMON_FLOW) $(FINAL_TOP_SETUP) flow/common/base.tcl $(FINAL_LANE_VIEWS)
+$(STAMPS)/$(FINAL_TOP_NAME).base: $(TOP)/2_2_pdn.def $(COMMON_FLOW) $(FINAL_TOP_SETUP) flow/common/base.tcl $(FINAL_TOP_LANE_VIEWS)
 	$(content_stamp)
 $(FINAL_TOP)/2_0_base.odb: $(STAMPS)/$(FINAL_TOP_NAME).base
 	$(call layout_stage,$(FINAL_TOP_NAME),base,$(TOP)/2_2_pdn.odb)
@@ -391,10 +405,10 @@ $(STAMPS)/$(FINAL_TOP_NAME).place: $(FINAL_TOP)/2_2_pdn.def $(COMMON_FLOW) $(FIN
 $(FINAL_TOP)/3_place.odb: $(STAMPS)/$(FINAL_TOP_NAME).place
 	$(call layout_stage,$(FINAL_TOP_NAME),place,$(FINAL_TOP)/2_2_pdn.odb)
 
-$(eval $(call routed_stages,$(FINAL_TOP_NAME),$(FINAL_TOP),flow/txffe/setup.tcl flow/txffe/cts.tcl $(TOP_SDC) $(FINAL_LANE_VIEWS) $(FINAL_TOP_SETUP)))
+$(eval $(call routed_stages,$(FINAL_TOP_NAME),$(FINAL_TOP),flow/txffe/setup.tcl flow/txffe/cts.tcl $(TOP_SDC) $(FINAL_TOP_LANE_VIEWS) $(FINAL_TOP_SETUP)))
 $(FINAL_TOP)/%.def: $(FINAL_TOP)/%.odb ;
 
-$(STAMPS)/$(FINAL_TOP_NAME).outputs: $(FINAL_TOP)/6_final.def flow/common/outputs.tcl $(COMMON_FLOW) $(FINAL_TOP_SETUP) $(TOP_SDC) $(FINAL_LANE_VIEWS)
+$(STAMPS)/$(FINAL_TOP_NAME).outputs: $(FINAL_TOP)/6_final.def flow/common/outputs.tcl $(COMMON_FLOW) $(FINAL_TOP_SETUP) $(TOP_SDC) $(FINAL_TOP_LANE_VIEWS)
 	$(content_stamp)
 $(FINAL_TOP)/outputs/txffe.v: private FLOW_EXTRA = FLOW_OUTPUT=$(FINAL_TOP)/outputs
 $(FINAL_TOP)/outputs/txffe.v: $(STAMPS)/$(FINAL_TOP_NAME).outputs
@@ -449,11 +463,12 @@ define handoff_level
 	@rm -rf $(HANDOFF)/$(3) && mkdir -p $(HANDOFF)/$(3)
 	cp $(1)/6_final.gds $(HANDOFF)/$(3)/$(2)$(G).gds
 	$(foreach corner,$(CORNERS),cp $(1)/$(2)_$(corner).lib $(HANDOFF)/$(3)/$(2)$(G)_$(corner).lib;) cp $(1)/$(2).lef $(HANDOFF)/$(3)/$(2)$(G).lef
+	$(foreach corner,$(CORNERS),cp $(1)/$(2)_shift_$(corner).lib $(HANDOFF)/$(3)/$(2)$(G)_shift_$(corner).lib;)
 	cp $(1)/outputs/$(2).v $(HANDOFF)/$(3)/$(2)$(G).v
 	$(foreach corner,$(CORNERS),cp $(1)/outputs/$(2).$(corner).spef $(HANDOFF)/$(3)/$(2)$(G).$(corner).spef;)
 	$(foreach mode,$(MODES),cp $(1)/outputs/$(2).$(mode).sdc $(HANDOFF)/$(3)/$(2)$(G).$(mode).sdc;)
 endef
-handoff_inputs = $(1)/6_final.gds $(foreach corner,$(CORNERS),$(1)/$(2)_$(corner).lib) $(1)/$(2).lef $(1)/outputs/$(2).v \
+handoff_inputs = $(1)/6_final.gds $(foreach corner,$(CORNERS),$(1)/$(2)_$(corner).lib $(1)/$(2)_shift_$(corner).lib) $(1)/$(2).lef $(1)/outputs/$(2).v \
   $(foreach mode,$(MODES),$(1)/outputs/$(2).$(mode).sdc)
 handoff: $(call handoff_inputs,$(LANE),txffe_lane) $(call handoff_inputs,$(TOP),txffe) \
          $(call handoff_inputs,$(FINAL_LANE),txffe_lane) $(call handoff_inputs,$(FINAL_TOP),txffe)
@@ -641,6 +656,24 @@ flat-timing:
 flat-timing-final:
 	python3 scripts/flat_timing.py --folder build/flat_timing_final$(G) --sta $(STA) --lane $(FINAL_LANE) --top $(FINAL_TOP) --sdc $(FLAT_SDC)
 
+# Paths across every lane pin on the lanes' views against flat timing of the same layout, in func and
+# shift at SS setup and FF hold, and the block's own views against the whole block flat; a view may read
+# at most 3 ps better than flat. The lane's built views, the models as the timer writes them, must fail.
+VIEW_CORRELATION = python3 scripts/view_correlation.py --sta $(STA) --sdc $(FLAT_SDC) --period-tx $(if $(G),892.8,941)
+.PHONY: view-correlation view-correlation-final view-correlation-fault
+view-correlation:
+	$(VIEW_CORRELATION) --folder build/view_correlation$(G) --top $(TOP) --lane $(LANE) --views $(LANE) --block-views $(TOP) \
+	  --label $(TOP_NAME)
+
+view-correlation-final:
+	$(VIEW_CORRELATION) --folder build/view_correlation_final$(G) --top $(FINAL_TOP) --lane $(FINAL_LANE) --views $(FINAL_LANE) \
+	  --block-views $(FINAL_TOP) --label $(FINAL_TOP_NAME)
+
+view-correlation-fault:
+	! $(VIEW_CORRELATION) --folder build/view_correlation_fault$(G) --top $(TOP) --lane $(LANE) --views $(LANE) --built \
+	  --label "$(TOP_NAME) on the built views"
+	grep -q "  FAIL$$" build/view_correlation_fault$(G)/correlation.rpt
+
 # The exchange and DAC budgets summed with the measured top paths and clock terms of flat timing at SS
 # (Port budgets); fails when a sum leaves less than 10 ps or anything could not be measured
 BUDGET_LANE ?= $(LANE)
@@ -719,7 +752,7 @@ xreset-final: $(FINAL_SOURCES)/patched
 SIGNOFF_STREAMS := "lane txffe lane_112g txffe_112g" "lane_final txffe_final lane_final_112g txffe_final_112g"
 SIGNOFF_CONFIGURATIONS := lane txffe lane_final txffe_final lane_112g txffe_112g lane_final_112g txffe_final_112g
 TIMING_CHECKS := flat-timing dac-timing flat-timing-final dac-timing-final budget-check budget-check-final target-checks \
-  target-checks-final
+  target-checks-final view-correlation view-correlation-final view-correlation-fault
 LAYOUT_CHECKS := band-ir band-ir-final scan-sim-lane scan-sim-txffe scan-sim-final xreset-lane xreset-txffe xreset-final \
   check-floorplan check-floorplan-final check-floorplan-routed check-floorplan-routed-final check-floorplan-fault
 CHECK_STREAMS := "digest-check digest-fault $(TIMING_CHECKS)" \

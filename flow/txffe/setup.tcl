@@ -3,7 +3,9 @@ set asynchronous_inputs {rst_tx_n rst_bc_n rst_cfg_n}
 set sdc constraints/txffe_func.sdc
 set lane_master txffe_lane
 set macro_lefs [list build/lane/txffe_lane.lef]
-set macro_libs [list build/lane/txffe_lane_CORNER.lib]
+# Laid out on the lane's models as the timer writes them, without the lane's derates (built views),
+# so that the layout stays as released; the views written from this level read the lane's views.
+set macro_libs [list build/lane/txffe_lane_built_CORNER.lib]
 
 # pins as released in 1.0
 set frozen_pins signoff/frozen/txffe-1.0.def

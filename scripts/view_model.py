@@ -1,0 +1,274 @@
+#!/usr/bin/env python3
+"""Timing view of a hardened level: its ports, and its arcs rewritten from timed sweeps.
+
+The written model holds its check arcs as scalars, computed without derates at ideal slews.
+'ports' lists each port with the clocks of its arcs, for the sweep in flow/common/view_arcs.tcl.
+'rewrite' turns every check arc into a table over the clock's and the data's transition, and every
+clock-to-output arc into a table over the clock's transition and the load, from the sweep's slacks.
+With --early the clock-to-output arcs are the earliest paths, for a view that serves hold.
+"""
+import argparse
+import math
+import re
+import sys
+
+TIMING = re.compile(r"timing\(\) \{")
+PIN = re.compile(r'^(\s*)pin\("([^"]+)"\) \{')
+
+
+def blocks(text):
+    """Each pin group: name, start and end offsets, by brace matching."""
+    found = []
+    for match in re.finditer(r'pin\("([^"]+)"\) \{', text):
+        depth = 0
+        index = match.end() - 1
+        while True:
+            if text[index] == "{":
+                depth += 1
+            elif text[index] == "}":
+                depth -= 1
+                if depth == 0:
+                    break
+            index += 1
+        found.append((match.group(1), match.start(), index + 1))
+    return found
+
+
+def timings(pin_text):
+    """Each timing group of a pin: related pin, type, start and end offsets."""
+    found = []
+    for match in TIMING.finditer(pin_text):
+        depth = 0
+        index = match.end() - 1
+        while True:
+            if pin_text[index] == "{":
+                depth += 1
+            elif pin_text[index] == "}":
+                depth -= 1
+                if depth == 0:
+                    break
+            index += 1
+        body = pin_text[match.start():index + 1]
+        related = re.search(r'related_pin : "([^"]+)"', body)
+        kind = re.search(r"timing_type : (\w+)", body)
+        if not kind:
+            raise SystemExit(f"view_model: timing group without timing_type:\n{body}")
+        if not related and kind.group(1) not in ("min_clock_tree_path", "max_clock_tree_path"):
+            raise SystemExit(f"view_model: timing group without related_pin:\n{body}")
+        found.append((related.group(1) if related else None, kind.group(1), match.start(), index + 1, body))
+    return found
+
+
+def scalar(body, table):
+    match = re.search(table + r'\(scalar\) \{\s*values\("([-0-9.eE+]+)"\);\s*\}', body)
+    return float(match.group(1)) if match else None
+
+
+def vector(body, table):
+    match = re.search(table + r'\((\w+)\) \{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\);\s*\}', body)
+    if not match:
+        return None
+    index = [float(value) for value in match.group(2).split(",")]
+    values = [float(value) for value in match.group(3).split(",")]
+    return index, values
+
+
+def list_ports(path):
+    text = open(path).read()
+    for name, start, end in blocks(text):
+        pin_text = text[start:end]
+        direction = re.search(r"direction : (\w+)", pin_text).group(1)
+        clocks = []
+        for related, kind, _, _, _ in timings(pin_text):
+            if kind in ("setup_rising", "hold_rising", "rising_edge") and related not in clocks:
+                clocks.append(related)
+        if clocks:
+            print(direction, name, " ".join(clocks))
+
+
+def read_sweep(path):
+    """Slacks of the sweep: (kind, port, clock, clock slew, data slew or load) -> four slacks."""
+    sweep = {}
+    axes = {}
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "axis":
+                axes[fields[1]] = [float(value) for value in fields[2:]]
+                continue
+            if fields[0] == "period":
+                axes.setdefault("period", {})[fields[1]] = float(fields[2])
+                continue
+            if fields[0] not in ("check", "reference", "output") or len(fields) != 9:
+                raise SystemExit(f"view_model: {path}:{number}: unparsed line: {line.strip()}")
+            kind, port, clock = fields[0], fields[1], fields[2]
+            key = (kind, port, clock, float(fields[3]), float(fields[4]))
+            sweep[key] = [parse_slack(value, path, number) for value in fields[5:]]
+    for axis in ("clock", "data", "load", "period"):
+        if axis not in axes:
+            raise SystemExit(f"view_model: {path}: no {axis} axis")
+    return sweep, axes
+
+
+def parse_slack(value, path, number):
+    if value in ("INF", "inf", "-INF", "-inf", "1e+30", "-1e+30"):
+        return math.inf
+    slack = float(value)
+    if abs(slack) > 1e20:
+        return math.inf
+    return slack
+
+
+def table(name, rows):
+    lines = [f"        {name} {{"]
+    rendered = [", ".join(f"{value:.5f}" for value in row) for row in rows]
+    lines.append('          values("' + '", \\\n                 "'.join(rendered) + '");')
+    lines.append("        }")
+    return "\n".join(lines)
+
+
+def rewrite(path, sweep_path, tolerance, allowed, early):
+    text = open(path).read()
+    sweep, axes = read_sweep(sweep_path)
+    clock_axis, data_axis, load_axis = axes["clock"], axes["data"], axes["load"]
+    checks = 0
+    outputs = 0
+    worst_reference = 0.0
+    worst_reference_at = ""
+    mismatched = 0
+    periods = axes["period"]
+    worst_change = 0.0
+    worst_change_at = ""
+    pieces = []
+    last = 0
+    for name, start, end in blocks(text):
+        pin_text = text[start:end]
+        new_pin = pin_text
+        for related, kind, t_start, t_end, body in reversed(timings(pin_text)):
+            if kind in ("setup_rising", "hold_rising"):
+                column = {"setup_rising": (0, 1), "hold_rising": (2, 3)}[kind]
+                reference = sweep.get(("reference", name, related, 0.0, 0.0))
+                if reference is None:
+                    raise SystemExit(f"view_model: no reference slack for {name} against {related}")
+                new_body = body
+                for table_name, slot in (("rise_constraint", column[0]), ("fall_constraint", column[1])):
+                    old = scalar(body, table_name)
+                    if old is None:
+                        continue
+                    base = reference[slot]
+                    if math.isinf(base):
+                        raise SystemExit(f"view_model: {name} {kind} {table_name} has an arc but no timed path")
+                    plain = periods[related] - base if kind == "setup_rising" else -base
+                    if abs(plain - old) > abs(worst_reference):
+                        worst_reference = plain - old
+                        worst_reference_at = f"{name} {kind} {table_name}"
+                    if abs(plain - old) > tolerance:
+                        mismatched += 1
+                    rows = []
+                    for clock_slew in clock_axis:
+                        row = []
+                        for data_slew in data_axis:
+                            slacks = sweep.get(("check", name, related, clock_slew, data_slew))
+                            if slacks is None or math.isinf(slacks[slot]):
+                                raise SystemExit(f"view_model: no swept slack for {name} {kind} at {clock_slew}/{data_slew}")
+                            value = old - (slacks[slot] - base)
+                            row.append(value)
+                            if abs(value - old) > abs(worst_change):
+                                worst_change = value - old
+                                worst_change_at = f"{name} {kind} {table_name} at {clock_slew}/{data_slew} ps"
+                        rows.append(row)
+                    new_body = re.sub(table_name + r"\(scalar\) \{\s*values\([^)]*\);\s*\}",
+                                      lambda _: table(f"{table_name}(view_check)", rows).lstrip(), new_body, count=1)
+                    checks += 1
+                new_pin = new_pin[:t_start] + new_body + new_pin[t_end:]
+            elif kind == "rising_edge":
+                new_body = body
+                for table_name, slot, transition in (("cell_rise", 0, "rise_transition"), ("cell_fall", 1, "fall_transition")):
+                    old = vector(body, table_name)
+                    if old is None:
+                        raise SystemExit(f"view_model: {name} {table_name} is not a table over the load")
+                    old_loads, old_values = old
+                    if any(abs(a - b) > 1e-3 for a, b in zip(old_loads, load_axis)) or len(old_loads) != len(load_axis):
+                        raise SystemExit(f"view_model: {name} {table_name} has another load axis")
+                    rows = []
+                    for clock_slew in clock_axis:
+                        row = []
+                        for load, old_value in zip(load_axis, old_values):
+                            base = sweep.get(("output", name, related, 0.0, load))
+                            slacks = sweep.get(("output", name, related, clock_slew, load))
+                            if base is None or slacks is None:
+                                raise SystemExit(f"view_model: no swept slack for {name} at {clock_slew}/{load}")
+                            # an output whose setup is false in this mode is read from its hold side
+                            # with the output delay at 0, the hold slack is the earliest arrival itself
+                            if early and not math.isinf(slacks[slot + 2]):
+                                row.append(slacks[slot + 2])
+                            elif not math.isinf(base[slot]) and not math.isinf(slacks[slot]):
+                                row.append(old_value - (slacks[slot] - base[slot]))
+                            elif not math.isinf(base[slot + 2]) and not math.isinf(slacks[slot + 2]):
+                                row.append(old_value + (slacks[slot + 2] - base[slot + 2]))
+                            else:
+                                raise SystemExit(f"view_model: no timed path to {name} at {clock_slew}/{load}")
+                        rows.append(row)
+                    new_body = re.sub(table_name + r"\(\w+\) \{\s*index_1\([^)]*\);\s*values\([^)]*\);\s*\}",
+                                      lambda _: table(f"{table_name}(view_delay)", rows).lstrip(), new_body, count=1)
+                    slews = vector(body, transition)
+                    slew_rows = [slews[1] for _ in clock_axis]
+                    new_body = re.sub(transition + r"\(\w+\) \{\s*index_1\([^)]*\);\s*values\([^)]*\);\s*\}",
+                                      lambda _: table(f"{transition}(view_delay)", slew_rows).lstrip(), new_body, count=1)
+                    outputs += 1
+                new_pin = new_pin[:t_start] + new_body + new_pin[t_end:]
+        pieces.append(text[last:start])
+        pieces.append(new_pin)
+        last = end
+    pieces.append(text[last:])
+    text = "".join(pieces)
+
+    # the written model must be what the plain sweep reads, or the corrections rest on another timing
+    print(f"view_model: plain sweep against the written model: {mismatched} arcs apart by more than "
+          f"{tolerance} ps, largest {worst_reference:+.1f} ps ({worst_reference_at})")
+    if mismatched > allowed:
+        raise SystemExit(f"view_model: more than {allowed} arcs differ from the plain sweep")
+    templates = (
+        "  lu_table_template(view_check) {\n"
+        "    variable_1 : related_pin_transition;\n"
+        "    variable_2 : constrained_pin_transition;\n"
+        f'    index_1("{", ".join(f"{value:.5f}" for value in clock_axis)}");\n'
+        f'    index_2("{", ".join(f"{value:.5f}" for value in data_axis)}");\n'
+        "  }\n"
+        "  lu_table_template(view_delay) {\n"
+        "    variable_1 : input_net_transition;\n"
+        "    variable_2 : total_output_net_capacitance;\n"
+        f'    index_1("{", ".join(f"{value:.5f}" for value in clock_axis)}");\n'
+        f'    index_2("{", ".join(f"{value:.5f}" for value in load_axis)}");\n'
+        "  }\n")
+    anchor = text.find("  lu_table_template(")
+    if anchor < 0:
+        raise SystemExit("view_model: no table template in the model")
+    text = text[:anchor] + templates + text[anchor:]
+    open(path, "w").write(text)
+    print(f"view_model: {path}: {checks} check tables, {outputs} delay tables; "
+          f"largest change {worst_change:+.1f} ps ({worst_change_at})")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    ports = commands.add_parser("ports")
+    ports.add_argument("lib")
+    rewriting = commands.add_parser("rewrite")
+    rewriting.add_argument("lib")
+    rewriting.add_argument("sweep")
+    rewriting.add_argument("--tolerance", type=float, default=1.0)
+    rewriting.add_argument("--allowed", type=int, default=0)
+    rewriting.add_argument("--early", action="store_true", help="clock-to-output arcs from the earliest paths")
+    arguments = parser.parse_args()
+    if arguments.command == "ports":
+        list_ports(arguments.lib)
+    else:
+        rewrite(arguments.lib, arguments.sweep, arguments.tolerance, arguments.allowed, arguments.early)
+
+
+if __name__ == "__main__":
+    main()
