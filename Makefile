@@ -659,7 +659,7 @@ flat-timing-final:
 # Paths across every lane pin on the lanes' views against flat timing of the same layout, in func and
 # shift at SS setup and FF hold, and the block's own views against the whole block flat; a view may read
 # at most 3 ps better than flat. The lane's built views, the models as the timer writes them, must fail.
-VIEW_CORRELATION = python3 scripts/view_correlation.py --sta $(STA) --sdc $(FLAT_SDC) --period-tx $(if $(G),892.8,941)
+VIEW_CORRELATION = python3 scripts/view_correlation.py --sta $(STA) --sdc $(FLAT_SDC)
 .PHONY: view-correlation view-correlation-final view-correlation-fault
 view-correlation:
 	$(VIEW_CORRELATION) --folder build/view_correlation$(G) --top $(TOP) --lane $(LANE) --views $(LANE) --block-views $(TOP) \

@@ -32,7 +32,8 @@ BLOCK_SKIPPED = r"^(rst_\w+_n|scan_en|test_mode)$"
 def run_all(specifications, arguments):
     """Sessions at most --jobs at a time; the failures."""
     failures = []
-    waiting = list(specifications)
+    waiting = [specification for specification in specifications if not (arguments.reuse and os.path.exists(
+        os.path.join(arguments.folder, f"{specification[0]}.{specification[1]}.{specification[2]}.slacks")))]
     while waiting:
         batch = [session(*specification, arguments, extra) for *specification, extra in waiting[:arguments.jobs]]
         waiting = waiting[arguments.jobs:]
@@ -95,7 +96,7 @@ def compare(view, flat, classes, bound, skipped=None):
     for name, (direction, view_slack) in view.items():
         if skipped and re.match(skipped, name.split("/")[-1]):
             continue
-        if re.search(r"/(VDD|VSS)$", name):
+        if re.search(r"(^|/)(VDD|VSS)$", name):
             continue
         if name not in flat:
             problems.append(f"{name} is not in the flat session")
@@ -173,11 +174,11 @@ def main():
     parser.add_argument("--views", required=True, help="folder of the lane's views")
     parser.add_argument("--block-views", help="folder of the block's views, compared with the whole block flat")
     parser.add_argument("--sdc", required=True, help="the top's constraints, {mode} for the mode")
-    parser.add_argument("--period-tx", type=float, default=941.0)
     parser.add_argument("--bound", type=float, default=3.0)
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--jobs", type=int, default=4, help="sessions at a time")
+    parser.add_argument("--reuse", action="store_true", help="keep the sessions already in the folder")
     parser.add_argument("--timeout", type=int, default=2400)
     parser.add_argument("--label", default="")
     parser.add_argument("--built", action="store_true",
@@ -209,8 +210,7 @@ def main():
                                  capture_output=True, text=True, check=True).stdout
         open(ports_file, "w").write(listing)
         extra = {"CORRELATION_VIEWS": arguments.block_views, "CORRELATION_WRAPPER": wrapper_file,
-                 "CORRELATION_PORTS": ports_file, "CORRELATION_PERIOD_TX": str(arguments.period_tx),
-                 "CORRELATION_PERIOD_BC": "3200", "CORRELATION_PERIOD_CFG": "4000"}
+                 "CORRELATION_PORTS": ports_file}
         for corner, _ in CORNERS:
             runs.append(("block_view", "func", corner, extra))
             runs.append(("block_flat", "func", corner, extra))

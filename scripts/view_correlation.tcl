@@ -44,6 +44,9 @@ switch $kind {
     read_liberty $::env(CORRELATION_VIEWS)/txffe_$corner.lib
     read_verilog $::env(CORRELATION_WRAPPER)
     link_design txffe_wrapper
+    # the view's arcs count from its clock pins, which are the wrapper's ports
+    read_sdc $::env(CORRELATION_SDC)
+    set_propagated_clock [all_clocks]
     set reread {}
   }
 }
@@ -149,19 +152,6 @@ if {$kind eq "views"} {
     }
   }
   close $channel
-  if {$kind eq "block_view"} {
-    foreach {name period} {clk_tx CORRELATION_PERIOD_TX clk_bc CORRELATION_PERIOD_BC clk_cfg CORRELATION_PERIOD_CFG} {
-      create_clock -name $name -period $::env($period) [get_ports $name]
-    }
-    set_propagated_clock [all_clocks]
-    set_clock_uncertainty -setup 28 [all_clocks]
-    set_clock_uncertainty -hold 8 [all_clocks]
-    set_timing_derate -early 0.95 -cell_delay
-    set_timing_derate -late 1.05 -cell_delay
-    set_timing_derate -early 0.95 -net_delay
-    set_timing_derate -late 1.05 -net_delay
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-  }
   foreach {port clocks} $inputs {
     unset_input_delay [get_ports $port]
     set_input_delay -clock [lindex $clocks 0] 0 [get_ports $port]
@@ -173,9 +163,6 @@ if {$kind eq "views"} {
     unset_output_delay [get_ports $port]
     set_output_delay -clock $clock 0 [get_ports $port]
   }
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports [dict keys $inputs]]
-  set_load 4 [get_ports {dac_code_*}]
-  set_load 10 [get_ports {cfg_ready scan_out[*]}]
   if {$kind eq "block_flat"} {
     read_flat_parasitics
   }

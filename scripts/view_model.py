@@ -139,6 +139,12 @@ def rewrite(path, sweep_path, tolerance, allowed, early):
     worst_reference_at = ""
     mismatched = 0
     periods = axes["period"]
+    several_clocks = set()
+    skipped = set()
+    for name, start, end in blocks(text):
+        related = {entry[0] for entry in timings(text[start:end]) if entry[1] in ("setup_rising", "hold_rising")}
+        if len(related) > 1:
+            several_clocks.add(name)
     worst_change = 0.0
     worst_change_at = ""
     pieces = []
@@ -160,11 +166,14 @@ def rewrite(path, sweep_path, tolerance, allowed, early):
                     base = reference[slot]
                     if math.isinf(base):
                         raise SystemExit(f"view_model: {name} {kind} {table_name} has an arc but no timed path")
+                    # a port with arcs to several clocks is bounded by exceptions, not by a period
                     plain = periods[related] - base if kind == "setup_rising" else -base
-                    if abs(plain - old) > abs(worst_reference):
+                    if name in several_clocks:
+                        skipped.add(name)
+                    elif abs(plain - old) > abs(worst_reference):
                         worst_reference = plain - old
                         worst_reference_at = f"{name} {kind} {table_name}"
-                    if abs(plain - old) > tolerance:
+                    if name not in several_clocks and abs(plain - old) > tolerance:
                         mismatched += 1
                     rows = []
                     for clock_slew in clock_axis:
@@ -227,7 +236,8 @@ def rewrite(path, sweep_path, tolerance, allowed, early):
 
     # the written model must be what the plain sweep reads, or the corrections rest on another timing
     print(f"view_model: plain sweep against the written model: {mismatched} arcs apart by more than "
-          f"{tolerance} ps, largest {worst_reference:+.1f} ps ({worst_reference_at})")
+          f"{tolerance} ps, largest {worst_reference:+.1f} ps ({worst_reference_at}); "
+          f"{len(skipped)} ports with arcs to several clocks not compared ({' '.join(sorted(skipped))})")
     if mismatched > allowed:
         raise SystemExit(f"view_model: more than {allowed} arcs differ from the plain sweep")
     templates = (
