@@ -288,7 +288,40 @@ proc load_parasitics {source} {
   }
   if {[info exists ::clock_tree_built]} {
     read_sdc $::sdc
+    if {[info exists ::dac_hold_as_signoff] && [info exists ::stage]} {
+      hold_codes_as_signoff [expr {$source eq "extraction"}]
+    }
   }
+}
+
+# Sign-off times the DAC codes' hold from the reference register's early clock, while the router takes
+# its late clock less the common path, about 26 ps later at FF on the 112G top. On extracted wires the
+# pad handed to the constraints makes up the difference, so that the codes are held to the delivered
+# edge as sign-off reads it. On estimated wires the codes are not held at all, and the ECO stage pads
+# those that need it.
+proc hold_codes_as_signoff {extracted} {
+  set codes [get_ports dac_code_*]
+  if {!$extracted} {
+    set_false_path -hold -to $codes
+    return
+  }
+
+  # the router's time at the reference, without the uncertainty, against the early clock
+  set pad [expr {[info exists ::dac_window_pad] ? $::dac_window_pad : $::dac_edge}]
+  set_clock_uncertainty -hold 0 [get_clocks clk_tx]
+  set file $::reports/dac_reference.rpt
+  report_checks -path_delay min -to $codes -format end -digits 3 > $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\ndac_code\S* \(output\)\s+(-?[0-9.]+)\s} $text -> required]} {
+    error "no DAC hold path in $file"
+  }
+  set early [get_property [lindex $::clk_tx_mean end] arrival_min_rise]
+  set ::dac_window_pad [expr {$::dac_edge + $early - ($required - $pad)}]
+  read_sdc $::sdc
+  puts [format "dac: codes held %.1f ps after the reference register's early clock (%.1f ps), %.1f ps after its clock as the router times it" \
+    $::dac_edge $early $::dac_window_pad]
 }
 
 # Registers at the level's ports: those captured from an input port and those launching to an

@@ -6,20 +6,19 @@ set view_grade 112g
 set macro_lefs [list build/lane_112g/txffe_lane.lef]
 set macro_libs [list build/lane_112g/txffe_lane_CORNER.lib]
 
-# DAC window. The flow reads the codes' hold at FF about 30 ps worse than sign-off's timing of one
-# corner a session (dac_code_5[107] of a layout without padding, at the ECO stage: -19.0 ps against
-# an edge of 50 ps, where sign-off's timing gives +10.5), so holding them to the grade's delivered
-# edge of 50 ps in the flow padded every code bit twice. The layout stages hold them to 20 ps, which
-# with the repair's hold margin keeps them beyond the delivered edge.
-set dac_window_pad 20
+# DAC window. The codes are held to the grade's delivered edge as sign-off times it, and only on the
+# extracted wires, since the estimated wires of the clock tree and repair stages put the reference
+# register up to 9% late at FF.
+unset dac_window_pad
+set dac_hold_as_signoff 1
 
-# The scan wire from the west edge to lane 7 ends the flow about 10 ps above zero, and sign-off's
-# derate reads it about 14 ps worse, so the ECO stage repairs setup on the extracted wires up to 20 ps.
+# The router's extraction keeps about two thirds of sign-off's coupling capacitance, which moves long
+# wires' setup at SS by -28 to +15 ps against sign-off, so the ECO stage repairs setup on the extracted
+# wires up to 20 ps.
 set eco_setup_floor 20
 
-# Flat timing reads the paths from the top's ports and strip into the lanes up to 21 ps worse than
-# the top does with the lanes' views, since the lanes' own clock paths take the derate there too
-# (host_sym_6[91] into lane 6: +21.2 ps in the flow, +0.3 ps flat). Repair keeps 45 ps at SS, and hold
-# 15 ps at FF for the same reason on the strip's own paths.
-set setup_margin 45
-set hold_margin 15
+# The lanes' views read paths across a lane pin within 3 ps of flat timing, so setup repair keeps the
+# standard 30 ps. Hold repair keeps 11 ps, since the views may read 3 ps and the router 3 ps better than
+# flat timing and sign-off, and flat hold at FF must keep 5 ps.
+set setup_margin 30
+set hold_margin 11
