@@ -7,8 +7,8 @@ concrete case. A second set of cases (C1, C2) was raised later against the
 plan and the requirements, and the change to five own taps and the final
 revision was reviewed in the same way (R7 to R11), as were the output band,
 the spare cells and the port buffers of release 1.1 (R12 to R18), metal change 1 of release 1.2
-(R19 to R23), revision B of release 2.0 (R24 to R28) and the 112G grade of release 3.0 (R29 to
-R33). Each finding below has changed the specification, and each has
+(R19 to R23), revision B of release 2.0 (R24 to R28), the 112G grade of release 3.0 (R29 to
+R33) and the timing views and flow correlation of release 3.1 (R34 to R38). Each finding below has changed the specification, and each has
 the test or run that covers it. Tests are named as ``BENCH:RUN`` (the lane
 bench is ``lane_tb``, the top bench ``txffe_tb``). The tests of R19 to R23 name release 1.2's
 configurations and make targets, which are built from its release commit; in
@@ -199,3 +199,28 @@ revision B the main-tap hold is ordinary RTL, covered by ``lane_tb:hold`` and
      - The views are named by corner (``txffe_lane_fast.lib``) and both grades keep the cell names, so a hand-off of eight levels would hold the standard grade's FF view beside a folder of the fast grade's SS view, with nothing inside either file to tell the grade.
      - The grade is named by its rate: configurations and limits ``*_112g``, build and hand-off folders ``lane_112g`` and so on, hand-off files ``txffe_lane_112g_slow.lib`` and the like, and each 112G Liberty view's library name carries ``112g``. The integration notes list each view's grade and period.
      - ``make handoff`` of both grades; the integration notes' table of views
+   * - R34
+     - high
+     - The 112G grade's functional scan exception was to rest on a top-bench assertion that random ``scan_in`` values with ``scan_en`` at 0 change no code. In the RTL the scan ports lead nowhere (the lane drives ``scan_out`` with 0 and the chains are stitched after placement), so the assertion passes whatever the exception hides.
+     - The exception is shown on the routed, stitched netlists of each 112G top with its eight lanes in ``func``: codes with random values on every ``scan_in`` port equal the codes with them at 0, cycle by cycle.
+     - ``make scan-exception-112g`` and ``scan-exception-final-112g`` in ``make signoff``; ``make scan-exception-fault`` (one scan multiplexer broken in one lane's copy) must see that lane's codes differ (verification document, Scan ports in func)
+   * - R35
+     - high
+     - Comparing only the flow's routed timing with sign-off's leaves out the stages that pad the codes. After global routing the top's clock tree is timed on estimated wires (``dac_code_1[177]`` at FF: reference register clock 248.4 ps against 190.7 ps routed), so global routing would pad about 36 ps too much and the code-register lever would be judged on the same misreading.
+     - Every stage that repairs hold (clock tree, global routing, recovery, ECO) is compared with sign-off's timing of the routed layout. The 112G tops hold the codes only on extracted wires, to the delivered edge as sign-off times it, and the lever is judged there.
+     - The correlation table of run record flow-correlation, per stage, class and grade; the 112G tops' hold buffers on code bits before and after (run record release-3.1)
+   * - R36
+     - high
+     - Every candidate cause of the flow's 30 ps lives in files that also build the standard grade. Its stages pad to 40 ps and count on the offset, so removing it there would move release 2.0's padding and fail its digest. The corrected lane views would also rebuild the standard tops.
+     - The flow's change is switched on from the 112G grade's setup file (``dac_hold_as_signoff``). The standard tops keep reading the lane's models as written (built views), while sign-off, flat timing, the correlation check and the hand-off read the corrected views.
+     - ``make digest-check`` after the standard grade's rebuild from release 3.1's files; the standard rows of the flow-correlation table
+   * - R37
+     - medium
+     - Host-symbol and DAC port delays count from a reference register that each timing session picks again, a lane register flat and a top register on the views, which alone moves a hold requirement by up to 4.2 ps, more than the 3 ps bound. The block's views against flat timing of the whole block have the same fault.
+     - The flat session counts every port delay from the register that the views' session names. The block's views and the whole block count every port from its clock pin. Both sides time without clock reconvergence credit, which a pin inside a path does not take.
+     - ``make view-correlation``, ``view-correlation-final`` and their ``-112g`` runs in ``make signoff``; on release 3.0's views the check fails (host symbols 34.4 ps), on the corrected views it passes (run record view-correlation); ``make view-correlation-fault``
+   * - R38
+     - medium
+     - Returning the 112G tops to repair margins of 30 and 10 ps could land flat hold at FF at +4 ps, with up to 3 ps of view optimism and 3 ps between the flow and sign-off, and release 3.0's 15 ps hold margin was set for the strip's own paths, which the view check does not compare.
+     - The margins come down only as far as flat timing keeps the guard bands. Hold repair keeps 11 ps, and the strip's own register paths are in the flow-correlation table.
+     - Flat timing of the 112G tops at SS and FF after each margin, with the margin and the result in run record release-3.1

@@ -52,9 +52,10 @@ file                       content
 =========================  =================================================
 ``NAME.gds``               layout, the lane's merged into the top's
 ``NAME.lef``               abstract with pins, obstructions and supply pins
-``NAME_slow.lib``,         timing views at SS, TT and FF, each written in a
-``NAME_typical.lib``,      session of its own corner from an SDC without
-``NAME_fast.lib``          input drivers
+``NAME_slow.lib``,         timing views of ``func`` at SS, TT and FF, each
+``NAME_typical.lib``,      written in a session of its own corner from an
+``NAME_fast.lib``          SDC without input drivers
+``NAME_shift_CORNER.lib``  timing views of ``shift`` at each corner
 ``NAME.v``                 routed netlist
 ``NAME.CORNER.spef``       parasitics at each corner
 ``NAME.func.sdc``,         constraints of each mode
@@ -65,6 +66,46 @@ file                       content
 grade. The views of the two revisions differ
 only in their contents: the final's lane views have the same pins, pin
 shapes, outline (47.088 x 164.16 um) and memory placement as the base's.
+
+Timing views
+~~~~~~~~~~~~
+
+Each view carries the level's 5% derates on its check arcs and reads the
+parent's slews. A check arc is a table over the transition at the clock pin
+(0 to 80 ps) and at the data pin (0 to 160 ps), timed with the level's
+derates, and a clock-to-output arc is a table over the clock pin's
+transition and the load, timed without derates, which the parent applies to
+the arc as a cell delay. The parent must therefore derate the views' cell
+delays by 5% early and late, as the delivered constraints do, and must not
+derate their checks. The fast view serves hold: its clock-to-output arcs are
+the earliest paths, about 10 ps sooner than the latest on the codes, the
+exchange and the scan outputs, so setup at FF read with it is optimistic by
+as much. The slow and typical views hold the latest paths. Time ``shift``
+with the shift views.
+
+Release 3.0's views held the timer's model as written: scalar arcs without
+derates, at ideal slews, and one view for both modes. Timed on them, the
+112G base top read paths across a lane pin up to 37.8 ps better than flat
+timing of the same layout. On that layout, the worst optimism of a view
+against flat timing, by class (run record view-correlation):
+
+==========================  ==================  ==================
+class                       release 3.0 views   release 3.1 views
+==========================  ==================  ==================
+host symbols into a lane    34.4 ps             2.4 ps
+exchange                    36.9 ps             1.8 ps
+codes to the top's pins     8.7 ps              1.6 ps
+strip into a lane           37.8 ps             2.3 ps
+scan                        23.0 ps             2.2 ps
+==========================  ==================  ==================
+
+The figures are the worst of ``func`` and ``shift``, setup at SS and hold at
+FF. ``make view-correlation`` and its ``-final`` and ``-112g`` runs hold
+every path across a lane pin to at most 3 ps of optimism in ``make
+signoff``. The standard grade's tops were laid out on the models as written
+(``build/LEVEL/txffe_lane_built_CORNER.lib``) and keep reading them, so that
+their layouts stay release 2.0's. Sign-off, flat timing, the correlation
+check and the hand-off read the views.
 
 What differs between the revisions
 ----------------------------------
@@ -201,6 +242,27 @@ top ``clk_cfg``   431                         431
 ================  ==========================  ==========================
 
 The 112G grade's chains have the lengths of release 2.0's in both revisions.
+
+Scan ports in func
+~~~~~~~~~~~~~~~~~~
+
+In ``func`` ``scan_en`` and ``test_mode`` are 0, so every scan flip-flop
+takes its functional input. A scan input then reaches only the scan input of
+the first flip-flop of its chain, and a scan output shows the last
+flip-flop of its chain, which no logic of the block reads. The 112G grade's
+``func`` constraints of both levels therefore drop the setup check of every
+``scan_in`` and ``scan_out`` port, each with its comment. Each port keeps its
+hold check as a clocked port, and its setup is timed in ``shift`` with 2 ns.
+The standard grade keeps its ``func`` budget of 100 ps at the top and 500
+ps at the lane, which its layouts meet.
+
+An integrator of the 112G grade may leave the scan inputs at any value in
+``func`` and must not capture the scan outputs there, since their setup is
+not checked. ``scan_en`` and ``test_mode`` must stay 0 throughout ``func``.
+``make scan-exception-112g`` and ``scan-exception-final-112g`` run the routed,
+stitched netlists of each 112G top with its eight lanes in ``func`` twice,
+with random and with zero scan inputs, and the codes must be equal in every
+cycle (verification document, Scan ports in func).
 
 Resets
 ------

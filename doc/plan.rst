@@ -681,11 +681,16 @@ minimum output delay of -50 ps): the 112G tops meet it flat at FF with 5 ps
 to spare, and with their last settle it bounds the window at FF to under
 90 ps. The standard grade's edge of 65 ps would have needed a buffer on most
 code bits of these layouts, and padding widens the window at SS, since a
-padded bit is slowest there. The flow reads the codes' hold at FF about 30
-ps worse than sign-off's timing of one corner a session, so the layout stages
-hold the codes to 20 ps in the flow's own timing, which with the repair's
-hold margin keeps them beyond the delivered edge. The codes meet it with no
-hold buffer at either top, where release 2.0's base top had 2,340.
+padded bit is slowest there. The layout stages hold the codes to the
+delivered edge as sign-off times it, on extracted wires only (section Flow
+against sign-off), and the repair's hold margin pads beyond it.
+
+Each 112G lane places every code register and its inverter at the x of its
+DAC pin, one bit a row and seven rows a code in the output band, before the
+chains are stitched, and holds them there through the placement's last
+improvement. The lane's spread from its clock pin to the DAC pins falls from
+about 73 to 22 ps at SS and from 27 to 9 ps at FF, and with it the top's
+window.
 
 =============  ======  ====================  ====================  ========
 revision       corner  first change (ps)     last settle (ps)      window
@@ -698,7 +703,9 @@ final          FF      270.2                 356.9                 86.7
 
 The figures are those of ``make dac-timing-112g`` and
 ``dac-timing-final-112g`` on the 112G layouts that were signed off. No hold
-buffer sits on a DAC path at either top.
+buffer sits on a DAC path at either top. Release 3.0's 112G base top had one
+on each of 113 code bits, put there on the estimated wires of global routing
+and recovery, where this section then said none.
 
 Closure
 ~~~~~~~
@@ -708,12 +715,50 @@ flat. The period in synthesis and in every layout stage closed the slices'
 paths, so threshold voltage by slack and sizing had no path left: synthesis
 and repair take LVT and SLVT only where a path needs them, and the recovery
 stage keeps its band of 10 ps beyond the margin. The lane's reset paths
-closed with the budget above, and the paths from the top's ports and strip
-into the lanes with the top's repair margins raised to 45 ps of setup and
-15 ps of hold, since flat timing reads them up to 21 ps worse than the top
-does with the lanes' views. Every level and the flat timing keep at
+closed with the budget above. Release 3.0 closed the paths from the top's
+ports and strip into the lanes with the top's repair margins raised to 45 ps
+of setup and 15 ps of hold, since its lanes' views read them up to 21 ps
+better than flat timing. Release 3.1's views remove the cause (section
+Timing views). Every level and the flat timing keep at
 least 10 ps of setup at SS and 5 ps of hold at FF in both grades (R31). The
 run record grade-112g gives each lever's run with its worst paths.
+
+Timing views
+~~~~~~~~~~~~
+
+A level's views carry its 5% derates on their check arcs and read the
+parent's slews, and each corner has a view of ``shift`` beside the view of
+``func`` (integration notes, Timing views). Timed on release 3.0's views,
+which held the timer's model as written, the 112G base top read paths across
+a lane pin up to 37.8 ps better than flat timing, and its repair kept 45 ps of
+setup and 15 ps of hold to make up for it. ``make view-correlation`` times
+every top on its lanes' views and flat, in both modes, setup at SS and hold at
+FF, and compares the worst slack across every lane pin by class, both sides
+counting the port delays from one named register (R37). A view may read at
+most 3 ps better than flat. The block's views are compared in the same way
+with flat timing of the whole block, every port counted from its clock pin.
+
+Flow against sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+The layout stages read the codes' hold at FF about 30 ps worse than
+sign-off. Most of it is the reference register of the codes' output delay:
+sign-off times it with its early clock for hold, while the router takes its
+late clock less the common path, 25.9 ps later on the 112G top. On estimated
+wires the router also puts the top's registers 6 to 9% late at FF. The 112G
+grade's setup file switches on ``dac_hold_as_signoff``: on estimated wires
+the codes carry no hold check, and on extracted wires the constraints are
+read again with the pad that makes the router's requirement equal sign-off's,
+so the codes are padded only in the ECO stage and to the delivered edge (R35).
+The standard grade's stages pad to their 40 ps and count on the offset, so
+they stay as released (R36). Run record flow-correlation compares each
+hold-repairing stage with sign-off by class on one lane and one top of each
+grade.
+
+With views and flow correlated, the 112G tops' repair keeps 30 ps of setup
+and 11 ps of hold, which leaves room for the 3 ps that the views may read
+better than flat and the 3 ps that the router may read better than sign-off
+(R38).
 
 Power
 ~~~~~

@@ -124,6 +124,19 @@ and ``-standard``      every frame at the longest round trip allowed, every
                        code checked against the model; ``roundtrip-fault``
                        sends each frame three cycles late and must see the
                        codes leave the model
+``view-correlation``   each top timed on its lanes' views and flat, ``func``
+and ``-final``         and ``shift``, setup at SS and hold at FF: the worst
+                       slack across every lane pin by class, counted from
+                       the register that the views' session names, and the
+                       block's views against the whole block flat at its
+                       ports; at most 3 ps of optimism. The fault run
+                       ``view-correlation-fault`` times the lane's built
+                       views and must fail
+``scan-exception-*``   the routed, stitched 112G top with its eight lanes in
+                       ``func``, run twice with random and with zero scan
+                       inputs: every code equal in every cycle (``-112g`` and
+                       ``-final-112g``); ``scan-exception-fault`` breaks one
+                       scan multiplexer and must see that lane's codes differ
 =====================  ========================================================
 
 ``make signoff`` runs each check on both grades: ``NAME-112g`` is ``NAME`` with
@@ -151,6 +164,50 @@ rows and pins (``signoff/frozen/``, written by ``scripts/frozen_start.py``
 with ``make frozen-starts`` from a build of that release), so that sign-off
 shows that the integrator's view did not move. A copy of the start with one
 pin moved by one track failed that check at both levels.
+
+Scan ports in func
+~~~~~~~~~~~~~~~~~~
+
+``scan-exception-112g`` and ``scan-exception-final-112g`` check the exception
+on the routed and stitched netlists of each revision of the 112G grade, the
+top with eight copies of its lane, in ``func`` with ``clk_tx`` at 0.8928 ns,
+``clk_bc`` at 3.2 ns and ``clk_cfg`` at 4.0 ns. After the power-up reset every
+lane gets its own set of nonzero coefficients with the LMS and auto-commit
+on, and the run then carries random host symbols, back-channel frames of
+random reports, training on four lanes, a bank store and load and a second
+set. The same stimulus is run twice, once with every scan input drawing a new
+random value each ``clk_tx`` cycle and once with all of them at 0. Every DAC
+code bit is logged in each ``clk_tx`` cycle from the release of the transmit
+reset, and the two logs must be equal cycle by cycle. The scan outputs are
+logged as well but not compared, because the exception allows them to differ.
+The check fails on a missing or truncated log, an unknown code bit, scan
+inputs that did not move, a lane whose codes changed in fewer than 500 cycles
+after configuration, and any failed simulation.
+
+``scan-exception-fault`` runs the same pair on a copy of the base netlists in
+which one scan multiplexer is broken. The first flip-flop of lane chain 0 in
+lane 3 (``g_slice[0].u_slice.stage4_sum[9]``, fed by the top's
+``scan_in[12]``, two register stages ahead of code 0) has its scan enable tied
+high in a copy of the lane module that only lane 3 uses. The comparison must
+fail on the codes of that lane alone, and the check passes only then.
+
+=============================  ============  =============  ===============
+figure                         base, 112G    final, 112G    broken copy
+=============================  ============  =============  ===============
+cycles compared                4,125         4,125          4,125
+code bits compared             11,550,000    11,550,000     11,550,000
+code-bit toggles               5,290,344     5,300,083      5,278,657
+code bits that toggled         2,800         2,800          2,800
+cycles with differing codes    0             0              2,021, lane 3
+cycles, ``scan_out`` differs   0             0              0
+result                         equal         equal          differ (passes)
+=============================  ============  =============  ===============
+
+Each lane's codes changed in all 3,096 cycles after configuration. The runs
+are zero-delay simulations of the cells' functions. They show that the scan
+inputs reach no code through the routed netlists for this stimulus, and the
+timing argument rests on the scan enable selecting the functional input. They
+are not a proof over every input sequence.
 
 The FIFO proof
 ~~~~~~~~~~~~~~

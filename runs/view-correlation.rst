@@ -1,0 +1,92 @@
+View correlation
+================
+
+The 112G base top timed with its lanes' views read ``host_sym_6[91]`` into
+lane 6 at +21.2 ps where flat timing of the same layout gave +0.3 ps (run
+record grade-112g, lever 5). The path was traced on release 3.0's clean
+build of commit 06f55aa, and the views were written again from the same
+layouts.
+
+Cause
+-----
+
+The path's check at the lane pin, in the lane's SS view and in a session of
+the lane alone with the lane's constraints, the input delay at 0 against
+``clk_tx`` at the lane's clock pin and no uncertainty:
+
+===============================================  ==============
+setup arc of ``host_sym[91]``, rising            value
+===============================================  ==============
+release 3.0's view                               117.25 ps
+lane alone, no derates, ideal slews              117.25 ps
+lane alone, 5% derates, ideal slews              139.73 ps
+lane alone, 5% derates, data slew 32 ps          151.76 ps
+===============================================  ==============
+
+The timer's model writer leaves out the derates: a view written with and
+without them is the same file, and the setup arc equals the lane's own
+timing without derates to 0.1 fs. In the parent the check arcs take no
+derate, while flat timing derates the lane's data path late and its clock
+path early. The model also holds one value a port, timed at an ideal slew,
+and the top drives the lane's pins with 15 to 75 ps.
+
+Three more differences showed when the views' timing was compared with flat
+timing pin by pin:
+
+- The model holds one clock-to-output arc a pin, the latest path. Flat hold
+  at FF takes the earliest, about 10 ps sooner on the codes, the exchange and
+  the scan outputs (``dac_code[26]``: 178.4 ps latest, 168.4 ps earliest, at
+  1.44 fF).
+- One view served both modes. In ``shift`` the lane's report and reset
+  inputs reach clock gate enables and ``test_mode`` is timed, neither of which
+  the ``func`` view holds.
+- A pin inside a path reads its slack without the clock reconvergence credit
+  that an endpoint's takes (15.1 ps on ``rpt_valid`` in ``shift``), so the
+  check compares both sides without it.
+
+Fix
+---
+
+``flow/common/view_arcs.tcl`` times every arc of the written model again in
+the same session. Check arcs are timed with the level's derates over the
+clock pin's transition (0 to 80 ps) and the data pin's (0 to 160 ps), and
+clock-to-output arcs without derates, which the parent applies as cell
+delays, over the clock's transition and the load. The fast view takes the
+earliest path to each output, since it serves hold, and the slow and typical
+views the latest. ``scripts/view_model.py`` writes the tables into the view
+and checks first that the sweep without derates at ideal slews gives the
+written model's arcs (0 apart by more than 1 ps on every lane and top view;
+the top's resets, bounded by exceptions against three clocks, are not
+compared). Each corner has a ``shift`` view beside it. Interpolated at the
+slews of the top's pins, the table gives ``host_sym[31]`` of lane 3 within
+0.1 ps of the lane's own timing at those slews.
+
+Check
+-----
+
+``make view-correlation`` times each top on its lanes' views and flat, in
+``func`` and ``shift``, setup at SS and hold at FF, and compares the worst
+slack across every lane pin by class. The flat session counts the port
+delays from the register that the views' session names. On release 3.0's
+112G base layout, with release 3.0's views and with the views written again
+(worst optimism and pessimism of the view against flat, ps):
+
+==========================  ============  ============  ============  ============
+class, ``func``             3.0 SS setup  3.0 FF hold   3.1 SS setup  3.1 FF hold
+==========================  ============  ============  ============  ============
+host symbols into a lane    +34.4         +11.2         +2.4 / -0.0   +0.2 / -1.3
+exchange                    +36.9         +19.0         +1.8 / -0.2   +0.5 / -1.8
+codes to the top's pins     +8.7          +8.1          +0.0 / -2.6   +1.6 / -0.0
+strip into a lane           +37.8         +9.7          +2.3 / -0.0   +0.0 / -1.3
+scan                        untimed       +9.2          untimed       +1.1 / -1.4
+==========================  ============  ============  ============  ============
+
+In ``shift`` release 3.0's views read up to 34.4 ps better (host symbols),
+and 112 lane pins a corner were timed on one side only. The views written again stay within
+2.4 ps in both modes, so the check fails on release 3.0's views and passes
+on the new ones. ``make view-correlation-fault`` runs it on the lane's built
+views, the models as written, and must fail.
+
+The block's own views against the whole block flat, every port counted from
+its clock pin, gave at most 4.5 ps of optimism at SS (``host_sym_3[31]``,
+2.4 ps of it the lane's) and 2.4 ps at FF on the same layout.
