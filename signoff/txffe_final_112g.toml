@@ -155,3 +155,14 @@ max = 0
 synth = "build/txffe_final_112g/synth.v"
 def = "build/txffe_final_112g/6_final.def"
 gds = "build/txffe_final_112g/6_final.gds"
+
+# The 112G grade's func constraints drop the scan inputs' setup, so they count as asynchronous here.
+# With scan_en at 0 they reach only the scan input of each chain's first flop, which is deselected;
+# make scan-exception-112g and scan-exception-final-112g show on the routed, stitched netlists that
+# random scan inputs leave every code as it is.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane_*.scan_in"]
+modes = ["func"]
+reason = "scan inputs carry no data in func: scan_en at 0 deselects the scan input of every chain's first flop (integration notes, Scan ports in func)"

@@ -17,7 +17,28 @@ puts "eco: $slew_misses pins over their slew limit"
 if {![info exists eco_setup_floor]} {
   set eco_setup_floor 0
 }
-if {[timing_missed $eco_setup_floor $eco_hold_floor] || $slew_misses > 0} {
+
+# Where the level names its shift constraints, hold is also judged in shift: the func constraints hold
+# test_mode at 0, which leaves its paths to the reset synchronizers untimed in every stage before.
+proc read_shift_constraints {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  read_sdc $::eco_shift_sdc
+}
+proc read_func_constraints {} {
+  read_sdc $::sdc
+  if {[info exists ::dac_hold_as_signoff]} {
+    hold_codes_as_signoff 1
+  }
+}
+set shift_hold_misses 0
+if {[info exists eco_shift_sdc]} {
+  read_shift_constraints
+  report_corners eco_shift
+  set shift_hold_misses [timing_missed -1e9 $eco_shift_hold_floor]
+  read_func_constraints
+  report_corners eco_start
+}
+if {[timing_missed $eco_setup_floor $eco_hold_floor] || $slew_misses > 0 || $shift_hold_misses} {
   set snapshot [placement_snapshot]
   remove_fillers
   global_route -start_incremental
@@ -26,6 +47,11 @@ if {[timing_missed $eco_setup_floor $eco_hold_floor] || $slew_misses > 0} {
   set_case_analysis 0 [get_ports $scan_enable]
   repair_timing -setup -setup_margin $eco_setup_floor
   repair_hold $hold_margin
+  if {[info exists eco_shift_sdc]} {
+    read_shift_constraints
+    repair_hold $eco_shift_hold_margin
+    read_func_constraints
+  }
   detailed_placement
   filler_placement $filler_cells
   global_connect

@@ -22,3 +22,10 @@ set eco_setup_floor 20
 # flat timing and sign-off, and flat hold at FF must keep 5 ps.
 set setup_margin 30
 set hold_margin 11
+
+# Hold in shift too, on the extracted wires of the ECO stage. The router's extraction reads these paths
+# up to 6.7 ps better than sign-off (test_mode to a reset synchronizer of the final top: +9.1 ps against
+# +2.5), so shift repairs below 12 ps, up to 15 ps.
+set eco_shift_sdc constraints/txffe_112g_shift.sdc
+set eco_shift_hold_floor 12
+set eco_shift_hold_margin 15
