@@ -16,19 +16,19 @@ lane,timed_endpoints,14826
 lane,wire_length_um,145925
 lane_112g,bench_codes_per_cycle,50
 lane_112g,bench_latency_cycles,6
-lane_112g,cell_area_um2,3281.94
+lane_112g,cell_area_um2,3299.51
 lane_112g,core_area_um2,7704.54
 lane_112g,die_area_um2,7729.97
-lane_112g,excepted_endpoints,0
-lane_112g,exceptions,3
-lane_112g,hold_slack_ns,0.007574
+lane_112g,excepted_endpoints,8
+lane_112g,exceptions,5
+lane_112g,hold_slack_ns,0.008646
 lane_112g,period_ns,0.8928
-lane_112g,power_mw,29.448
-lane_112g,setup_slack_ns,0.030499
-lane_112g,standard_cell_power_mw,16.6305
+lane_112g,power_mw,29.4044
+lane_112g,setup_slack_ns,0.027759
+lane_112g,standard_cell_power_mw,16.5869
 lane_112g,synth_cells,18023
-lane_112g,timed_endpoints,14826
-lane_112g,wire_length_um,143776
+lane_112g,timed_endpoints,14818
+lane_112g,wire_length_um,144827
 lane_eco1,bench_codes_per_cycle,50
 lane_eco1,bench_latency_cycles,6
 lane_eco1,cell_area_um2,3688.8
@@ -61,20 +61,20 @@ lane_final,timed_endpoints,15318
 lane_final,wire_length_um,161343
 lane_final_112g,bench_codes_per_cycle,50
 lane_final_112g,bench_latency_cycles,6
-lane_final_112g,cell_area_um2,3618
+lane_final_112g,cell_area_um2,3616.73
 lane_final_112g,core_area_um2,7704.54
 lane_final_112g,die_area_um2,7729.97
-lane_final_112g,excepted_endpoints,0
-lane_final_112g,exceptions,3
-lane_final_112g,hold_slack_ns,0.008694
+lane_final_112g,excepted_endpoints,8
+lane_final_112g,exceptions,5
+lane_final_112g,hold_slack_ns,0.009257
 lane_final_112g,period_ns,0.8928
-lane_final_112g,placed_cells_of_estimate,0.88137
-lane_final_112g,power_mw,30.9221
-lane_final_112g,setup_slack_ns,0.030376
-lane_final_112g,standard_cell_power_mw,18.1042
+lane_final_112g,placed_cells_of_estimate,0.879333
+lane_final_112g,power_mw,30.825
+lane_final_112g,setup_slack_ns,0.030604
+lane_final_112g,standard_cell_power_mw,18.007
 lane_final_112g,synth_cells,19791
-lane_final_112g,timed_endpoints,15318
-lane_final_112g,wire_length_um,160929
+lane_final_112g,timed_endpoints,15310
+lane_final_112g,wire_length_um,161511
 lane_final_eco1,bench_codes_per_cycle,50
 lane_final_eco1,bench_latency_cycles,6
 lane_final_eco1,cell_area_um2,3978.34
@@ -98,11 +98,11 @@ txffe,core_area_um2,89291.5
 txffe,die_area_um2,89782.8
 txffe,excepted_endpoints,860
 txffe,exceptions,17
-txffe,hold_slack_ns,0.007876
+txffe,hold_slack_ns,0.006515
 txffe,max_delays_ns,18.141
 txffe,period_ns,0.941
-txffe,power_mw,229.172
-txffe,setup_slack_ns,0.082639
+txffe,power_mw,5.1482
+txffe,setup_slack_ns,0.054242
 txffe,synth_cells,7336
 txffe,timed_endpoints,18967
 txffe,wire_length_um,133148
@@ -110,19 +110,19 @@ txffe_112g,bench_codes_per_cycle,400
 txffe_112g,bench_cycles,3887
 txffe_112g,bench_latency_cycles,6
 txffe_112g,bench_latency_spread_cycles,0
-txffe_112g,cell_area_um2,1863.88
+txffe_112g,cell_area_um2,1850.38
 txffe_112g,core_area_um2,89291.5
 txffe_112g,die_area_um2,89782.8
-txffe_112g,excepted_endpoints,860
-txffe_112g,exceptions,17
-txffe_112g,hold_slack_ns,0.014535
+txffe_112g,excepted_endpoints,930
+txffe_112g,exceptions,19
+txffe_112g,hold_slack_ns,0.006172
 txffe_112g,max_delays_ns,18.0928
 txffe_112g,period_ns,0.8928
-txffe_112g,power_mw,240.376
-txffe_112g,setup_slack_ns,0.035523
-txffe_112g,synth_cells,7334
-txffe_112g,timed_endpoints,18967
-txffe_112g,wire_length_um,131910
+txffe_112g,power_mw,239.799
+txffe_112g,setup_slack_ns,0.052308
+txffe_112g,synth_cells,7321
+txffe_112g,timed_endpoints,18865
+txffe_112g,wire_length_um,133529
 txffe_eco1,bench_codes_per_cycle,400
 txffe_eco1,bench_cycles,3799
 txffe_eco1,bench_latency_cycles,6
@@ -161,19 +161,19 @@ txffe_final_112g,bench_codes_per_cycle,400
 txffe_final_112g,bench_cycles,3956
 txffe_final_112g,bench_latency_cycles,6
 txffe_final_112g,bench_latency_spread_cycles,0
-txffe_final_112g,cell_area_um2,1854.72
+txffe_final_112g,cell_area_um2,1846.6
 txffe_final_112g,core_area_um2,89291.5
 txffe_final_112g,die_area_um2,89782.8
-txffe_final_112g,excepted_endpoints,860
-txffe_final_112g,exceptions,17
-txffe_final_112g,hold_slack_ns,0.011179
+txffe_final_112g,excepted_endpoints,930
+txffe_final_112g,exceptions,19
+txffe_final_112g,hold_slack_ns,0.009238
 txffe_final_112g,max_delays_ns,18.0928
 txffe_final_112g,period_ns,0.8928
-txffe_final_112g,power_mw,252.262
-txffe_final_112g,setup_slack_ns,0.068943
-txffe_final_112g,synth_cells,7348
-txffe_final_112g,timed_endpoints,18983
-txffe_final_112g,wire_length_um,134998
+txffe_final_112g,power_mw,251.357
+txffe_final_112g,setup_slack_ns,0.070094
+txffe_final_112g,synth_cells,7370
+txffe_final_112g,timed_endpoints,18881
+txffe_final_112g,wire_length_um,131723
 txffe_final_eco1,bench_codes_per_cycle,400
 txffe_final_eco1,bench_cycles,3858
 txffe_final_eco1,bench_latency_cycles,6
