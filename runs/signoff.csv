@@ -101,7 +101,7 @@ txffe,exceptions,17
 txffe,hold_slack_ns,0.006515
 txffe,max_delays_ns,18.141
 txffe,period_ns,0.941
-txffe,power_mw,5.1482
+txffe,power_mw,229.172
 txffe,setup_slack_ns,0.054242
 txffe,synth_cells,7336
 txffe,timed_endpoints,18967
@@ -153,7 +153,7 @@ txffe_final,hold_slack_ns,0.006003
 txffe_final,max_delays_ns,18.141
 txffe_final,period_ns,0.941
 txffe_final,power_mw,239.104
-txffe_final,setup_slack_ns,0.068868
+txffe_final,setup_slack_ns,0.039899
 txffe_final,synth_cells,7336
 txffe_final,timed_endpoints,18983
 txffe_final,wire_length_um,135835
