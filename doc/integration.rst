@@ -100,9 +100,13 @@ scan                        23.0 ps             2.2 ps
 ==========================  ==================  ==================
 
 The figures are the worst of ``func`` and ``shift``, setup at SS and hold at
-FF. ``make view-correlation`` and its ``-final`` and ``-112g`` runs hold
-every path across a lane pin to at most 3 ps of optimism in ``make
-signoff``. The standard grade's tops were laid out on the models as written
+FF. ``make view-correlation`` and its ``-final`` and ``-112g`` runs allow
+every path across a lane pin at most 3 ps of optimism in ``make signoff``. On
+release 3.1's layouts they read up to 4.0 ps at the lane pins and up to 6.3
+ps at the block's ports, both at SS setup, since the view holds the lane's
+clock pin as one capacitance where the pin drives a long wire inside the
+lane. Hold at FF stays within 3.5 ps. Allow for this much when timing setup
+across a lane pin with the views. The standard grade's tops were laid out on the models as written
 (``build/LEVEL/txffe_lane_built_CORNER.lib``) and keep reading them, so that
 their layouts stay release 2.0's. Sign-off, flat timing, the correlation
 check and the hand-off read the views.

@@ -650,15 +650,10 @@ from paths measured flat on the 112G layouts:
 ===============================  ===========  ===========
 term, 112G layouts               base         final
 ===============================  ===========  ===========
-C, worst pair                    4.4 ps       3.3 ps
-K, worst pair                    19.6 ps      19.8 ps
-C + K on one bit, worst          18.1 ps      19.7 ps
-exchange sum, margin             97.1 ps      95.5 ps
-W, worst lane                    58.2 ps      32.9 ps
-F, all lanes                     -7.4 to      6.0 to
-                                 3.9 ps       18.8 ps
-W + F, worst lane                58.1 ps      51.5 ps
-DAC sum, margin                  81.9 ps      88.5 ps
+C + K on one bit, worst          19.0 ps      15.1 ps
+exchange sum, margin             96.2 ps      100.1 ps
+W + F, worst lane                49.3 ps      39.1 ps
+DAC sum, margin                  90.7 ps      100.9 ps
 ===============================  ===========  ===========
 
 The margins are those of ``make budget-check-112g`` and
@@ -695,10 +690,10 @@ window.
 =============  ======  ====================  ====================  ========
 revision       corner  first change (ps)     last settle (ps)      window
 =============  ======  ====================  ====================  ========
-base           SS      486.1                 652.7                 166.6
-base           FF      253.3                 335.6                 82.3
-final          SS      527.3                 702.5                 175.2
-final          FF      270.2                 356.9                 86.7
+base           SS      485.2                 608.6                 123.3
+base           FF      249.0                 315.0                 65.9
+final          SS      528.6                 648.7                 120.1
+final          FF      271.1                 335.2                 64.0
 =============  ======  ====================  ====================  ========
 
 The figures are those of ``make dac-timing-112g`` and

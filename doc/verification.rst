@@ -155,7 +155,12 @@ port-budgets). ``target-checks`` failed on release 1.2's block power, and
 benches failed on a wrong expected code and on a netlist with one cell
 changed, and its power step on activity that misses an eighth of the nets
 (tests/power). ``dac-timing`` fails on a missing SPEF, on a
-report cut short and on a session that times out. ``check-floorplan`` gives
+report cut short and on a session that times out. ``view-correlation`` failed
+on release 3.0's views of the 112G base top (host symbols 34.4 ps better than
+flat), and it also fails on release 3.1's views by up to 1.0 ps at the lane
+pins and 3.3 ps at the block's ports, which ``signoff/pending`` lists (run
+record view-correlation). ``scan-exception-fault`` sees the broken lane's
+codes differ in 2,021 of 4,125 cycles. ``check-floorplan`` gives
 six findings on release 1.0's placed lane, whose code registers lie among the
 slices and which has no spare cells.
 

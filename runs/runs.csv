@@ -103,3 +103,11 @@ r30-make-signoff,all,signoff,22.8,0,7.6,0,0,,,make signoff of 06f55aa on a clean
 r30-ci,all,ci,,,,,,,,.ci/run on a fresh clone of 06f55aa with an empty HOME: 18 passed, 0 failed, 42 min on the loaded machine
 r30-release,all,release,,,,,,,,make release (one stream) on the layouts of 06f55aa: eight SIGNOFF PASS; every configuration passed
 r30-ci-idle,all,ci,,,,,,,,.ci/run on a fresh clone of c4f256a with an empty HOME and the machine idle: 18 passed, 0 failed, 9 min 8 s
+r31-views-r30,txffe_112g,signoff,,,,,,,,view correlation on release 3.0's 112G base layout: release 3.0's views read up to 37.8 ps better than flat (host symbols 34.4 ps); the rewritten views 2.4 ps
+r31-lever-no,txffe_112g,route,26.0,0,8.2,0,0,,,flat on the corrected views with codes held as sign-off and margins 30/11; lanes without the lever; DAC window 171.4/81.9 ps; no hold buffer on a code bit
+r31-lever,txffe_112g,route,24.0,0,8.5,0,0,,,the same with the code registers at their DAC pins; window 124.4/66.7 ps; kept
+r31-lever-final,txffe_final_112g,route,24.0,0,8.5,0,0,,,final top on the lever lanes; window 120.1/64.1 ps
+r31-record-first,txffe_final_112g,signoff,70.3,0,2.5,,,,,SIGNOFF PASS but hold +2.5 ps in shift at FF (test_mode to a reset synchronizer) under the guard band; first run also failed crossings on the scan inputs into the lanes
+r31-shift-eco,txffe_112g,signoff,52.3,0,6.2,0,0,,,ECO stage repairs hold in shift below 12 ps up to 15 ps (50 buffers); SIGNOFF PASS recorded; flat +24.0/+8.5
+r31-shift-eco-final,txffe_final_112g,signoff,70.1,0,9.2,0,0,,,the same on the final top (40 buffers); SIGNOFF PASS recorded; flat +24.0/+10.1
+r31-std-record,txffe_final,signoff,39.9,0,6.0,,,,,standard final top recorded again on the corrected lane views (release 2.0's layout; setup was +68.9 on the models as written)

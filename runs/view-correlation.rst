@@ -90,3 +90,35 @@ views, the models as written, and must fail.
 The block's own views against the whole block flat, every port counted from
 its clock pin, gave at most 4.5 ps of optimism at SS (``host_sym_3[31]``,
 2.4 ps of it the lane's) and 2.4 ps at FF on the same layout.
+
+On release 3.1's layouts
+------------------------
+
+``make view-correlation`` and its ``-final`` and ``-112g`` runs on the
+layouts of commit ``c1c055c`` (worst optimism, ps; bound 3.0):
+
+==================  ==========  ==========  ============  ============
+top                 lane pins,  lane pins,  block ports,  block ports,
+                    SS setup    FF hold     SS setup      FF hold
+==================  ==========  ==========  ============  ============
+standard, base      2.9         1.8         4.8           2.4
+standard, final     3.7         2.5         5.6           3.2
+112G, base          3.5         2.2         5.5           3.0
+112G, final         4.0         2.5         6.3           3.5
+==================  ==========  ==========  ============  ============
+
+Every run fails, by up to 1.0 ps at the lane pins and 3.3 ps at the block's
+ports, and the four runs stand in ``signoff/pending``. The lane pins read
+better on the inputs and worse on the outputs by about the same amount at
+SS (112G final: host symbols +4.0 ps, codes -4.2 ps), so the lane's clock
+reads later on the views than flat. The view holds the lane's clock pin as
+one capacitance, 10.2 fF on the 112G base lane, of which 9.4 fF is the wire
+from the pin to the lane's first clock buffer. Flat timing sees that wire as
+distributed resistance and capacitance, so the top's leaf buffer
+(``clkbuf_leaf_5_clk_tx`` into lane 5) arrives 2.7 ps sooner flat than on the
+views. With the view's clock pin set to 7.0 fF by hand, the worst host path
+into lane 5 read 185.7 ps on the views against 186.8 ps flat, and with 5.0
+fF 182.4 ps. The block's views add the top's own paths to the lanes' error.
+An effective capacitance for the clock pin, or a buffer at the lane's clock
+pin so that the pin drives a short wire, is the next step. The lane pins'
+worst hold at FF stays within 2.5 ps on every top.

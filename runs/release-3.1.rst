@@ -1,0 +1,128 @@
+Release 3.1
+===========
+
+Release 3.1 fixes three places where the project's own timing disagreed with
+itself, each of which release 3.0 had offset with a setting, and lays the
+112G grade out again without the offsets. The standard grade's layouts stay
+release 2.0's.
+
+What changed
+------------
+
+- The timing views of every level carry the level's derates on their check
+  arcs and read the parent's slews, and each corner has a ``shift`` view
+  (run record view-correlation). The standard tops keep laying out on the
+  models as written, the built views.
+- The 112G tops hold the DAC codes to the delivered 50 ps edge as sign-off
+  times it, on extracted wires only (run record flow-correlation).
+- The 112G grade's ``func`` constraints drop the setup check of the scan
+  ports, which ``make scan-exception-112g`` and ``-final-112g`` back on the
+  routed, stitched netlists.
+- The 112G tops' repair margins came down from 45 and 15 ps to 30 and 11 ps.
+- Each 112G lane places its code registers at their DAC pins.
+- The 112G tops' ECO stage judges and repairs hold in ``shift`` as well.
+
+The standard grade's four layouts, rebuilt from release 3.1's files, match
+the digest of release 2.0's at all four levels.
+
+Margins
+-------
+
+The 112G base top, laid out on the corrected lane views with the codes held
+as sign-off times them, against release 3.0's. Flat timing and the window
+are ``make flat-timing-112g`` and ``dac-timing-112g``, hold buffers on code
+bits are counted on each code pin's path from its lane in the routed netlist.
+
+===============================  ==============  ==============  ==============
+base, 112G                       3.0, 45/15      3.1, 30/11      3.1, 30/11
+                                                 no lever        lever
+===============================  ==============  ==============  ==============
+flow, routed: setup SS, hold FF  +12.3, +15.1    +60.0, +8.1     +57.9, +9.7
+flat setup at SS                 +22.8           +26.0           +24.0
+flat hold at FF                  +9.7            +8.2            +8.5
+DAC window at SS                 166.6 ps        171.4 ps        124.4 ps
+DAC window at FF                 82.3 ps         81.9 ps         66.7 ps
+lane's window at SS, FF          138.5, 59.9     136.8, 58.9     88.0, 38.2
+lane's register-to-pin spread    74.7, 27.9      73.2, 27.7      22.3, 8.0
+hold buffers on code bits        113             0               0
+===============================  ==============  ==============  ==============
+
+Release 3.0's flow figures read the scan output and code paths against the
+reference register as the router times it, and its 113 hold buffers on code
+bits were put there on estimated wires (run record flow-correlation). With
+margins of 30 and 11 ps flat timing keeps both guard bands, at +8.2 and +8.5
+ps of hold at FF. Lower margins were not tried.
+
+The final top was laid out with the lever only (its layout without the lever
+was replaced before it was timed): flat +24.0 ps at SS and +8.5 ps at FF,
+window 120.1 ps at SS and 64.1 ps at FF, no hold buffer on a code bit
+(release 3.0: 175.2 and 86.7 ps).
+
+Code registers at their pins
+----------------------------
+
+Release 3.0 dropped this lever because the moved cells changed the chains'
+order and the scan wire into lane 7 failed a ``func`` budget that the scan
+ports no longer carry. The lane's placement stage moves each code register
+and its output inverter to the x of its DAC pin, one bit a row and seven
+rows a code, the codes taking the output band's three groups of seven rows
+in turn. The pairs are held in place while the placement's last improvement
+runs, which otherwise pulled them back up to 14 um towards the logic that
+feeds them: in a trial without the hold, the final lane's code arrivals from
+its clock pin still spread over 41.2 ps at SS. The chains
+are stitched after the move and keep their lengths. The lane's spread from
+a code register's clock pin to its DAC pin falls from 73.2 to 22.3 ps at SS
+and from 27.7 to 8.0 ps at FF (base; final 23.6 and 8.6 ps).
+
+The lever narrows the top's window by 47.0 ps at SS and 15.2 ps at FF, keeps
+the guard bands and puts no hold buffer on a code bit, so it is kept and the
+112G lanes were laid out again.
+
+Hold in shift
+-------------
+
+Recorded with the layouts above, the final 112G top gave SIGNOFF PASS with
++2.5 ps of hold at FF in ``shift``, under the +5 ps guard band, on
+``test_mode`` to ``u_bc_fifo.u_core.u_sync_wr_reset.stage1[1]``. In ``func``
+``test_mode`` is held at 0, so no layout stage times its paths to the reset
+synchronizers, and the router's extraction read this one at +9.1 ps. The 112G
+tops' ECO stage now reads the ``shift`` constraints on the extracted wires
+as well and repairs hold there below 12 ps, up to 15 ps: 50 hold buffers on
+the base top and 40 on the final, with 13 and 4 more from the ``func`` repair
+of the same round. Sign-off then gave:
+
+=======================  ================  ================
+112G, sign-off           base              final
+=======================  ================  ================
+setup at SS              +52.3 ps          +70.1 ps
+hold at FF               +6.2 ps           +9.2 ps
+flat setup, hold         +24.0, +8.5 ps    +24.0, +10.1 ps
+DAC window, SS and FF    123.3, 65.9 ps    120.1, 64.0 ps
+hold buffers, code bits  0                 0
+top's own standard       4.56 mW           4.76 mW
+cells, locked workload   (3.0: 4.79)       (3.0: 4.88)
+=======================  ================  ================
+
+The base top's worst hold at FF is a code (``dac_code_2[225]``, +6.2 ps
+against the 50 ps edge), which the ECO stage read at +8.1 ps.
+
+Records
+-------
+
+The 112G grade's four configurations were recorded with ``--record`` beside
+the lock on the layouts of ``c1c055c`` and gave SIGNOFF PASS: ``lane_112g``
++27.8/+8.6 ps, ``lane_final_112g`` +30.6/+9.3 ps, ``txffe_112g`` +52.3/+6.2
+ps and ``txffe_final_112g`` +70.1/+9.2 ps (``runs/excerpts/``). The first
+record of the 112G tops failed ``crossings``: with their setup dropped in
+``func``, sign-off takes the scan inputs as asynchronous, and their way into
+the lanes is now listed with the scan exception as its reason. The standard
+tops, release 2.0's layouts, were recorded again, since the corrected lane
+views move their figures: ``txffe`` +54.2/+6.5 ps (+82.6/+7.9 on the models
+as written) and ``txffe_final`` +39.9/+6.0 ps (+68.9/+6.0). One run of
+``txffe`` lost its mutants check to the bench's script being busy
+(``Text file busy``) and passed when run again. The standard lanes passed
+against their records. ``make handoff`` of both grades wrote all eight
+levels with their ``func`` and ``shift`` views.
+
+Not run yet: a clean ``make signoff`` of release 3.1, ``make release`` and
+``make proof`` on it.
