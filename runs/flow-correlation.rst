@@ -277,12 +277,28 @@ typical corner and 75.6 ps after the slow one. The router shows no such effect.
 The flow's stages in openroad also need ``repair_timing -hold`` without the router's option,
 ``detailed_route`` without layer options, and a stand-in for ``::clock_arrival::sinks``.
 
+In the router
+-------------
+
+Release 3.1's 112G tops were laid out with the change (run record
+release-3.1). Each ECO stage reported the pad it handed to the constraints:
+25.2 ps on the base top and 23.6 ps on the final, against reference
+registers whose early clock at FF is 183.6 and 201.5 ps. No code was padded
+on estimated wires, and no hold buffer sits on a code bit of either top.
+Before its shift repair, the base top's ECO stage read +9.7 ps as its worst
+hold at FF, where sign-off of the same layout read the worst code at +6.2 ps
+(``dac_code_2[225]``), so the router's extraction still reads the codes up to
+about 3.5 ps better than sign-off, as above. The final top's ECO stage read
++8.5 ps, where sign-off read +9.3 ps on its worst code, +5.3 ps on
+``scan_in[0]`` into lane 0 and +2.5 ps in ``shift`` on ``test_mode`` into a
+reset synchronizer, a path that no stage timed, since ``func`` holds
+``test_mode`` at 0. The ECO stage now also repairs hold in ``shift``.
+
 Not checked
 -----------
 
-The change was not run in the router. It relies on the router reading the constraints in the
-global scope, as openroad does, and on its ``report_checks -format end`` and ``arrival_min_rise``
-reading as openroad's. The ECO stage with a repair round (330 hold buffers with the corrected views)
+The first runs of the change were in openroad. In the router it read the constraints in the
+global scope and gave the pads above. The ECO stage with a repair round (330 hold buffers with the corrected views)
 could not be routed by openroad's detailed router (no access point on some port buffers), so no padded
 layout was signed off. The clock tree stage was not run again, since openroad's tree builder lacks
 the stage's skew and slew options. The final top, TT and the shift mode were not compared.
