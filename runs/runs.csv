@@ -111,3 +111,4 @@ r31-record-first,txffe_final_112g,signoff,70.3,0,2.5,,,,,SIGNOFF PASS but hold +
 r31-shift-eco,txffe_112g,signoff,52.3,0,6.2,0,0,,,ECO stage repairs hold in shift below 12 ps up to 15 ps (50 buffers); SIGNOFF PASS recorded; flat +24.0/+8.5
 r31-shift-eco-final,txffe_final_112g,signoff,70.1,0,9.2,0,0,,,the same on the final top (40 buffers); SIGNOFF PASS recorded; flat +24.0/+10.1
 r31-std-record,txffe_final,signoff,39.9,0,6.0,,,,,standard final top recorded again on the corrected lane views (release 2.0's layout; setup was +68.9 on the models as written)
+r31-ci,all,ci,,,,,,,,.ci/run on a fresh clone of e643fbf with an empty HOME: 18 passed, 0 failed, 8 min 54 s
