@@ -182,7 +182,7 @@ revision B the main-tap hold is ordinary RTL, covered by ``lane_tb:hold`` and
    * - R30
      - high
      - Release 2.0's tops pad the codes against -40 ps in the layout stages, while sign-off, flat timing and the delivered constraints hold a minimum output delay of 0, so an ECO or an integrator timing with the delivered constraints would not keep the window's early edge.
-     - The delivered constraints hold the codes after the top's reference by the most negative 5 ps step that the grade's tops meet with at least +5 ps flat at FF and that bounds the window at FF under 90 ps: 65 ps in the standard grade (+8.8 ps flat, final; its layout stages keep their 40 ps, so its layouts stay as released) and 50 ps in the 112G grade, whose layout stages hold the codes to 20 ps in the flow's own timing, about 30 ps pessimistic, and pad by the hold margin beyond it.
+     - The delivered constraints hold the codes after the top's reference by the most negative 5 ps step that the grade's tops meet with at least +5 ps flat at FF and that bounds the window at FF under 90 ps: 65 ps in the standard grade (+8.8 ps flat, final; its layout stages keep their 40 ps, so its layouts stay as released) and 50 ps in the 112G grade, whose layout stages held the codes to 20 ps in the flow's own timing, about 30 ps pessimistic, and padded by the hold margin beyond it (release 3.0; release 3.1 holds them to the edge as sign-off times it, R35).
      - Flat timing of both grades at FF with the delivered minimum (``make flat-timing``, ``flat-timing-final`` and their ``-112g`` runs); ``make dac-timing`` on both grades; run record dac-minimum
    * - R31
      - medium

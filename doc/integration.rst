@@ -189,8 +189,9 @@ top's host symbols have 376 ps of input delay, the DAC codes 330 ps
 of output delay, the back channel 1.6 ns against the ``clk_bc`` edge at its
 pin, and the configuration port 2.2 ns each way, in both grades. Every
 budget but the back channel's counts from the mean clock arrival at the
-registers. The scan ports carry nothing in ``func`` and have 100 ps against
-their chain's clock. In ``shift`` every clock runs at 100 MHz with
+registers. The scan ports carry nothing in ``func``. In the standard grade
+they have 100 ps there against their chain's clock, and in the 112G grade
+they keep only their hold check there (section Scan ports in func). In ``shift`` every clock runs at 100 MHz with
 ``scan_en`` high, and the scan ports have 2 ns. Minimum delays are zero but
 the DAC codes', which hold the early edge of the analog row's window: every
 code stays 65 ps (standard grade) or 50 ps (112G grade) after the reference
