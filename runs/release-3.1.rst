@@ -76,7 +76,13 @@ and from 27.7 to 8.0 ps at FF (base; final 23.6 and 8.6 ps).
 
 The lever narrows the top's window by 47.0 ps at SS and 15.2 ps at FF, keeps
 the guard bands and puts no hold buffer on a code bit, so it is kept and the
-112G lanes were laid out again.
+112G lanes were laid out again. On the lanes with the lever, ``make
+scan-sim-lane-112g``, ``scan-sim-final-112g`` and ``scan-sim-txffe-112g``
+shifted every chain (840, 840, 840 and 841 flops in the base lane, 871 each
+in the final, 35 chains at the top), ``check-floorplan-routed-112g`` and its
+final run passed with all 350 code registers in the south band, and the
+lanes' sign-off gave +27.8 and +30.6 ps of setup at SS, the reset's way to the
+bank memory included (release 3.0: +30.5 and +30.4 ps).
 
 Hold in shift
 -------------
