@@ -119,6 +119,14 @@ distributed resistance and capacitance, so the top's leaf buffer
 views. With the view's clock pin set to 7.0 fF by hand, the worst host path
 into lane 5 read 185.7 ps on the views against 186.8 ps flat, and with 5.0
 fF 182.4 ps. The block's views add the top's own paths to the lanes' error.
-An effective capacitance for the clock pin, or a buffer at the lane's clock
-pin so that the pin drives a short wire, is the next step. The lane pins'
-worst hold at FF stays within 2.5 ps on every top.
+The lane pins' worst hold at FF stays within 2.5 ps on every top.
+
+With only the clock pin's capacitance changed to 7.6 fF in every view of the
+112G base lane (74% of the wire and pin capacitance), and the flat sessions
+of the same run, the check passed at every lane pin: at most 2.7 ps of
+optimism (host symbols into lane 7, hold at FF) and 3.1 ps of pessimism (the
+strip into lane 2, setup at SS). The 7.6 fF was fitted by hand to one path,
+so it shows the cause and not a view that can be delivered. The next step is
+an effective capacitance for the clock pin computed where the views are
+written, or a buffer at the lane's clock pin so that the pin drives a short
+wire. Either changes the 112G tops' build, which reads the views.
