@@ -112,3 +112,7 @@ r31-shift-eco,txffe_112g,signoff,52.3,0,6.2,0,0,,,ECO stage repairs hold in shif
 r31-shift-eco-final,txffe_final_112g,signoff,70.1,0,9.2,0,0,,,the same on the final top (40 buffers); SIGNOFF PASS recorded; flat +24.0/+10.1
 r31-std-record,txffe_final,signoff,39.9,0,6.0,,,,,standard final top recorded again on the corrected lane views (release 2.0's layout; setup was +68.9 on the models as written)
 r31-ci,all,ci,,,,,,,,.ci/run on a fresh clone of e643fbf with an empty HOME: 18 passed, 0 failed, 8 min 54 s
+r31-lever-unheld,lane_final_112g,route,23.3,0,10.1,0,0,,,code registers moved but not held through improve_placement: pulled back up to 14 um, final lane code spread 41.2 ps at SS; the held version was kept
+r31-std-txffe-first,txffe,signoff,54.2,0,6.5,,,,,SIGNOFF FAIL on levels (the rebuilt lane GDS had no lane run of its own) and then on mutants (bench script busy, Text file busy); passed when the lane was signed off and the top run again
+r31-view-correlation,all,signoff,,,,,,,,view correlation on release 3.1's layouts fails at all four tops: lane pins 2.9/3.7/3.5/4.0 ps and block ports 4.8/5.6/5.5/6.3 ps of optimism (bound 3.0); listed in signoff/pending
+r31-clock-pin-trial,txffe_112g,signoff,,,,,,,,views only: the lane's clock pin at 7.6 fF instead of 10.2 fF (fitted by hand) passes every lane pin of the 112G base top (2.7 ps at most); confirms the cause, not delivered
