@@ -58,19 +58,19 @@ r12-record-11,all,signoff,44.1,0,5.4,0,0,,,release 1.1's four configurations rec
 r12-make-signoff,all,signoff,34.1,0,5.4,0,0,,196685,make signoff on a clean checkout of d723250 beside the lock: six SIGNOFF PASS and txffe_eco1 and txffe_final_eco1 OPEN on frozen alone; lock and record passed in all eight; every own check and make proof pass; 88 min
 r12-make-signoff-stopped,all,signoff,,,,,,,,two clean runs stopped before d723250: the changed lane's source list read while make parsed the file (no source files); the cut-point rule's dollar sign taken for a variable
 r12-release,all,release,,,,,,,,make release on the clean checkout of d723250: six SIGNOFF PASS with lock passed; txffe_eco1 and txffe_final_eco1 FAIL on the open frozen item (tool: row)
-r12-ci,all,ci,,,,,,,,.ci/run on a fresh clone of 5a0de8a with an empty HOME: 16 passed, 0 failed
+r12-ci,all,ci,,,,,,,,".ci/run on a fresh clone of 5a0de8a with an empty HOME: 16 passed, 0 failed"
 r12-record-goals,txffe_eco1,signoff,117.0,0,9.2,0,0,,,first recorded runs of txffe_eco1 and txffe_final_eco1: FAIL on the cells_added goal that only the refused frozen check gives; goal taken out of the tops and both run again (record release-1.2)
 r12-retime-def,txffe,retime,102.0,0,8.2,,,,,top of the change read from release 1.1's DEF: netlist lost the kept synchronizer modules and differed from line 8966 (frozen-tops-eco1 failed); read from the database since (record metal-change-1)
 r12-digest-fail,lane,eco1,,,,,,,,the change's stage on a lane DEF with one cell moved: stopped at the release digest check (record digest-check)
 r12-offchain-fail,lane,check,,,,,,,,floorplan check on a copy of the changed lane with the new flop off its chain: 2 failures (record metal-change-1)
-r12-ci-idle,all,ci,,,,,,,,.ci/run on a fresh clone of b868722 with an empty HOME and the machine idle: 16 passed, 0 failed, 6 min 2 s
+r12-ci-idle,all,ci,,,,,,,,".ci/run on a fresh clone of b868722 with an empty HOME and the machine idle: 16 passed, 0 failed, 6 min 2 s"
 r20-slices,lane,final,34.8,0,10.6,0,,3078.3,17993,slice stage 4 holds two carry-save rows and stage 5 the limited code: 1050 fewer registers a lane; standard cells at the workload 18.83 to 16.37 mW (record revision-b-power)
 r20-slices,lane_final,final,34.8,0,10.6,0,,3345.0,20057,same change in the final revision: standard cells 19.95 to 17.16 mW
 r20-recover,lane,final,24.4,0,12.6,0,,,,power recovery stage after global routing: 318 cells to RVT and 3542 smaller; standard cells 16.37 to 16.34 mW; first version left -27.4 ps (cells' input loads on other paths) and was rewritten to check drivers and undo changes on paths under the band
 r20-tree,lane,final,21.6,0,11.8,0,,,,lane clock tree from BUFx3 to BUFx6f under a BUFx8 root: tree 2.31 to 1.77 mW in the base; final lane's tree 1.85 to 2.27 mW in that layout
 r20-budgets,lane,final,26.5,0,12.1,0,,,,exchange budgets 490 ps and DAC 440 ps (record port-budgets); sign-off sdc check failed in shift until lane_shift.sdc followed
 r20-hold-cts,txffe_final,final,49.0,0,11.5,0,,,,top hold repair moved from the tree stage to global routing: hold buffers 4016 to 3520 (base 1097 to 1254); taken back
-r20-hold-hook,txffe_final,final,34.8,0,6.4,0,,,,hold repair pads only ends under the margin: top hold buffers 3520 to 137 (base 1254 to 144), lane 1020 to 755; final top's own power 6.01 to 4.37 mW at the workload
+r20-hold-hook,txffe_final,final,34.8,0,6.4,0,,,,"hold repair pads only ends under the margin: top hold buffers 3520 to 137 (base 1254 to 144), lane 1020 to 755; final top's own power 6.01 to 4.37 mW at the workload"
 r20-dac-window,txffe_final,check,,,,,,,,make dac-timing-final after the hold hook: window at FF 91.3 ps against 90 (FAIL); the fastest codes had lost the hold buffers that had narrowed it; fixed by holding the fastest codes back in the layout stages (dac_window_pad 40 ps)
 r20-dac-budget,txffe_final,check,,,,,,,,make budget-check-final after the DAC window hold: top part 119.6 ps with the hold buffers; DAC sum margin -6.1 ps (FAIL); lane DAC budget raised from 440 to 470 ps (record port-budgets)
 r20-record,lane,signoff,28.9,0,9.1,0,0,3308.4,21693,recorded beside the lock on 57d0b96; SIGNOFF PASS; standard cells 15.67 mW (18.83 in release 1.2)
@@ -79,9 +79,9 @@ r20-record,lane_final,signoff,33.4,0,8.6,0,0,,23868,recorded beside the lock; SI
 r20-record,txffe_final,signoff,68.9,0,6.0,0,0,,17514,recorded beside the lock; SIGNOFF PASS; block standard cells 140.41 mW (164.31)
 r20-make-signoff,all,signoff,28.9,0,6.0,0,0,,,make signoff on a clean checkout of 57d0b96 beside the lock: four SIGNOFF PASS with lock and record passed; every own check and make proof pass; 84 min
 r20-release,all,release,,,,,,,,make release on the recorded layouts of 57d0b96: four SIGNOFF PASS; every configuration passed
-r20-ci-mutants,all,ci,,,,,,,,.ci/run on a fresh clone of 57d0b96 beside the clean run: 14 passed, new-line-mutants failed on a missing precompiled header text in 89 builds; runner fixed in 8ef0129
-r20-ci,all,ci,,,,,,,,.ci/run on a fresh clone of 8ef0129 with an empty HOME: 15 passed, 0 failed, 9 min 42 s
-r20-ci-head,all,ci,,,,,,,,.ci/run on a fresh clone of 127b4ea with an empty HOME and the machine idle: 15 passed, 0 failed, 9 min 5 s
+r20-ci-mutants,all,ci,,,,,,,,".ci/run on a fresh clone of 57d0b96 beside the clean run: 14 passed, new-line-mutants failed on a missing precompiled header text in 89 builds; runner fixed in 8ef0129"
+r20-ci,all,ci,,,,,,,,".ci/run on a fresh clone of 8ef0129 with an empty HOME: 15 passed, 0 failed, 9 min 42 s"
+r20-ci-head,all,ci,,,,,,,,".ci/run on a fresh clone of 127b4ea with an empty HOME and the machine idle: 15 passed, 0 failed, 9 min 5 s"
 r30-before,flat,check,-24.3,-8018.7,8.8,,,,,release 2.0's layouts timed flat with the 112G constraints (892.8 ps): worst u_bank.g_slot[0].apply to u_coef.g_shadow[0].value[4]
 r30-period-lane,lane_112g,signoff,22.9,0,8.0,0,,,18011,lever 1: synthesis and layout at 892.8 ps; sign-off --only slack; standard cells 17.12 mW; worst paths from rst_n (500 ps budget)
 r30-period-top,txffe_112g,check,24.9,0,7.7,0,,,7335,lever 1: flat timing +24.9/+7.7; DAC window 197.4 ps at SS (FAIL) and 85.6 at FF; DAC sum -4.4 ps at lane 5 (751 hold buffers on its codes)
@@ -92,17 +92,17 @@ r30-align-top,txffe_112g,cts,,,,,,,,lever 2 with the 40 ps layout edge: hold rep
 r30-skew10,txffe_112g,eco,,,,,,,,top clock skew bound 10 ps: same tree; ECO padding to 75 ps congested global routing (GRT-0232); dropped
 r30-lane-pad,txffe_112g,check,,,,,,,,lane pads its own codes to 55 ps (1345 hold buffers a lane): top DAC window 214.6/95.9 (FAIL); lane flow setup 3.9 ps; dropped
 r30-align-budget,txffe_112g,check,,,,,,,,levers 2 and 3 and no DAC padding: window 122.3/66.1; flat meets -50 ps with +8.4; base top scan_in[31] into lane 7 -0.4 ps at sign-off; lever 2 dropped
-r30-budget-lane,lane_112g,signoff,30.5,0,7.6,0,,,18023,lever 3: strip-register budget 450 ps, standard placement; 16.63 mW; static drop 0.77%
-r30-edge20,txffe_112g,check,0.3,0,5.1,0,,,,lever 4: delivered edge 50 ps, flow edge 20 ps: no DAC hold buffer; window 171.5/84.1; flat setup +0.3 (host_sym_6[91])
+r30-budget-lane,lane_112g,signoff,30.5,0,7.6,0,,,18023,"lever 3: strip-register budget 450 ps, standard placement; 16.63 mW; static drop 0.77%"
+r30-edge20,txffe_112g,check,0.3,0,5.1,0,,,,"lever 4: delivered edge 50 ps, flow edge 20 ps: no DAC hold buffer; window 171.5/84.1; flat setup +0.3 (host_sym_6[91])"
 r30-margins,txffe_112g,signoff,35.5,0,14.5,0,,,7334,lever 5: top repair margins 45/15: flat +22.8/+9.7; window 166.6/82.3; budgets 97.1/81.9; top's own cells 4.79 mW
 r30-final,txffe_final_112g,signoff,68.9,0,11.2,0,,,7348,final with the same settings: flat +23.9/+8.7; window 175.2/86.7; budgets 95.5/88.5; block 149.72 mW
-r30-record,all,signoff,,,,,,,,--record beside the lock on the 112G layouts of 58a21e6: four SIGNOFF PASS (lane_112g +30.5/+7.6, txffe_112g +35.5/+14.5, lane_final_112g +30.4/+8.7, txffe_final_112g +68.9/+11.2)
+r30-record,all,signoff,,,,,,,,"--record beside the lock on the 112G layouts of 58a21e6: four SIGNOFF PASS (lane_112g +30.5/+7.6, txffe_112g +35.5/+14.5, lane_final_112g +30.4/+8.7, txffe_final_112g +68.9/+11.2)"
 r30-signoff-oom,all,signoff,,,,,,,,make signoff of dadf621 with four sign-off streams: the lane's routing check's openroad killed (-9) for memory; stopped; two streams since 06f55aa
 r30-signoff-disk,all,signoff,,,,,,,,make signoff of 06f55aa: six SIGNOFF PASS; txffe_112g and txffe_final_112g stopped on a full disk (Errno 28); formal-fifo timed out under load
 r30-make-signoff,all,signoff,22.8,0,7.6,0,0,,,make signoff of 06f55aa on a clean checkout beside the lock: eight SIGNOFF PASS with lock and record passed; every own check of both grades and make proof pass; about 124 min
-r30-ci,all,ci,,,,,,,,.ci/run on a fresh clone of 06f55aa with an empty HOME: 18 passed, 0 failed, 42 min on the loaded machine
+r30-ci,all,ci,,,,,,,,".ci/run on a fresh clone of 06f55aa with an empty HOME: 18 passed, 0 failed, 42 min on the loaded machine"
 r30-release,all,release,,,,,,,,make release (one stream) on the layouts of 06f55aa: eight SIGNOFF PASS; every configuration passed
-r30-ci-idle,all,ci,,,,,,,,.ci/run on a fresh clone of c4f256a with an empty HOME and the machine idle: 18 passed, 0 failed, 9 min 8 s
+r30-ci-idle,all,ci,,,,,,,,".ci/run on a fresh clone of c4f256a with an empty HOME and the machine idle: 18 passed, 0 failed, 9 min 8 s"
 r31-views-r30,txffe_112g,signoff,,,,,,,,view correlation on release 3.0's 112G base layout: release 3.0's views read up to 37.8 ps better than flat (host symbols 34.4 ps); the rewritten views 2.4 ps
 r31-lever-no,txffe_112g,route,26.0,0,8.2,0,0,,,flat on the corrected views with codes held as sign-off and margins 30/11; lanes without the lever; DAC window 171.4/81.9 ps; no hold buffer on a code bit
 r31-lever,txffe_112g,route,24.0,0,8.5,0,0,,,the same with the code registers at their DAC pins; window 124.4/66.7 ps; kept
@@ -111,8 +111,8 @@ r31-record-first,txffe_final_112g,signoff,70.3,0,2.5,,,,,SIGNOFF PASS but hold +
 r31-shift-eco,txffe_112g,signoff,52.3,0,6.2,0,0,,,ECO stage repairs hold in shift below 12 ps up to 15 ps (50 buffers); SIGNOFF PASS recorded; flat +24.0/+8.5
 r31-shift-eco-final,txffe_final_112g,signoff,70.1,0,9.2,0,0,,,the same on the final top (40 buffers); SIGNOFF PASS recorded; flat +24.0/+10.1
 r31-std-record,txffe_final,signoff,39.9,0,6.0,,,,,standard final top recorded again on the corrected lane views (release 2.0's layout; setup was +68.9 on the models as written)
-r31-ci,all,ci,,,,,,,,.ci/run on a fresh clone of e643fbf with an empty HOME: 18 passed, 0 failed, 8 min 54 s
-r31-lever-unheld,lane_final_112g,route,23.3,0,10.1,0,0,,,code registers moved but not held through improve_placement: pulled back up to 14 um, final lane code spread 41.2 ps at SS; the held version was kept
-r31-std-txffe-first,txffe,signoff,54.2,0,6.5,,,,,SIGNOFF FAIL on levels (the rebuilt lane GDS had no lane run of its own) and then on mutants (bench script busy, Text file busy); passed when the lane was signed off and the top run again
+r31-ci,all,ci,,,,,,,,".ci/run on a fresh clone of e643fbf with an empty HOME: 18 passed, 0 failed, 8 min 54 s"
+r31-lever-unheld,lane_final_112g,route,23.3,0,10.1,0,0,,,"code registers moved but not held through improve_placement: pulled back up to 14 um, final lane code spread 41.2 ps at SS; the held version was kept"
+r31-std-txffe-first,txffe,signoff,54.2,0,6.5,,,,,"SIGNOFF FAIL on levels (the rebuilt lane GDS had no lane run of its own) and then on mutants (bench script busy, Text file busy); passed when the lane was signed off and the top run again"
 r31-view-correlation,all,signoff,,,,,,,,view correlation on release 3.1's layouts fails at all four tops: lane pins 2.9/3.7/3.5/4.0 ps and block ports 4.8/5.6/5.5/6.3 ps of optimism (bound 3.0); listed in signoff/pending
-r31-clock-pin-trial,txffe_112g,signoff,,,,,,,,views only: the lane's clock pin at 7.6 fF instead of 10.2 fF (fitted by hand) passes every lane pin of the 112G base top (2.7 ps at most); confirms the cause, not delivered
+r31-clock-pin-trial,txffe_112g,signoff,,,,,,,,"views only: the lane's clock pin at 7.6 fF instead of 10.2 fF (fitted by hand) passes every lane pin of the 112G base top (2.7 ps at most); confirms the cause, not delivered"
