@@ -116,3 +116,4 @@ r31-lever-unheld,lane_final_112g,route,23.3,0,10.1,0,0,,,"code registers moved b
 r31-std-txffe-first,txffe,signoff,54.2,0,6.5,,,,,"SIGNOFF FAIL on levels (the rebuilt lane GDS had no lane run of its own) and then on mutants (bench script busy, Text file busy); passed when the lane was signed off and the top run again"
 r31-view-correlation,all,signoff,,,,,,,,view correlation on release 3.1's layouts fails at all four tops: lane pins 2.9/3.7/3.5/4.0 ps and block ports 4.8/5.6/5.5/6.3 ps of optimism (bound 3.0); listed in signoff/pending
 r31-clock-pin-trial,txffe_112g,signoff,,,,,,,,"views only: the lane's clock pin at 7.6 fF instead of 10.2 fF (fitted by hand) passes every lane pin of the 112G base top (2.7 ps at most); confirms the cause, not delivered"
+r31-ci-head,all,ci,,,,,,,,.ci/run on a fresh clone of 1b644d9 with an empty HOME: 18 passed and 0 failed in 9 min 13 s
