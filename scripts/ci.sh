@@ -17,11 +17,20 @@ step() {
 }
 
 # the verdict line must say PASS, PARTIAL or OPEN with nothing failing
+# The sign-off command can fail to start a bench that it has just written while it starts another
+# ("Text file busy", a race of its own between writing a script and running it): such a run has
+# judged nothing, so it is run once more, and both logs are kept. Any other failure stands.
 signoff_step() {
   local log=$1
   shift
   signoff run "$@" > "$log.raw" 2>&1
   local status=$?
+  if [ $status -ne 0 ] && grep -q "the bench did not start: .*Text file busy" "$log.raw"; then
+    mv "$log.raw" "$log.busy.raw"
+    echo "the sign-off command did not start a bench (Text file busy): run again; first log in $log.busy.raw"
+    signoff run "$@" > "$log.raw" 2>&1
+    status=$?
+  fi
   cat "$log.raw"
   [ $status -eq 0 ] && tail -1 "$log.raw" | grep -qE "^SIGNOFF (PASS|PARTIAL|OPEN)"
 }
