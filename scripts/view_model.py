@@ -3,8 +3,10 @@
 
 The written model holds its check arcs as scalars, computed without derates at ideal slews.
 'ports' lists each port with the clocks of its arcs, for the sweep in flow/common/view_arcs.tcl.
+'capacitance' gives a pin's capacitance.
 'rewrite' turns every check arc into a table over the clock's and the data's transition, and every
-clock-to-output arc into a table over the clock's transition and the load, from the sweep's slacks.
+clock-to-output arc into a table over the clock's transition and the load, from the sweep's slacks,
+and sets each clock pin's capacitance to its effective value.
 With --early the clock-to-output arcs are the earliest paths, for a view that serves hold.
 """
 import argparse
@@ -101,15 +103,82 @@ def read_sweep(path):
             if fields[0] == "period":
                 axes.setdefault("period", {})[fields[1]] = float(fields[2])
                 continue
+            if fields[0] == "clockpin":
+                read_clock_pin(axes.setdefault("clockpin", {}), fields, path, number, line)
+                continue
             if fields[0] not in ("check", "reference", "output") or len(fields) != 9:
                 raise SystemExit(f"view_model: {path}:{number}: unparsed line: {line.strip()}")
             kind, port, clock = fields[0], fields[1], fields[2]
             key = (kind, port, clock, float(fields[3]), float(fields[4]))
             sweep[key] = [parse_slack(value, path, number) for value in fields[5:]]
-    for axis in ("clock", "data", "load", "period"):
+    for axis in ("clock", "data", "load", "period", "clockpin"):
         if axis not in axes:
             raise SystemExit(f"view_model: {path}: no {axis} axis")
     return sweep, axes
+
+
+def read_clock_pin(pins, fields, path, number, line):
+    """The clock pin's measurements: capacitance as written, the ideal source's arrival over the slew
+    at the pin, each driver's arrival into the wire, and each driver's delay and slew into a lumped
+    capacitance."""
+    try:
+        port, kind = fields[1], fields[2]
+        pin = pins.setdefault(port, {"ideal": [], "wire": {}, "lumped": {}})
+        if kind == "capacitance" and len(fields) == 4:
+            pin["capacitance"] = float(fields[3])
+        elif kind == "ideal" and len(fields) == 5:
+            pin["ideal"].append((float(fields[3]), float(fields[4])))
+        elif kind == "wire" and len(fields) == 5:
+            pin["wire"][fields[3]] = float(fields[4])
+        elif kind == "lumped" and len(fields) == 7:
+            pin["lumped"].setdefault(fields[3], []).append(tuple(float(value) for value in fields[4:]))
+        else:
+            raise ValueError
+    except (ValueError, IndexError):
+        raise SystemExit(f"view_model: {path}:{number}: unparsed line: {line.strip()}")
+
+
+def interpolate(points, x, what):
+    """Linear interpolation in (x, y) points sorted by x; outside them is an error."""
+    points = sorted(points)
+    for (x0, y0), (x1, y1) in zip(points, points[1:]):
+        if x0 <= x <= x1:
+            return y0 + (y1 - y0) * (x - x0) / (x1 - x0) if x1 > x0 else y0
+    raise SystemExit(f"view_model: {what}: {x:.2f} outside {points[0][0]:.2f} to {points[-1][0]:.2f}")
+
+
+def effective_capacitance(port, pin):
+    """The capacitance at which a driver's delay into it, with the ideal source's arrival at the slew
+    that it gives, equals the driver's arrival into the extracted wire; the mean over the drivers."""
+    if "capacitance" not in pin or not pin["ideal"] or not pin["wire"]:
+        raise SystemExit(f"view_model: clock pin {port}: measurements missing")
+    found = {}
+    for driver, target in pin["wire"].items():
+        lumped = pin["lumped"].get(driver)
+        if not lumped or len(lumped) < 2:
+            raise SystemExit(f"view_model: clock pin {port}: no lumped delays for {driver}")
+        # the arrival at the clock's first cells on the view, for each lumped capacitance
+        view = [(capacitance, delay + interpolate(pin["ideal"], slew, f"{port} slew from {driver}"))
+                for capacitance, delay, slew in lumped]
+        view.sort()
+        for (c0, a0), (c1, a1) in zip(view, view[1:]):
+            if a0 <= target <= a1 and a1 > a0:
+                found[driver] = c0 + (c1 - c0) * (target - a0) / (a1 - a0)
+                break
+        else:
+            raise SystemExit(f"view_model: clock pin {port}: {driver}'s arrival {target:.2f} ps outside "
+                             f"the lumped sweep ({view[0][1]:.2f} to {view[-1][1]:.2f} ps)")
+    return sum(found.values()) / len(found), found
+
+
+def pin_capacitance(path, port):
+    text = open(path).read()
+    for name, start, end in blocks(text):
+        if name == port:
+            match = re.search(r"\bcapacitance : ([-0-9.eE+]+);", text[start:end])
+            if match:
+                return float(match.group(1))
+    raise SystemExit(f"view_model: {path}: no capacitance for pin {port}")
 
 
 def parse_slack(value, path, number):
@@ -234,6 +303,22 @@ def rewrite(path, sweep_path, tolerance, allowed, early):
     pieces.append(text[last:])
     text = "".join(pieces)
 
+    # each clock pin at its effective capacitance
+    for port, pin in sorted(axes["clockpin"].items()):
+        value, by_driver = effective_capacitance(port, pin)
+        found = [entry for entry in blocks(text) if entry[0] == port]
+        if len(found) != 1:
+            raise SystemExit(f"view_model: no pin group for clock pin {port}")
+        _, start, end = found[0]
+        pin_text, count = re.subn(r"(\n\s*)(rise_|fall_)?capacitance : [-0-9.eE+]+;",
+                                  lambda match: f"{match.group(1)}{match.group(2) or ''}capacitance : {value:.4f};",
+                                  text[start:end])
+        if count == 0:
+            raise SystemExit(f"view_model: clock pin {port} has no capacitance")
+        text = text[:start] + pin_text + text[end:]
+        print(f"view_model: clock pin {port}: {pin['capacitance']:.3f} fF as written, {value:.3f} fF effective ("
+              + ", ".join(f"{driver} {c:.3f}" for driver, c in sorted(by_driver.items())) + ")")
+
     # the written model must be what the plain sweep reads, or the corrections rest on another timing
     print(f"view_model: plain sweep against the written model: {mismatched} arcs apart by more than "
           f"{tolerance} ps, largest {worst_reference:+.1f} ps ({worst_reference_at}); "
@@ -267,6 +352,9 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     ports = commands.add_parser("ports")
     ports.add_argument("lib")
+    capacitance = commands.add_parser("capacitance")
+    capacitance.add_argument("lib")
+    capacitance.add_argument("pin")
     rewriting = commands.add_parser("rewrite")
     rewriting.add_argument("lib")
     rewriting.add_argument("sweep")
@@ -276,6 +364,8 @@ def main():
     arguments = parser.parse_args()
     if arguments.command == "ports":
         list_ports(arguments.lib)
+    elif arguments.command == "capacitance":
+        print(f"{pin_capacitance(arguments.lib, arguments.pin):.4f}")
     else:
         rewrite(arguments.lib, arguments.sweep, arguments.tolerance, arguments.allowed, arguments.early)
 

@@ -119,6 +119,100 @@ foreach clock_slew $view_clock_slews {
     }
   }
 }
+
+# The model holds each clock pin as one capacitance, the pin's wire and its loads lumped, and the
+# level's arcs are timed from an ideal source whose slew the wire only adds to. A parent's driver
+# into the real wire is sooner, and its slew at the first clock buffer sharper, than into the lumped
+# capacitance, so the level's clock read 3 to 4 ps later on the views than in timing of the whole
+# layout (run record view-correlation). The clock pin's capacitance is set where the driver's delay
+# into it, with the ideal source's arrival at the clock's first cells at the slew it gives, equals the
+# arrival with the driver into the extracted wire. It is measured here and solved in
+# scripts/view_model.py, for the buffers that drive a level's clock pin in the parent's tree.
+if {![info exists view_clock_drivers]} {
+  set view_clock_drivers {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+}
+set view_pin_slews {0 5 10 15 20 25 30 40 50 60 80 120}
+set view_driver_slew 20
+set view_clock_fractions {0.2 0.3 0.4 0.5 0.6 0.7 0.8 0.9 1.0 1.1}
+
+# the clock's first cells: each load of the clock pin's net, read at the output of a one-output cell
+proc view_clock_points {port} {
+  set net [get_nets -quiet [get_full_name $port]]
+  if {[llength $net] == 0} {
+    error "view: no net named after clock port [get_full_name $port]"
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    error "view: clock port [get_full_name $port] drives no pin"
+  }
+  set points {}
+  foreach load $loads {
+    set outputs [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+    if {[llength $outputs] == 1} {
+      lappend points $load $outputs
+    } else {
+      lappend points $load $load
+    }
+  }
+  return $points
+}
+
+proc view_mean {pins property} {
+  set sum 0.0
+  foreach pin $pins {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value] || abs($value) > 1e20} {
+      error "view: no $property at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+foreach port $view_clock_ports {
+  set name [get_full_name $port]
+  set loads {}
+  set points {}
+  foreach {load point} [view_clock_points $port] {
+    lappend loads $load
+    lappend points $point
+  }
+  puts $channel "clockpin $name capacitance [exec python3 scripts/view_model.py capacitance $view_model $name]"
+  # the ideal source, over the slew at the pin
+  foreach slew $view_pin_slews {
+    set_input_transition $slew $port
+    puts $channel "clockpin $name ideal $slew [view_mean $points arrival_max_rise]"
+  }
+  # each driver into the extracted wire
+  foreach driver $view_clock_drivers {
+    set_driving_cell -lib_cell $driver -pin Y -input_transition_rise $view_driver_slew \
+      -input_transition_fall $view_driver_slew $port
+    puts $channel "clockpin $name wire $driver [view_mean $points arrival_max_rise]"
+  }
+}
+# each driver into a lumped capacitance, the wire taken out; this replaces the extracted wire of the
+# clock pins' nets, so it comes last
+foreach port $view_clock_ports {
+  set name [get_full_name $port]
+  set loads {}
+  foreach {load point} [view_clock_points $port] {
+    lappend loads $load
+  }
+  set total [exec python3 scripts/view_model.py capacitance $view_model $name]
+  foreach driver $view_clock_drivers {
+    set_driving_cell -lib_cell $driver -pin Y -input_transition_rise $view_driver_slew \
+      -input_transition_fall $view_driver_slew $port
+    foreach fraction $view_clock_fractions {
+      set capacitance [expr {$fraction * $total}]
+      sta::set_pi_model $port 0 0 $capacitance
+      foreach load $loads {
+        sta::set_elmore $port $load 0
+      }
+      puts $channel "clockpin $name lumped $driver [format %.4f $capacitance] [view_mean $loads arrival_max_rise] \
+[view_mean $loads slew_max_rise]"
+    }
+  }
+}
 close $channel
 
 # The fast view serves hold, so its clock-to-output arcs are the earliest paths; the slow and typical
