@@ -252,7 +252,7 @@ $(STAMPS)/$(TOP_NAME).place: $(TOP)/2_2_pdn.def $(COMMON_FLOW) flow/txffe/setup.
 $(TOP)/3_place.odb: $(STAMPS)/$(TOP_NAME).place
 	$(call layout_stage,$(TOP_NAME),place,$(TOP)/2_2_pdn.odb)
 
-$(eval $(call routed_stages,$(TOP_NAME),$(TOP),$(TOP_SDC) $(TOP_LANE_VIEWS) $(TOP_FLOW)))
+$(eval $(call routed_stages,$(TOP_NAME),$(TOP),flow/txffe/cts.tcl flow/common/lane_clock_driver.tcl $(TOP_SDC) $(TOP_LANE_VIEWS) $(TOP_FLOW)))
 
 $(STAMPS)/$(TOP_NAME).outputs: $(TOP)/6_final.def flow/common/outputs.tcl $(COMMON_FLOW) flow/txffe/setup.tcl $(TOP_SDC) $(TOP_LANE_VIEWS) $(TOP_FLOW)
 	$(content_stamp)
@@ -405,7 +405,7 @@ $(STAMPS)/$(FINAL_TOP_NAME).place: $(FINAL_TOP)/2_2_pdn.def $(COMMON_FLOW) $(FIN
 $(FINAL_TOP)/3_place.odb: $(STAMPS)/$(FINAL_TOP_NAME).place
 	$(call layout_stage,$(FINAL_TOP_NAME),place,$(FINAL_TOP)/2_2_pdn.odb)
 
-$(eval $(call routed_stages,$(FINAL_TOP_NAME),$(FINAL_TOP),flow/txffe/setup.tcl flow/txffe/cts.tcl $(TOP_SDC) $(FINAL_TOP_LANE_VIEWS) $(FINAL_TOP_SETUP)))
+$(eval $(call routed_stages,$(FINAL_TOP_NAME),$(FINAL_TOP),flow/txffe/setup.tcl flow/txffe/cts.tcl flow/common/lane_clock_driver.tcl $(TOP_SDC) $(FINAL_TOP_LANE_VIEWS) $(FINAL_TOP_SETUP)))
 $(FINAL_TOP)/%.def: $(FINAL_TOP)/%.odb ;
 
 $(STAMPS)/$(FINAL_TOP_NAME).outputs: $(FINAL_TOP)/6_final.def flow/common/outputs.tcl $(COMMON_FLOW) $(FINAL_TOP_SETUP) $(TOP_SDC) $(FINAL_TOP_LANE_VIEWS)

@@ -127,9 +127,13 @@ foreach clock_slew $view_clock_slews {
 # layout (run record view-correlation). The clock pin's capacitance is set where the driver's delay
 # into it, with the ideal source's arrival at the clock's first cells at the slew it gives, equals the
 # arrival with the driver into the extracted wire. It is measured here and solved in
-# scripts/view_model.py, for the buffers that drive a level's clock pin in the parent's tree.
+# scripts/view_model.py, for one driver, since a stronger driver sees less of the wire: with the mean
+# of a BUFx8's and a BUFx12f's capacitance, the BUFx4 that a tree put at four lane pins read the lane's
+# clock about 5 ps sooner on the views than flat. The views assume a BUFx8, the leaf buffer of every
+# lane clock pin in the 112G tops of release 3.1's first layouts; the 112G tops' flow makes each lane
+# clock pin's driver this cell (lane_clock_driver), and the standard tops drive them with BUFx12f.
 if {![info exists view_clock_drivers]} {
-  set view_clock_drivers {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+  set view_clock_drivers {BUFx8_ASAP7_75t_R}
 }
 set view_pin_slews {0 5 10 15 20 25 30 40 50 60 80 120}
 set view_driver_slew 20

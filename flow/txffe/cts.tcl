@@ -3,6 +3,9 @@
 # each pin, and the tree is balanced to it.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -max_skew $clock_skew -max_slew $clock_slew -apply_ndr none
+if {[info exists lane_clock_driver]} {
+  source flow/common/lane_clock_driver.tcl
+}
 set_propagated_clock [all_clocks]
 
 # port budgets now count from the mean arrival at the registers

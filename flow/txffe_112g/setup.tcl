@@ -29,3 +29,7 @@ set hold_margin 11
 set eco_shift_sdc constraints/txffe_112g_shift.sdc
 set eco_shift_hold_floor 12
 set eco_shift_hold_margin 15
+
+# Each lane clock pin is driven by the cell that the lanes' views assume at their clock pin, so that
+# the pin's effective capacitance in the views is the one this driver sees (flow/common/view_arcs.tcl).
+set lane_clock_driver BUFx8_ASAP7_75t_R
