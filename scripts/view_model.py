@@ -162,19 +162,21 @@ def effective_capacitance(port, pin):
                 for capacitance, delay, slew in lumped]
         view.sort()
         # below the loads' own pin capacitance the timer keeps the pin capacitance, so the view's
-        # arrival has a floor; a driver into a short wire can arrive up to half a picosecond sooner
-        # than that floor, and the capacitance is then the floor's upper end
+        # arrival has a floor. A driver into a short wire, whose capacitance is nearly all the loads'
+        # pins, can arrive up to half a picosecond sooner than that floor; the wire is then too short
+        # to correct, and the capacitance stays as written (a lighter pin would make a weaker driver,
+        # such as the BUFx4 of the block's constraints, 0.6 ps too fast).
         floor = min(arrival for _, arrival in view)
-        knee = max(capacitance for capacitance, arrival in view if arrival <= floor + 1e-3)
         for (c0, a0), (c1, a1) in zip(view, view[1:]):
             if a0 <= target <= a1 and a1 > a0:
                 found[driver] = c0 + (c1 - c0) * (target - a0) / (a1 - a0)
                 break
         else:
             if floor - 0.5 <= target < floor:
-                found[driver] = knee
+                found[driver] = pin["capacitance"]
                 print(f"view_model: clock pin {port}: {driver} into the wire arrives {floor - target:.2f} ps "
-                      f"sooner than into the loads' pin capacitance alone; {knee:.3f} fF taken")
+                      f"sooner than into the loads' pin capacitance alone; the wire is too short to "
+                      f"correct, {pin['capacitance']:.3f} fF kept")
                 continue
             raise SystemExit(f"view_model: clock pin {port}: {driver}'s arrival {target:.2f} ps outside "
                              f"the lumped sweep ({view[0][1]:.2f} to {view[-1][1]:.2f} ps)")

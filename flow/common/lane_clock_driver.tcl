@@ -2,8 +2,11 @@
 # pin as the capacitance that this driver sees through the pin's wire (flow/common/view_arcs.tcl), and
 # a weaker or stronger leaf buffer sees more or less of it: a BUFx4 that the tree put at four lane pins
 # read the lane's clock about 5 ps sooner on the views than flat (run record view-correlation). The
-# tree is built first, and the driver of each lane clock pin is then made this cell; each such net has
-# the lane's pin as its only sink.
+# tree is built first, and the driver of each lane clock pin is then made this cell and moved to the
+# pin, just outside the lane's edge; each such net has the lane's pin as its only sink. The top's wire
+# from a leaf buffer 10 to 13 um away adds its resistance in series with the lane's wire, which the
+# view's capacitance leaves out: lane 7 of the 112G base top read its clock 2.9 ps sooner on the
+# views than flat at FF.
 set block [ord::get_db_block]
 set driver_master [[ord::get_db] findMaster $lane_clock_driver]
 if {$driver_master eq "NULL" || $driver_master eq ""} {
@@ -38,7 +41,22 @@ foreach inst [$block getInsts] {
     $driver swapMaster $driver_master
     incr swapped
   }
-  puts "cts: [$inst getName]/clk_tx driven by [$driver getName], $from -> $lane_clock_driver"
+  # centred on the pin, in the row above the lane's north edge; the stage's detailed placement
+  # legalizes it
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set lane_top [[$inst getBBox] yMax]
+  set row [lindex [$block getRows] 0]
+  set row_height [[$row getSite] getHeight]
+  set row_y [lindex [$row getOrigin] 1]
+  set new_y [expr {$row_y + (($lane_top - $row_y + $row_height - 1) / $row_height) * $row_height}]
+  set old_box [$driver getBBox]
+  set old_x [expr {([$old_box xMin] + [$old_box xMax]) / 2}]
+  set old_y [$old_box yMin]
+  $driver setLocation [expr {$pin_x - [$driver_master getWidth] / 2}] $new_y
+  $driver setPlacementStatus PLACED
+  puts [format "cts: %s/clk_tx driven by %s, %s -> %s, moved %.1f um to the pin" [$inst getName] [$driver getName] \
+    $from $lane_clock_driver [um [expr {abs($old_x - $pin_x) + abs($old_y - $new_y)}]]]
 }
 if {$lane_pins == 0} {
   error "cts: no lane clock pin found"
