@@ -218,7 +218,7 @@ revision B the main-tap hold is ordinary RTL, covered by ``lane_tb:hold`` and
      - medium
      - Host-symbol and DAC port delays count from a reference register that each timing session picks again, a lane register flat and a top register on the views, which alone moves a hold requirement by up to 4.2 ps, more than the 3 ps bound. The block's views against flat timing of the whole block have the same fault.
      - The flat session counts every port delay from the register that the views' session names. The block's views and the whole block count every port from its clock pin. Both sides time without clock reconvergence credit, which a pin inside a path does not take.
-     - ``make view-correlation``, ``view-correlation-final`` and their ``-112g`` runs in ``make signoff``; on release 3.0's views the check fails (host symbols 34.4 ps), on the corrected views it passes (run record view-correlation); ``make view-correlation-fault``
+     - ``make view-correlation``, ``view-correlation-final`` and their ``-112g`` runs in ``make signoff``; on release 3.0's views the check fails (host symbols 34.4 ps), on the corrected views it passes on release 3.0's 112G base layout (run record view-correlation); on release 3.1's layouts, with each clock pin at its effective capacitance for the BUFx8 that the 112G tops put at every lane clock pin, the standard tops pass and the 112G tops read up to 3.4 ps (block ports) and 3.0 ps (lane pins), both open; ``make view-correlation-fault``
    * - R38
      - medium
      - Returning the 112G tops to repair margins of 30 and 10 ps could land flat hold at FF at +4 ps, with up to 3 ps of view optimism and 3 ps between the flow and sign-off, and release 3.0's 15 ps hold margin was set for the strip's own paths, which the view check does not compare.

@@ -101,12 +101,33 @@ scan                        23.0 ps             2.2 ps
 
 The figures are the worst of ``func`` and ``shift``, setup at SS and hold at
 FF. ``make view-correlation`` and its ``-final`` and ``-112g`` runs allow
-every path across a lane pin at most 3 ps of optimism in ``make signoff``. On
-release 3.1's layouts they read up to 4.0 ps at the lane pins and up to 6.3
-ps at the block's ports, both at SS setup, since the view holds the lane's
-clock pin as one capacitance where the pin drives a long wire inside the
-lane. Hold at FF stays within 3.5 ps. Allow for this much when timing setup
-across a lane pin with the views. The standard grade's tops were laid out on the models as written
+every path across a lane pin at most 3 ps of optimism in ``make signoff``.
+
+Each clock pin's capacitance in the views is its effective capacitance for a
+BUFx8 at the pin, not the pin's wire and loads lumped: the capacitance at
+which a BUFx8's delay into it, followed by the view's arcs at the slew it
+gives, reaches the level's first clock cells when the BUFx8 drives the
+extracted wire. On the lane, whose clock pin drives 76 um of wire to its
+first clock buffer, that is 8.0 fF at SS and 6.6 fF at FF against 10.2 and
+10.4 fF lumped (112G base lane); the lumped pin read the lane's clock 3 to 4
+ps later than flat timing. Drive each lane clock pin with a BUFx8 placed at
+the pin, as the 112G tops do: a weaker driver sees more of the wire and a
+stronger one less (a BUFx4 read the lane's clock about 5 ps sooner on the
+views than flat, a BUFx12f about 1 ps later), and a leaf buffer 10 to 13 um
+away adds the top's wire in series (2.9 ps). The standard tops drive their
+lane clock pins with BUFx12f (one BUFx8 in the final top), as release 2.0
+laid them out. A clock pin whose wire is too short to matter, such as the
+block's ``clk_tx``, keeps the capacitance as written.
+
+On release 3.1's layouts the views read paths across a lane pin at most 2.5
+ps better than flat timing, except ``test_mode`` into lane 7 of the 112G
+final top in ``shift`` (3.0 ps at FF), and the block's views at most 2.9 ps
+better than the whole block flat, except two hold paths into the 112G base
+block at FF (``scan_in[26]`` 3.4 ps, ``host_sym_7[88]`` 3.1 ps). Both 112G
+runs are open (run record view-correlation). Allow 3.5 ps for hold at FF
+across a lane pin or at the block's ports when timing with the views.
+
+The standard grade's tops were laid out on the models as written
 (``build/LEVEL/txffe_lane_built_CORNER.lib``) and keep reading them, so that
 their layouts stay release 2.0's. Sign-off, flat timing, the correlation
 check and the hand-off read the views.

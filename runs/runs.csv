@@ -117,3 +117,11 @@ r31-std-txffe-first,txffe,signoff,54.2,0,6.5,,,,,"SIGNOFF FAIL on levels (the re
 r31-view-correlation,all,signoff,,,,,,,,view correlation on release 3.1's layouts fails at all four tops: lane pins 2.9/3.7/3.5/4.0 ps and block ports 4.8/5.6/5.5/6.3 ps of optimism (bound 3.0); listed in signoff/pending
 r31-clock-pin-trial,txffe_112g,signoff,,,,,,,,"views only: the lane's clock pin at 7.6 fF instead of 10.2 fF (fitted by hand) passes every lane pin of the 112G base top (2.7 ps at most); confirms the cause, not delivered"
 r31-ci-head,all,ci,,,,,,,,.ci/run on a fresh clone of 1b644d9 with an empty HOME: 18 passed and 0 failed in 9 min 13 s
+r31-ci-busy,all,ci,,,,,,,,"CI of bc9805d failed on the lane's mutants: the sign-off command could not start a bench it had just written (Text file busy); scripts/ci.sh now runs such a step once more and keeps both logs"
+r31-clock-mean,txffe_112g,signoff,,,,,,,,"views with each clock pin at the mean effective capacitance of a BUFx8 and a BUFx12f (112G base lane 7.51 fF at SS, 10.22 fF as written): every lane pin of the c1c055c 112G base layout within 2.7 ps; standard base lane pins 2.6, block ports 3.1; the 112G tops laid out on them got BUFx4 at four lane pins: 4.9 ps on codes, 5.7 ps on a scan output; not kept"
+r31-clock-driver,all,signoff,,,,,,,,"views for a BUFx8 alone and the 112G tops' lane clock pin drivers made BUFx8: standard base passes; standard final 3.2 ps at a block scan output; 112G base 2.9 ps at the lane pins and 3.7 ps at the block's host symbols; 112G final 3.0 ps (test_mode, shift)"
+r31-clock-at-pin,all,signoff,,,,,,,,"the same with the BUFx8 moved to each lane clock pin and the block's short clk_tx at its written capacitance (92c5d05): standard base and final pass (2.8 and 2.9 ps at most); 112G base block ports 3.4 ps (scan_in hold) and 3.1 ps (host symbols hold), lane pins 2.4; 112G final 3.0 ps on test_mode into lane 7; both 112G runs stay pending"
+r31-std-record-2,txffe,signoff,52.1,0,7.9,,,,,"standard base top recorded again on the lane views with the clock pin at its effective capacitance (release 2.0's layout, digest passes; was +54.2/+6.5)"
+r31-std-final-record-2,txffe_final,signoff,37.3,0,6.0,,,,,"standard final top recorded again on the same views (release 2.0's layout; was +39.9/+6.0)"
+r31-record-112g-2,txffe_112g,signoff,62.0,0,8.8,0,0,,,"112G base top laid out again with a BUFx8 at each lane clock pin, on the lanes' views with the clock pin at its effective capacitance (92c5d05); SIGNOFF PASS recorded (was +52.3/+6.2)"
+r31-record-final-112g-2,txffe_final_112g,signoff,61.1,0,8.0,0,0,,,"the same for the 112G final top; SIGNOFF PASS recorded (was +70.1/+9.2)"

@@ -98,11 +98,11 @@ txffe,core_area_um2,89291.5
 txffe,die_area_um2,89782.8
 txffe,excepted_endpoints,860
 txffe,exceptions,17
-txffe,hold_slack_ns,0.006515
+txffe,hold_slack_ns,0.007876
 txffe,max_delays_ns,18.141
 txffe,period_ns,0.941
-txffe,power_mw,229.172
-txffe,setup_slack_ns,0.054242
+txffe,power_mw,229.161
+txffe,setup_slack_ns,0.052133
 txffe,synth_cells,7336
 txffe,timed_endpoints,18967
 txffe,wire_length_um,133148
@@ -110,19 +110,19 @@ txffe_112g,bench_codes_per_cycle,400
 txffe_112g,bench_cycles,3887
 txffe_112g,bench_latency_cycles,6
 txffe_112g,bench_latency_spread_cycles,0
-txffe_112g,cell_area_um2,1850.38
+txffe_112g,cell_area_um2,1843.87
 txffe_112g,core_area_um2,89291.5
 txffe_112g,die_area_um2,89782.8
 txffe_112g,excepted_endpoints,930
 txffe_112g,exceptions,19
-txffe_112g,hold_slack_ns,0.006172
+txffe_112g,hold_slack_ns,0.008832
 txffe_112g,max_delays_ns,18.0928
 txffe_112g,period_ns,0.8928
-txffe_112g,power_mw,239.799
-txffe_112g,setup_slack_ns,0.052308
+txffe_112g,power_mw,239.84
+txffe_112g,setup_slack_ns,0.061982
 txffe_112g,synth_cells,7321
 txffe_112g,timed_endpoints,18865
-txffe_112g,wire_length_um,133529
+txffe_112g,wire_length_um,132689
 txffe_eco1,bench_codes_per_cycle,400
 txffe_eco1,bench_cycles,3799
 txffe_eco1,bench_latency_cycles,6
@@ -152,8 +152,8 @@ txffe_final,exceptions,17
 txffe_final,hold_slack_ns,0.006003
 txffe_final,max_delays_ns,18.141
 txffe_final,period_ns,0.941
-txffe_final,power_mw,239.104
-txffe_final,setup_slack_ns,0.039899
+txffe_final,power_mw,239.09
+txffe_final,setup_slack_ns,0.037324
 txffe_final,synth_cells,7336
 txffe_final,timed_endpoints,18983
 txffe_final,wire_length_um,135835
@@ -161,19 +161,19 @@ txffe_final_112g,bench_codes_per_cycle,400
 txffe_final_112g,bench_cycles,3956
 txffe_final_112g,bench_latency_cycles,6
 txffe_final_112g,bench_latency_spread_cycles,0
-txffe_final_112g,cell_area_um2,1846.6
+txffe_final_112g,cell_area_um2,1851.91
 txffe_final_112g,core_area_um2,89291.5
 txffe_final_112g,die_area_um2,89782.8
 txffe_final_112g,excepted_endpoints,930
 txffe_final_112g,exceptions,19
-txffe_final_112g,hold_slack_ns,0.009238
+txffe_final_112g,hold_slack_ns,0.007982
 txffe_final_112g,max_delays_ns,18.0928
 txffe_final_112g,period_ns,0.8928
-txffe_final_112g,power_mw,251.357
-txffe_final_112g,setup_slack_ns,0.070094
+txffe_final_112g,power_mw,251.359
+txffe_final_112g,setup_slack_ns,0.061112
 txffe_final_112g,synth_cells,7370
 txffe_final_112g,timed_endpoints,18881
-txffe_final_112g,wire_length_um,131723
+txffe_final_112g,wire_length_um,131942
 txffe_final_eco1,bench_codes_per_cycle,400
 txffe_final_eco1,bench_cycles,3858
 txffe_final_eco1,bench_latency_cycles,6

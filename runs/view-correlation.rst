@@ -130,3 +130,84 @@ so it shows the cause and not a view that can be delivered. The next step is
 an effective capacitance for the clock pin computed where the views are
 written, or a buffer at the lane's clock pin so that the pin drives a short
 wire. Either changes the 112G tops' build, which reads the views.
+
+Clock pins at their effective capacitance
+-----------------------------------------
+
+The lane's clock pin drives 9 to 10 fF of wire to the lane's first clock
+buffer, 76 um inside the lane. The timer times the level's arcs from an ideal
+source at the pin, whose slew the wire only adds to (18.9 ps at SS on the
+112G base lane, plus the slew at the pin), and the parent's leaf buffer sees
+the pin as one capacitance. In the 112G base lane's SS session, with the arrival at the output
+of the lane's first clock buffer:
+
+===========================================  ==========  ==========
+driver at the clock pin, SS                  BUFx8       BUFx12f
+===========================================  ==========  ==========
+into the extracted wire                      69.98 ps    63.03 ps
+into 10.22 fF lumped, then the view's arc    73.45 ps    66.70 ps
+view's lane clock later than flat by         3.5 ps      3.7 ps
+capacitance at which they agree              8.04 fF     6.98 fF
+===========================================  ==========  ==========
+
+``flow/common/view_arcs.tcl`` now measures, in each view's session, the
+ideal source's arrival at the clock's first cells over the slew at the pin,
+each driver's arrival into the extracted wire, and each driver's delay and
+slew into a lumped capacitance from 0.2 to 1.1 times the pin's;
+``scripts/view_model.py`` solves for the capacitance at which the lumped
+driver, with the ideal source's arrival at the slew that it gives, arrives
+as it does into the wire, and writes it as the clock pin's capacitance. A pin
+whose wire is too short to correct (the block's ``clk_tx``, whose loads are
+nearly all its capacitance) keeps the capacitance as written.
+
+Three steps were run, each on all four tops (worst optimism, ps; bound 3.0):
+
+1. The mean of a BUFx8's and a BUFx12f's capacitance (7.51 fF on the 112G
+   base lane at SS). On the 112G base layout of ``c1c055c`` every lane pin
+   passed (2.7 ps at most), and on the standard base top the lane pins passed
+   with 2.6 ps and the block's ports read 3.1 ps. The 112G tops, laid out
+   again on these views, got BUFx4 leaf buffers at four lane clock pins, for
+   which the pin is heavier: 4.9 ps on the codes and 5.7 ps on a scan output
+   at SS, the lane's clock 5 ps sooner on the views than flat.
+2. One driver, a BUFx8, for which the views are written, and the 112G tops'
+   flow makes each lane clock pin's leaf buffer that cell after the tree is
+   built (``flow/common/lane_clock_driver.tcl``, switched on by
+   ``lane_clock_driver`` in the 112G setup file). The standard base top
+   passed; the standard final read 3.2 ps at a block scan output, the 112G
+   base 2.9 ps at the lane pins and 3.7 ps at the block's host symbols, the
+   112G final 3.0 ps on ``test_mode`` into lane 7 in ``shift``.
+3. The same with each such leaf buffer moved to its lane's clock pin, since
+   the top's wire from a leaf 10 to 13 um away puts its resistance in series
+   with the lane's wire, which a capacitance leaves out (lane 7 of the 112G
+   base top read its clock 2.9 ps sooner on the views than flat at FF, the
+   view's first lane clock buffer output 137.3 ps against 140.2 ps), and the
+   block's short ``clk_tx`` kept at its written capacitance (the step before
+   took the loads' pin capacitance alone, which made the block's clock 0.6 ps
+   fast for the BUFx4 that the block's constraints drive it with).
+
+After the third step, on the layouts of commit ``92c5d05`` (worst optimism
+and worst pessimism, ps):
+
+==================  ============  ============  ============  ============
+top                 lane pins,    lane pins,    block ports,  block ports,
+                    SS setup      FF hold       SS setup      FF hold
+==================  ============  ============  ============  ============
+standard, base      1.4 / 1.7     2.4 / 1.8     2.8 / 1.6     2.5 / 1.8
+standard, final     2.5 / 1.6     2.5 / 2.0     2.9 / 1.8     2.5 / 2.7
+112G, base          1.9 / 2.3     2.4 / 1.5     1.9 / 2.5     3.4 / 2.9
+112G, final         2.1 / 2.1     3.0 / 1.9     1.9 / 1.5     2.9 / 3.5
+==================  ============  ============  ============  ============
+
+``make view-correlation`` and ``-final`` pass. ``view-correlation-112g``
+fails at the block's ports, at FF hold: ``scan_in[26]`` 3.4 ps and
+``host_sym_7[88]`` 3.1 ps, of which 2.4 ps is the lane pin's. Its lane pins
+pass. ``view-correlation-final-112g`` fails at one lane pin, ``test_mode``
+into lane 7 in ``shift`` at FF, by 3.0 ps, which a port buffer at the lane's
+pin takes in, so the clock pin's wire is not its cause; that path was not
+traced further. The remaining optimism at the lane pins, 2.4 ps at most on
+host symbols at FF, is the data pins' own wire inside the lane: the parent's
+driver sees it lumped and the ideal source adds its slew, as on the clock
+pin, and the block's views add the top's own 0.7 to 1.0 ps to the lanes'.
+Both 112G runs stay in ``signoff/pending`` with these figures. The pessimism
+stays under 3.5 ps on every class, so no class needs a cause for more than
+10 ps.

@@ -51,8 +51,8 @@ digest-write:
 	python3 scripts/layout_digest.py write --release 2.0 --commit 57d0b96 --out $(DIGEST_FILE) \
 	  $(foreach level,$(DIGEST_LEVELS),$(level)=$(RELEASE_BUILD)/$(level)/6_final.def)
 
-# The 112G file is written only from a build of commit c1c055c, the layouts of release 3.1.
+# The 112G file is written only from a build of commit 92c5d05, the layouts of release 3.1.
 digest-write-112g:
 	@test -n "$(RELEASE_BUILD)" || { echo "digest-write-112g: give the build of release 3.1 as RELEASE_BUILD=folder"; exit 1; }
-	python3 scripts/layout_digest.py write --release 3.1 --commit c1c055c --out $(DIGEST_112G_FILE) \
+	python3 scripts/layout_digest.py write --release 3.1 --commit 92c5d05 --out $(DIGEST_112G_FILE) \
 	  $(foreach level,$(DIGEST_112G_LEVELS),$(level)=$(RELEASE_BUILD)/$(level)/6_final.def)
