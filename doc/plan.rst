@@ -733,6 +733,14 @@ counting the port delays from one named register (R37). A view may read at
 most 3 ps better than flat. The block's views are compared in the same way
 with flat timing of the whole block, every port counted from its clock pin.
 
+Each clock pin in the views has its effective capacitance for a BUFx8 at the
+pin, not its wire lumped, since the lane's clock pin drives 76 um of wire to
+its first clock buffer and the lumped pin read the lane's clock 3 to 4 ps
+late. A weaker or stronger driver, or one further from the pin, sees another
+capacitance, so the 112G tops drive every lane clock pin with a BUFx8 moved
+to the pin after the tree is built. The standard tops keep release 2.0's
+BUFx12f there.
+
 Flow against sign-off
 ~~~~~~~~~~~~~~~~~~~~~
 

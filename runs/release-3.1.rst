@@ -112,6 +112,37 @@ cells, locked workload   (3.0: 4.79)       (3.0: 4.88)
 The base top's worst hold at FF is a code (``dac_code_2[225]``, +6.2 ps
 against the 50 ps edge), which the ECO stage read at +8.1 ps.
 
+Lane clock pins
+---------------
+
+The view correlation then failed on every top, by up to 1.0 ps at the lane
+pins and 3.3 ps at the block's ports, because the views held each lane's
+clock pin as its wire lumped (run record view-correlation). The views now
+hold each clock pin at its effective capacitance for a BUFx8, and the 112G
+tops' clock tree stage makes the leaf buffer of each lane clock pin a BUFx8
+and moves it to the pin (``lane_clock_driver`` in the 112G setup file,
+``flow/common/lane_clock_driver.tcl``), so that the views' assumption holds:
+the tree had put BUFx4, BUFx8 and BUFx12f there, 3.5 to 13.8 um from the
+pins. The 112G tops were laid out again on these views (commit ``92c5d05``);
+the lanes are unchanged. The standard tops keep release 2.0's layouts, whose
+lane clock pins have BUFx12f leaf buffers (one BUFx8 in the final top), and
+their digest passes.
+
+Recorded with ``--record`` beside the lock on those layouts, the four tops
+gave SIGNOFF PASS:
+
+=====================  ================  ================
+top, sign-off          before            92c5d05
+=====================  ================  ================
+``txffe``              +54.2, +6.5 ps    +52.1, +7.9 ps
+``txffe_final``        +39.9, +6.0 ps    +37.3, +6.0 ps
+``txffe_112g``         +52.3, +6.2 ps    +62.0, +8.8 ps
+``txffe_final_112g``   +70.1, +9.2 ps    +61.1, +8.0 ps
+=====================  ================  ================
+
+Setup at SS and hold at FF. The standard tops' figures move only because
+their lanes' views changed; the 112G tops are new layouts.
+
 Records
 -------
 

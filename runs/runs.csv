@@ -125,3 +125,4 @@ r31-std-record-2,txffe,signoff,52.1,0,7.9,,,,,"standard base top recorded again 
 r31-std-final-record-2,txffe_final,signoff,37.3,0,6.0,,,,,"standard final top recorded again on the same views (release 2.0's layout; was +39.9/+6.0)"
 r31-record-112g-2,txffe_112g,signoff,62.0,0,8.8,0,0,,,"112G base top laid out again with a BUFx8 at each lane clock pin, on the lanes' views with the clock pin at its effective capacitance (92c5d05); SIGNOFF PASS recorded (was +52.3/+6.2)"
 r31-record-final-112g-2,txffe_final_112g,signoff,61.1,0,8.0,0,0,,,"the same for the 112G final top; SIGNOFF PASS recorded (was +70.1/+9.2)"
+r31-ci-2,all,ci,,,,,,,,".ci/run on a fresh clone of ca09dbe with an empty HOME, beside a clean build: 18 passed, 0 failed, 11 min 28 s; no step needed the second run"
