@@ -161,5 +161,35 @@ as written) and ``txffe_final`` +39.9/+6.0 ps (+68.9/+6.0). One run of
 against their records. ``make handoff`` of both grades wrote all eight
 levels with their ``func`` and ``shift`` views.
 
-Not run yet: a clean ``make signoff`` of release 3.1, ``make release`` and
-``make proof`` on it.
+Clean run
+---------
+
+A clean checkout of ``ca09dbe`` beside the lock, with ``build/`` linked to an
+empty folder, ran ``make signoff`` once as it stands, from 22:41 to 01:31
+(2 h 50 min; the release run below ran beside it for 2 h 20 min). The
+build of both grades took 23 minutes and matched the committed digests at
+all eight levels. All eight configurations gave SIGNOFF PASS with ``lock``
+and ``record`` passed: the lanes with 30 checks passed, the tops with 31.
+Of its 68 steps 65 passed: ``make proof``, the digest check and
+its fault, the scan exception runs and their fault, flat timing, the DAC
+window, the budget sums, the target checks, the round trips and both power
+runs among them. It failed on:
+
+- ``view-correlation-112g`` and ``view-correlation-final-112g`` failed, as
+  listed in ``signoff/pending`` (3.4 and 3.0 ps, run record
+  view-correlation); both standard runs passed.
+- ``formal-fifo`` timed out (600 s) on its data task with the machine loaded
+  by the release run; run again alone in the same checkout afterwards,
+  all three of its tasks passed (prove, data, cover; 7 min 29 s).
+
+Figures of that run: flat timing +24.0/+8.6 ps (112G base) and +24.0/+9.3
+ps (112G final); DAC window 125.9/68.1 ps and 124.2/63.0 ps; budget
+margins 88.1/85.2 and 99.2/72.9 ps; block standard cells at the locked
+workload 137.30 and 148.81 mW, the top's own 4.61 and 4.76 mW; SLVT share of
+the 112G tops 0.8% and 0.4%. The standard grade's figures are release 2.0's
+layouts' and move only with the lanes' views (budget margins 44.9/42.7 and
+49.6/31.3 ps).
+
+``make release`` (one stream) on the layouts of ``92c5d05`` in the working
+build, the same layouts by digest, gave SIGNOFF PASS at all eight
+configurations, from 22:54 to 01:12.
