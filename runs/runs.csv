@@ -128,3 +128,4 @@ r31-record-final-112g-2,txffe_final_112g,signoff,61.1,0,8.0,0,0,,,"the same for 
 r31-ci-2,all,ci,,,,,,,,".ci/run on a fresh clone of ca09dbe with an empty HOME, beside a clean build: 18 passed, 0 failed, 11 min 28 s; no step needed the second run"
 r31-make-signoff,all,signoff,,,,,,,,"make signoff of ca09dbe on a clean checkout beside the lock: eight SIGNOFF PASS with lock and record passed; 65 of 68 steps passed; failed view-correlation-112g and -final-112g (pending) and formal-fifo (timed out under load; passed when run again alone); 2 h 50 min"
 r31-release,all,release,,,,,,,,"make release (one stream) on the layouts of 92c5d05: eight SIGNOFF PASS; every configuration passed"
+r31-ci-3,all,ci,,,,,,,,".ci/run on a fresh clone of f3dad4b with an empty HOME and the machine idle: 18 passed, 0 failed, 10 min 49 s; no step needed the second run"
