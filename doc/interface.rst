@@ -313,7 +313,8 @@ case                                               outcome
 =================================================  ==============================================================
 report on the history word being written           dropped (its stamp names a word that is being overwritten)
 report before 128 words have been written          dropped; this covers reports on words sent before a
-since reset                                        transmit reset
+since reset                                        transmit reset from an engine within its round-trip
+                                                   allowance
 LMS step and ``COEF`` write on one slot at one     the write wins on its slot; the other slots step
 edge
 LMS step and bank load at one edge                 the step is applied to the loaded set

@@ -357,7 +357,9 @@ rst_tx_n    8 cycles of clk_tx          lanes: codes idle, coefficients to the r
                                         bank valid bits and history fill cleared, reports
                                         and writes in flight discarded; ``TRAIN`` cleared
                                         and the generators back to word 0; both FIFOs
-                                        emptied, deframer back to hunting
+                                        emptied, the deframer's released reports that are
+                                        not yet in ``bc_fifo`` dropped (a frame being
+                                        received is kept)
 rst_bc_n    4 cycles of clk_bc          deframer back to hunting, partial frame dropped,
                                         ``bc_fifo`` emptied; lanes untouched
 rst_cfg_n   4 cycles of clk_cfg         decoder back to a packet start, partial packet
@@ -396,11 +398,17 @@ is outside this guarantee: the read half could then compare a stale pointer.
 The deframer drops the released reports that have not yet entered the FIFO
 whenever the back-channel FIFO's write half is stopped, which a transmit
 reset causes too, because they name words sent before the reset. A frame
-that is still being received is kept. If ``clk_bc`` stops in the middle of a
-frame and that frame completes after a transmit reset and after the history
-has filled again, its reports are delivered and can step the coefficients
-with unrelated symbols; as with any report that a stopped ``clk_bc`` delays
-beyond the round trip, the engine must not complete such a frame.
+that is still being received is kept, so the deframer stays aligned with the
+engine's frames through a transmit reset. When such a frame completes, its
+reports are dropped here if its CRC word arrives while the write half is
+stopped, and otherwise enter the FIFO; from an engine within its round-trip
+allowance they then reach the lanes before 128 words have been written since
+reset, and the lanes drop them (interface document, Requests that meet). If a
+frame stops in the middle (``clk_bc`` stopped or ``bc_valid`` low) and
+completes after a transmit reset and after the history has filled again, its
+reports are delivered and can step the coefficients with unrelated symbols;
+as with any report delayed beyond the round trip, the engine must not
+complete such a frame.
 
 Modes
 ~~~~~
