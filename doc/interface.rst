@@ -188,7 +188,8 @@ Data word ``j`` of a write packet (``j`` from 0) writes register address
 ``(address + j) mod 256`` in every lane whose mask bit is set, or in the top
 if the mask is zero. The data words of a packet with another opcode are
 consumed and discarded. Writes reach the lanes in the order of the words,
-at most one every eight cycles of ``clk_tx``, and a write to several lanes
+at most one every eight cycles of ``clk_tx`` (every write, a top register's
+included, takes one such slot), and a write to several lanes
 reaches all of them in the same cycle. A data word taken at a ``clk_cfg``
 edge reaches the lanes' register bus three or four ``clk_tx`` cycles after
 the first ``clk_tx`` edge that follows it, plus any wait for the spacing.
@@ -206,8 +207,9 @@ address  name    fields
 0x00     TRAIN   7:0: bit k sends lane k's PRBS word in place of ``host_sym_k``
 =======  ======  ==================================================================
 
-``TRAIN`` resets to zero and is cleared by the transmit reset. Other addresses
-are ignored.
+``TRAIN`` resets to zero and is cleared by the transmit reset. A write to
+``TRAIN`` acts from the cycle in which a lane write of the same data word
+would be on the register bus. Other addresses are ignored.
 
 Back-channel frames
 -------------------
@@ -235,9 +237,12 @@ bit 15 down. If it matches, the frame's reports with the valid bit set enter
 the back-channel FIFO in order. If it does not, the whole frame is dropped. A
 report that finds the FIFO full or blocked by a reset handshake is dropped.
 Each report reaches its lane's ``rpt_*`` bus through the FIFO and two register
-stages, one report a cycle over all lanes, in the order of the frames. The
-first report of a frame reaches its lane three or four ``clk_tx`` cycles after
-the first ``clk_tx`` edge that follows the ``clk_bc`` edge after the CRC word.
+stages, one report a cycle over all lanes, in the order of the frames.
+Report ``i`` of a frame (``i`` from 0), if valid, is written to the FIFO at
+the ``(i+1)``-th ``clk_bc`` edge after the edge that takes the CRC word,
+whether or not the reports before it are valid, and reaches its lane three or
+four ``clk_tx`` cycles after the first ``clk_tx`` edge that follows that
+write.
 
 Round trip
 ~~~~~~~~~~

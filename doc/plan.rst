@@ -293,8 +293,9 @@ The configuration stream carries packets of 32-bit words on ``cfg_valid``,
 (``cfg_decoder``) turns each data word into one register write with a lane
 mask. The writes cross to ``clk_tx`` through an eight-entry asynchronous FIFO
 (``cfg_fifo``), and the bridge (``cfg_bridge``) issues them to the lanes on
-the register bus, at most one every eight ``clk_tx`` cycles, so that a bank
-operation always ends before the next write. The bus runs east along the
+the register bus, at most one every eight ``clk_tx`` cycles (every write, a
+top register's included, takes one such slot), so that a bank operation
+always ends before the next write. The bus runs east along the
 strip through two register stages to every lane, so that a broadcast write
 lands in all lanes in the same cycle.
 
@@ -448,10 +449,10 @@ starts from the base's floorplan.
 With the enable set, slot 4 behaves as every other own tap: a ``COEF`` write
 sets it, a used report steps it by the rule of section Step with
 ``v[4] = x[p-3]``, a store writes it to its bank field and a load restores it.
-With the enable clear, the shadow's slot 4 is written with zero at every edge,
-so a write, a step or a load of slot 4 has no effect, a store writes its field
-as zero (as the base does), and the term of slot 4 enters every tree as the
-value of a zero term. A load keeps the stored slot 4 only if the enable is 1
+At every edge after which the enable is clear, the shadow's slot 4 is written
+with zero, so a write, a step or a load of slot 4 has no effect, a store
+writes its field as zero (as the base does), and the term of slot 4 enters
+every tree as the value of a zero term. A load keeps the stored slot 4 only if the enable is 1
 in cycle ``w+3`` and after edge ``w+5``.
 
 The enable travels with the coefficients. Every snapshot carries it to the
