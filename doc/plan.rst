@@ -659,15 +659,15 @@ from paths measured flat on the 112G layouts:
 ===============================  ===========  ===========
 term, 112G layouts               base         final
 ===============================  ===========  ===========
-C + K on one bit, worst          19.0 ps      15.1 ps
-exchange sum, margin             96.2 ps      100.1 ps
-W + F, worst lane                49.3 ps      39.1 ps
-DAC sum, margin                  90.7 ps      100.9 ps
+C + K on one bit, worst          27.1 ps      16.0 ps
+exchange sum, margin             88.1 ps      99.2 ps
+W + F, worst lane                54.8 ps      67.1 ps
+DAC sum, margin                  85.2 ps      72.9 ps
 ===============================  ===========  ===========
 
 The margins are those of ``make budget-check-112g`` and
-``budget-check-final-112g`` (at least 10 ps each), on the layouts that were
-signed off.
+``budget-check-final-112g`` (at least 10 ps each), on the 112G layouts of
+release 3.1 that were signed off.
 
 The lane keeps 490 ps each way and 470 ps for the codes. Reset, register
 writes and reports come from registers of the top's strip, whose path to a
@@ -680,13 +680,14 @@ DAC window
 ~~~~~~~~~~
 
 The analog row keeps its window of 190 ps at SS and 90 ps at FF at the top's
-pins. The grade's delivered edge is 50 ps after the top's reference (a
-minimum output delay of -50 ps): the 112G tops meet it flat at FF with 5 ps
-to spare, and with their last settle it bounds the window at FF to under
-90 ps. The standard grade's edge of 65 ps would have needed a buffer on most
-code bits of these layouts, and padding widens the window at SS, since a
-padded bit is slowest there. The layout stages hold the codes to the
-delivered edge as sign-off times it, on extracted wires only (section Flow
+pins. The grade's delivered edge is 50 ps after the top's reference (a minimum
+output delay of -50 ps): the 112G tops meet it flat at FF with 8.6 ps (base)
+and 10.2 ps (final) to spare (``make flat-timing-112g`` and
+``flat-timing-final-112g``), and with their last settle it bounds the window
+at FF to under 90 ps. The standard grade's edge of 65 ps would have needed a
+buffer on most code bits of these layouts, and padding widens the window at
+SS, since a padded bit is slowest there. The layout stages hold the codes to
+the delivered edge as sign-off times it, on extracted wires only (section Flow
 against sign-off), and the repair's hold margin pads beyond it.
 
 Each 112G lane places every code register and its inverter at the x of its
@@ -699,17 +700,17 @@ window.
 =============  ======  ====================  ====================  ========
 revision       corner  first change (ps)     last settle (ps)      window
 =============  ======  ====================  ====================  ========
-base           SS      485.2                 608.6                 123.3
-base           FF      249.0                 315.0                 65.9
-final          SS      528.6                 648.7                 120.1
-final          FF      271.1                 335.2                 64.0
+base           SS      493.1                 619.0                 125.9
+base           FF      253.8                 321.9                 68.1
+final          SS      528.4                 652.6                 124.2
+final          FF      269.0                 332.1                 63.0
 =============  ======  ====================  ====================  ========
 
 The figures are those of ``make dac-timing-112g`` and
-``dac-timing-final-112g`` on the 112G layouts that were signed off. No hold
-buffer sits on a DAC path at either top. Release 3.0's 112G base top had one
-on each of 113 code bits, put there on the estimated wires of global routing
-and recovery, where this section then said none.
+``dac-timing-final-112g`` on the 112G layouts of release 3.1 that were
+signed off. No hold buffer sits on a DAC path at either top. Release 3.0's
+112G base top had one on each of 113 code bits, put there on the estimated
+wires of global routing and recovery, where this section then said none.
 
 Closure
 ~~~~~~~

@@ -193,3 +193,33 @@ layouts' and move only with the lanes' views (budget margins 44.9/42.7 and
 ``make release`` (one stream) on the layouts of ``92c5d05`` in the working
 build, the same layouts by digest, gave SIGNOFF PASS at all eight
 configurations, from 22:54 to 01:12.
+
+Specification tables
+--------------------
+
+The specification's 112G tables (sections Budgets and DAC window of chapter
+112G grade) held the figures of the layouts of ``c1c055c``. On a replaced
+machine a checkout of ``48782ad`` (documents changed since ``ca09dbe``) built
+the 112G grade of both revisions from an empty ``build/`` with ``make -j2
+GRADE=112g lane txffe final`` from 07:25 to 07:40; all four layouts matched
+the committed 112G digest (release 3.1, commit ``92c5d05``). On them:
+
+===============================  ======================  ======================
+figure                           base                    final
+===============================  ======================  ======================
+DAC window at SS: first change,  493.1, 619.0, 125.9 ps  528.4, 652.6, 124.2 ps
+last settle, window
+DAC window at FF, the same       253.8, 321.9, 68.1 ps   269.0, 332.1, 63.0 ps
+C + K on one bit, worst          27.1 ps (2.4 + 24.7)    16.0 ps (-2.7 + 18.7)
+exchange sum, margin             88.1 ps, lanes 4 to 3   99.2 ps, lanes 3 to 4
+W + F, worst lane                54.8 ps (31.1 + 23.7)   67.1 ps (31.3 + 35.8)
+DAC sum, margin                  85.2 ps, lane 0         72.9 ps, lane 0
+flat hold at FF on a code bit    8.6 ps                  10.2 ps
+===============================  ======================  ======================
+
+The windows and margins are the clean run's (section Clean run), from ``make
+dac-timing-112g``, ``dac-timing-final-112g``, ``budget-check-112g`` and
+``budget-check-final-112g``. The code-bit hold is the worst ``dac_code`` path
+in the FF ``func`` hold report of ``make flat-timing-112g`` and
+``flat-timing-final-112g``, whose whole-block worst hold was +8.6 and +9.3
+ps, as in the clean run. The specification's tables hold these figures.
