@@ -223,3 +223,12 @@ dac-timing-112g``, ``dac-timing-final-112g``, ``budget-check-112g`` and
 in the FF ``func`` hold report of ``make flat-timing-112g`` and
 ``flat-timing-final-112g``, whose whole-block worst hold was +8.6 and +9.3
 ps, as in the clean run. The specification's tables hold these figures.
+
+The first ``make dac-timing-112g`` and ``dac-timing-final-112g`` of that
+build failed, each with ``FAIL: missing input`` on the top's netlist and
+parasitics: those targets list no prerequisites and ran beside the budget
+checks, whose prerequisites were still writing the tops' outputs. Run again
+once the outputs were there, both passed with the figures above. ``make
+signoff`` writes the outputs before its checks, so it is not affected; a DAC
+window run on a fresh build needs ``make handoff`` or the budget check
+first.

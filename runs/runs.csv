@@ -131,3 +131,5 @@ r31-release,all,release,,,,,,,,"make release (one stream) on the layouts of 92c5
 r31-ci-3,all,ci,,,,,,,,".ci/run on a fresh clone of f3dad4b with an empty HOME and the machine idle: 18 passed, 0 failed, 10 min 49 s; no step needed the second run"
 r31-tables-112g,txffe_112g+txffe_final_112g,checks,,,,,,,,"a checkout of 48782ad on a replaced machine built the 112G grade from an empty build/ in 15 min; four layouts match the 112G digest (92c5d05); DAC window 493.1-619.0 (125.9) / 253.8-321.9 (68.1) base and 528.4-652.6 (124.2) / 269.0-332.1 (63.0) final at SS/FF; C+K 27.1/16.0, W+F 54.8/67.1, margins 88.1/85.2 and 99.2/72.9; flat code hold at FF 8.6/10.2 ps; the specification tables take these"
 r31-ci-4,all,ci,,,,,,,,".ci/run on a fresh clone of 48782ad with an empty HOME on a replaced machine, beside a 112G build: 18 passed, 0 failed, in about 14 min"
+r31-dac-missing-outputs,txffe_112g+txffe_final_112g,checks,,,,,,,,"first make dac-timing-112g and -final-112g on the fresh 112G build: FAIL missing input (top netlist and parasitics); the targets list no prerequisites and ran beside the budget checks that were writing them; passed when run again"
+r31-ci-5,all,ci,,,,,,,,".ci/run on a fresh clone of 296c5d3 with an empty HOME on the replaced machine, idle: 18 passed, 0 failed, about 14 min"
