@@ -133,3 +133,4 @@ r31-tables-112g,txffe_112g+txffe_final_112g,checks,,,,,,,,"a checkout of 48782ad
 r31-ci-4,all,ci,,,,,,,,".ci/run on a fresh clone of 48782ad with an empty HOME on a replaced machine, beside a 112G build: 18 passed, 0 failed, in about 14 min"
 r31-dac-missing-outputs,txffe_112g+txffe_final_112g,checks,,,,,,,,"first make dac-timing-112g and -final-112g on the fresh 112G build: FAIL missing input (top netlist and parasitics); the targets list no prerequisites and ran beside the budget checks that were writing them; passed when run again"
 r31-ci-5,all,ci,,,,,,,,".ci/run on a fresh clone of 296c5d3 with an empty HOME on the replaced machine, idle: 18 passed, 0 failed, about 14 min"
+r31-ci-6,all,ci,,,,,,,,".ci/run on a fresh clone of 4e4fa84 with an empty HOME on the replaced machine, idle: 18 passed, 0 failed, 12 min 40 s"
