@@ -650,11 +650,26 @@ SIGNOFF ?= signoff
 LANE_SIGNOFF ?= build/signoff/$(LANE_NAME)
 FLAT_SDC := constraints/txffe$(G)_{mode}.sdc
 
+# The guard band of both grades (specification, Revision B, Targets, and 112G grade, Closure): setup
+# at SS and hold at FF, in both modes; setup at FF and hold at SS are held to 0. Each level is held to
+# the same band by goals in its sign-off configuration.
+FLAT_BAND := --band setup:slow=10 --band hold:fast=5
+FLAT_TIMING = python3 scripts/flat_timing.py --sta $(STA) --sdc $(FLAT_SDC)
+
 flat-timing:
-	python3 scripts/flat_timing.py --folder build/flat_timing$(G) --sta $(STA) --lane $(LANE) --top $(TOP) --sdc $(FLAT_SDC)
+	$(FLAT_TIMING) --folder build/flat_timing$(G) --lane $(LANE) --top $(TOP) $(FLAT_BAND)
 
 flat-timing-final:
-	python3 scripts/flat_timing.py --folder build/flat_timing_final$(G) --sta $(STA) --lane $(FINAL_LANE) --top $(FINAL_TOP) --sdc $(FLAT_SDC)
+	$(FLAT_TIMING) --folder build/flat_timing_final$(G) --lane $(FINAL_LANE) --top $(FINAL_TOP) $(FLAT_BAND)
+
+# The base layout against a hold band of 12 ps at FF, above its flat hold in both grades: must fail
+.PHONY: flat-timing-fault
+flat-timing-fault:
+	! $(FLAT_TIMING) --folder build/flat_timing_fault$(G) --lane $(LANE) --top $(TOP) --band setup:slow=10 --band hold:fast=12 \
+	  > build/flat_timing_fault$(G).log
+	cat build/flat_timing_fault$(G).log
+	! grep -q "did not finish\|without parasitics" build/flat_timing_fault$(G).log
+	grep -q "^func   fast   hold .*  FAIL$$" build/flat_timing_fault$(G).log
 
 # Paths across every lane pin on the lanes' views against flat timing of the same layout, in func and
 # shift at SS setup and FF hold, and the block's own views against the whole block flat; a view may read
@@ -751,7 +766,7 @@ xreset-final: $(FINAL_SOURCES)/patched
 # machine ran out of memory: the routing check's openroad was killed (-9).
 SIGNOFF_STREAMS := "lane txffe lane_112g txffe_112g" "lane_final txffe_final lane_final_112g txffe_final_112g"
 SIGNOFF_CONFIGURATIONS := lane txffe lane_final txffe_final lane_112g txffe_112g lane_final_112g txffe_final_112g
-TIMING_CHECKS := flat-timing dac-timing flat-timing-final dac-timing-final budget-check budget-check-final target-checks \
+TIMING_CHECKS := flat-timing flat-timing-fault dac-timing flat-timing-final dac-timing-final budget-check budget-check-final target-checks \
   target-checks-final view-correlation view-correlation-final view-correlation-fault
 LAYOUT_CHECKS := band-ir band-ir-final scan-sim-lane scan-sim-txffe scan-sim-final xreset-lane xreset-txffe xreset-final \
   check-floorplan check-floorplan-final check-floorplan-routed check-floorplan-routed-final check-floorplan-fault

@@ -93,7 +93,12 @@ target                 check
                        synthesized netlists
 ``formal-fifo``        unbounded proofs (PDR) of the FIFO reset protocol
 ``flat-timing``        both levels' netlists and SPEFs in one timing session a
-                       mode and corner
+                       mode and corner, each worst slack printed against its
+                       band: setup at SS at least +10 ps and hold at FF at
+                       least +5 ps in both modes, the other corners at least
+                       0; ``flat-timing-fault`` sets a hold band of 12 ps at
+                       FF on the base top and must see ``func`` hold at FF
+                       fail
 ``target-checks``      SLVT share, lane utilization, channel widths, skew at
                        the lane's port registers, the reserved M6 bands
 ``band-ir``            the static drop at the centres of the reserved bands

@@ -9,6 +9,15 @@ CORNERS = ("slow", "fast")
 CHECKS = ("setup", "hold")
 RESULT = re.compile(r"^flat: (\S+) (\S+) (setup|hold) worst (\S+) total (\S+)$", re.M)
 THROUGH = re.compile(r"^flat_through: (\S+) (\S+) (setup|hold) worst (\S+)$", re.M)
+BAND = re.compile(r"^(setup|hold):(slow|fast)=(\d+(?:\.\d+)?)$")
+
+
+def band(text):
+    """CHECK:CORNER=PS, the least slack that CHECK at CORNER must keep in every mode"""
+    match = BAND.match(text)
+    if not match:
+        raise argparse.ArgumentTypeError(f"not CHECK:CORNER=PS with CHECK setup or hold and CORNER slow or fast: {text}")
+    return (match.group(1), match.group(2)), float(match.group(3))
 
 
 def start(mode, corner, folder, sta, threads, sdc, lane, top, through):
@@ -32,7 +41,11 @@ def main():
     parser.add_argument("--lane", default="build/lane")
     parser.add_argument("--top", default="build/txffe")
     parser.add_argument("--through", help="nets of a change, whose worst functional paths are reported too")
+    parser.add_argument("--band", type=band, action="append", default=[],
+                        help="CHECK:CORNER=PS: the worst slack of CHECK at CORNER, in every mode, must be at least PS; "
+                             "any check and corner not given must be at least 0")
     arguments = parser.parse_args()
+    bands = dict(arguments.band)
 
     # one corner a session, so each mode and corner runs on its own
     runs = {}
@@ -68,21 +81,25 @@ def main():
             failed = True
         for check in CHECKS:
             worst, total = found[check]
-            failed |= worst < 0
-            rows.append((mode, corner, check, worst, total))
+            limit = bands.get((check, corner), 0.0)
+            failed |= worst < limit
+            rows.append((mode, corner, check, worst, limit, total))
         if arguments.through and mode == "func":
             through = {check: float(worst) for _, _, check, worst in THROUGH.findall(output)}
             if set(through) != set(CHECKS):
                 print(f"FAIL: {mode} {corner}: no paths through {arguments.through}; see {log.name}")
                 failed = True
                 continue
+            # the paths through a change are a subset of the rows above, printed for reading only
             for check in CHECKS:
-                rows.append((mode, corner, f"{check} through {arguments.through}", through[check], None))
+                rows.append((mode, corner, f"{check} through {arguments.through}", through[check], None, None))
 
-    print(f"{'mode':<6} {'corner':<6} {'check':<6} {'worst ps':>9} {'total ps':>9}")
-    for mode, corner, check, worst, total in rows:
+    print(f"{'mode':<6} {'corner':<6} {'check':<6} {'worst ps':>9} {'band ps':>8} {'total ps':>9}")
+    for mode, corner, check, worst, limit, total in rows:
         total = f"{total:>9.1f}" if total is not None else " " * 9
-        print(f"{mode:<6} {corner:<6} {check:<6} {worst:>9.1f} {total}{'  FAIL' if worst < 0 else ''}")
+        verdict = "" if limit is None else "  FAIL" if worst < limit else "  pass"
+        limit = f"{limit:>8.1f}" if limit is not None else " " * 8
+        print(f"{mode:<6} {corner:<6} {check:<6} {worst:>9.1f} {limit} {total}{verdict}")
     print("FAIL: flat timing" if failed else "pass: flat timing")
     return 1 if failed else 0
 
