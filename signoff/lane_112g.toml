@@ -137,3 +137,21 @@ max = 17.23
 synth = "build/lane_112g/synth.v"
 def = "build/lane_112g/6_final.def"
 gds = "build/lane_112g/6_final.gds"
+
+# the guard band of both grades (specification, Revision B, Targets, and 112G grade, Closure): setup
+# at SS at least +10 ps and hold at FF at least +5 ps, in both modes; the other corners are held to 0
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005

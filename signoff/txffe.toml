@@ -142,3 +142,21 @@ keep = ["pins", "pin_order", "outline"]
 synth = "build/txffe/synth.v"
 def = "build/txffe/6_final.def"
 gds = "build/txffe/6_final.gds"
+
+# the guard band of both grades (specification, Revision B, Targets, and 112G grade, Closure): setup
+# at SS at least +10 ps and hold at FF at least +5 ps, in both modes; the other corners are held to 0
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005

@@ -166,3 +166,21 @@ from = ["scan_in"]
 to = ["u_lane_*.scan_in"]
 modes = ["func"]
 reason = "scan inputs carry no data in func: scan_en at 0 deselects the scan input of every chain's first flop (integration notes, Scan ports in func)"
+
+# the guard band of both grades (specification, Revision B, Targets, and 112G grade, Closure): setup
+# at SS at least +10 ps and hold at FF at least +5 ps, in both modes; the other corners are held to 0
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
