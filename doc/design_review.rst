@@ -188,7 +188,7 @@ revision B the main-tap hold is ordinary RTL, covered by ``lane_tb:hold`` and
      - medium
      - The plan's section asked for +5 ps of setup at SS in both grades, while revision B holds every level and flat to +10 ps, so a 112G layout at +6 ps flat would pass one and fail the other.
      - One band for every level and flat in both grades: +10 ps of setup at SS and +5 ps of hold at FF.
-     - Each level's sign-off figures and flat timing of both grades in the README's table
+     - Goals on setup at SS and hold at FF of both modes in each of the eight sign-off configurations; ``make flat-timing``, ``flat-timing-final`` and their ``-112g`` runs fail below the band, and ``make flat-timing-fault`` (a hold band of 12 ps at FF) must fail, in ``make signoff``; the figures of both grades in the README's table
    * - R32
      - medium
      - The history's 128 words are 120.4 ns at 0.941 ns and 114.3 ns at 0.8928 ns, while the back channel's part of the round trip is fixed in nanoseconds. A report older than 128 cycles reads the newer word of its stamp and steps with unrelated symbols, so a round trip that works in the standard grade can mis-adapt in the 112G grade with no check failing.

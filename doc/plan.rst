@@ -547,7 +547,10 @@ The plan's first figures (183.4 mW and 192.3 mW) left the specification's
 sign-off's macro part out whole. At the operating point no level's power may
 rise above release 1.2's (``make power-operating-point``). Every level and
 the flat timing keep at least 10 ps of setup slack at SS and 5 ps of hold
-slack at FF, and every other target of the requirements holds.
+slack at FF, in both modes: goals on sign-off's slack figures of each mode at
+SS and FF in every level's sign-off configuration hold each level to it, and
+``make flat-timing`` and ``flat-timing-final`` hold the flat timing. Every
+other target of the requirements holds.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -725,7 +728,9 @@ ports and strip into the lanes with the top's repair margins raised to 45 ps
 of setup and 15 ps of hold, since its lanes' views read them up to 21 ps
 better than flat timing. Release 3.1's views remove the cause (section
 Timing views). Every level and the flat timing keep at
-least 10 ps of setup at SS and 5 ps of hold at FF in both grades (R31). The
+least 10 ps of setup at SS and 5 ps of hold at FF in both grades (R31), held
+by the same goals and checks as in the standard grade (section Revision B,
+Targets) and by the ``-112g`` runs of the flat checks. The
 run record grade-112g gives each lever's run with its worst paths.
 
 Timing views
