@@ -79,70 +79,78 @@ check.
 Own checks
 ----------
 
-=====================  ========================================================
-target                 check
-=====================  ========================================================
-``scan-sim-lane``      every chain traced from its scan output, held to the
-``scan-sim-txffe``     flow's lengths, clocks and parities, and shifted with a
-                       pattern of its own (lane: chains of 840 and 841
-                       flops; top: 32 lane chains and chains of 1,332, 241
-                       and 431)
-``xreset-lane``        four-state runs from all unknown: each reset alone at its
-``xreset-txffe``       minimum length, with no traffic, then every DAC code,
-                       ``cfg_ready`` and scan output known, on RTL and on the
-                       synthesized netlists
-``formal-fifo``        unbounded proofs (PDR) of the FIFO reset protocol
-``flat-timing``        both levels' netlists and SPEFs in one timing session a
-                       mode and corner, each worst slack printed against its
-                       band: setup at SS at least +10 ps and hold at FF at
-                       least +5 ps in both modes, the other corners at least
-                       0; ``flat-timing-fault`` sets a hold band of 12 ps at
-                       FF on the base top and must see ``func`` hold at FF
-                       fail
-``target-checks``      SLVT share, lane utilization, channel widths, skew at
-                       the lane's port registers, the reserved M6 bands
-``band-ir``            the static drop at the centres of the reserved bands
-``dac-timing``         the delay from each code register's clock pin to its DAC
-                       pin at SS and FF, at the lane and flat at the top, with
-                       its minimum, maximum and spread (measured, not judged)
-``check-floorplan``    the placed lane against the floorplan and scan targets,
-                       the code registers in the south band and the spare
-                       cells fixed among them (also in CI)
-``check-floorplan-     the same on the routed lanes, with every memory clock
-routed``               pin on a buffer of its own and behind a clock gate
-                       exactly where the RTL gates it (R27)
-``budget-check``       the exchange and DAC budget sums with the measured
-                       channel, top buffers and wire and clock terms of flat
-                       timing at SS (specification, Port budgets)
-``power-operating-     the project's power run at the engine's operating point
-point``                on the routed netlists of both revisions and levels,
-                       held to release 1.2's figures; tests/power
-``new-line-mutants``   hand mutants of every RTL line that revision B adds
-                       to release 1.1, in both revisions (also in CI)
-``digest-check``       the standard grade's four routed layouts against the
-                       committed digest of release 2.0's (cells, places, rows,
-                       wiring and fill); ``digest-fault`` moves one cell of
-                       the lane by one site and must see the check fail on
-                       that cell's band
-``roundtrip-112g``     the top's RTL at each grade's clocks with the reports of
-and ``-standard``      every frame at the longest round trip allowed, every
-                       code checked against the model; ``roundtrip-fault``
-                       sends each frame three cycles late and must see the
-                       codes leave the model
-``view-correlation``   each top timed on its lanes' views and flat, ``func``
-and ``-final``         and ``shift``, setup at SS and hold at FF: the worst
-                       slack across every lane pin by class, counted from
-                       the register that the views' session names, and the
-                       block's views against the whole block flat at its
-                       ports; at most 3 ps of optimism. The fault run
-                       ``view-correlation-fault`` times the lane's built
-                       views and must fail
-``scan-exception-*``   the routed, stitched 112G top with its eight lanes in
-                       ``func``, run twice with random and with zero scan
-                       inputs: every code equal in every cycle (``-112g`` and
-                       ``-final-112g``); ``scan-exception-fault`` breaks one
-                       scan multiplexer and must see that lane's codes differ
-=====================  ========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - target
+     - check
+   * - ``scan-sim-lane``, ``scan-sim-txffe``
+     - every chain traced from its scan output, held to the flow's lengths,
+       clocks and parities, and shifted with a pattern of its own (lane: chains
+       of 840 and 841 flops; top: 32 lane chains and chains of 1,332, 241 and
+       431)
+   * - ``xreset-lane``, ``xreset-txffe``
+     - four-state runs from all unknown: each reset alone at its minimum
+       length, with no traffic, then every DAC code, ``cfg_ready`` and scan
+       output known, on RTL and on the synthesized netlists
+   * - ``formal-fifo``
+     - unbounded proofs (PDR) of the FIFO reset protocol
+   * - ``flat-timing``
+     - both levels' netlists and SPEFs in one timing session a mode and corner,
+       each worst slack printed against its band: setup at SS at least +10 ps
+       and hold at FF at least +5 ps in both modes, the other corners at least
+       0; ``flat-timing-fault`` sets a hold band of 12 ps at FF on the base top
+       and must see ``func`` hold at FF fail
+   * - ``target-checks``
+     - SLVT share, lane utilization, channel widths, skew at the lane's port
+       registers, the reserved M6 bands
+   * - ``band-ir``
+     - the static drop at the centres of the reserved bands
+   * - ``dac-timing``
+     - the delay from each code register's clock pin to its DAC pin at SS and
+       FF, at the lane and flat at the top, with its minimum, maximum and
+       spread (measured, not judged)
+   * - ``check-floorplan``
+     - the placed lane against the floorplan and scan targets, the code
+       registers in the south band and the spare cells fixed among them (also
+       in CI)
+   * - ``check-floorplan-routed``
+     - the same on the routed lanes, with every memory clock pin on a buffer of
+       its own and behind a clock gate exactly where the RTL gates it (R27)
+   * - ``budget-check``
+     - the exchange and DAC budget sums with the measured channel, top buffers
+       and wire and clock terms of flat timing at SS (specification, Port
+       budgets)
+   * - ``power-operating-point``
+     - the project's power run at the engine's operating point on the routed
+       netlists of both revisions and levels, held to release 1.2's figures;
+       tests/power
+   * - ``new-line-mutants``
+     - hand mutants of every RTL line that revision B adds to release 1.1, in
+       both revisions (also in CI)
+   * - ``digest-check``
+     - the standard grade's four routed layouts against the committed digest of
+       release 2.0's (cells, places, rows, wiring and fill); ``digest-fault``
+       moves one cell of the lane by one site and must see the check fail on
+       that cell's band
+   * - ``roundtrip-112g`` and ``-standard``
+     - the top's RTL at each grade's clocks with the reports of every frame at
+       the longest round trip allowed, every code checked against the model;
+       ``roundtrip-fault`` sends each frame three cycles late and must see the
+       codes leave the model
+   * - ``view-correlation`` and ``-final``
+     - each top timed on its lanes' views and flat, ``func`` and ``shift``,
+       setup at SS and hold at FF: the worst slack across every lane pin by
+       class, counted from the register that the views' session names, and the
+       block's views against the whole block flat at its ports; at most 3 ps of
+       optimism. The fault run ``view-correlation-fault`` times the lane's
+       built views and must fail
+   * - ``scan-exception-*``
+     - the routed, stitched 112G top with its eight lanes in ``func``, run
+       twice with random and with zero scan inputs: every code equal in every
+       cycle (``-112g`` and ``-final-112g``); ``scan-exception-fault`` breaks
+       one scan multiplexer and must see that lane's codes differ
 
 ``make signoff`` runs each check on both grades: ``NAME-112g`` is ``NAME`` with
 ``GRADE=112g``, on the 112G grade's layouts and constraints.

@@ -112,20 +112,20 @@ The released layouts (commit 57d0b96), recorded beside the lock; the lanes
 changed a little after the lever runs, when the DAC budget was raised to
 470 ps (run record port-budgets). Standard cells, mW:
 
-===============================  ===========  ===========  ========  ===========
-figure                           release 1.2  release 2.0  change    limit
-===============================  ===========  ===========  ========  ===========
-base lane, locked workload       18.828       15.666       -16.8%    16.94
-base lane, operating point       18.077       14.969       -17.2%
-base top's own, locked           4.736        5.148        +8.7%
-base top's own, operating point  5.248        5.682        +8.3%
-base block, locked workload      155.357      130.478      -16.0%    139.82
-final lane, locked workload      19.949       16.862       -15.5%    17.95
-final lane, operating point      19.146       16.088       -16.0%
-final top's own, locked          4.715        5.512        +16.9%
-final top's own, operating point 5.105        5.928        +16.1%
-final block, locked workload     164.307      140.407      -14.5%    147.87
-===============================  ===========  ===========  ========  ===========
+================================  ===========  ===========  ========  ===========
+figure                            release 1.2  release 2.0  change    limit
+================================  ===========  ===========  ========  ===========
+base lane, locked workload        18.828       15.666       -16.8%    16.94
+base lane, operating point        18.077       14.969       -17.2%
+base top's own, locked            4.736        5.148        +8.7%
+base top's own, operating point   5.248        5.682        +8.3%
+base block, locked workload       155.357      130.478      -16.0%    139.82
+final lane, locked workload       19.949       16.862       -15.5%    17.95
+final lane, operating point       19.146       16.088       -16.0%
+final top's own, locked           4.715        5.512        +16.9%
+final top's own, operating point  5.105        5.928        +16.1%
+final block, locked workload      164.307      140.407      -14.5%    147.87
+================================  ===========  ===========  ========  ===========
 
 Each level's whole power at the operating point fell: lane 30.40 to 27.30
 and 31.47 to 28.41 mW, block 248.47 to 224.04 and 256.88 to 233.24 mW
