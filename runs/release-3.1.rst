@@ -232,3 +232,57 @@ once the outputs were there, both passed with the figures above. ``make
 signoff`` writes the outputs before its checks, so it is not affected; a DAC
 window run on a fresh build needs ``make handoff`` or the budget check
 first.
+
+Guard band checks
+-----------------
+
+Release 3.1's checks held the guard band of both grades (+10 ps of setup at
+SS and +5 ps of hold at FF at every level and flat, in both modes) only to
+0 ps: ``make flat-timing`` failed only on a negative slack, and sign-off's
+slack check judges every level against 0. Commits ``03ed934`` and
+``c3dabcf`` hold it; the layouts are unchanged.
+
+- ``scripts/flat_timing.py`` takes ``--band CHECK:CORNER=PS``, fails below it
+  in every mode and prints each worst slack against its band; the Makefile
+  passes ``setup:slow=10`` and ``hold:fast=5``, and the other corners stay at
+  0. ``make flat-timing-fault`` runs the base top with a hold band of 12 ps
+  at FF and must see it fail.
+- Each of the eight sign-off configurations has goals on
+  ``setup_slack_func_SS_ns`` and ``setup_slack_shift_SS_ns`` (at least
+  0.010 ns) and ``hold_slack_func_FF_ns`` and ``hold_slack_shift_FF_ns`` (at
+  least 0.005 ns).
+
+With the checks of ``03ed934`` and ``c3dabcf``, on the 112G layouts built from
+``7434b5d`` (section Specification tables):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - run
+     - result
+   * - ``make flat-timing-112g``
+     - pass: setup at SS +24.0 (func), +6792.8 (shift); hold at FF +8.6
+       (func), +10.0 (shift) ps
+   * - ``make flat-timing-final-112g``
+     - pass: +24.0, +6871.9; +9.3, +10.1 ps
+   * - ``make flat-timing-fault-112g``
+     - the flat run fails on hold at FF in both modes (+8.6 and +10.0
+       against 12 ps); the target passes
+   * - ``signoff run signoff/lane_112g.toml --only slack,goals``
+     - the four band goals pass (setup at SS +27.8 ps, hold at FF +8.6 ps in
+       both modes)
+   * - the same with one more goal, ``hold_slack_func_FF_ns`` at least
+       0.012 ns
+     - that goal fails (0.008646 against 0.012); the four band goals pass
+
+The partial sign-off runs also report the goals whose figures they did not
+measure (bench, power, area) as errors; only the slack goals are read here.
+The configuration of the bad input was::
+
+    include = "signoff/lane_112g.toml"
+    name = "lane_112g_band_fault"
+
+    [[goal]]
+    figure = "hold_slack_func_FF_ns"
+    min = 0.012

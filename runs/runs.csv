@@ -134,3 +134,6 @@ r31-ci-4,all,ci,,,,,,,,".ci/run on a fresh clone of 48782ad with an empty HOME o
 r31-dac-missing-outputs,txffe_112g+txffe_final_112g,checks,,,,,,,,"first make dac-timing-112g and -final-112g on the fresh 112G build: FAIL missing input (top netlist and parasitics); the targets list no prerequisites and ran beside the budget checks that were writing them; passed when run again"
 r31-ci-5,all,ci,,,,,,,,".ci/run on a fresh clone of 296c5d3 with an empty HOME on the replaced machine, idle: 18 passed, 0 failed, about 14 min"
 r31-ci-6,all,ci,,,,,,,,".ci/run on a fresh clone of 4e4fa84 with an empty HOME on the replaced machine, idle: 18 passed, 0 failed, 12 min 40 s"
+r31-band-flat-112g,txffe_112g+txffe_final_112g,checks,24.0,0,8.6,,,,,"make flat-timing-112g and -final-112g with the guard band (03ed934) on the 112G layouts of 7434b5d: pass, setup SS +24.0/+24.0 func, hold FF +8.6/+9.3 func and +10.0/+10.1 shift; make flat-timing-fault-112g (hold band 12 ps at FF): the flat run fails on func and shift hold at FF, the target passes"
+r31-band-goals-lane-112g,lane_112g,signoff,27.8,0,8.6,,,,,"signoff --only slack,goals on the 112G base lane of 7434b5d with the band goals (c3dabcf): the four goals pass; with one more goal hold_slack_func_FF_ns >= 0.012 it fails (0.008646)"
+r31-ci-7,all,ci,,,,,,,,".ci/run on a fresh clone of d527ca1 with an empty HOME, beside the build of make signoff: 18 passed, 0 failed, 13 min 10 s"
