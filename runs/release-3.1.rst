@@ -286,3 +286,36 @@ The configuration of the bad input was::
     [[goal]]
     figure = "hold_slack_func_FF_ns"
     min = 0.012
+
+A clean checkout of ``d527ca1`` (the checks of ``03ed934`` and ``c3dabcf``
+and their documents) beside the lock, with ``build/`` linked to an empty
+folder, ran ``make signoff`` from 08:54 to 11:32 (2 h 38 min; CI ran beside
+its build). Both grades' layouts matched their committed digests at all
+eight levels. All eight configurations gave SIGNOFF PASS with ``lock`` and
+``record`` passed, each with its four band goals passed
+(``runs/excerpts/guard-band-goals.txt``):
+
+==================  ===================  ===================
+configuration       setup at SS,         hold at FF,
+                    func and shift (ps)  func and shift (ps)
+==================  ===================  ===================
+lane                +28.9, +7761.9       +9.1, +9.1
+lane_final          +33.4, +7766.4       +8.6, +8.6
+txffe               +52.1, +7160.9       +7.9, +8.3
+txffe_final         +37.3, +7114.4       +7.8, +6.0
+lane_112g           +27.8, +7725.1       +8.6, +8.6
+lane_final_112g     +30.6, +7734.4       +9.3, +9.3
+txffe_112g          +62.0, +6739.9       +8.8, +14.6
+txffe_final_112g    +61.1, +6819.4       +8.0, +13.4
+==================  ===================  ===================
+
+The closest to the band is ``txffe_final``'s hold at FF in ``shift``, 1.0
+ps above it. Flat timing with the band passed in both grades: setup at SS
+and hold at FF in ``func`` +23.9/+8.8 (base) and +28.5/+8.6 ps (final)
+standard, +24.0/+8.6 and +24.0/+9.3 ps 112G; in ``shift`` hold at FF +8.8,
++8.7, +10.0 and +10.1 ps. ``flat-timing-fault`` and
+``flat-timing-fault-112g`` passed, each flat run failing on hold at FF in
+both modes (standard +8.8 ps against 12). Of the 70 steps 68 passed; the two
+that failed are ``view-correlation-112g`` and ``view-correlation-final-112g``
+with the figures listed in ``signoff/pending`` (3.4 and 3.0 ps).
+``formal-fifo`` passed in this run.
