@@ -139,3 +139,4 @@ r31-band-goals-lane-112g,lane_112g,signoff,27.8,0,8.6,,,,,"signoff --only slack,
 r31-ci-7,all,ci,,,,,,,,".ci/run on a fresh clone of d527ca1 with an empty HOME, beside the build of make signoff: 18 passed, 0 failed, 13 min 10 s"
 r31-make-signoff-band,all,signoff,,,,,,,,"make signoff of d527ca1 (guard band goals and flat band) on a clean checkout beside the lock: eight SIGNOFF PASS with lock and record passed, every band goal passed (closest txffe_final hold shift FF +6.0 ps); flat timing with the band passed in both grades; flat-timing-fault and -112g passed; 68 of 70 steps passed, view-correlation-112g and -final-112g failed (pending); 2 h 38 min"
 r31-ci-8,all,ci,,,,,,,,".ci/run on a fresh clone of 051785e with an empty HOME, machine idle: 18 passed, 0 failed, 14 min 8 s"
+r31-ci-9,all,ci,,,,,,,,".ci/run on a fresh clone of 99dfe93 with an empty HOME, machine idle: 18 passed, 0 failed, 13 min 46 s"
